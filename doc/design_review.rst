@@ -1,0 +1,143 @@
+.. =============================================================================
+.. design_review.rst : design review cases, fixes and coverage
+.. =============================================================================
+
+########################
+Leeway-PLJ Design Review
+########################
+
+The specification was reviewed before any design work by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
+the hazards of the journal protocol. Only faults shown by a failing case are listed. The revised protocol was
+reviewed again in the same way, which gave cases R2-1 to R2-6. No requirement was eased. Rules J1 to J14 and
+the sections named are those of the Leeway-PLJ Parity-Log Journal Datasheet.
+
+==============
+1 First review
+==============
+
+The cases of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - An update to stripe 8 is compared while slot 5 holds an older update to the same stripe, so match bit 5 is registered. The last token of slot 5 frees it on the next edge, before the new row is written. The new entry then waits on a slot that is gone, or on itself if it takes slot 5, and is never granted. The tail stops and every slice stalls.
+     - serious
+     - Match vector masked by every free while it is held, column clear wins over a row write, no entry waits on itself (J2).
+     - open-table model, ``test=overlap`` with the last token on the compare, allocate and stall cycles, RTL assertion
+   * - DR-02
+     - Two records from different slices are written with different AXI IDs. The later one is answered first and granted. Power fails with the earlier record torn, replay stops there, and the granted record is never replayed.
+     - serious
+     - Durable watermark over all earlier records, one AXI ID, non-bufferable writes (J3).
+     - message model, ``test=power_loss``
+   * - DR-03
+     - The first burst of a record returns SLVERR and the second OKAY. A grant on the last B lets the engine write while the record lacks its intent beat. A read error during replay is taken as the torn end.
+     - serious
+     - Failed jobs rewritten whole at the same addresses, then a fatal error that closes the ingress. Replay reads retried and reported (J5).
+     - ``test=nv_errors``
+   * - DR-04
+     - Entry 40 frees slot 3, which entry 45 then takes. A repeated token for entry 40, or one whose index bit was upset, still names slot 3 and frees entry 45 early. A token from before a reset does the same.
+     - serious
+     - Tag of slice, slot, index, generation and epoch checked against the granted slot, other tokens dropped and counted (J6).
+     - ``test=tokens``
+   * - DR-05
+     - ``rst_n`` falls 100 beats into a 256-beat burst. The NV buffer, not reset, takes the next record's beats at the old addresses or returns the old B for the new record. Head and seq restart while unretired records remain.
+     - serious
+     - NV port reset by ``rst_n``, core reset treated as power loss, ingress closed until replay (J7).
+     - ``test=reset_core``
+   * - DR-06
+     - Replayed records have no index entry or tag, and no token can retire them. A new record retires and moves the tail past them while the engine still repairs their stripes. A second power loss then skips them.
+     - serious
+     - Replayed records re-enter their slices with a slot, an index entry and a grant tag, and retire through tokens (J8).
+     - message model, ``test=power_loss`` with the second power loss during a replayed drive write
+   * - DR-07
+     - Updates to data chunks 0 and 1 of stripe 42 both cover bytes 0 to 4095. Compared by chunk they do not overlap, both are granted, and both read the same old parity, so one delta is lost.
+     - moderate
+     - Overlap by stripe and beat range, whatever the chunk (J1).
+     - ``test=overlap``, assertion that no two granted entries of a stripe intersect
+   * - DR-08
+     - The slot count is kept in the slice, and the top never learns which token is the last. The tail stays put and the index fills after 511 more records.
+     - moderate
+     - Retire notice with the index entry on every free, retired vector in flops at the top (J9).
+     - ``test=retire_order``
+   * - DR-09
+     - S1 and S2 placed back to back put Metal2 shapes 0.05 um apart (1,288 pairs under the 0.21 um rule) and Metal4 straps too close. The LEF does not show it, and only DRC on the GDS fails.
+     - serious
+     - 5 um gap under a hard placement blockage, kept for any two back edges (section 7.2).
+     - routing of ``plj_slice``, DRC, CI floorplan check of the gap
+   * - DR-10
+     - Stages at a third and two thirds of the die fall over the index SRAMs. Their 576 flops then crowd the 139 um logic band with the AXI, replay and index buses, about 800 east-west wires for 576 tracks.
+     - serious
+     - Stage 1 west of the first index SRAM, stage 2 east of the second, middle segment over the SRAMs with a full cycle (section 7.4).
+     - placement of ``plj_top``, global-route overflow, ``plj_top`` setup of ``dma_clk`` at the slow corner
+   * - DR-11
+     - The slice bands summed to 1,554 um in a 1,540 um core, and the cell estimate gave 50.2% utilization instead of 52%. The fallback outlines were missing.
+     - moderate
+     - Outline derived from the band stack and the 52% target, again after synthesis, with fallback outlines (sections 7.1 and 7.5).
+     - routing of ``plj_slice``, utilization by the project's script, CI floorplan check
+   * - DR-12
+     - Synthesis maps comparators, CRC and SEC-DED to ``sg13g2_xnor2_1`` and wide selects to ``sg13g2_mux4_1``, and hold repair may add delay cells. The ECO must rebuild each on the placed database, at the raised capacitance.
+     - moderate
+     - Not adopted as proposed (banning the cells from the first build), because the first release is closed on the installed kit and the ECO replaces banned instances. The 0.3 ns setup slack at freeze and an early ECO trial are kept (section 11).
+     - ECO trial on the first routed database, banned-instance counts before and after
+   * - DR-13
+     - The strip's Metal1 rails run east to west, parallel to the TopMetal2 straps, which cannot land on every rail. Most rows of the top stay unconnected.
+     - moderate
+     - TopMetal1 straps over the strip alone, joined to the rails and to TopMetal2 (section 10).
+     - placement of ``plj_top``, unconnected-supply check, power grid and static IR drop of ``plj_top`` at sign-off
+
+===============
+2 Second review
+===============
+
+The cases of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Update A to beats 0 to 3 of stripe 8 is accepted but not granted, and update B to beats 2 to 5 of the same stripe follows. If the engine takes B's old data from the drives, without A, the delta of B is formed against stale bytes, and parity is wrong once both are applied or replayed.
+     - moderate
+     - Old-data rule on the engine (J4). The block keeps only the deltas, not the data, and cannot check it.
+     - ``test=overlap``, ``test=review_cases``, whose reference model checks every replayed delta
+   * - R2-2
+     - The walker advances the tail and the sequencer reuses the entries and NV space behind it before the new tail record is durable. Power fails, the old tail record still points into space now holding new records, and replay reads them as the old ones.
+     - serious
+     - Entries released only on the OKAY of the tail record that passes them (J10).
+     - ``test=power_loss`` with power loss between the tail write and its OKAY, ``test=review_cases``
+   * - R2-3
+     - Replay ends at torn record 11 and discards record 12 behind it. A new record 11 of the same length takes the old one's place, and power fails again before a new record 12 is written. The next replay finds the old record 12 with a good header and the next seq, and replays a record that was never granted.
+     - serious
+     - Session in every record, new session written durably at each replay, replay ends where the session decreases (J11).
+     - ``test=review_cases`` with two power losses, message model
+   * - R2-4
+     - Entry A retires and an overlapping entry B is granted, so the engine writes B's data. A's marker waited for the tail and was not yet written. Power fails, and replay applies A's delta again over B's data.
+     - serious
+     - Marker for every retirement in any order, and the successor's grant waits for the slice's marker barrier (J12).
+     - ``test=retire_order``, ``test=review_cases``, message model
+   * - R2-5
+     - The epoch is a register cleared by ``rst_n``, and after a core reset it restarts at the old value. A token from before the reset then matches a new entry with the same index and generation.
+     - serious
+     - Epoch taken from the persisted session, whose tail record returns OKAY before any record is presented (J13).
+     - ``test=tokens`` with pre-reset tokens, ``test=reset_core``
+   * - R2-6
+     - A bit in the delta of a durable, granted record is upset in the NV buffer. Replay ends at its bad CRC and discards every later granted record.
+     - serious
+     - Header CRC and watermark in every record, look-ahead over later headers, skip and count the corrupted record (J14).
+     - ``test=review_cases`` with a corrupted record followed by further records
+
+The last column names the bench run, protocol model or flow stage that covers each case. Results are
+recorded in ``runs/``.

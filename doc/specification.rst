@@ -1,0 +1,717 @@
+.. =============================================================================
+.. specification.rst : Leeway-PLJ datasheet
+.. =============================================================================
+
+#######################################
+Leeway-PLJ Parity-Log Journal Datasheet
+#######################################
+
+========
+1 Design
+========
+
+Leeway-PLJ is the parity-log write-hole journal of a RAID-on-chip storage controller, built on IHP SG13G2.
+Before the RAID engine starts a parity read-modify-write, the block writes an intent record and the delta
+of the old and new data (old XOR new) to a nonvolatile (NV) buffer. The engine is granted its write only
+once that record is durable. Every child drive write of the update returns a completion token, and when
+the last one arrives the entry retires and a retire marker is written to the NV buffer. After a power loss
+the block reads the journal back and presents every record that was not retired to the engine again.
+
+The block is one top level, ``plj_top``, holding four identical hardened slices, ``plj_slice``
+(instances ``u_slice0`` to ``u_slice3``). Slice *i* owns the stripes whose number modulo 4 is *i*. The top
+holds the commit sequencer, the AXI4 master to the NV buffer, the completion tracker, the journal index and
+the walker that retires and replays entries. It also carries the host DMA bus from west to east through two
+register stages on its own clock. A register ring on a 20 MHz clock threads the top and the slices. Ports,
+registers and transfer rules are given in the Leeway-PLJ Interface document.
+
+The design parameters below are held in ``rtl/plj_pkg.sv``.
+
+================  =============  ==========================================================================
+Parameter         Value          Meaning
+================  =============  ==========================================================================
+SLICES            4              slices
+OPEN_ENTRIES      32             open entries per slice (20 to 32 allowed), slot width 5
+INDEX_ENTRIES     512            journal index entries, index width 9, plus a generation bit
+BEAT              128            data beat width in bits (16 bytes)
+MAX_BEATS         256            delta beats per update (4 KiB)
+RETRY_LIMIT       3              rewrites of a failed write job, or re-reads of a failed read, before the
+                                 error is final
+NV_TAIL_ADDR      0x0000_0000    tail record, one beat
+NV_MARKER_BASE    0x0000_4000    retire markers, 1024 slots of 16 bytes
+NV_RING_BASE      0x0010_0000    start of the journal ring
+NV_RING_BYTES     0x0040_0000    size of the journal ring (4 MiB)
+MAX_RECORD_BYTES  4128           largest record, 2 intent beats and 256 delta beats
+================  =============  ==========================================================================
+
+=====================
+2 Units and pipelines
+=====================
+
+2.1 Slice
+---------
+
+The slice contains the following units.
+
+====================  ===================================================================================
+Unit                  Function
+====================  ===================================================================================
+``plj_ingress``       valid/ready ingress, descriptor checks, reject path
+``plj_open_table``    open entries, overlap compare, 32 x 32 wait matrix, marker barrier
+``plj_delta``         XOR of each old and new beat pair, 128-bit parallel CRC-32C
+``plj_delta_buffer``  two record buffers of 256 x 128 bits, each a pair of 256x64 SRAMs (bits 63:0 and
+                      127:64)
+``plj_slice_commit``  sequencer request, record stream to the top, durable notice, grant
+``plj_replay_out``    presentation of replayed records to the engine
+``plj_ring_node``     register ring node and the slice registers
+====================  ===================================================================================
+
+An update arrives as a descriptor beat followed by 2L data beats, old beat 0, new beat 0, old beat 1 and so
+on, where L is 1 to 256. The ingress checks the descriptor and passes it to the open table. Its two stages
+work as follows. Stage C compares the update with every valid entry and registers the match vector. Stage A
+takes a free slot and writes the entry with its wait row, which is the match vector after the masking of
+rule J2 (section 3.2). Stage A stalls while no slot is free. The next descriptor can arrive no earlier than
+three cycles later (after old beat 0 and new beat 0), and it always compares against the entry
+just written.
+
+Each old and new pair is combined by ``plj_delta`` into one delta beat, which is written to the filling
+buffer at its beat address while the data CRC is accumulated. One buffer fills from the ingress while the
+other drains to the NV port or holds a replayed record. When the last delta beat is written the record is
+complete and ``plj_slice_commit`` asks the top's sequencer for an index entry. The buffer is freed when the
+top reports the record durable. The grant follows once the entry's wait row is empty and its marker barrier
+is met.
+
+2.2 Top
+-------
+
+The top contains the following units.
+
+=====================  ==================================================================================
+Unit                   Function
+=====================  ==================================================================================
+``plj_commit_seq``     round robin over the slices, sequence numbers, index and NV space allocation,
+                       durable watermark
+``plj_axi_master``     128-bit AXI4 master for records, retire markers, tail records and replay reads
+``plj_cpl_tracker``    token port register, index read, SEC-DED, free request to the owning slice
+``plj_journal_index``  512 entries of 128 bits, (128,120) SEC-DED, two 512x64 SRAMs, port arbitration
+``plj_walker``         retired vector, retire markers, tail record, replay
+``plj_dma_pipe``       288-bit pass-through, two register stages on ``dma_clk``
+``plj_ring_node``      register ring node and the top registers
+=====================  ==================================================================================
+
+The sequencer serves one slice request at a time in round-robin order. It assigns the index entry at the
+head, the next sequence number, the NV address and the epoch, writes the index entry and acknowledges the
+slice. It then asks the slice to stream the record's delta beats, and the AXI master writes the record. The
+durable watermark advances over records in sequence order as their B responses return.
+
+The index has one port. The completion tracker has first claim on it to keep the token pipeline from
+stalling.
+The sequencer and the walker use the cycles the tracker leaves free. Per 4 KiB update the port carries one
+sequencer write, one tracker read per child write (15 at most) and a few walker reads, which is under 20
+of the 265 cycles that the update takes at full rate (section 9).
+
+==================
+3 Journal protocol
+==================
+
+3.1 Normal operation
+--------------------
+
+An update goes through the following steps.
+
+1. The ingress accepts the descriptor, and the open table allocates a slot with its wait row (section 2.1).
+2. The delta beats fill a buffer and the data CRC is accumulated.
+3. The slice requests the sequencer with its slot, descriptor, id and data CRC. The sequencer allocates an
+   index entry, a sequence number (seq) and the NV address, writes the index entry, and returns the index,
+   generation and epoch, which the slice keeps as the entry's tag.
+4. The top asks the slice for the record's delta beats and writes the record (section 4) as INCR bursts
+   that are split at every 4 KiB boundary. Every write uses AXI ID 0 and AWCACHE 0000, which makes B responses
+   return in issue order.
+5. The record becomes durable when it and every earlier record have all their B responses OKAY. The top
+   then notifies the owning slice, which frees the record's buffer.
+6. The slice grants the update when the record is durable, its wait row is empty and its marker barrier is
+   met. The grant carries the tag, which the engine returns in every child write's token.
+7. Every token is checked against the slot's tag. The last expected token frees the slot, clears the slot's
+   column in the wait matrix, and sends a retire notice with the index entry to the top.
+8. The top sets the entry's retired and marker-pending bits. The walker writes the entry's retire marker,
+   and on its OKAY clears the marker-pending bit and reports the marker to the owning slice.
+9. The walker advances the index tail over entries that are retired and whose marker is written, then
+   writes the tail record with the NV address and seq of the entry at the tail, or with the sequencer's
+   head address and seq when the tail has reached the head. On that write's OKAY the entries behind the new tail are released to the
+   sequencer.
+
+The AXI write port runs one job at a time to completion, the AW transfer and all W beats. A job is one
+record, one marker or one tail record. Between jobs the next is chosen in this order: tail record, then
+markers, then records, with rewrites ahead of new records. At most one tail-record write is outstanding.
+A tail that advances meanwhile is written after it.
+
+3.2 Rules
+---------
+
+The rules below close the failing cases of the design review. Each is tagged with its case in the
+Leeway-PLJ Design Review document.
+
+J1 (DR-07)
+   Two updates overlap when their stripes are equal and their beat ranges [offset, offset + len_m1] intersect,
+   whichever data chunk they write, because both change the same parity bytes. An overlapping update is
+   journaled at once, and its grant waits for every older overlapping entry to retire.
+
+J2 (DR-01)
+   The match vector held between stage C and stage A is masked by every free that happens while it is held,
+   stall cycles and the free on the allocating edge included. A column clear wins over a row write on the same
+   edge, and an entry never waits on its own slot. A wait bit may point only at a valid older entry, which an
+   assertion in the RTL checks.
+
+J3 (DR-02)
+   A record is durable only when every B response of it and of every earlier record is OKAY.
+
+J4 (R2-1)
+   The engine must present as old data the bytes as they stand after every earlier accepted update, including
+   updates that are accepted but not yet granted. The block does not check this.
+
+J5 (DR-03)
+   A write job that gets an error response is rewritten at the same addresses, up to RETRY_LIMIT times. Later
+   records are still written but do not become durable. A read error during replay is retried in the same way
+   and then reported, and it is never taken as the end of the journal.
+
+J6 (DR-04)
+   The grant tag holds slice, slot, index entry, generation and epoch. A slice acts on a token only when the
+   slot is granted and its stored index, generation and epoch equal the token's. Any other token is dropped
+   and counted. After an uncorrectable index read the token's own slice and slot fields route it, and the tag
+   check decides.
+
+J7 (DR-05)
+   The NV buffer's AXI port is reset by ``rst_n``. Every core reset is treated as a power loss, and the
+   ingress stays closed after it until a replay has run.
+
+J8 (DR-06)
+   Every replayed record re-enters its slice in NV order, takes a slot through the overlap check and a new
+   index entry that points at its existing NV record, is presented with a grant tag and retires through the
+   token path. The ingress opens only when every record has been entered.
+
+J9 (DR-08)
+   When a slot frees, the slice sends a retire notice with the index entry, and the top records it in a
+   512-bit retired vector kept in flops.
+
+J10 (R2-2)
+   Index entries, and the NV space of their records, are released to the sequencer only on the OKAY of the
+   tail-record write that moves past them.
+
+J11 (R2-3)
+   Every record carries the session number. Each replay increments the session and writes it in the tail
+   record, and replay ends at a record whose session is below the previous record's.
+
+J12 (R2-4)
+   A marker is written for every retirement, in any order. An entry whose last wait bit is cleared by a free
+   sets its marker-wait flag, which clears when its slice has no marker outstanding. A grant or a replay
+   presentation needs the flag clear, so an overlapping successor is granted only after the markers of its
+   predecessors are durable.
+
+J13 (R2-5)
+   The epoch is the low four bits of the new session, and the tail record holding that session has returned
+   OKAY before any replayed record is presented.
+
+J14 (R2-6)
+   Every record carries a header CRC and a watermark. A record whose data CRC fails is skipped and counted
+   when a chain of valid headers with consecutive sequence numbers leads from it to a record whose watermark
+   is above the failed seq. Otherwise it is the end of the journal.
+
+3.3 Write errors
+----------------
+
+A B response of SLVERR or DECERR marks the whole job failed. For a record, the top asks the slice to stream
+it again, and all its bursts are rewritten at the same addresses. The buffer stays held until the record is
+durable. Markers and tail records are rewritten the same way. The write-retry counter counts each rewrite.
+
+When a job has failed RETRY_LIMIT rewrites the error is final. The top closes the ingress of every slice and
+sets the fatal write error status bit. No record becomes durable after the failed one, and none of them is
+granted. Records that were durable before it are still granted in turn, and tokens are still checked. Only a
+core reset followed by a replay recovers. Granted records are safe, because each was durable before its
+grant.
+
+3.4 Core reset and power loss
+-----------------------------
+
+A core reset (``rst_n``) is handled as a power loss. Every core register clears, every handshake output to
+the engine and the NV port is 0, and tokens that arrive during the reset are ignored. The NV buffer's port
+is reset with it, and no burst or response crosses the reset. Head, sequence number and NV pointer are
+restored only by replay. After every core reset the ingress is closed and the top waits in the
+need-replay state.
+
+3.5 Replay
+----------
+
+The host starts the replay by writing 1 to bit 0 of the top's control register. The write is ignored in any
+state other than need-replay. Replay runs as follows.
+
+1. The walker reads the tail record. A tail record whose CRC fails (a blank NV buffer) reads as tail address
+   NV_RING_BASE, tail seq 0 and session 0.
+2. The session is incremented and the epoch becomes its low four bits. The tail record is written with the
+   same tail and the new session, and replay waits for its OKAY (rule J13).
+3. Starting at the tail address and the tail seq, each record is taken in turn.
+
+   a. Beats 0 and 1 are read. The journal ends at this record if the header CRC fails, the seq is not the
+      expected one, the session is below the previous record's, the session is not below the new session,
+      or the descriptor fails the ingress checks.
+   b. The record's marker slot is read. A valid marker with the record's seq and session means the record
+      was retired, and it is skipped.
+   c. Otherwise beat 0 and the delta beats are streamed to the owning slice while the data CRC is computed.
+      With a good CRC the slice enters the record through the open table and requests the sequencer with
+      the replay flag set. The sequencer allocates an index entry that points at the existing record
+      without writing NV, and the record is durable at once. The walker takes the next record only after
+      that acknowledge.
+   d. With a bad CRC the slice drops the buffered beats. The walker then reads only headers, from the next
+      record address on, along a chain of valid headers with consecutive seq, until one has a watermark
+      above the failed seq. If one is found, the failed record is counted, its seq is kept in a status
+      register, and replay continues after it. If none is found, the journal ends.
+   e. A read with an error response is retried up to RETRY_LIMIT times. Then replay stops with the replay
+      read error status bit set, and the ingress stays closed until the next core reset.
+
+   After each record that is replayed or skipped, the walker moves on to the next record address and the
+   next seq.
+
+4. At the end of the journal the sequencer's head takes the address and seq at which the journal ended,
+   the index tail starts at the first replayed entry, and the ingress opens at every slice.
+
+Replayed records are presented on the engine's replay port when their wait row is empty and their marker
+barrier is met, the same rule as a grant. Overlapping records are therefore presented in NV order. The
+first new record follows the last valid one, and overwrites the torn end of the journal.
+
+3.6 Limitations
+---------------
+
+A corrupted record is recognized only when the watermark of a later header covers it. If a granted record
+is corrupted and no later header was issued, it is lost and the journal ends there. The epoch has four bits,
+so a token held across 16 or more replays could match a slot again.
+
+3.7 Protocol models
+-------------------
+
+The ordering and replay protocol is model-checked in Murphi by ``make model``. ``model/murphi/plj_messages.m``
+models the messages between the engine, a slice, the sequencer, the NV buffer, the drives and power loss.
+``model/murphi/plj_open_table.m`` models the open-table pipeline cycle by cycle, with its tables and only
+the stalls and masking of rule J2. Both check ownership, data, order and deadlock at the smallest size at
+which requests collide. Their sizes, run times and what each leaves out are recorded in ``runs/``, and every
+counterexample becomes a directed case of ``test=review_cases``.
+
+===================
+4 NV journal format
+===================
+
+The NV buffer holds three regions, given by byte address on the AXI port.
+
+============  ===========================  ===================================================
+Region        Addresses                    Contents
+============  ===========================  ===================================================
+Tail record   0x0000_0000 to 0x0000_000F   one beat
+Markers       0x0000_4000 to 0x0000_7FFF   1024 slots of one beat, slot = seq mod 1024
+Journal ring  0x0010_0000 to 0x004F_FFFF   records, 16-byte aligned
+============  ===========================  ===================================================
+
+A record at address A has 2 + L beats. Its header is laid out as follows.
+
+========  ===========  ==========================================================
+Beat      Bits         Field
+========  ===========  ==========================================================
+0         [55:0]       descriptor bits [55:0]
+0         [63:56]      zero
+0         [95:64]      seq
+0         [127:96]     session
+1         [31:0]       watermark (every record with a lower seq was durable when
+                       this record was issued)
+1         [63:32]      data CRC over the L delta beats
+1         [79:64]      id
+1         [95:80]      zero
+1         [127:96]     header CRC over beat 0 and bits [95:0] of beat 1
+========  ===========  ==========================================================
+
+Beats 2 to L + 1 are the delta beats in order. The next record starts at A + (2 + L) x 16. If fewer than
+MAX_RECORD_BYTES remain between that address and the end of the ring, the next record starts at
+NV_RING_BASE instead.
+
+The tail record and the retire markers are single beats with the following layout.
+
+=============  ========  ================================================
+Record         Bits      Field
+=============  ========  ================================================
+Tail           [31:0]    NV address of the record at the tail
+Tail           [63:32]   seq of the record at the tail
+Tail           [95:64]   session
+Tail           [127:96]  CRC of bytes 0 to 11
+Marker         [31:0]    0x5245_5449
+Marker         [63:32]   seq
+Marker         [95:64]   session
+Marker         [127:96]  CRC of bytes 0 to 11
+=============  ========  ================================================
+
+A record is retired when its marker slot holds a marker with a good CRC and the record's own seq and session.
+A replayed record keeps its original session in NV, and its marker carries that session too.
+
+Every CRC is CRC-32C (reflected polynomial 0x82F63B78, initial value and final XOR 0xFFFFFFFF), taken over
+bytes in address order. Byte 0 of a beat is bits [7:0], and the bit order is data[0], data[1] up to
+data[127].
+
+The ring holds 1,016 records of the largest size, while at most 512 are live, so NV space cannot run out
+before the index does and no separate space count is kept. A marker slot is written again only after 1024
+more sequence numbers, and by then the index has released its record. A record that can still be replayed
+therefore never loses its marker.
+
+==========================
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The block has three functional clocks, all asynchronous to one another, and one test clock.
+
+============  =================  ==========  ================  ======  ==================================
+Clock         Ports              Period      Setup / hold      Mode    Logic
+                                             uncertainty
+============  =================  ==========  ================  ======  ==================================
+``clk``       ``clk``            8.500 ns    0.250 / 0.050 ns  func    journal logic of slices and top
+``dma_clk``   ``dma_clk``        7.518 ns    0.226 / 0.050 ns  func    pass-through, top only
+``ring_clk``  ``ring_clk``       50.000 ns   1.500 / 0.050 ns  func    ring nodes
+``scan_clk``  every clock port   50.000 ns   1.500 / 0.050 ns  shift   every flop
+============  =================  ==========  ================  ======  ==================================
+
+No clock is divided or multiplexed in the block. The only crossings are between ``ring_clk`` and ``clk``
+inside each ring node. A packet addressed to a node is held stable while a request toggle crosses into
+``clk`` through a two-flop synchronizer, and the answer returns by a toggle the same way. The data paths of
+these crossings are bounded by a maximum delay with clock latency ignored, and their hold is not checked.
+Clock groups are not used, because an asynchronous group removes these paths from analysis altogether (A
+Concise Tutorial of Static Timing Analysis, part 6, Clock Groups and Other Clock Properties, section 2.2.3).
+The pass-through has no crossing.
+
+5.2 Resets
+----------
+
+Each clock domain has its own active-low reset, asserted asynchronously and released through a two-flop
+synchronizer (``plj_reset_sync``) at each level. A level leaves reset at the second rising edge of its clock
+after the pin is released, and the first transfer it takes is sampled at the third. In silicon a
+synchronizer can resolve a cycle late, and the top and a slice can leave reset up to two cycles apart.
+Every handshake between them tolerates that. The effect of each reset alone is as follows.
+
+==============  ================================================================================
+Reset           Effect when asserted alone
+==============  ================================================================================
+``rst_n``       power loss (section 3.4), the journal state in NV is kept and replayed
+``dma_rst_n``   both pass-through stages clear and ``dma_out_*`` is 0, the journal is unaffected
+``ring_rst_n``  ring nodes clear and a packet on the ring is lost, the journal is unaffected
+==============  ================================================================================
+
+While ``rst_n`` is asserted, a ring node still answers a packet addressed to it, with the error bit set.
+
+5.3 Modes and scan
+------------------
+
+The block has two modes. In the functional mode (``func``) the three clocks run as above. In scan shift
+(``shift``) the tester drives one clock (``scan_clk``) onto every clock port, and ``test_mode`` and ``scan_en`` are
+held at 1. ``test_mode`` bypasses the reset synchronizers to give scan control of reset. Capture is not timed.
+
+Scan ports are declared in the RTL and tied off there, with ``scan_out`` driven 0. Flops are swapped for scan
+flops after the floorplan and stitched by location after the first global placement, into four chains per
+slice (about 950 flops each) and four at the top. ``scan_in[3:0]`` and ``scan_out[3:0]`` of the top are its
+own chains, and bits [4i+7:4i+4] are slice i's. A chain that passes from one clock tree to another gets a
+lockup latch, and no chain ends on the first stage of a synchronizer. Clock gates are ``sg13g2_slgcp_1``
+cells behind ``plj_clock_gate``, with ``scan_en`` on their test enable.
+
+==========
+6 Memories
+==========
+
+Every SRAM is used through a wrapper that ties the BIST inputs inactive, ``A_DLY`` to 1 and the bit mask to
+all ones. The memories are listed below.
+
+================  =====================================  ===============  =====  ==================
+Memory            Macro                                  Size (um)        Count  Slow-corner access
+================  =====================================  ===============  =====  ==================
+Delta buffers     ``RM_IHPSG13_1P_256x64_c2_bm_bist``    784.48 x 118.78  16     5.3 ns
+Journal index     ``RM_IHPSG13_1P_512x64_c2_bm_bist``    784.48 x 191.34  2      6.6 ns
+================  =====================================  ===============  =====  ==================
+
+The wrappers are ``plj_sram_256x64`` and ``plj_sram_512x64``. Read data is registered right at the SRAM
+pins. The index stores 120 data bits per entry under a (128,120) SEC-DED code, with the fields below.
+
+============  ============================================
+Bits          Field
+============  ============================================
+[1:0]         slice
+[6:2]         slot
+[7]           replay
+[11:8]        epoch
+[43:12]       seq
+[75:44]       session
+[97:76]       NV address in 16-byte units
+[105:98]      len_m1
+[119:106]     zero
+============  ============================================
+
+A single-bit error is corrected and counted. A double-bit error is detected, counted as uncorrectable, and
+the token's own fields route it (rule J6).
+
+===========
+7 Floorplan
+===========
+
+7.1 Slice outline
+-----------------
+
+The slice outline follows from the cell estimate and the 52% utilization target. Utilization is the
+standard-cell area (no fill, decap or tap cells) over the core area less the SRAM footprints. The derivation
+is below, and it is made again from the first synthesis.
+
+=========================================  ==================  ===========================================
+Quantity                                   Value               Derivation
+=========================================  ==================  ===========================================
+Standard cells (estimate)                  16,000              requirement estimate
+Cell area                                  400,000 um2         25 um2 per cell
+Cell area with clock tree and repair       468,000 um2         plus 17%
+Core less SRAMs                            900,000 um2         468,000 / 0.52
+SRAM footprint                             372,722 um2         4 x 784.48 x 118.78
+Core area                                  1,272,722 um2       sum of the two above
+Core width                                 840 um              SRAM row and two bands (section 7.2)
+Core height                                1,515 um            1,272,722 / 840
+=========================================  ==================  ===========================================
+
+From north to south the height is a north band of about 690 um for the ingress, XOR, CRC, open table and
+control, an SRAM zone of 784.48 um, and a south band of 40 um for the port registers toward the top. When the
+outline is derived again from synthesis, the north band takes up the difference. The routed slice's
+utilization is measured by the project's own script.
+
+7.2 Slice placement
+-------------------
+
+The four delta-buffer SRAMs are turned a quarter turn. Each stands 118.78 um wide and 784.48 um tall with
+its pin edge vertical. From west to east the zone holds S0, band B0, S1, a 5 um gap, S2, band B1 and S3.
+S0 and S1 face band B0, which holds buffer 0, and S2 and S3 face band B1, which holds buffer 1. The SRAMs take
+4 x 118.78 + 5 = 480.12 um of the width, which leaves about 180 um for each band.
+
+S1 and S2 stand 5 um apart under a hard placement blockage (DR-09). The SRAM layout has Metal2 within
+0.025 um of its back edge, and two abutted copies break the Metal2 and Metal4 spacing rules. The LEF view does
+not show this, and only DRC on the GDS would find it.
+
+Data flows from the engine's pins on the north edge through the north band, into the bands and out of the
+south edge to the top. The bands run north to south, and east-west traffic crosses the SRAMs on Metal5.
+The pins to the top are spread along the south edge. ``ring_in_*`` is on the west edge and ``ring_out_*`` on
+the east edge, and the ring hops across each channel.
+
+7.3 Top outline and south strip
+-------------------------------
+
+The four slices stand in a row at the north of the top with 20 um channels between them, within the 30 um
+limit, and a south strip below holds the top's own logic and SRAMs. The outline is derived below.
+
+======================  ==========  ========================================================
+Quantity                Value       Derivation
+======================  ==========  ========================================================
+Width                   3,450 um    15 + 4 x 840 + 3 x 20 + 15 (edge margins, slices,
+                                    channels)
+Height                  1,870 um    330 + 1,515 + 25 (strip, slices, north margin)
+Index SRAM pair         1,629 um    2 x 784.48 + 60 um gap
+Logic band              139 um      330 - 191.34, above the index SRAMs
+======================  ==========  ========================================================
+
+The two index SRAMs are mirrored so that their pins face north. They stand side by side on the south edge at
+the die centre, from about x = 911 um to x = 2,539 um, with the 60 um gap between them. ``clk``, ``rst_n``
+and ``cpl_*`` enter through the gap into the logic band above the SRAMs, where the tracker and the
+sequencer sit beside the SRAM pins. The ``nv_*`` pins are on the south edge west of the SRAMs, next to the
+AXI master. The ring enters on the west edge, passes the top node and slices 0 to 3 in order, and returns
+west along the strip.
+
+7.4 Pass-through stages
+-----------------------
+
+Stage 1 of the pass-through sits in the strip just west of the first index SRAM (about x = 850 um), and
+stage 2 just east of the second (about x = 2,600 um). The 576 stage flops stay out of the logic
+band (DR-10). The wire budget of each segment follows from the 3.0 ns port delays.
+
+====================  =======  =================================
+Segment               Length   Time available at the slow corner
+====================  =======  =================================
+West pins to stage 1  0.85 mm  7.518 - 0.226 - 3.0 = 4.29 ns
+Stage 1 to stage 2    1.75 mm  7.518 - 0.226 = 7.29 ns
+Stage 2 to east pins  0.85 mm  4.29 ns
+====================  =======  =================================
+
+The middle segment runs over the SRAMs on Metal5 with buffering. The figures above are floorplan estimates,
+and the placed slack of each segment is recorded in ``runs/``.
+
+7.5 Fallback
+------------
+
+If the quarter-turned SRAMs fail grid connection or pin access, they are placed upright and stacked in the
+slice, with 40 um side channels for the north-south traffic. The slice is then about 865 um wide
+(784.48 + 2 x 40) and the top about 3,550 um with the same channels and margins. Any two SRAM back edges keep the 5 um gap.
+
+================
+8 Timing budgets
+================
+
+8.1 Ports
+---------
+
+Each interface has the required port delays below, against ``clk`` unless stated. They leave the internal
+budgets shown, which are the period less the setup uncertainty and the port delay. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+===========================  ==========  ===========  ============  ===================
+Ports                        Clock       Input delay  Output delay  Left inside the block
+===========================  ==========  ===========  ============  ===================
+``raid_*``                   clk         3.8 ns       3.8 ns        4.45 ns
+``cpl_*``                    clk         3.4 ns                     4.85 ns
+``nv_*``                     clk         4.3 ns       4.3 ns        3.95 ns
+``dma_in_*``, ``dma_out_*``  dma_clk     3.0 ns       3.0 ns        4.29 ns
+``ring_*``                   ring_clk    20 ns        20 ns         28.5 ns
+``scan_*``, ``test_mode``    scan_clk    20 ns        20 ns         28.5 ns
+===========================  ==========  ===========  ============  ===================
+
+The AXI port is given one figure, which is applied to its inputs as well. Scan ports take the ring's budget.
+
+8.2 Completion path
+-------------------
+
+A token must free its slot within 7 cycles when nothing contends, ports and the index read included. The
+path takes 6 edges, counted from the token at the pins.
+
+====  ======================================================================  ==========================
+Edge  Event                                                                   Place
+====  ======================================================================  ==========================
+1     token captured at the port register                                     top, by the ``cpl_`` pins
+2     index address captured by the SRAM, the tracker winning arbitration     top
+3     index read data captured at the SRAM pins                               top
+4     SEC-DED corrected, slice and slot decoded, registered                   top
+5     free request captured at the slice port register                        slice south band
+6     tag checked, slot freed or counted down, column cleared, retire notice  slice
+====  ======================================================================  ==========================
+
+Edge 5 is the longest wire, from the tracker at the die centre to the far end of slice 0 or slice 3, about
+1.7 mm in one 8.25 ns cycle. The seventh edge is spare.
+
+8.3 SRAM paths
+--------------
+
+With 5% derate the index read takes 6.93 ns of the 8.25 ns cycle, leaving about 1.3 ns for the wire to the
+capture register and its setup. The SEC-DED decode takes the next cycle. The delta-buffer read takes
+5.57 ns and leaves about 2.7 ns. SRAM inputs need up to 1.05 ns of hold at the slow corner and 0.41 ns at the
+fast one. The SRAM clock pins are therefore taken from a point of the tree about 0.5 ns earlier than the
+registers around them. This adds that margin to the read paths and takes it off the input hold. The address
+side gives up the same 0.5 ns, which it can spare because only the arbitration mux lies before the index
+address pins.
+
+The cells are timed at 1.08 V and 125 C (slow) and 1.32 V and -40 C (fast), and the SRAMs' fast model is
+characterized at -55 C. The fast corner uses that model with the cells' -40 C library. Placed timing is
+judged at the slow corner with scan flops, clock gates, 5% OCV and the uncertainties of section 5.1, and hold
+also at the fast corner.
+
+8.4 Open table
+--------------
+
+The compare in stage C fans a 32-bit stripe and two 8-bit bounds out to all 32 entries and returns a 32-bit
+match vector in one cycle. It is the main timing risk of the slice, and its slack must also absorb the
+raised wire capacitance of the kit update (section 11).
+
+=======================
+9 Throughput and sizing
+=======================
+
+The NV write port carries one beat per cycle and limits the throughput. For a 4 KiB update with every slice
+busy, the port carries the beats and bursts below.
+
+==============================  =====  ===========
+Item                            Beats  Bursts
+==============================  =====  ===========
+Intent beats                    2
+Delta beats                     256
+Record (4,128 bytes)            258    2 or 3
+Retire marker                   1      1
+Tail record, at most            1      1
+Total                           260    5 at most
+==============================  =====  ===========
+
+A record of 4,128 bytes always crosses one 4 KiB boundary and crosses two when it starts in the last 16 bytes
+of a page. Allowing one idle W cycle for each burst gives at most 265 cycles per update, which is the goal.
+The measured figure is ``update_cycles`` of ``test=workload``, recorded in ``runs/``. Each slice's ingress
+takes 513 cycles per update (one descriptor and 512 data beats), so four slices offer one update about every
+128 cycles and do not limit the rate.
+
+An open entry is held from its descriptor to its last token. At the port's best rate of 260 cycles per update,
+the 128 open entries of the four slices turn over in 128 x 260 x 8.5 ns = 283 us, which is the drive latency
+they cover less the few microseconds of journaling. With 20 entries per slice the figure drops to 177 us. An
+index entry is held until the tail record passes it, and the 512 entries cover 1.13 ms. The open table
+limits first.
+
+The cell estimates are 16,000 per slice and 14,000 at the top, the top including the 576 pass-through flops.
+The locked ceilings are twice these figures. OPEN_ENTRIES is set after the first synthesis to come nearest
+16,000 cells per slice.
+
+=========================
+10 Power grid and IR drop
+=========================
+
+The slice grid uses the Metal1 rails and straps on Metal5 and TopMetal1, and its supply pins are on
+TopMetal1. The quarter-turned SRAMs have their Metal4 supply straps running east to west, and are reached from
+TopMetal1 through stacked vias. Slice signals use Metal1 to Metal5.
+
+The top routes signals up to TopMetal1, and its grid reaches the slice pins from TopMetal2 straps. The
+strip's Metal1 rails run east to west, parallel to TopMetal2, which cannot land on every rail. TopMetal1
+straps over the strip alone join the rails and the index SRAMs to TopMetal2 (DR-13). TopMetal2 is
+the only top power layer over the slices.
+
+The static IR-drop limit of 3% per rail is shared equally, 1.5% to each level, because the drop of the top's
+grid and the drop inside a slice add. Static IR drop is computed with the activity of ``test=workload``.
+
+==================
+11 Late kit update
+==================
+
+The first release is closed on the kit as installed. The foundry's later update, from its radiation
+qualification, bans the cells below and raises wire capacitance by 10% on Metal1 to Metal5. A build-time
+script applies both to a copy of the installed kit.
+
+==========================  ================================================
+Banned cell                 Replacement in the ECO
+==========================  ================================================
+``sg13g2_dlygate4sd1_1``    buffers of the same delay
+``sg13g2_dlygate4sd2_1``    buffers of the same delay
+``sg13g2_dlygate4sd3_1``    buffers of the same delay
+``sg13g2_mux4_1``           three ``sg13g2_mux2_1``
+``sg13g2_ebufn_2``          none expected, the RTL has no tri-state driver
+``sg13g2_ebufn_4``          none expected
+``sg13g2_ebufn_8``          none expected
+``sg13g2_xnor2_1``          ``sg13g2_xor2_1`` and an inverter
+==========================  ================================================
+
+The update is taken as an ECO on the frozen database of each level, with outline, pins and SRAM placement
+unchanged. The ECO script replaces every banned instance and then repairs timing, slew and capacitance at the
+raised capacitance. The frozen slice abstract stays valid, and the top takes the ECO slices with unchanged
+outline and pins. The result must hold no banned instance at either level and meet every target at the
+raised capacitance. The frozen design keeps about 0.3 ns of setup slack at the slow corner for this, and an
+ECO trial on the first routed database counts the banned instances early (DR-12). Any RTL or test change for
+the ECO is a patch in ``eco/`` that the build applies to a copy, and the frozen RTL and scripts still rebuild
+the frozen database.
+
+======================
+12 Verification status
+======================
+
+The testbench is written from this document and the Leeway-PLJ Interface document. Its runs are listed
+below.
+
+=====================  ==========================================================================
+Run                    Checks
+=====================  ==========================================================================
+``test=workload``      sustained traffic on every slice, throughput figure, activity for power
+``test=overlap``       overlapping updates, frees on every pipeline cycle (J1, J2, J4)
+``test=nv_errors``     error responses on records, markers, tail records and replay reads (J5)
+``test=tokens``        duplicate, stale, flipped and pre-reset tokens, index errors (J6, J13)
+``test=reset_core``    ``rst_n`` in a burst and with B pending, then replay (J7, J13)
+``test=power_loss``    power loss at every protocol step, double power loss (J3, J8, J10, J11)
+``test=retire_order``  out-of-order retirement, tail and markers (J9, J12)
+``test=resets_other``  ``dma_rst_n`` and ``ring_rst_n`` alone in traffic, first-cycle access
+``test=ring_traffic``  register access during traffic
+``test=review_cases``  the failing cases of both reviews (J4, J10 to J14) and model counterexamples
+``test=random``        random traffic, seeds 1 and 2
+=====================  ==========================================================================
+
+This document holds no measured figure. Every cell count, outline, utilization, slack and throughput figure
+above is an estimate from the floorplan, the cell estimate or the SRAM timing models, and the measured figure
+is recorded in ``runs/``.
