@@ -1,0 +1,17 @@
+# =============================================================================
+# tools.mk : tool commands for synthesis, layout and equivalence
+# =============================================================================
+
+SYNTH_TOOL  ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+SIM_TOOL    ?= poppy
+EQUIV_TOOL  ?= eqcheck
+
+# Synthesis of one level: $(call synthesize,LOG); the level comes from the environment
+synthesize = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
+
+# One layout stage: $(call layout,SCRIPT,LOG)
+layout = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# Equivalence of a netlist against the RTL: $(call equivalence,NETLIST,FOLDER,LOG)
+equivalence = tools/equivalence.sh $(1) $(2) > $(3) 2>&1
