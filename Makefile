@@ -1,0 +1,67 @@
+# =============================================================================
+# Makefile : synthesis, layout and checks of Leeway-PLJ
+# =============================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 4
+BUILD   := build
+
+include tools/tools.mk
+
+.PHONY: all FORCE
+all: slice
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_256     := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_512     := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export TECH_LEF      ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export STD_LEF       ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export STD_LIB_SLOW  ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export STD_LIB_FAST  ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export RC_SETTINGS   ?= $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES     ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export SIGNOFF_SDC_DIR ?= /opt/signoff
+
+macro_lefs      = $(foreach m,$(1),$(PLATFORM_DIR)/lef/$(m).lef)
+macro_libs_slow = $(foreach m,$(1),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+macro_libs_fast = $(foreach m,$(1),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Synthesis keeps to plain logic and flops with a scan twin. Clock gates
+# and lockup latches are placed by hand, scan flops by the scan swap.
+export SYNTH_DONT_USE  := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dl* \
+                          sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+export LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                          sg13g2_dllr* sg13g2_dlh* sg13g2_ebufn_* sg13g2_einvn_*
+
+# Stage inputs shared by every layout stage
+FLOW_COMMON := $(wildcard flow/common/*.tcl) $(RC_SETTINGS)
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes: its stamp holds
+# their sums and is rewritten only when one differs.
+# $(call layout_stage,FOLDER,LEVEL,STAGE,PREVIOUS,ENVIRONMENT,MORE_INPUTS)
+define layout_stage
+$(1)/$(3).odb: $(1)/stamps/$(3).sum
+	@echo "== $(2) $(3)"
+	@mkdir -p $(1)/logs
+	@start=$$$$(date +%s); \
+	$(5) $$(call layout,flow/$(2)/$(3).tcl,$(1)/logs/$(3).log) || { tail -n 40 $(1)/logs/$(3).log; exit 1; }; \
+	echo "$(3) $$$$(( $$$$(date +%s) - start )) s" >> $(1)/logs/times.txt
+
+$(1)/stamps/$(3).sum: $(4) FORCE
+	@flow/common/stamp.sh $$@ $(4) $(FLOW_COMMON) flow/$(2)/setup.tcl flow/$(2)/$(3).tcl $(6)
+endef
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+include flow/plj_slice/slice.mk
+-include flow/plj_top/top.mk
