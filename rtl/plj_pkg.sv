@@ -6,7 +6,7 @@ package plj_pkg;
 
   // Sizes
   localparam int SLICES        = 4;
-  localparam int OPEN_ENTRIES  = 32;
+  localparam int OPEN_ENTRIES  = 22;
   localparam int SLOT_W        = 5;
   localparam int INDEX_ENTRIES = 512;
   localparam int INDEX_W       = 9;

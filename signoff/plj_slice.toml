@@ -1,0 +1,104 @@
+# =============================================================================
+# plj_slice.toml : sign-off configuration of the hardened slice
+# =============================================================================
+
+include = "signoff/plj_slice.limits.toml"
+design  = "designs/plj_slice.json"
+
+[files]
+synth = "build/plj_slice/synth/plj_slice.v"
+def   = "build/plj_slice/final.def"
+gds   = "build/plj_slice/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/plj_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/plj_slice_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Port budgets of the slice
+# -----------------------------------------------------------------------------
+# RAID engine ports: the top's 3.8 ns plus 0.2 ns that the top keeps for its
+# own wires. Every port is driven by sg13g2_buf_4 and loaded with 20 fF.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [20.0, 20.0]
+output_ns = [20.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# Ports toward the top are registered on both sides: half a period each
+[[timing.port]]
+name      = "seq_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name      = "cpl_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name      = "rp_in_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name     = "slice_id*"
+modes    = ["func"]
+input_ns = [0.0, 4.25]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+# Register ring, 20 MHz
+[[timing.port]]
+name      = "ring_*"
+modes     = ["func"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "ring_rst_n"]
+reason = "resets are asserted asynchronously and released through two-flop synchronizers"
