@@ -65,3 +65,26 @@ endef
 # -----------------------------------------------------------------------------
 include flow/plj_slice/slice.mk
 -include flow/plj_top/top.mk
+
+# -----------------------------------------------------------------------------
+# Project checks
+# -----------------------------------------------------------------------------
+.PHONY: xcheck floorplan-check test-checks model
+
+# No control output unknown after reset, in four-state simulation
+xcheck:
+	SIM_CMD="$(sim_four_state)" scripts/xcheck.sh
+
+# Placed slice against the floorplan and scan targets
+floorplan-check: $(BUILD)/plj_slice/place.odb
+	python3 scripts/check_floorplan.py slice $(BUILD)/plj_slice/place.def
+
+# Each project check fails on its planted bad input
+test-checks:
+	scripts/test_check_floorplan.sh
+	SIM_CMD="$(sim_four_state)" scripts/test_xcheck.sh
+	tests/cases/kit_update_check.sh
+
+# Protocol models (outside CI)
+model:
+	bash model/murphi/run.sh $(BUILD)/model
