@@ -15,3 +15,6 @@ layout = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2
 
 # Equivalence of a netlist against the RTL: $(call equivalence,NETLIST,FOLDER,LOG)
 equivalence = tools/equivalence.sh $(1) $(2) > $(3) 2>&1
+
+# Four-state simulation of a bench whose file list is given with -f
+sim_four_state = $(SIM_TOOL) sim --seed 1 --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
