@@ -1,0 +1,266 @@
+# =============================================================================
+# floorplan.tcl : die, slices, index SRAMs, pins and keep-outs
+# =============================================================================
+
+source flow/plj_top/setup.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(STD_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc on_grid {value pitch} {
+  expr {ceil($value / $pitch - 1e-6) * $pitch}
+}
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+# Slice i is found by the last number in its instance name
+set slices {}
+set srams  {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $slice_cell} {
+    regexp {(\d+)\D*$} [$inst getName] -> number
+    lappend slices [list $number $inst]
+  } elseif {$master eq $index_sram} {
+    lappend srams [list [$inst getName] $inst]
+  }
+}
+if {[llength $slices] != 4 || [llength $srams] != 2} {
+  error "floorplan: expected 4 slices and 2 index SRAMs, found [llength $slices] and [llength $srams]"
+}
+set slices [lsort -integer -index 0 $slices]
+set srams  [lsort -dictionary -index 0 $srams]
+
+set slice_master [$db findMaster $slice_cell]
+set sram_master  [$db findMaster $index_sram]
+set slice_width  [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set sram_width   [microns [$sram_master getWidth]]
+set sram_height  [microns [$sram_master getHeight]]
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+# West to east: margin, four slices with channels between them, margin. The
+# margins are as wide as the channels, so that the supply straps of the
+# channels repeat in the margins. The north band holds the buffers of the
+# RAID ports over the slices. The strip under the slices holds the top's own
+# logic and the index SRAMs, and its height follows from the cell area.
+set site_width  0.48
+set row_height  3.78
+set channel     20.0
+set edge_margin $channel
+set north_band  [on_grid 20.0 $row_height]
+set sram_gap    60.0
+set sram_halo   10.0
+set pin_halo    15.0
+
+set die_width [on_grid [expr {2 * $edge_margin + 4 * $slice_width + 3 * $channel}] $site_width]
+
+# Cell area as placed: scan twins, then 17% for the clock tree and repair.
+# The strip is sized for 42% cell use, well under the slice's 52%, because
+# every east-west bus of the top runs through it.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[dict exists $scan_flops [$master getName]]} {
+    set twin [$db findMaster [dict get $scan_flops [$master getName]]]
+    set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set growth      1.17
+set utilization 0.42
+set row_area    [expr {$cell_area * $growth / $utilization}]
+
+# Row area of the strip is its full width less the SRAMs and their keep-out,
+# plus the north band
+set sram_keepout [expr {2 * ($sram_width + 2 * $sram_halo) * ($sram_height + $pin_halo)}]
+set band_area    [expr {($die_width - 2 * $edge_margin) * $north_band}]
+set strip_height [expr {($row_area - $band_area + $sram_keepout) / $die_width}]
+set strip_height [on_grid [expr {max($strip_height, $sram_height + $pin_halo + 120.0)}] $row_height]
+set die_height   [on_grid [expr {$strip_height + $slice_height + $north_band}] $row_height]
+
+puts [format "floorplan: cells %.0f um2 with scan, %.0f um2 of rows at %.0f%%" \
+  $cell_area $row_area [expr {100 * $utilization}]]
+puts [format "floorplan: slice %.2f x %.2f um, strip %.2f um, die %.2f x %.2f um" \
+  $slice_width $slice_height $strip_height $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+make_routing_tracks
+
+# =============================================================================
+# Slices
+# =============================================================================
+
+set slice_left {}
+foreach entry $slices {
+  lassign $entry number inst
+  set x [on_grid [expr {$edge_margin + $number * ($slice_width + $channel)}] $site_width]
+  lappend slice_left $x
+  place_macro -macro_name [$inst getName] -location [list $x $strip_height] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# =============================================================================
+# Index SRAMs
+# =============================================================================
+
+# Mirrored so their pins face north, side by side at the die centre with a
+# gap through which the clock, reset and tokens enter
+set die_centre [expr {$die_width / 2.0}]
+set sram_west  [on_grid [expr {$die_centre - $sram_gap / 2.0 - $sram_width}] $site_width]
+set sram_east  [on_grid [expr {$die_centre + $sram_gap / 2.0}] $site_width]
+foreach entry $srams x [list $sram_west $sram_east] {
+  place_macro -macro_name [lindex $entry 0] -location [list $x 0] -orientation MX -exact
+  [lindex $entry 1] setPlacementStatus FIRM
+}
+set sram_west_end [expr {$sram_west + $sram_width}]
+set sram_east_end [expr {$sram_east + $sram_width}]
+
+# =============================================================================
+# Rows and keep-outs
+# =============================================================================
+
+# Rows stop short of the slices, and the narrow pieces left in the margins
+# and channels beside them are dropped, as no strap reaches their rails
+cut_rows -halo_width_x 2 -halo_width_y 6 -row_min_width 30
+
+# Keep-out around the index SRAMs, deeper on the pin side
+foreach x [list $sram_west $sram_east] {
+  create_blockage -region [list [expr {$x - $sram_halo}] 0 \
+                                [expr {$x + $sram_width + $sram_halo}] [expr {$sram_height + $pin_halo}]]
+}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# Each RAID port stands right above the slice pin that it feeds
+set north_pins 0
+foreach bterm [$block getBTerms] {
+  if {![string match raid_* [$bterm getName]]} continue
+  set target ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $slice_cell} {
+      set target $iterm
+    }
+  }
+  if {$target eq ""} {
+    error "floorplan: [$bterm getName] reaches no slice"
+  }
+  set box [$target getBBox]
+  set x [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $track_pitch_x) * $track_pitch_x}]
+  place_pin -pin_name [$bterm getName] -layer Metal2 -location [list $x $die_height] -pin_size {0.3 1.0} \
+    -force_to_die_boundary
+  incr north_pins
+}
+puts "floorplan: $north_pins RAID pins over their slices"
+
+# South edge: NV port west of the SRAMs, clock, reset and tokens through the
+# gap, scan east of the SRAMs
+set_io_pin_constraint -pin_names [get_ports nv_*] \
+  -region bottom:$edge_margin-[expr {$sram_west - $sram_halo}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n cpl_*}] \
+  -region bottom:[expr {$sram_west_end + 5}]-[expr {$sram_east - 5}]
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
+  -region bottom:[expr {$sram_east_end + $sram_halo}]-[expr {$die_width - $edge_margin}]
+
+# West and east edges along the strip
+set_io_pin_constraint -pin_names [get_ports {dma_in_* dma_clk dma_rst_n ring_*}] \
+  -region left:5-[expr {$strip_height - 5}]
+set_io_pin_constraint -pin_names [get_ports dma_out_*] \
+  -region right:5-[expr {$strip_height - 5}]
+
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 5 \
+  -min_distance 1 -min_distance_in_tracks
+
+# =============================================================================
+# Pass-through stages
+# =============================================================================
+
+# The two register banks of the pass-through stand just west of the first
+# SRAM and just east of the second. The middle segment crosses over the SRAMs
+# in a full cycle, and each end segment has what the port delays leave.
+proc registers_from {net direction depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$direction eq "load" && ![$iterm isInputSignal]} continue
+    if {$direction eq "driver" && ![$iterm isOutputSignal]} continue
+    if {[[$inst getMaster] isSequential]} {
+      if {$direction eq "driver" || [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$depth > 0 && [llength [$inst getITerms]] <= 4} {
+      foreach other [$inst getITerms] {
+        set onward [expr {$direction eq "load" ? [$other isOutputSignal] : [$other isInputSignal]}]
+        if {$onward && [$other getNet] ne "NULL"} {
+          lappend found {*}[registers_from [$other getNet] $direction [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set stage_one {}
+set stage_two {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL"} continue
+  if {[string match dma_in_* [$bterm getName]]} {
+    lappend stage_one {*}[registers_from [$bterm getNet] load 3]
+  } elseif {[string match dma_out_* [$bterm getName]]} {
+    lappend stage_two {*}[registers_from [$bterm getNet] driver 3]
+  }
+}
+set stage_one [lsort -unique $stage_one]
+set stage_two [lsort -unique $stage_two]
+if {[llength $stage_one] != 288 || [llength $stage_two] != 288} {
+  error "floorplan: pass-through stages of [llength $stage_one] and [llength $stage_two] registers, not 288"
+}
+
+set stage_width 110.0
+set regions [list \
+  pass_stage_one $stage_one [expr {$sram_west - $sram_halo - $stage_width}] [expr {$sram_west - $sram_halo}] \
+  pass_stage_two $stage_two [expr {$sram_east_end + $sram_halo}] [expr {$sram_east_end + $sram_halo + $stage_width}]]
+foreach {name members left right} $regions {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] 0 [expr {round($right * $dbu)}] [expr {round($strip_height * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %s of %d registers at x %.0f to %.0f um" $name [llength $members] $left $right]
+}
+
+# The north band is kept for the RAID port buffers alone, which join its
+# group once they exist
+set band [odb::dbRegion_create $block north_band]
+$band setRegionType EXCLUSIVE
+odb::dbBox_create $band 0 [expr {round(($strip_height + $slice_height) * $dbu)}] \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+odb::dbGroup_create $band north_band
+
+save_stage floorplan

@@ -1,0 +1,25 @@
+# =============================================================================
+# scan_swap.tcl : the top's flops become scan flops
+# =============================================================================
+
+source flow/plj_top/setup.tcl
+load_stage floorplan
+
+set block [ord::get_db_block]
+
+# The swap makes each flop anew, so the pass-through groups are filled again
+# by name afterwards
+set members {}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    lappend members [$group getName] [$inst getName]
+  }
+}
+
+scan_swap scan_en
+
+foreach {group name} $members {
+  [$block findGroup $group] addInst [$block findInst $name]
+}
+
+save_stage scan_swap

@@ -1,0 +1,142 @@
+# =============================================================================
+# top.mk : slice abstract and top stages from synthesis to placement
+# =============================================================================
+
+T := $(BUILD)/plj_top
+A := $(BUILD)/plj_slice/abstract
+
+ifneq ($(wildcard designs/plj_top.json),)
+TOP_RTL ?= $(shell jq -r '.files[]' designs/plj_top.json)
+else
+TOP_RTL ?= rtl/plj_pkg.sv $(filter-out rtl/plj_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# Slice views come from its placed database until the routed one exists
+SLICE_ABSTRACT_DB ?= $(BUILD)/plj_slice/place.odb
+STD_LIB_TYP       ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+macro_libs_typ     = $(foreach m,$(1),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+TOP_MACRO_LEFS      := $(call macro_lefs,$(SRAM_512)) $(A)/plj_slice.lef
+TOP_MACRO_LIBS_SLOW := $(call macro_libs_slow,$(SRAM_512)) $(A)/plj_slice_slow.lib
+TOP_MACRO_LIBS_FAST := $(call macro_libs_fast,$(SRAM_512)) $(A)/plj_slice_fast.lib
+TOP_SDC             := constraints/plj_top_func.sdc constraints/plj_top_shift.sdc
+TOP_VIEWS           := $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS_SLOW) $(TOP_MACRO_LIBS_FAST)
+
+TOP_ENV := RESULTS=$(T) NETLIST=$(T)/synth/plj_top.v \
+  SDC_FUNC=constraints/plj_top_func.sdc SDC_SHIFT=constraints/plj_top_shift.sdc \
+  MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS_SLOW)" \
+  MACRO_LIBS_FAST="$(TOP_MACRO_LIBS_FAST)" THREADS=$(THREADS) LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
+
+.PHONY: top top-synth top-floorplan top-place top-report top-check slice-abstract top-early
+
+top: top-report
+top-synth: $(T)/synth/plj_top.v
+top-floorplan: $(T)/pdn.odb
+top-place: $(T)/place.odb
+slice-abstract: $(A)/plj_slice.lef $(A)/plj_slice_slow.lib $(A)/plj_slice_fast.lib $(A)/plj_slice_typ.lib
+
+# -----------------------------------------------------------------------------
+# Slice abstract
+# -----------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own, with that
+# corner alone loaded. The LEF comes with the slow corner's session.
+# $(call slice_view,CORNER,LIBRARIES,MORE_TARGETS)
+define slice_view
+$(A)/plj_slice_$(1).lib $(3) &: $(A)/stamps/$(1).sum
+	@echo "== plj_slice abstract, $(1) corner"
+	@mkdir -p $(A)/logs
+	@ABSTRACT_CORNER=$(1) ABSTRACT_DIR=$(A) ABSTRACT_DB=$(SLICE_ABSTRACT_DB) \
+	ABSTRACT_SDC=constraints/plj_slice_func.sdc ABSTRACT_RC=$(RC_SETTINGS) ABSTRACT_LIBS="$(2)" \
+	ABSTRACT_LEF=$(3) $$(call layout,flow/plj_slice/abstract.tcl,$(A)/logs/$(1).log) \
+	  || { tail -n 40 $(A)/logs/$(1).log; exit 1; }
+
+$(A)/stamps/$(1).sum: $(SLICE_ABSTRACT_DB) FORCE
+	@flow/common/stamp.sh $$@ $(SLICE_ABSTRACT_DB) flow/plj_slice/abstract.tcl constraints/plj_slice_func.sdc \
+	  $(RC_SETTINGS) $(2)
+endef
+
+$(eval $(call slice_view,slow,$(STD_LIB_SLOW) $(call macro_libs_slow,$(SRAM_256)),$(A)/plj_slice.lef))
+$(eval $(call slice_view,fast,$(STD_LIB_FAST) $(call macro_libs_fast,$(SRAM_256)),))
+$(eval $(call slice_view,typ,$(STD_LIB_TYP) $(call macro_libs_typ,$(SRAM_256)),))
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The slice's Liberty cell takes the place of its RTL, so the top is built
+# around four hardened slices.
+$(T)/synth/plj_top.v: $(T)/stamps/synth.sum
+	@echo "== plj_top synthesis"
+	@mkdir -p $(T)/synth $(T)/logs
+	@start=$$(date +%s); \
+	TOP=plj_top SYNTH_DIR=$(T)/synth RTL_FILES="$(TOP_RTL)" SDC_FUNC=constraints/plj_top_func.sdc \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS_SLOW)" \
+	DONT_USE="$(SYNTH_DONT_USE)" THREADS=$(THREADS) \
+	$(call synthesize,$(T)/logs/synth.log) || { tail -n 40 $(T)/logs/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(T)/logs/times.txt
+	@TOP=plj_top SYNTH_DIR=$(T)/synth RTL_FILES="$(TOP_RTL)" SDC_FUNC=constraints/plj_top_func.sdc \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS_SLOW)" \
+	DONT_USE="$(SYNTH_DONT_USE)" THREADS=$(THREADS) BY_MODULE=1 \
+	$(call synthesize,$(T)/logs/synth_by_module.log) || { tail -n 20 $(T)/logs/synth_by_module.log; exit 1; }
+	@tools/cell_counts.sh $(T)/synth/cell_usage_by_module.rpt > $(T)/synth/cells_by_module.txt
+	@grep "\\[FLOW-040\\]" $(T)/logs/synth.log | cut -c1-120
+
+$(T)/stamps/synth.sum: $(TOP_RTL) $(TOP_VIEWS) FORCE
+	@flow/common/stamp.sh $@ $(TOP_RTL) constraints/plj_top_func.sdc tools/synth.tcl \
+	  $(STD_LIB_SLOW) $(TOP_MACRO_LIBS_SLOW) $(TOP_MACRO_LEFS) "set:DONT_USE=$(SYNTH_DONT_USE)"
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+$(eval $(call layout_stage,$(T),plj_top,floorplan,$(T)/synth/plj_top.v,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call layout_stage,$(T),plj_top,scan_swap,$(T)/floorplan.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call layout_stage,$(T),plj_top,pdn,$(T)/scan_swap.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call layout_stage,$(T),plj_top,global_place,$(T)/pdn.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call layout_stage,$(T),plj_top,scan_stitch,$(T)/global_place.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call layout_stage,$(T),plj_top,place,$(T)/scan_stitch.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
+
+# Placed timing of both modes at the slow corner, the pass-through segments
+# and a routing estimate of the strip
+top-report: $(T)/place.odb
+	@echo "== plj_top placed reports"
+	@for mode in func shift; do \
+	  REPORT_MODE=$$mode $(TOP_ENV) $(call layout,flow/plj_top/report.tcl,$(T)/logs/report_$$mode.log) \
+	    || { tail -n 20 $(T)/logs/report_$$mode.log; exit 1; }; \
+	  grep "^place_$$mode:" $(T)/logs/report_$$mode.log | grep -v "^place_$$mode:   "; \
+	done
+
+# -----------------------------------------------------------------------------
+# Checks for CI
+# -----------------------------------------------------------------------------
+top-check: $(T)/scan_stitch.odb
+	@echo "== plj_top checks"
+	@for mode in func shift; do \
+	  CHECK_MODE=$$mode $(TOP_ENV) $(call layout,flow/plj_top/check.tcl,$(T)/logs/check_$$mode.log); \
+	  status=$$?; grep "^check:" $(T)/logs/check_$$mode.log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(T)/logs/check_$$mode.log; exit 1; fi; \
+	done
+
+top-early: $(T)/scan_stitch.odb
+	signoff run signoff/plj_top.toml --early $(T)/scan_stitch.def
+
+# -----------------------------------------------------------------------------
+# Late kit update
+# -----------------------------------------------------------------------------
+# The ECO runs on a copy of the installed platform with the banned cells
+# removed and the wire capacitance of Metal1 to Metal5 raised.
+KIT_SOURCE  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_UPDATED := $(BUILD)/kit/ihp-sg13g2
+
+.PHONY: kit-update test-kit-update
+
+kit-update: $(BUILD)/kit/updated.log
+
+$(BUILD)/kit/updated.log: $(BUILD)/kit/stamps/update.sum
+	@echo "== kit update"
+	@python3 scripts/kit_update.py --platform $(KIT_SOURCE) --out $(KIT_UPDATED) > $@.next 2>&1; status=$$?; \
+	cat $@.next; if [ $$status -ne 0 ]; then rm -f $@.next; exit 1; fi; mv $@.next $@
+
+$(BUILD)/kit/stamps/update.sum: FORCE
+	@flow/common/stamp.sh $@ scripts/kit_update.py "set:KIT_SOURCE=$(KIT_SOURCE)"
+
+test-kit-update:
+	@PLATFORM_DIR=$(KIT_SOURCE) sh tests/cases/kit_update_check.sh
