@@ -3,6 +3,7 @@
 # =============================================================================
 
 SHELL   := /bin/bash
+.DELETE_ON_ERROR:
 THREADS ?= 4
 BUILD   := build
 
@@ -88,3 +89,10 @@ test-checks:
 # Protocol models (outside CI)
 model:
 	bash model/murphi/run.sh $(BUILD)/model
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	scripts/ci.sh
