@@ -30,8 +30,8 @@ The cases of the first review are listed below.
    * - DR-01
      - An update to stripe 8 is compared while slot 5 holds an older update to the same stripe, so match bit 5 is registered. The last token of slot 5 frees it on the next edge, before the new row is written. The new entry then waits on a slot that is gone, or on itself if it takes slot 5, and is never granted. The tail stops and every slice stalls.
      - serious
-     - Match vector masked by every free while it is held, column clear wins over a row write, no entry waits on itself (J2).
-     - open-table model, ``test=overlap`` with the last token on the compare, allocate and stall cycles, RTL assertion
+     - Match vector masked by every free while it is held, column clear wins over a row write, no entry waits on itself (J2). A free is now the release of a retiring slot by its marker-done (J12), and the masking applies to it.
+     - open-table model, ``test=overlap`` with the marker-done on the compare, allocate and stall cycles, RTL assertion
    * - DR-02
      - Two records from different slices are written with different AXI IDs. The later one is answered first and granted. Power fails with the earlier record torn, replay stops there, and the granted record is never replayed.
      - serious
@@ -65,7 +65,7 @@ The cases of the first review are listed below.
    * - DR-08
      - The slot count is kept in the slice, and the top never learns which token is the last. The tail stays put and the index fills after 511 more records.
      - moderate
-     - Retire notice with the index entry on every free, retired vector in flops at the top (J9).
+     - Retire notice with the index entry at every last token, marker-pending and retired vectors in flops at the top (J9).
      - ``test=retire_order``
    * - DR-09
      - S1 and S2 placed back to back put Metal2 shapes 0.05 um apart (1,288 pairs under the 0.21 um rule) and Metal4 straps too close. The LEF does not show it, and only DRC on the GDS fails.
@@ -126,7 +126,7 @@ The cases of the second review are listed below.
    * - R2-4
      - Entry A retires and an overlapping entry B is granted, so the engine writes B's data. A's marker waited for the tail and was not yet written. Power fails, and replay applies A's delta again over B's data.
      - serious
-     - Marker for every retirement in any order, and the successor's grant waits for the slice's marker barrier (J12).
+     - Retiring guard (J12). The last token moves the slot to a retiring state, in which it still takes part in the overlap compare and keeps its wait column. The slot frees only when its marker is durable, so an overlapping successor is granted after that marker, whether it arrived before or after the last token. This replaces a per-slice marker barrier, which did not hold a successor that arrived after its predecessor's last token.
      - ``test=retire_order``, ``test=review_cases``, message model
    * - R2-5
      - The epoch is a register cleared by ``rst_n``, and after a core reset it restarts at the old value. A token from before the reset then matches a new entry with the same index and generation.

@@ -12,8 +12,9 @@ Leeway-PLJ Integration Notes
 
 The controller carries one instance of ``plj_top``. It connects to the RAID engine on its north edge, to the
 NV buffer and the drive completion path on its south edge, to the host DMA bus on its west and east edges,
-and to the register ring on its west edge. Port timing is given in the Leeway-PLJ Parity-Log Journal
-Datasheet, section 8.1, and the transfer rules in the Leeway-PLJ Interface document.
+and to the register ring on its west edge. Its outline is derived in the Leeway-PLJ Parity-Log Journal
+Datasheet, section 7.3, port timing is given in section 8.1 of the same document, and the transfer rules in
+the Leeway-PLJ Interface document.
 
 ===========
 2 NV buffer
@@ -45,13 +46,19 @@ children field. Bits [31:21] of the token are ignored. A repeated token while th
 would count down the slot wrongly, and is not detected. Tokens enter on ``cpl_valid`` and ``cpl_token``, at
 most one per cycle and without a ready, so the chip must merge the drives' tokens upstream.
 
+An update that overlaps an older one is granted only after the older one's last token and the durable write
+of its retire marker. The engine must therefore return every token of a granted update without waiting for a
+later grant. A slot stays in use from the descriptor until its marker is durable, and the drive latency that
+the open entries cover at full rate is given in the datasheet, section 9. Longer token latency holds the
+ingress ready low and lowers the throughput, but does not affect the journal.
+
 3.2 Old data of overlapping updates
 -----------------------------------
 
 The engine must present as old data the bytes as they stand after every earlier accepted update, including
-updates that are accepted but not yet granted (R2-1). For example, if update A writes beats 0 to 3 of
-stripe 8 and is accepted but not granted, an update B to beats 2 to 5 of stripe 8 must carry as its old
-beats 2 and 3 the new data of A. The block keeps only the deltas, not the data, and does not check this. A delta formed
+updates that are accepted but not yet granted (R2-1). For example, if update A writes beats 0 to 3 of stripe
+8 and is accepted but not granted, an update B to beats 2 to 5 of stripe 8 must carry as its old beats 2 and
+3 the new data of A. The block keeps only the deltas, not the data, and does not check this. A delta formed
 against stale data would give wrong parity when both records are replayed.
 
 3.3 Replay
@@ -94,20 +101,20 @@ Ports                                     Edge
 ===================
 
 The chip must provide three free-running clocks, ``clk``, ``dma_clk`` and ``ring_clk``, with no required
-phase relation and the periods of the datasheet, section 5.1. Each has its own active-low reset, which may be asserted
-asynchronously and is released inside the block through a two-flop synchronizer at each level. Each reset
-may be asserted alone. A DMA or ring reset leaves the journal running, and a core reset must be followed by a
-replay (section 4). The block contains no clock mux or divider.
+phase relation and the periods of the datasheet, section 5.1. Each has its own active-low reset, which may be
+asserted asynchronously and is released inside the block through a two-flop synchronizer at each level. Each
+reset may be asserted alone. A DMA or ring reset leaves the journal running, and a core reset must be
+followed by a replay (section 4). The block contains no clock mux or divider.
 
 ======
 7 Scan
 ======
 
-In scan shift the tester drives one clock, at the ring clock's period, onto ``clk``, ``dma_clk`` and ``ring_clk`` and holds
-``test_mode`` and ``scan_en`` at 1. ``test_mode`` then takes the resets straight from their pins. The
-block has 20 chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` for the top and bits [4i+7:4i+4] for slice i.
-``scan_out`` is 0 in the RTL and is driven once the chains are stitched in the layout. In functional mode
-``test_mode`` and ``scan_en`` must be 0.
+In scan shift the tester drives one clock, at the ring clock's period, onto ``clk``, ``dma_clk`` and
+``ring_clk`` and holds ``test_mode`` and ``scan_en`` at 1. ``test_mode`` then takes the resets straight from
+their pins. The block has 20 chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` for the top and bits [4i+7:4i+4]
+for slice i. ``scan_out`` is 0 in the RTL and is driven once the chains are stitched in the layout. In
+functional mode ``test_mode`` and ``scan_en`` must be 0.
 
 ==============================
 8 Slice abstract and pin order

@@ -124,7 +124,8 @@ Port                 Dir  Width  Clock     Description
 ===================  ===  =====  ========  ===============================================
 
 The ports toward the top are all on ``clk``. Every output among them is driven by a register, and every
-input is registered at the slice port before use. They are listed below.
+input except ``seq_data_ready`` is registered at the slice port before use. ``seq_data_ready``, like
+``raid_rp_ready`` toward the engine, is used in the cycle it arrives. The ports are listed below.
 
 =====================  ===  =====  ====================================================================
 Port                   Dir  Width  Description
@@ -156,7 +157,8 @@ Port                   Dir  Width  Description
 ``cpl_free_epoch``     in   4      token's epoch
 ``cpl_retire_valid``   out  1      retire notice
 ``cpl_retire_index``   out  9      index entry of the retired slot
-``cpl_marker_done``    in   1      pulse, one of this slice's markers is durable
+``cpl_marker_done``    in   1      pulse to every slice, the marker of ``cpl_marker_index`` is durable
+``cpl_marker_index``   in   9      index entry whose marker is durable
 ``rp_in_valid``        in   1      replay beat from the walker
 ``rp_in_ready``        out  1      replay beat accepted
 ``rp_in_data``         in   128    beat 0 in descriptor layout with the id in [79:64], then delta beats
@@ -202,10 +204,9 @@ testbench must not assume any ready pattern.
 
 A grant is a one-cycle pulse of ``raid_gnt_valid`` with ``raid_gnt_reject`` = 0, the update's id and its tag.
 There is no ready. A slice issues at most one grant or reject per cycle. The grant for an update follows only
-when its record is durable, every older overlapping update of the slice has retired, and the slice's count
-of outstanding markers has reached zero since the last of those retired. The grant therefore follows the
-OKAY of every such predecessor's marker. The tag, also used by tokens and replayed records, is laid out as
-follows.
+when its record is durable and every older overlapping update of the slice has retired with its marker
+durable. The grant therefore follows the OKAY of every such predecessor's marker. The tag, also used by
+tokens and replayed records, is laid out as follows.
 
 =========  ==========  ================================================================
 Bits       Field       Meaning
@@ -229,12 +230,13 @@ The top reads the token's index entry and sends a free request to the slice name
 is uncorrectable, the request goes to the slice named in the token. The slice acts on it only when the slot
 is granted and its stored index, generation and epoch equal the token's. Otherwise the token is dropped and
 that slice's dropped-token counter increments. On a match the slot's remaining count decrements. When it
-reaches 0 the slot frees, which takes place at the sixth rising edge of ``clk`` counted from the edge that
-samples the token.
+reaches 0 the slot leaves the granted state and matches no further token, which takes place at the sixth
+rising edge of ``clk`` counted from the edge that samples the token. The slot is released for a new update
+once the top reports its marker durable.
 
-The top's index counters count the tracker's reads. A single-bit error increments the corrected counter and
-a double-bit error the uncorrectable counter. Reads of the index by the sequencer and the walker are
-corrected in the same way but not counted.
+The top's index counters count only the tracker's reads for tokens. A single-bit error increments the
+corrected counter and a double-bit error the uncorrectable counter. Reads of the index by the sequencer and
+the walker are corrected in the same way but not counted.
 
 Tokens presented while the top is in reset are ignored and counted nowhere. Once it has left reset, every
 token either matches a granted slot or increments exactly one slice's dropped-token counter.
@@ -255,7 +257,7 @@ Bits        Field
 [127:96]    the new grant tag
 ==========  ===============================================
 
-A replayed record is presented only when its wait row is empty and its marker barrier is met, as for a grant.
+A replayed record is presented only when its wait row is empty, as for a grant.
 Its slot is granted from the transfer of beat 0 on, and it retires through tokens like any granted record.
 The engine must finish the child writes of a presented record without waiting for a later presentation.
 
@@ -267,8 +269,9 @@ The NV port is an AXI4 master with 128-bit data and 32-bit addresses. Its fixed 
 section 1. Every burst is INCR, at most 256 beats long, and never crosses a 4 KiB boundary. The W beats
 follow the order of their AW transfers. Any response other than OKAY is an error.
 
-The writes are jobs of three kinds. A job runs to completion, its AW transfers and all its W beats, before
-the next starts.
+The writes are jobs of three kinds. The W beats of a job are sent together, never interleaved with another
+job's, and in the order of the AW transfers. The AW transfers of up to four jobs can be issued ahead of their
+W beats.
 
 ===========  ==================================================  ===========================
 Job          Address and length                                  Data
@@ -278,15 +281,16 @@ Marker       NV_MARKER_BASE + (seq mod 1024) x 16, one beat      marker of the r
 Tail record  NV_TAIL_ADDR, one beat                              tail record
 ===========  ==================================================  ===========================
 
-Between jobs the next is the pending tail record, then a marker, then a record, with rewrites before new
-records. At most one tail-record write is outstanding. A failed job is rewritten whole at the same addresses
-up to RETRY_LIMIT times. B responses return in issue order because every write has ID 0 and is
-non-bufferable. The number of writes outstanding is not specified, and the NV buffer may delay its
-responses.
+The next job is picked in this order: the pending tail record, then a marker, then a record, with rewrites
+before new records. The order is decided when the job is picked. At most one tail-record write is
+outstanding. A failed job is rewritten whole at the same addresses up to RETRY_LIMIT times. B responses
+return in issue order because every write has ID 0 and is non-bufferable. The number of writes outstanding is
+not specified, and the NV buffer may delay its responses.
 
-Reads are made only during replay, of the tail record, record headers, marker slots and delta beats, split
-at 4 KiB boundaries. A read that gets an error response on any beat is read again whole. ``nv_bready`` and
-``nv_rready`` can be held low, and the NV buffer must not depend on either being 1.
+Reads are made only during replay, of the tail record, record headers, marker slots and delta beats, split at
+4 KiB boundaries. ``nv_rready`` is 1 at most every second cycle, so a read takes two cycles per beat. A read
+that gets an error response on any beat is read again whole. ``nv_bready`` and ``nv_rready`` can be held low,
+and the NV buffer must not depend on either being 1.
 
 While ``rst_n`` is asserted, ``nv_awvalid``, ``nv_wvalid``, ``nv_arvalid``, ``nv_bready`` and ``nv_rready``
 are 0. The NV buffer's AXI port must be reset by the same ``rst_n``.
@@ -301,14 +305,21 @@ The transfers between a slice and the top follow the rules below.
 Transfer               Rule
 =====================  =============================================================================
 Sequencer request      ``seq_req_*`` held until the ``seq_ack_valid`` pulse, which carries the tag
-                       fields. One request at a time per slice. Round robin among the slices.
+                       fields. ``seq_req_valid`` stays 1 for one cycle after the pulse, because the
+                       slice registers the acknowledge, and the sequencer ignores that slice's request
+                       for three cycles after the pulse. One request at a time per slice. Round robin
+                       among the slices.
 Record stream          after a ``seq_rd_valid`` pulse the slice streams the slot's delta beats on
                        ``seq_data_*`` (valid/ready), ``seq_data_last`` on the last. A record can be
                        streamed again for a rewrite.
-Durable notice         ``seq_durable_valid`` pulse with the slot, in sequence order over all slices
+Durable notice         ``seq_durable_valid`` pulse with the slot, in sequence order over all slices.
+                       None is sent for a replayed record, which is durable at its acknowledge.
 Free request           ``cpl_free_valid`` pulse with slot, index, generation and epoch
-Retire notice          ``cpl_retire_valid`` pulse with the index, on the edge that frees the slot
-Marker done            ``cpl_marker_done`` pulse, one per retire notice, in any order
+Retire notice          ``cpl_retire_valid`` pulse with the index, from the edge at which the last token
+                       moves the slot to the retiring state
+Marker done            ``cpl_marker_done`` pulse with ``cpl_marker_index`` to every slice, one per
+                       retire notice, in any order. The slice whose retiring slot holds that index
+                       entry frees the slot, and the other slices ignore the pulse.
 Replay input           ``rp_in_*`` valid/ready stream of L + 1 beats, then one ``rp_in_end_valid``
                        pulse with ``rp_in_keep``
 =====================  =============================================================================
@@ -371,9 +382,9 @@ Address  Name                Access  Contents
 =======  ==================  ======  ==================================================================
 
 After ``rst_n`` the status reads 0x10. Starting the replay clears bit 4 and sets bit 1. At the end of the
-journal bit 1 clears and bit 0 sets. A replay read error clears bit 1 and sets bit 3. A fatal write error
-sets bit 2 and clears bits 0 and 1. Bits 2 and 3 hold until ``rst_n``. A flip of one bit by 0x0C gives a
-corrected entry and a flip of both an uncorrectable one.
+journal bit 1 clears and bit 0 sets. A replay read error clears bit 1 and sets bit 3. A fatal write error, or
+an uncorrectable index read for a marker, sets bit 2 and clears bits 0 and 1. Bits 2 and 3 hold until
+``rst_n``. A flip of one bit by 0x0C gives a corrected entry and a flip of both an uncorrectable one.
 
 Each slice's registers (node i + 1) are listed below.
 
@@ -381,7 +392,7 @@ Each slice's registers (node i + 1) are listed below.
 Address  Name                Access  Contents
 =======  ==================  ======  ==================================================================
 0x00     slice_id            RO      slice index, 0 to 3
-0x01     open_valid          RO      slots allocated and not yet freed
+0x01     open_valid          RO      slots allocated and not yet freed, retiring slots included
 0x02     rejected            RO      rejected descriptors
 0x03     dropped_tokens      RO      dropped tokens
 0x04     journaled           RO      new records made durable (replayed records not included)
@@ -407,8 +418,8 @@ testbench must accept either.
 Case                            Outcome
 ==============================  ==========================================================================
 Overlapping updates, one slice  both are journaled. The later is granted after the earlier has retired and
-                                after the markers of rule J12 are written, so overlapping updates are
-                                granted in acceptance order.
+                                its marker is durable, so overlapping updates are granted in acceptance
+                                order.
 Non-overlapping updates         the grant order is free
 Old data of an overlap          the engine must follow the old-data rule J4, the block does not check it
 Free during compare or stall    the new entry does not wait on the freed slot
@@ -420,7 +431,7 @@ Grant and reject together       one waits a cycle, the order is free
 Token before its grant          dropped and counted, because the slot is not yet granted
 Token for a reused slot         dropped and counted, no live slot changes
 Retire notices together         all are taken in the same cycle
-Several pending markers         written in any order, each reported to its own slice
+Several pending markers         written in any order, each broadcast to every slice when durable
 Write jobs due together         tail record first, then marker, then record
 B error on record N             later records are written but none becomes durable until the rewrite of N
                                 returns OKAY
@@ -430,7 +441,8 @@ Second start of replay          ignored
 index_inject in traffic         applies to the next index entry written after the write takes effect,
                                 which may be a replayed record's
 Ring access in core reset       answered with error = 1 and data 0
-Update over replayed record     waits for the replayed record to retire, as for any overlap
+Update over replayed record     waits for the replayed record to retire and its marker to be durable, as
+                                for any overlap
 Replayed records, one slice     overlapping ones are presented in NV order, others in any order
 Markers and replay reads        the order between them is free
 ==============================  ==========================================================================

@@ -14,8 +14,9 @@ Leeway-PLJ is the parity-log write-hole journal of a RAID-on-chip storage contro
 Before the RAID engine starts a parity read-modify-write, the block writes an intent record and the delta
 of the old and new data (old XOR new) to a nonvolatile (NV) buffer. The engine is granted its write only
 once that record is durable. Every child drive write of the update returns a completion token, and when
-the last one arrives the entry retires and a retire marker is written to the NV buffer. After a power loss
-the block reads the journal back and presents every record that was not retired to the engine again.
+the last one arrives the entry retires and a retire marker is written to the NV buffer. The entry's slot is
+reused only after that marker is durable. After a power loss the block reads the journal back and presents
+every record that was not retired to the engine again.
 
 The block is one top level, ``plj_top``, holding four identical hardened slices, ``plj_slice``
 (instances ``u_slice0`` to ``u_slice3``). Slice *i* owns the stripes whose number modulo 4 is *i*. The top
@@ -30,7 +31,7 @@ The design parameters below are held in ``rtl/plj_pkg.sv``.
 Parameter         Value          Meaning
 ================  =============  ==========================================================================
 SLICES            4              slices
-OPEN_ENTRIES      32             open entries per slice (20 to 32 allowed), slot width 5
+OPEN_ENTRIES      22             open entries per slice (20 to 32 allowed, set in section 9), slot width 5
 INDEX_ENTRIES     512            journal index entries, index width 9, plus a generation bit
 BEAT              128            data beat width in bits (16 bytes)
 MAX_BEATS         256            delta beats per update (4 KiB)
@@ -56,13 +57,14 @@ The slice contains the following units.
 Unit                  Function
 ====================  ===================================================================================
 ``plj_ingress``       valid/ready ingress, descriptor checks, reject path
-``plj_open_table``    open entries, overlap compare, 32 x 32 wait matrix, marker barrier
+``plj_open_table``    open entries, overlap compare, 22 x 22 wait matrix, retiring guard, grant pick
 ``plj_delta``         XOR of each old and new beat pair, 128-bit parallel CRC-32C
 ``plj_delta_buffer``  two record buffers of 256 x 128 bits, each a pair of 256x64 SRAMs (bits 63:0 and
                       127:64)
 ``plj_slice_commit``  sequencer request, record stream to the top, durable notice, grant
 ``plj_replay_out``    presentation of replayed records to the engine
-``plj_ring_node``     register ring node and the slice registers
+``plj_ring_node``     register ring node and its crossing into ``clk``
+``plj_slice_regs``    slice registers
 ====================  ===================================================================================
 
 An update arrives as a descriptor beat followed by 2L data beats, old beat 0, new beat 0, old beat 1 and so
@@ -77,8 +79,14 @@ Each old and new pair is combined by ``plj_delta`` into one delta beat, which is
 buffer at its beat address while the data CRC is accumulated. One buffer fills from the ingress while the
 other drains to the NV port or holds a replayed record. When the last delta beat is written the record is
 complete and ``plj_slice_commit`` asks the top's sequencer for an index entry. The buffer is freed when the
-top reports the record durable. The grant follows once the entry's wait row is empty and its marker barrier
-is met.
+top reports the record durable. The grant follows once the record is durable and the entry's wait row is
+empty. One pick per cycle serves grants and replay presentations, and a presentation goes first.
+
+Every input from the top is registered at the slice port before use, except ``seq_data_ready``. That
+ready, and ``raid_rp_ready`` from the engine, are used in the cycle they arrive, because a valid/ready
+transfer takes place at the edge where both are 1, and a ready seen one cycle late would miss or repeat
+beats. Both streams leave the delta buffer through a skid register, so the ready reaches only the output
+stage.
 
 2.2 Top
 -------
@@ -93,21 +101,24 @@ Unit                   Function
 ``plj_axi_master``     128-bit AXI4 master for records, retire markers, tail records and replay reads
 ``plj_cpl_tracker``    token port register, index read, SEC-DED, free request to the owning slice
 ``plj_journal_index``  512 entries of 128 bits, (128,120) SEC-DED, two 512x64 SRAMs, port arbitration
-``plj_walker``         retired vector, retire markers, tail record, replay
+``plj_walker``         retired and marker-pending vectors, retire markers, tail record, replay
 ``plj_dma_pipe``       288-bit pass-through, two register stages on ``dma_clk``
-``plj_ring_node``      register ring node and the top registers
+``plj_ring_node``      register ring node and its crossing into ``clk``
+``plj_top_regs``       top registers
 =====================  ==================================================================================
 
 The sequencer serves one slice request at a time in round-robin order. It assigns the index entry at the
 head, the next sequence number, the NV address and the epoch, writes the index entry and acknowledges the
-slice. It then asks the slice to stream the record's delta beats, and the AXI master writes the record. The
-durable watermark advances over records in sequence order as their B responses return.
+slice. A slice's request line stays high for one cycle after the acknowledge, so that slice is passed over
+for three cycles after it is served. The sequencer then asks the slice to stream the record's delta beats,
+and the AXI master writes the record. The record queue holds two new records from their acknowledge until
+they are durable, and a new request waits while it is full. The durable watermark advances over records in
+sequence order as their B responses return.
 
 The index has one port. The completion tracker has first claim on it to keep the token pipeline from
-stalling.
-The sequencer and the walker use the cycles the tracker leaves free. Per 4 KiB update the port carries one
-sequencer write, one tracker read per child write (15 at most) and a few walker reads, which is under 20
-of the 265 cycles that the update takes at full rate (section 9).
+stalling. The sequencer and the walker use the cycles the tracker leaves free. Per 4 KiB update the port
+carries one sequencer write, one tracker read per child write (15 at most) and a few walker reads, which is
+under 20 of the 265 cycles that the update takes at full rate (section 9).
 
 ==================
 3 Journal protocol
@@ -128,21 +139,35 @@ An update goes through the following steps.
    return in issue order.
 5. The record becomes durable when it and every earlier record have all their B responses OKAY. The top
    then notifies the owning slice, which frees the record's buffer.
-6. The slice grants the update when the record is durable, its wait row is empty and its marker barrier is
-   met. The grant carries the tag, which the engine returns in every child write's token.
-7. Every token is checked against the slot's tag. The last expected token frees the slot, clears the slot's
-   column in the wait matrix, and sends a retire notice with the index entry to the top.
-8. The top sets the entry's retired and marker-pending bits. The walker writes the entry's retire marker,
-   and on its OKAY clears the marker-pending bit and reports the marker to the owning slice.
-9. The walker advances the index tail over entries that are retired and whose marker is written, then
-   writes the tail record with the NV address and seq of the entry at the tail, or with the sequencer's
-   head address and seq when the tail has reached the head. On that write's OKAY the entries behind the new tail are released to the
-   sequencer.
+6. The slice grants the update when the record is durable and its wait row is empty. The grant carries the
+   tag, which the engine returns in every child write's token.
+7. Every token is checked against the slot's tag. The last expected token moves the slot from the granted
+   to the retiring state, and the slice sends a retire notice with the index entry to the top. A retiring
+   slot matches no further token, but it stays valid for the overlap compare and keeps its column in the
+   wait matrix.
+8. The top sets the entry's marker-pending bit. The walker takes the lowest pending index, reads the
+   entry's seq and session from the index and writes its retire marker. On the marker's OKAY it clears the
+   pending bit, marks the entry retired, and broadcasts ``cpl_marker_done`` with the index entry to every
+   slice.
+9. The retiring slot whose index entry equals ``cpl_marker_index`` frees. Its valid bit and its column
+   in every row clear on the same edge, and the slot can be allocated again.
+10. The walker advances the index tail, one entry per cycle, over entries whose marker is durable. It then
+    writes the tail record with the NV address and seq of the entry at the tail, or with the sequencer's
+    head address and seq when the tail has reached the head. On that write's OKAY the entries behind the
+    new tail are released to the sequencer.
 
-The AXI write port runs one job at a time to completion, the AW transfer and all W beats. A job is one
-record, one marker or one tail record. Between jobs the next is chosen in this order: tail record, then
-markers, then records, with rewrites ahead of new records. At most one tail-record write is outstanding.
-A tail that advances meanwhile is written after it.
+The retired vector is kept toggle-coded. An entry's bit flips when its marker is durable, and the tail
+advances while the bit at the tail differs from the tail's generation bit. The tail therefore passes an
+entry without clearing its bit, and the bit reads as "retired and marker durable" in every generation.
+An index entry is released to the sequencer only after the tail has passed it, so it is unique among the
+live slots of all slices, and a marker-done frees at most one slot.
+
+The write jobs are records, markers and tail records, and a record is split into bursts at 4 KiB
+boundaries. The W beats of one job are never interleaved with another's. The next job is picked in this
+order: tail record, then markers, then records, with rewrites ahead of new records. The order is decided
+when a job is picked, and up to four picked jobs (two records at most) wait for their W beats, so the W
+channel does not idle between jobs. At most one tail-record write is outstanding. A tail that advances
+meanwhile is written after it.
 
 3.2 Rules
 ---------
@@ -153,13 +178,14 @@ Leeway-PLJ Design Review document.
 J1 (DR-07)
    Two updates overlap when their stripes are equal and their beat ranges [offset, offset + len_m1] intersect,
    whichever data chunk they write, because both change the same parity bytes. An overlapping update is
-   journaled at once, and its grant waits for every older overlapping entry to retire.
+   journaled at once, and its grant waits until every older overlapping entry has retired and its marker is
+   durable (J12).
 
 J2 (DR-01)
    The match vector held between stage C and stage A is masked by every free that happens while it is held,
-   stall cycles and the free on the allocating edge included. A column clear wins over a row write on the same
-   edge, and an entry never waits on its own slot. A wait bit may point only at a valid older entry, which an
-   assertion in the RTL checks.
+   stall cycles and the free on the allocating edge included. A free here is the release of a retiring slot
+   by its marker-done. A column clear wins over a row write on the same edge, and an entry never waits on its
+   own slot. A wait bit may point only at a valid older entry, which an assertion in the RTL checks.
 
 J3 (DR-02)
    A record is durable only when every B response of it and of every earlier record is OKAY.
@@ -189,8 +215,9 @@ J8 (DR-06)
    token path. The ingress opens only when every record has been entered.
 
 J9 (DR-08)
-   When a slot frees, the slice sends a retire notice with the index entry, and the top records it in a
-   512-bit retired vector kept in flops.
+   When the last token of a slot is checked, the slice sends a retire notice with the index entry. The top
+   records it in a 512-bit marker-pending vector and, once the marker is durable, in a 512-bit retired
+   vector. Both are kept in flops.
 
 J10 (R2-2)
    Index entries, and the NV space of their records, are released to the sequencer only on the OKAY of the
@@ -201,10 +228,11 @@ J11 (R2-3)
    record, and replay ends at a record whose session is below the previous record's.
 
 J12 (R2-4)
-   A marker is written for every retirement, in any order. An entry whose last wait bit is cleared by a free
-   sets its marker-wait flag, which clears when its slice has no marker outstanding. A grant or a replay
-   presentation needs the flag clear, so an overlapping successor is granted only after the markers of its
-   predecessors are durable.
+   A marker is written for every retirement. A retiring slot stays valid for the overlap compare and keeps
+   its column in the wait matrix until its own marker is durable, and only then frees. A grant or a replay
+   presentation needs a durable record and an empty wait row. An overlapping successor is therefore granted
+   only after the markers of its predecessors are durable, whether it arrived before or after their last
+   token.
 
 J13 (R2-5)
    The epoch is the low four bits of the new session, and the tail record holding that session has returned
@@ -227,6 +255,10 @@ sets the fatal write error status bit. No record becomes durable after the faile
 granted. Records that were durable before it are still granted in turn, and tokens are still checked. Only a
 core reset followed by a replay recovers. Granted records are safe, because each was durable before its
 grant.
+
+An uncorrectable index read for a marker leaves the walker without the seq and session to write. The walker
+then sets the fatal write error status, closes the ingress in the same way and writes no marker. It still
+broadcasts the marker-done for that index, so that no slot stays in the retiring state.
 
 3.4 Core reset and power loss
 -----------------------------
@@ -257,24 +289,31 @@ state other than need-replay. Replay runs as follows.
    c. Otherwise beat 0 and the delta beats are streamed to the owning slice while the data CRC is computed.
       With a good CRC the slice enters the record through the open table and requests the sequencer with
       the replay flag set. The sequencer allocates an index entry that points at the existing record
-      without writing NV, and the record is durable at once. The walker takes the next record only after
-      that acknowledge.
+      without writing NV. The record is durable at that acknowledge, and the slice gets no durable notice
+      for it. The walker takes the next record only after the acknowledge.
    d. With a bad CRC the slice drops the buffered beats. The walker then reads only headers, from the next
       record address on, along a chain of valid headers with consecutive seq, until one has a watermark
       above the failed seq. If one is found, the failed record is counted, its seq is kept in a status
       register, and replay continues after it. If none is found, the journal ends.
-   e. A read with an error response is retried up to RETRY_LIMIT times. Then replay stops with the replay
-      read error status bit set, and the ingress stays closed until the next core reset.
+   e. A read with an error response is retried up to RETRY_LIMIT times. An error inside a record that is
+      being streamed to a slice ends the stream with keep 0, and the whole record is read and streamed
+      again. After the last retry, replay stops with the replay read error status bit set, and the ingress
+      stays closed until the next core reset.
 
    After each record that is replayed or skipped, the walker moves on to the next record address and the
    next seq.
 
 4. At the end of the journal the sequencer's head takes the address and seq at which the journal ended,
-   the index tail starts at the first replayed entry, and the ingress opens at every slice.
+   the index tail starts at the first replayed entry, and the ingress opens at every slice. A tail-record
+   write is forced at this point, so that the tail record holds the new head even when nothing was
+   replayed.
 
-Replayed records are presented on the engine's replay port when their wait row is empty and their marker
-barrier is met, the same rule as a grant. Overlapping records are therefore presented in NV order. The
-first new record follows the last valid one, and overwrites the torn end of the journal.
+Replay reads take one beat every two cycles, which keeps the read buffer to one register. Replayed records
+are presented on the engine's replay port when their wait row is empty, the same rule as a grant, and
+overlapping records are therefore presented in NV order. Markers of replayed records that retire are written
+during replay. While replay runs, a tail-record write waits whenever the tail equals the head, because the
+head is not yet known. The first new record follows the last valid one, and overwrites the torn end of the
+journal.
 
 3.6 Limitations
 ---------------
@@ -375,12 +414,13 @@ Clock         Ports              Period      Setup / hold      Mode    Logic
 ============  =================  ==========  ================  ======  ==================================
 
 No clock is divided or multiplexed in the block. The only crossings are between ``ring_clk`` and ``clk``
-inside each ring node. A packet addressed to a node is held stable while a request toggle crosses into
-``clk`` through a two-flop synchronizer, and the answer returns by a toggle the same way. The data paths of
-these crossings are bounded by a maximum delay with clock latency ignored, and their hold is not checked.
-Clock groups are not used, because an asynchronous group removes these paths from analysis altogether (A
-Concise Tutorial of Static Timing Analysis, part 6, Clock Groups and Other Clock Properties, section 2.2.3).
-The pass-through has no crossing.
+inside each ring node. A packet addressed to a node is held stable while a request level crosses into ``clk``
+through a two-flop synchronizer, and an acknowledge level returns the same way (a four-phase handshake).
+Levels are used rather than toggles, so that a reset of either side alone leaves both lines low and no stale
+access is repeated. The data paths of these crossings are bounded by a maximum delay with clock latency
+ignored, and their hold is not checked. Clock groups are not used, because an asynchronous group removes
+these paths from analysis altogether (A Concise Tutorial of Static Timing Analysis, part 6, Clock Groups and
+Other Clock Properties, section 2.2.3). The pass-through has no crossing.
 
 5.2 Resets
 ----------
@@ -405,8 +445,9 @@ While ``rst_n`` is asserted, a ring node still answers a packet addressed to it,
 ------------------
 
 The block has two modes. In the functional mode (``func``) the three clocks run as above. In scan shift
-(``shift``) the tester drives one clock (``scan_clk``) onto every clock port, and ``test_mode`` and ``scan_en`` are
-held at 1. ``test_mode`` bypasses the reset synchronizers to give scan control of reset. Capture is not timed.
+(``shift``) the tester drives one clock (``scan_clk``) onto every clock port, and ``test_mode`` and
+``scan_en`` are held at 1. ``test_mode`` bypasses the reset synchronizers to give scan control of reset.
+Capture is not timed.
 
 Scan ports are declared in the RTL and tied off there, with ``scan_out`` driven 0. Flops are swapped for scan
 flops after the floorplan and stitched by location after the first global placement, into four chains per
@@ -446,8 +487,9 @@ Bits          Field
 [119:106]     zero
 ============  ============================================
 
-A single-bit error is corrected and counted. A double-bit error is detected, counted as uncorrectable, and
-the token's own fields route it (rule J6).
+A single-bit error is corrected and a double-bit error is detected. Only the tracker's reads for tokens
+are counted, in the corrected and uncorrectable counters. After an uncorrectable read for a token, the
+token's own fields route it (rule J6). An uncorrectable read for a marker is a fatal error (section 3.3).
 
 ===========
 7 Floorplan
@@ -456,27 +498,33 @@ the token's own fields route it (rule J6).
 7.1 Slice outline
 -----------------
 
-The slice outline follows from the cell estimate and the 52% utilization target. Utilization is the
-standard-cell area (no fill, decap or tap cells) over the core area less the SRAM footprints. The derivation
-is below, and it is made again from the first synthesis.
+The slice outline follows from the synthesis of the committed slice and the 52% utilization target.
+Utilization is the standard-cell area (no fill, decap or tap cells) over the core area less the SRAM
+footprints. The derivation is below. The cell figures are synthesis results, and the growth for the clock
+tree and repair is an estimate.
 
-=========================================  ==================  ===========================================
-Quantity                                   Value               Derivation
-=========================================  ==================  ===========================================
-Standard cells (estimate)                  16,000              requirement estimate
-Cell area                                  400,000 um2         25 um2 per cell
-Cell area with clock tree and repair       468,000 um2         plus 17%
-Core less SRAMs                            900,000 um2         468,000 / 0.52
-SRAM footprint                             372,722 um2         4 x 784.48 x 118.78
-Core area                                  1,272,722 um2       sum of the two above
-Core width                                 840 um              SRAM row and two bands (section 7.2)
-Core height                                1,515 um            1,272,722 / 840
-=========================================  ==================  ===========================================
+=====================================  ====================  ===========================================
+Quantity                               Value                 Derivation
+=====================================  ====================  ===========================================
+Standard cells                         16,304                synthesis of the committed slice
+Cell area                              350,963 um2           same synthesis, before scan
+Scan flop swap                         69,397 um2            scan flops less the flops they replace
+Cell area with scan                    420,360 um2           sum of the two above
+Cell area with clock tree and repair   493,923 um2           plus 17.5% (estimate)
+SRAM footprint                         372,722 um2           4 x 784.48 x 118.78
+Rows needed at 52%                     417                   (493,923 / 0.52 + 372,722) / 840 / 3.78
+                                                             = 416.5, rounded up
+Rows used                              416                   predicted utilization 52.1%
+Core                                   840 x 1,572.48 um     SRAM row and two bands (section 7.2),
+                                                             416 rows of 3.78 um
+Die                                    849.6 x 1,580.04 um   core, 4.8 um margins east and west,
+                                                             3.78 um north and south
+=====================================  ====================  ===========================================
 
-From north to south the height is a north band of about 690 um for the ingress, XOR, CRC, open table and
-control, an SRAM zone of 784.48 um, and a south band of 40 um for the port registers toward the top. When the
-outline is derived again from synthesis, the north band takes up the difference. The routed slice's
-utilization is measured by the project's own script.
+From south to north the core holds a south band of 41.58 um (11 rows) for the port registers toward the
+top, an SRAM zone of 784.48 um, and a north band of 746.42 um for the ingress, XOR, CRC, open table and
+control. The placed utilization of the first trial, before the clock tree, is 47.9% by the project's own
+script. The routed figure is recorded in ``runs/``.
 
 7.2 Slice placement
 -------------------
@@ -484,7 +532,7 @@ utilization is measured by the project's own script.
 The four delta-buffer SRAMs are turned a quarter turn. Each stands 118.78 um wide and 784.48 um tall with
 its pin edge vertical. From west to east the zone holds S0, band B0, S1, a 5 um gap, S2, band B1 and S3.
 S0 and S1 face band B0, which holds buffer 0, and S2 and S3 face band B1, which holds buffer 1. The SRAMs take
-4 x 118.78 + 5 = 480.12 um of the width, which leaves about 180 um for each band.
+4 x 118.78 + 5 = 480.12 um of the width, which leaves (840 - 480.12) / 2 = 179.94 um for each band.
 
 S1 and S2 stand 5 um apart under a hard placement blockage (DR-09). The SRAM layout has Metal2 within
 0.025 um of its back edge, and two abutted copies break the Metal2 and Metal4 spacing rules. The LEF view does
@@ -499,20 +547,29 @@ the east edge, and the ring hops across each channel.
 -------------------------------
 
 The four slices stand in a row at the north of the top with 20 um channels between them, within the 30 um
-limit, and a south strip below holds the top's own logic and SRAMs. The outline is derived below.
+limit, and a south strip below holds the top's own logic and SRAMs. The edge margins are as wide as the
+channels, so that the supply straps of the channels repeat in the margins. The strip is sized for 42% cell
+use, well under the slice's 52%, because every east-west bus of the top runs through it. The outline is
+derived below from the slice die of section 7.1.
 
-======================  ==========  ========================================================
-Quantity                Value       Derivation
-======================  ==========  ========================================================
-Width                   3,450 um    15 + 4 x 840 + 3 x 20 + 15 (edge margins, slices,
-                                    channels)
-Height                  1,870 um    330 + 1,515 + 25 (strip, slices, north margin)
-Index SRAM pair         1,629 um    2 x 784.48 + 60 um gap
-Logic band              139 um      330 - 191.34, above the index SRAMs
-======================  ==========  ========================================================
+======================  ===========  ==============================================================
+Quantity                Value        Derivation
+======================  ===========  ==============================================================
+Width                   3,498.72 um  20 + 4 x 849.6 + 3 x 20 + 20 (margins, slices, channels),
+                                     rounded up to the 0.48 um site
+Strip                   464.94 um    top cell area with scan, plus 17% for the tree and repair, at
+                                     42% (first floorplan trial)
+Height                  2,067.66 um  464.94 + 1,580.04 + 22.68 (strip, slices, north band of six
+                                     rows)
+Index SRAM pair         1,628.96 um  2 x 784.48 + 60 um gap
+Logic band              273.6 um     464.94 - 191.34, above the index SRAMs
+======================  ===========  ==============================================================
+
+The strip height and the figures that follow from it are estimates until the top is placed with the final
+slice abstract. In the first top placement trial the three channels measured 19.76, 19.28 and 19.76 um.
 
 The two index SRAMs are mirrored so that their pins face north. They stand side by side on the south edge at
-the die centre, from about x = 911 um to x = 2,539 um, with the 60 um gap between them. ``clk``, ``rst_n``
+the die centre, from about x = 935 um to x = 2,564 um, with the 60 um gap between them. ``clk``, ``rst_n``
 and ``cpl_*`` enter through the gap into the logic band above the SRAMs, where the tracker and the
 sequencer sit beside the SRAM pins. The ``nv_*`` pins are on the south edge west of the SRAMs, next to the
 AXI master. The ring enters on the west edge, passes the top node and slices 0 to 3 in order, and returns
@@ -521,19 +578,19 @@ west along the strip.
 7.4 Pass-through stages
 -----------------------
 
-Stage 1 of the pass-through sits in the strip just west of the first index SRAM (about x = 850 um), and
-stage 2 just east of the second (about x = 2,600 um). The 576 stage flops stay out of the logic
+Stage 1 of the pass-through sits in the strip just west of the first index SRAM (about x = 815 to 925 um),
+and stage 2 just east of the second (about x = 2,574 to 2,684 um). The 576 stage flops stay out of the logic
 band (DR-10). The wire budget of each segment follows from the 3.0 ns port delays.
 
 ====================  =======  =================================
 Segment               Length   Time available at the slow corner
 ====================  =======  =================================
-West pins to stage 1  0.85 mm  7.518 - 0.226 - 3.0 = 4.29 ns
-Stage 1 to stage 2    1.75 mm  7.518 - 0.226 = 7.29 ns
-Stage 2 to east pins  0.85 mm  4.29 ns
+West pins to stage 1  0.87 mm  7.518 - 0.226 - 3.0 = 4.29 ns
+Stage 1 to stage 2    1.76 mm  7.518 - 0.226 = 7.29 ns
+Stage 2 to east pins  0.87 mm  4.29 ns
 ====================  =======  =================================
 
-The middle segment runs over the SRAMs on Metal5 with buffering. The figures above are floorplan estimates,
+The middle segment runs over the SRAMs on Metal5 with buffering. The lengths above are floorplan estimates,
 and the placed slack of each segment is recorded in ``runs/``.
 
 7.5 Fallback
@@ -541,7 +598,8 @@ and the placed slack of each segment is recorded in ``runs/``.
 
 If the quarter-turned SRAMs fail grid connection or pin access, they are placed upright and stacked in the
 slice, with 40 um side channels for the north-south traffic. The slice is then about 865 um wide
-(784.48 + 2 x 40) and the top about 3,550 um with the same channels and margins. Any two SRAM back edges keep the 5 um gap.
+(784.48 + 2 x 40) and the top about 3,600 um with the same channels and margins. Any two SRAM back edges keep
+the 5 um gap.
 
 ================
 8 Timing budgets
@@ -551,7 +609,8 @@ slice, with 40 um side channels for the north-south traffic. The slice is then a
 ---------
 
 Each interface has the required port delays below, against ``clk`` unless stated. They leave the internal
-budgets shown, which are the period less the setup uncertainty and the port delay. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+budgets shown, which are the period less the setup uncertainty and the port delay. Every port is driven by
+``sg13g2_buf_4`` and loaded with 20 fF.
 
 ===========================  ==========  ===========  ============  ===================
 Ports                        Clock       Input delay  Output delay  Left inside the block
@@ -569,8 +628,9 @@ The AXI port is given one figure, which is applied to its inputs as well. Scan p
 8.2 Completion path
 -------------------
 
-A token must free its slot within 7 cycles when nothing contends, ports and the index read included. The
-path takes 6 edges, counted from the token at the pins.
+A token must free its slot within 7 cycles when nothing contends, ports and the index read included. For
+the last token this is the move of the slot out of the granted state, after which no token matches it, and
+the slot's reuse then waits only for its marker. The path takes 6 edges, counted from the token at the pins.
 
 ====  ======================================================================  ==========================
 Edge  Event                                                                   Place
@@ -580,7 +640,7 @@ Edge  Event                                                                   Pl
 3     index read data captured at the SRAM pins                               top
 4     SEC-DED corrected, slice and slot decoded, registered                   top
 5     free request captured at the slice port register                        slice south band
-6     tag checked, slot freed or counted down, column cleared, retire notice  slice
+6     tag checked, slot counted down or moved to retiring, retire notice      slice
 ====  ======================================================================  ==========================
 
 Edge 5 is the longest wire, from the tracker at the die centre to the far end of slice 0 or slice 3, about
@@ -605,9 +665,9 @@ also at the fast corner.
 8.4 Open table
 --------------
 
-The compare in stage C fans a 32-bit stripe and two 8-bit bounds out to all 32 entries and returns a 32-bit
-match vector in one cycle. It is the main timing risk of the slice, and its slack must also absorb the
-raised wire capacitance of the kit update (section 11).
+The compare in stage C fans a 30-bit stripe (stripe bits [31:2], the low two being the slice index) and two
+8-bit bounds out to every entry and returns the match vector in one cycle. It is the main timing risk of the
+slice, and its slack must also absorb the raised wire capacitance of the kit update (section 11).
 
 =======================
 9 Throughput and sizing
@@ -633,15 +693,47 @@ The measured figure is ``update_cycles`` of ``test=workload``, recorded in ``run
 takes 513 cycles per update (one descriptor and 512 data beats), so four slices offer one update about every
 128 cycles and do not limit the rate.
 
-An open entry is held from its descriptor to its last token. At the port's best rate of 260 cycles per update,
-the 128 open entries of the four slices turn over in 128 x 260 x 8.5 ns = 283 us, which is the drive latency
-they cover less the few microseconds of journaling. With 20 entries per slice the figure drops to 177 us. An
-index entry is held until the tail record passes it, and the 512 entries cover 1.13 ms. The open table
-limits first.
+An open entry is held from its descriptor until its marker is durable. At the port's best rate of 260
+cycles per update, the 88 open entries of the four slices turn over in 88 x 260 x 8.5 ns = 194 us, which is
+the drive latency they cover less the few microseconds of journaling and the marker write. An index entry is
+held until the tail record passes it, and the 512 entries cover 1.13 ms. The open table limits first.
 
-The cell estimates are 16,000 per slice and 14,000 at the top, the top including the 576 pass-through flops.
-The locked ceilings are twice these figures. OPEN_ENTRIES is set after the first synthesis to come nearest
-16,000 cells per slice.
+OPEN_ENTRIES was set from trial synthesis of the slice to come nearest the estimate of 16,000 cells per
+slice. The trials are listed below as flat synthesis cell counts.
+
+============  ==============================  ===============================
+Open entries  Slice RTL as first written      Slice RTL with the project's
+                                              synthesis script
+============  ==============================  ===============================
+32            20,981 (6,202 registers)
+28                                            19,014
+24            17,165                          17,012
+22                                            16,097
+20            15,071
+============  ==============================  ===============================
+
+22 entries come nearest 16,000 cells. The drive latency covered falls in proportion to the entries, from
+283 us with 32. The outline of section 7.1 rests on a later synthesis of the committed slice. The slice's
+locked ceiling is 32,000 cells.
+
+The top's own logic, without the slices, synthesizes to 24,154 cells in the first trial, against an
+estimate of 14,000 (576 pass-through flops included) and a locked ceiling of 28,000. The units are listed
+below.
+
+=====================  ======
+Unit                   Cells
+=====================  ======
+``plj_walker``         11,195
+``plj_axi_master``      6,052
+``plj_commit_seq``      2,505
+``plj_journal_index``   1,355
+``plj_top_regs``          837
+``plj_dma_pipe``          576
+``plj_ring_node``         511
+``plj_cpl_tracker``       201
+rest of ``plj_top``       922
+Total                  24,154
+=====================  ======
 
 =========================
 10 Power grid and IR drop
@@ -712,6 +804,8 @@ Run                    Checks
 ``test=random``        random traffic, seeds 1 and 2
 =====================  ==========================================================================
 
-This document holds no measured figure. Every cell count, outline, utilization, slack and throughput figure
-above is an estimate from the floorplan, the cell estimate or the SRAM timing models, and the measured figure
-is recorded in ``runs/``.
+The cell counts and cell areas of sections 7.1 and 9 are synthesis figures of the first trial. The placed
+utilization of section 7.1 and the channel widths of section 7.3 come from the first placement trials. The
+growth for the clock tree and repair, the top's strip and height, the pass-through lengths, the timing
+budgets of section 8 and the throughput of section 9 are still estimates from the floorplan, the SRAM timing
+models or the beat count. Every measured figure is recorded in ``runs/``.

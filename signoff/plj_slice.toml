@@ -33,20 +33,21 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # RAID engine ports: the top's 3.8 ns plus 0.2 ns that the top keeps for its
 # own wires. Every port is driven by sg13g2_buf_4 and loaded with 20 fF.
 [[timing.port]]
-name      = "*"
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name      = "raid_*"
 modes     = ["func"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [20.0, 20.0]
 output_ns = [20.0, 20.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
 
 # Ports toward the top are registered on both sides: half a period each
 [[timing.port]]

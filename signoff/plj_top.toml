@@ -1,0 +1,73 @@
+# =============================================================================
+# plj_top.toml : sign-off configuration of the top level
+# =============================================================================
+
+include  = "signoff/plj_top.limits.toml"
+design   = "designs/plj_top.json"
+patience = 3
+
+[files]
+synth = "build/plj_top/synth/plj_top.v"
+def   = "build/plj_top/final.def"
+gds   = "build/plj_top/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/plj_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/plj_top_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Memories and the hardened slice
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "plj_slice"
+lef  = "build/plj_slice/abstract/plj_slice.lef"
+gds  = "build/plj_slice/final.gds"
+lib  = { slow = "build/plj_slice/abstract/plj_slice_slow.lib", typical = "build/plj_slice/abstract/plj_slice_typ.lib", fast = "build/plj_slice/abstract/plj_slice_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Drivers, loads and scan budgets
+# -----------------------------------------------------------------------------
+# The specification's budgets stand in the locked limits. Every port is
+# driven by sg13g2_buf_4 and loaded with 20 fF; scan ports take the ring's
+# 20 ns in shift mode.
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [20.0, 20.0]
+output_ns = [20.0, 20.0]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "dma_rst_n", "ring_rst_n"]
+reason = "resets are asserted asynchronously and released through two-flop synchronizers"
