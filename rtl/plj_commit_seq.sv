@@ -346,15 +346,20 @@ module plj_commit_seq #(
       end
 
       // Responses arrive in issue order and the last burst closes the attempt
+      // The last attempt's first error is final at once, so the ingress
+      // closes without waiting for the rest of the record's bursts.
       if (resp_valid) begin
         if (!resp_ok) begin
           error_q[resp_ptr] <= 1'b1;
+        end
+        if (!resp_ok && (retries_q[resp_ptr] == 2'(RETRY_LIMIT))) begin
+          write_fatal <= 1'b1;
         end
         if (resp_last) begin
           if (resp_ok && !error_q[resp_ptr]) begin
             complete_q[resp_ptr] <= 1'b1;
           end else if (retries_q[resp_ptr] == 2'(RETRY_LIMIT)) begin
-            write_fatal <= 1'b1;
+            issued_q[resp_ptr] <= 1'b1;
           end else begin
             retries_q[resp_ptr] <= retries_q[resp_ptr] + 2'd1;
             issued_q[resp_ptr]  <= 1'b0;

@@ -45,7 +45,7 @@ module plj_ingress (
   logic         accept;
   logic         expect_desc;
   logic         length_pending;
-  logic [8:0]   accept_left;
+  logic [9:0]   accept_left;
 
   assign accept      = raid_in_valid & raid_in_ready;
   assign expect_desc = ~length_pending & (accept_left == '0);
@@ -105,7 +105,7 @@ module plj_ingress (
   // Data beats
   // ===========================================================================
 
-  logic [8:0] consume_left;
+  logic [9:0] consume_left;
   logic       update_good;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,16 +113,16 @@ module plj_ingress (
       consume_left <= '0;
       update_good  <= 1'b0;
     end else if (desc_in_port) begin
-      consume_left <= {len_m1, 1'b0} + 9'd2;
+      consume_left <= {1'b0, len_m1, 1'b0} + 10'd2;
       update_good  <= desc_good;
     end else if (port_valid) begin
-      consume_left <= consume_left - 9'd1;
+      consume_left <= consume_left - 10'd1;
     end
   end
 
   assign beat_valid = port_valid & ~port_desc & update_good;
   assign beat_new   = consume_left[0];
-  assign beat_last  = (consume_left == 9'd1);
+  assign beat_last  = (consume_left == 10'd1);
   assign beat_data  = port_data;
 
   // ===========================================================================
@@ -134,9 +134,9 @@ module plj_ingress (
   // The length is known one edge after its descriptor is taken, so the beat
   // count is loaded then, less any beat taken on that edge.
   logic       idle_pending;
-  logic [8:0] idle_left;
+  logic [9:0] idle_left;
   logic       taken_pending;
-  logic [8:0] taken_left;
+  logic [9:0] taken_left;
   logic       idle_expect;
   logic       taken_expect;
   logic       desc_room;
@@ -147,12 +147,12 @@ module plj_ingress (
     idle_pending  = length_pending;
     idle_left     = accept_left;
     taken_pending = length_pending;
-    taken_left    = accept_left - 9'd1;
+    taken_left    = accept_left - 10'd1;
     if (desc_in_port) begin
       idle_pending  = 1'b0;
-      idle_left     = {len_m1, 1'b0} + 9'd2;
+      idle_left     = {1'b0, len_m1, 1'b0} + 10'd2;
       taken_pending = 1'b0;
-      taken_left    = {len_m1, 1'b0} + 9'd1;
+      taken_left    = {1'b0, len_m1, 1'b0} + 10'd1;
     end else if (expect_desc) begin
       taken_pending = 1'b1;
       taken_left    = '0;

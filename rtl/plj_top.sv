@@ -757,8 +757,6 @@ module plj_top (
     .cpl_marker_done       (cpl_marker_done),
     .cpl_marker_index      (cpl_marker_index),
     .head                  (head),
-    .head_addr             (head_addr),
-    .next_seq              (next_seq),
     .replay_ack            (replay_ack),
     .released_tail         (released_tail),
     .replay_record_valid   (replay_record_valid),

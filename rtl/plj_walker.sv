@@ -14,8 +14,6 @@ module plj_walker (
 
   // Sequencer
   input  logic [9:0]   head,
-  input  logic [31:0]  head_addr,
-  input  logic [31:0]  next_seq,
   input  logic         replay_ack,
   output logic [9:0]   released_tail,
   output logic         replay_record_valid,
@@ -210,11 +208,15 @@ module plj_walker (
 
   assign tail_advance = (tail != head) && (retired_q[tail[8:0]] != tail[9]);
 
+  logic retired_any_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail <= 10'd0;
+      tail          <= 10'd0;
+      retired_any_q <= 1'b0;
     end else if (tail_advance) begin
-      tail <= tail + 10'd1;
+      tail          <= tail + 10'd1;
+      retired_any_q <= 1'b1;
     end
   end
 
@@ -441,6 +443,7 @@ module plj_walker (
 
   tail_state_t tail_state_q;
   logic [9:0]  tail_snapshot_q;
+  logic [8:0]  tail_read_index_q;
   logic [9:0]  written_tail_q;
   logic        tail_for_replay_q;
   logic        tail_force_q;
@@ -455,7 +458,7 @@ module plj_walker (
 
   assign tail_moved          = (tail != written_tail_q) || tail_force_q;
   assign tail_read_request   = (tail_state_q == TAIL_READ);
-  assign tail_snapshot_index = tail_snapshot_q[8:0];
+  assign tail_snapshot_index = tail_read_index_q;
   assign tail_build          = (tail_state_q == TAIL_BUILD) && !replay_crc_use;
   assign tail_valid          = (tail_state_q == TAIL_ISSUE);
   assign tail_data           = {tail_crc_q, session, tail_seq_q, tail_addr_q};
@@ -466,6 +469,7 @@ module plj_walker (
     if (!rst_n) begin
       tail_state_q      <= TAIL_IDLE;
       tail_snapshot_q   <= 10'd0;
+      tail_read_index_q <= 9'd0;
       written_tail_q    <= 10'd0;
       released_tail     <= 10'd0;
       tail_for_replay_q <= 1'b0;
@@ -491,12 +495,19 @@ module plj_walker (
             tail_for_replay_q <= 1'b0;
             tail_force_q      <= 1'b0;
             tail_snapshot_q   <= tail;
-            if (tail == head) begin
-              tail_addr_q  <= head_addr;
-              tail_seq_q   <= next_seq;
-              tail_state_q <= TAIL_BUILD;
+            // With every entry retired the record names the newest retired
+            // record, not the head. Replay then skips it by its marker and
+            // takes its session, so a stale record behind it, discarded by an
+            // earlier replay, fails the session check. Before any entry has
+            // retired the replay's own tail stays.
+            if (tail != head) begin
+              tail_read_index_q <= tail[8:0];
+              tail_state_q      <= TAIL_READ;
+            end else if (retired_any_q) begin
+              tail_read_index_q <= tail[8:0] - 9'd1;
+              tail_state_q      <= TAIL_READ;
             end else begin
-              tail_state_q <= TAIL_READ;
+              tail_state_q <= TAIL_BUILD;
             end
           end
         end
