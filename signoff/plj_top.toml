@@ -49,10 +49,10 @@ driver  = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name      = "scan_*"
+name      = "*"
 modes     = ["shift"]
-input_ns  = [20.0, 20.0]
-output_ns = [20.0, 20.0]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 
 # -----------------------------------------------------------------------------
 # Scan
