@@ -32,7 +32,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 21.0 -pitch 50.0 
 
 # Metal5 straps lie midway between two Metal1 rails, so that they leave the
 # stacked vias from the rails to TopMetal1 clear. Pitch and pair spacing
-# are whole rows (3.78 um); the offset names the strap's lower edge. A strap
+# are whole rows (3.78 um); the offset names the strap's centre line. A strap
 # wider than 1.4 um crowds those vias and leaves rails unconnected.
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
@@ -49,7 +49,7 @@ set row       3.78
 set m5_width  1.4
 set m5_pitch  [expr {14 * $row}]
 set m5_space  [expr {7 * $row - $m5_width}]
-set m5_centre [expr {$row / 2.0 - $m5_width / 2.0}]
+set m5_centre [expr {$row / 2.0}]
 
 set north_offset [expr {ceil(($sram_top - $core_y0 + 6.0) / $row) * $row + $m5_centre}]
 set north_count  [expr {int(($core_y1 - $core_y0 - $north_offset - $m5_space - 2 * $m5_width) / $m5_pitch) + 1}]
