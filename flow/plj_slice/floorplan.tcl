@@ -19,14 +19,16 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# Core of 840 um by 505 rows of 3.78 um. From south to north: the port band
+# Core of 840 um by 404 rows of 3.78 um. From south to north: the port band
 # (11 rows), the SRAM zone (784.48 um), and the north band above it, whose
-# height follows from the cell area (the run record holds the arithmetic).
+# height follows from the cell area. The first routed slice grew 12.8% from
+# the scan netlist to 474,123 um2 and read 50.0% at 416 rows, so 404 rows
+# bring it to 52% (run record R04).
 set row_height   3.78
 set core_x0      4.80
 set core_y0      3.78
 set core_width   840.00
-set core_rows    416
+set core_rows    404
 set south_rows   11
 set sram_width   118.78
 set sram_height  784.48
@@ -164,7 +166,7 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu) - $area}]
   }
 }
-set growth    1.175
+set growth    1.128
 set free_area [expr {$core_width * $core_height - 4 * $sram_width * $sram_height}]
 set expected  [expr {($cell_area + $scan_area) * $growth}]
 puts [format "floorplan: core %.2f x %.2f um, north band %.2f um, bands B0 and B1 %.2f um" \
