@@ -95,7 +95,8 @@ module plj_delta_buffer (
     logic header_clk;
     logic crc_clk;
 
-    assign durable_hit[buffer]    = durable_valid & busy[buffer] & ~replay[buffer] & (buffer_slot[buffer] == durable_slot);
+    assign durable_hit[buffer]    = durable_valid & busy[buffer] & slotted[buffer] & ~replay[buffer] &
+                                    (buffer_slot[buffer] == durable_slot);
     assign release_buffer[buffer] = durable_hit[buffer] | stream_done_buffer[buffer] | (drop & (fill_buffer == buffer));
 
     plj_clock_gate u_header_gate (
