@@ -18,3 +18,9 @@ equivalence = tools/equivalence.sh $(1) $(2) > $(3) 2>&1
 
 # Four-state simulation of a bench whose file list is given with -f
 sim_four_state = $(SIM_TOOL) sim --seed 1 --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
+
+# The same for a netlist on the kit's cell models, with their timing off
+sim_gate_level = $(sim_four_state) -nospecify
+
+# Static timing of one Tcl script in a session of its own
+static_timing = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
