@@ -96,3 +96,29 @@ model:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+-include eco/eco.mk
+
+# -----------------------------------------------------------------------------
+# Scan shift and flat timing
+# -----------------------------------------------------------------------------
+.PHONY: scan-flush scan-flush-top flat-timing flat-timing-top test-scan-flat
+
+# The top's stitched layout stands in for its netlist until it is routed
+TOP_SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/plj_top/final.v) $(BUILD)/plj_top/scan_stitch.def)
+
+scan-flush:
+	SIM_CMD="$(sim_gate_level)" scripts/scan_flush slice
+
+scan-flush-top:
+	SIM_CMD="$(sim_gate_level)" SCAN_NETLIST=$(TOP_SCAN_NETLIST) scripts/scan_flush top
+
+flat-timing:
+	TIMER_CMD="$(static_timing)" THREADS=$(THREADS) scripts/flat_timing slice
+
+flat-timing-top:
+	TIMER_CMD="$(static_timing)" THREADS=$(THREADS) scripts/flat_timing top
+
+# Both checks fail on their planted bad inputs
+test-scan-flat:
+	SIM_CMD="$(sim_gate_level)" tests/cases/scan_cut/cut_link.sh
+	TIMER_CMD="$(static_timing)" THREADS=$(THREADS) tests/cases/flat_timing_bad/run.sh
