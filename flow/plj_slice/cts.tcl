@@ -87,7 +87,10 @@ report_latencies $srams "after the tree"
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-repair_design
+# Slew and load are held 15% under the Liberty limits, because extraction
+# reads a few percent above the estimate (R05: 0.611 ns on an SRAM input
+# against 0.595, and 308 fF on a register output against 300).
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1
 detailed_placement
 

@@ -29,7 +29,7 @@ global_route -congestion_report_file $results/reports/global_route_congestion.rp
 global_route -start_incremental
 estimate_parasitics -global_routing
 
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
 
 set sram_clock_pins {}

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # Repair
 # -----------------------------------------------------------------------------
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 detailed_placement
 
 estimate_parasitics -placement
