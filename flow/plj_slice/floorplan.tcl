@@ -19,16 +19,17 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# Core of 840 um by 404 rows of 3.78 um. From south to north: the port band
+# Core of 840 um by 402 rows of 3.78 um. From south to north: the port band
 # (11 rows), the SRAM zone (784.48 um), and the north band above it, whose
 # height follows from the cell area. The first routed slice grew 12.8% from
-# the scan netlist to 474,123 um2 and read 50.0% at 416 rows, so 404 rows
-# bring it to 52% (run record R04).
+# the scan netlist to 474,123 um2 and read 50.0% at 416 rows (run record
+# R04); with repair held under the slew and load limits it reads 468,834 um2,
+# and 402 rows bring it to 51.9% (R06).
 set row_height   3.78
 set core_x0      4.80
 set core_y0      3.78
 set core_width   840.00
-set core_rows    404
+set core_rows    402
 set south_rows   11
 set sram_width   118.78
 set sram_height  784.48
