@@ -87,7 +87,8 @@
   "spec": "doc/specification.rst",
   "model": "model/plj_ref_pkg.sv",
   "macros": [
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

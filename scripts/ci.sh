@@ -41,8 +41,8 @@ step signoff_top   signoff run signoff/plj_top.toml --only lock,design,bench,mut
 # -----------------------------------------------------------------------------
 # Slice flow through global placement, equivalence and early sign-off
 # -----------------------------------------------------------------------------
-step slice_flow        make ci-slice
-step slice_floorplan   python3 scripts/check_floorplan.py slice build/plj_slice/scan_stitch.def
+step slice_flow        make ci-slice slice-place
+step slice_floorplan   python3 scripts/check_floorplan.py slice build/plj_slice/place.def
 step slice_early       signoff run signoff/plj_slice.toml --early build/plj_slice/scan_stitch.def --out build/signoff/ci_slice_early
 
 # -----------------------------------------------------------------------------

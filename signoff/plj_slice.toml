@@ -27,6 +27,11 @@ sdc  = ["constraints/plj_slice_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The bench tests the slice where it stands in the top, so the index SRAMs
+# of the top's RTL need their model too.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # -----------------------------------------------------------------------------
 # Port budgets of the slice
 # -----------------------------------------------------------------------------

@@ -24,6 +24,9 @@ module plj_tb;
   logic dma_rst_n  = 1'b1;
   logic ring_rst_n = 1'b1;
 
+  // Holds clk low, for a reset applied with the clock stopped
+  bit   clk_stopped = 1'b0;
+
   // ===========================================================================
   // Design ports
   // ===========================================================================
@@ -281,6 +284,11 @@ module plj_tb;
         end
       end else begin
         core_reset_edges = 0;
+        if (core_booted && !model.replay_started &&
+            ({raid_in_ready, raid_gnt_valid, raid_rp_valid, nv_awvalid, nv_wvalid, nv_arvalid} !== '0)) begin
+          model.fail($sformatf("output active before the replay: in_ready %b gnt %b rp %b aw %b w %b ar %b",
+                               raid_in_ready, raid_gnt_valid, raid_rp_valid, nv_awvalid, nv_wvalid, nv_arvalid));
+        end
         if (core_booted) begin
           if ($isunknown({raid_in_ready, raid_gnt_valid, raid_rp_valid, nv_awvalid, nv_wvalid,
                           nv_bready, nv_arvalid, nv_rready})) begin
@@ -1093,14 +1101,86 @@ module plj_tb;
       quiesce(3000);
     end
     check_registers();
+
+    // Reset from the pin in test mode with the clock stopped, while slice 0 presents a replayed
+    // record to an engine that is not ready and streams a new record's deltas to a slow NV port.
+    // No clock edge falls inside this reset, so a register that misses its reset keeps its value
+    // into the first cycles after release.
+    follower = send_held(0, stripe_of(0, 59), 0, 1, 0, 255);
+    wait_granted(follower, 5000);
+    power_loss(8);
+    ctl.rp_ready_pct = 0;
+    start_replay(1'b1);
+    waited = 0;
+    while (!raid_rp_valid[0] && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!raid_rp_valid[0]) model.fail("replayed record not offered to slice 0's engine");
+    ctl.w_ready_pct = 5;
+    early = send(0, stripe_of(0, 60), 0, 1, 0, 255);
+    waited = 0;
+    while (!(u_nv.burst_open && u_nv.burst_beat >= 4 && nv_wvalid && !nv_wready) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000) model.fail("no held delta stream to interrupt");
+    @(negedge clk);
+    clk_stopped = 1'b1;
+    #(clk_period);
+    test_mode = 1'b1;
+    #(clk_period);
+    reset_core_assert();
+    #(clk_period * 2.0);
+    rst_n = 1'b1;
+    model.reset_release();
+    #(clk_period);
+    clk_stopped = 1'b0;
+
+    // Leave test mode only once the reset synchronizers have released, or the core resets again.
+    cycles(4);
+    test_mode = 1'b0;
+    set_fast_nv();
+    cycles(40);
+    start_replay(1'b1);
+    for (int n = 0; n < 3; n++) begin
+      for (int s = 0; s < SLICES; s++) void'(send(s, stripe_of(s, 61 + n), 0, 1, 0, 8 + 100 * n));
+    end
+    quiesce(20000);
+    check_registers();
   endtask
 
   // ===========================================================================
   // Two power losses
   // ===========================================================================
 
+  function automatic void check_watermark(input plj_entry entry, input plj_entry bad, input bit covers);
+    logic [127:0] beat1;
+    beat1 = model.nv_read(entry.nv_addr + 32'd16);
+    if ((beat1[31:0] > bad.seq) != covers) begin
+      model.fail($sformatf("watermark %0d of record %0d, look-ahead case for record %0d not reached", beat1[31:0],
+                           entry.seq, bad.seq));
+    end
+  endfunction
+
+  function automatic void corrupt_delta(input plj_entry entry);
+    logic [31:0] addr;
+    addr = entry.nv_addr + 32'(32 + 16 * (entry.len - 1));
+    model.nv_write(addr, model.nv_read(addr) ^ 128'h1);
+    entry.corrupted = 1'b1;
+  endfunction
+
   task automatic test_power_loss();
-    plj_entry list[$];
+    plj_entry    list[$];
+    plj_entry    bad_early;
+    plj_entry    after_early;
+    plj_entry    cover_early;
+    plj_entry    bad_late;
+    plj_entry    after_late;
+    plj_entry    cover_late;
+    logic [31:0] ring_end;
+    logic [31:0] wrap_addr;
+    logic [31:0] wrap_seq;
     model.token_min = 10;
     model.token_max = 200;
     power_up();
@@ -1127,6 +1207,66 @@ module plj_tb;
     power_loss(10);
     start_replay(1'b1);
     quiesce(30000);
+    check_registers();
+
+    // Journal ring wrap
+    // A tail record five full records short of the ring end makes the sixth record wrap. Held
+    // write responses give two records a watermark that does not cover their predecessor, so the
+    // look-ahead for the first corrupted record takes two header steps before the wrap, and the
+    // one for the second corrupted record steps across it.
+    power_loss(10);
+    ring_end  = NV_RING_BASE + NV_RING_BYTES;
+    wrap_addr = ring_end - 32'(5 * MAX_RECORD_BYTES);
+    wrap_seq  = model.head_seq + 32'd1000;
+    model.nv_write(NV_TAIL_ADDR, tail_beat(wrap_addr, wrap_seq, model.session));
+    model.nv_write(wrap_addr, '0);
+    model.nv_write(wrap_addr + 32'd16, '0);
+    start_replay(1'b1);
+    if (model.head_addr != wrap_addr || model.head_seq != wrap_seq) model.fail("replay ignored the preset tail record");
+
+    set_fast_nv();
+    ctl.b_delay = 2000;
+    bad_early = send_held(0, stripe_of(0, 20), 0, 1, 0, 255);
+    wait_journaled(bad_early, 3000);
+    after_early = send_held(0, stripe_of(0, 21), 0, 1, 0, 255);
+    wait_journaled(after_early, 3000);
+    ctl.b_delay = 3;
+    wait_granted(after_early, 5000);
+    cover_early = send_held(1, stripe_of(1, 20), 0, 1, 0, 255);
+    wait_granted(cover_early, 3000);
+
+    ctl.b_delay = 2000;
+    bad_late = send_held(2, stripe_of(2, 20), 0, 1, 0, 255);
+    wait_journaled(bad_late, 3000);
+    after_late = send_held(2, stripe_of(2, 21), 0, 1, 0, 0);
+    wait_journaled(after_late, 3000);
+    ctl.b_delay = 3;
+    wait_granted(after_late, 5000);
+    cover_late = send_held(3, stripe_of(3, 20), 0, 1, 0, 3);
+    wait_granted(cover_late, 3000);
+
+    if (after_late.nv_addr != ring_end - 32'(MAX_RECORD_BYTES) || cover_late.nv_addr != NV_RING_BASE) begin
+      model.fail($sformatf("records at %08h and %08h, expected the last one before the ring end and the ring base",
+                           after_late.nv_addr, cover_late.nv_addr));
+    end
+    check_watermark(after_early, bad_early, 1'b0);
+    check_watermark(cover_early, bad_early, 1'b1);
+    check_watermark(after_late, bad_late, 1'b0);
+    check_watermark(cover_late, bad_late, 1'b1);
+    corrupt_delta(bad_early);
+    corrupt_delta(bad_late);
+
+    // Replay across the wrap
+    power_loss(10);
+    start_replay(1'b1);
+    if (model.corrupt_count != 2 || model.replay_list_count != 4) begin
+      model.fail($sformatf("wrap replay plan has %0d corrupt and %0d replayed records, expected 2 and 4",
+                           model.corrupt_count, model.replay_list_count));
+    end
+    quiesce(20000);
+    check_registers();
+    for (int s = 0; s < SLICES; s++) void'(send(s, stripe_of(s, 22), 0, 1, 0, 255));
+    quiesce(20000);
     check_registers();
   endtask
 
@@ -1245,6 +1385,22 @@ module plj_tb;
     ring_read(0, 8'h07, value);
     if (value !== model.session) model.fail($sformatf("session %0d after ring reset", value));
 
+    // Ring reset swept across the time slice 1 holds a packet for its core. Whatever the node
+    // held is lost with the reset and must never come out after the release.
+    for (int delay = 1; delay <= 6; delay++) begin
+      ring_waiting = 1'b1;
+      ring_send(ring_packet(1'b0, 2, 8'h01, 32'h0), 0, answer, answered);
+      repeat (delay) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n   = 1'b0;
+      ring_waiting = 1'b0;
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      repeat (20) @(posedge ring_clk);
+      expect_reg(2, 8'h00, 32'h1);
+    end
+
     while (background_traffic) cycles(100);
     quiesce(40000);
     check_registers();
@@ -1355,15 +1511,19 @@ module plj_tb;
     if (!entry.granted) model.fail($sformatf("replayed record not presented: %s", entry.name()));
   endtask
 
+  plj_entry fill_list[$];
+
   task automatic fill_index(input plj_entry oldest);
-    plj_entry list[$];
+    fill_list.delete();
     for (int i = 0; i < INDEX_ENTRIES - 1; i++) begin
-      list.push_back(send(i % SLICES, stripe_of(i % SLICES, 300 + i / SLICES), 0, 1, 0, 0));
+      fill_list.push_back(send(i % SLICES, stripe_of(i % SLICES, 300 + i / SLICES), 0, 1, 0, 0));
     end
-    foreach (list[i]) wait_done(list[i], 20000);
+    foreach (fill_list[i]) wait_done(fill_list[i], 20000);
   endtask
 
   task automatic test_review_cases();
+    plj_entry    stale;
+    plj_entry    reused;
     plj_entry    first;
     plj_entry    second;
     plj_entry    third;
@@ -1452,6 +1612,33 @@ module plj_tb;
     wait_rules_used(5000);
     quiesce(5000);
     if (!extra.done()) model.fail("record waiting on the full index was not journaled");
+    check_registers();
+
+    // 2, then a token of the other generation. The first filler of slice 1 retired; the entry that
+    // takes its index entry again, 512 allocations on, lands in the same slot with the same epoch.
+    stale = null;
+    foreach (fill_list[i]) begin
+      if (fill_list[i].slice == 1 && stale == null) stale = fill_list[i];
+    end
+    for (int n = 0; n < SLICES && model.head_alloc() < stale.alloc + INDEX_ENTRIES; n++) begin
+      extra = send(0, stripe_of(0, 90 + n), 0, 1, 0, 0);
+      wait_journaled(extra, 3000);
+    end
+    reused = send_held(1, stripe_of(1, 90), 0, 1, 0, 0);
+    wait_granted(reused, 3000);
+    if (reused.alloc != stale.alloc + INDEX_ENTRIES || reused.tag[6:2] != stale.tag[6:2] ||
+        reused.tag[16] == stale.tag[16]) begin
+      model.fail($sformatf("tag %08h does not reuse the slot and index of %08h in the other generation", reused.tag,
+                           stale.tag));
+    end
+    model.raw_token(stale.tag, 0);
+    model.drops[1]++;
+    cycles(40);
+    if (reused.marker_written) model.fail("token of the other generation retired the live entry");
+    expect_reg(2, 8'h03, 32'(model.drops[1]));
+    expect_reg(2, 8'h01, 32'h1);
+    model.release_held(reused, 0);
+    quiesce(5000);
     check_registers();
 
     // 3: a torn record must not let an older session's record through
@@ -1683,7 +1870,7 @@ module plj_tb;
     fork
       forever begin
         #(clk_period / 2.0);
-        clk = ~clk;
+        if (clk || !clk_stopped) clk = ~clk;
       end
       begin
         #(1.3);
