@@ -48,8 +48,9 @@ step slice_early       signoff run signoff/plj_slice.toml --early build/plj_slic
 # -----------------------------------------------------------------------------
 # Top synthesis and early sign-off on its netlist
 # -----------------------------------------------------------------------------
-step top_synth   make top-synth
-step top_early   signoff run signoff/plj_top.toml --early build/plj_top/synth/plj_top.v --out build/signoff/ci_top_early
+# The top is synthesized around the placed slice's views, not the routed one's
+step top_synth   make slice-abstract top-synth SLICE_VIEW_DIR=build/plj_slice/abstract
+step top_early   signoff run signoff/plj_top.toml --early build/plj_top/synth/plj_top.v -D slice_views=build/plj_slice/abstract --out build/signoff/ci_top_early
 
 # -----------------------------------------------------------------------------
 # Project checks and their failing cases

@@ -6,6 +6,10 @@ include  = "signoff/plj_top.limits.toml"
 design   = "designs/plj_top.json"
 patience = 3
 
+# The routed slice's views; CI's early run takes those of the placed slice
+[vars]
+slice_views = "build/plj_slice/views"
+
 [files]
 synth = "build/plj_top/synth/plj_top.v"
 def   = "build/plj_top/final.def"
@@ -33,9 +37,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "plj_slice"
-lef  = "build/plj_slice/abstract/plj_slice.lef"
+lef  = "$slice_views/plj_slice.lef"
 gds  = "build/plj_slice/final.gds"
-lib  = { slow = "build/plj_slice/abstract/plj_slice_slow.lib", typical = "build/plj_slice/abstract/plj_slice_typ.lib", fast = "build/plj_slice/abstract/plj_slice_fast.lib" }
+lib  = { slow = "$slice_views/plj_slice_slow.lib", typical = "$slice_views/plj_slice_typ.lib", fast = "$slice_views/plj_slice_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Drivers, loads and scan budgets
