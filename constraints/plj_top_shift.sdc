@@ -12,6 +12,10 @@ create_clock -name scan_clk -period 50.000 [get_ports {clk dma_clk ring_clk}]
 set_clock_uncertainty -setup 1.500 [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
 
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05

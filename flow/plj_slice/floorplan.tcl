@@ -24,7 +24,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # height follows from the cell area. The first routed slice grew 12.8% from
 # the scan netlist to 474,123 um2 and read 50.0% at 416 rows (run record
 # R04); with repair held under the slew and load limits it reads 468,834 um2,
-# and 402 rows bring it to 51.9% (R06).
+# and 402 rows bring it to 51.9% (R07).
 set row_height   3.78
 set core_x0      4.80
 set core_y0      3.78

@@ -62,7 +62,7 @@ set sram_height  [microns [$sram_master getHeight]]
 # margins are as wide as the channels, so that the supply straps of the
 # channels repeat in the margins. The north band holds the buffers of the
 # RAID ports over the slices. The strip under the slices holds the top's own
-# logic and the index SRAMs, and its height follows from the cell area.
+# logic and the index SRAMs, and its height follows from its east-west wires.
 set site_width  0.48
 set row_height  3.78
 set channel     20.0
@@ -96,12 +96,23 @@ set row_area    [expr {$cell_area * $growth / $utilization}]
 # plus the north band
 set sram_keepout [expr {2 * ($sram_width + 2 * $sram_halo) * ($sram_height + $pin_halo)}]
 set band_area    [expr {($die_width - 2 * $edge_margin) * $north_band}]
-set strip_height [expr {($row_area - $band_area + $sram_keepout) / $die_width}]
-set strip_height [on_grid [expr {max($strip_height, $sram_height + $pin_halo + 120.0)}] $row_height]
+set area_height  [expr {($row_area - $band_area + $sram_keepout) / $die_width}]
+
+# Routing sets the height, not the cell area. The SRAMs block Metal1 to
+# Metal4, so every east-west wire but the pass-through runs in the band
+# above them, on Metal3 and Metal5 alone. The first global routes crossed
+# the busiest cut of that band with about 2,100 wires, and the two layers
+# give 3.9 tracks a micron after their global-route adjustments.
+set east_west_wires   2100
+set tracks_per_micron [expr {(1.0 - 0.2) / $track_pitch_y + (1.0 - 0.15) / $track_pitch_y}]
+set wire_height       [expr {$sram_height + $pin_halo + $east_west_wires / $tracks_per_micron}]
+set strip_height      [on_grid [expr {max($area_height, $wire_height)}] $row_height]
 set die_height   [on_grid [expr {$strip_height + $slice_height + $north_band}] $row_height]
 
-puts [format "floorplan: cells %.0f um2 with scan, %.0f um2 of rows at %.0f%%" \
-  $cell_area $row_area [expr {100 * $utilization}]]
+puts [format "floorplan: cells %.0f um2 with scan, %.0f um2 of rows at %.0f%%, a strip of %.0f um" \
+  $cell_area $row_area [expr {100 * $utilization}] $area_height]
+puts [format "floorplan: %d east-west wires at %.2f tracks a micron, a strip of %.0f um" \
+  $east_west_wires $tracks_per_micron $wire_height]
 puts [format "floorplan: slice %.2f x %.2f um, strip %.2f um, die %.2f x %.2f um" \
   $slice_width $slice_height $strip_height $die_width $die_height]
 
@@ -147,6 +158,22 @@ set sram_east_end [expr {$sram_east + $sram_width}]
 # and channels beside them are dropped, as no strap reaches their rails
 cut_rows -halo_width_x 2 -halo_width_y 6 -row_min_width 30
 
+# No rows in the gap between the SRAMs. The clock, reset and token pins come
+# up through it on Metal2 and Metal4, and the supply vias of rails there
+# would take most of those tracks.
+set gap_left  [expr {round($sram_west_end * $dbu)}]
+set gap_right [expr {round($sram_east * $dbu)}]
+set gap_top   [expr {round(($sram_height + $pin_halo) * $dbu)}]
+set gap_rows  0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $gap_left && [$box xMin] < $gap_right && [$box yMax] <= $gap_top} {
+    odb::dbRow_destroy $row
+    incr gap_rows
+  }
+}
+puts "floorplan: $gap_rows rows taken out of the SRAM gap"
+
 # Keep-out around the index SRAMs, deeper on the pin side
 foreach x [list $sram_west $sram_east] {
   create_blockage -region [list [expr {$x - $sram_halo}] 0 \
@@ -178,31 +205,78 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: $north_pins RAID pins over their slices"
 
-# South edge: NV port west of the SRAMs, clock, reset and tokens through the
-# gap, scan east of the SRAMs
-set_io_pin_constraint -pin_names [get_ports nv_*] \
-  -region bottom:$edge_margin-[expr {$sram_west - $sram_halo}]
+source flow/common/pins.tcl
+set pin_order $results/pin_order.txt
+file delete $pin_order
+set low_band [expr {$sram_height + $pin_halo}]
+
+# NV port spread over the south edge west of the SRAMs, read side first and
+# write data nearest the SRAMs, where the record beats arrive from the slices
+set nv_read  [port_bits $block {nv_rdata nv_rvalid nv_rready nv_rlast nv_rresp nv_rid
+                                nv_arvalid nv_arready nv_araddr nv_arlen nv_arsize nv_arburst nv_arcache
+                                nv_arprot nv_arid}]
+set nv_write [port_bits $block {nv_bvalid nv_bready nv_bresp nv_bid nv_awvalid nv_awready nv_awaddr
+                                nv_awlen nv_awsize nv_awburst nv_awcache nv_awprot nv_awid
+                                nv_wvalid nv_wready nv_wlast nv_wstrb nv_wdata}]
+set nv_end   [expr {$sram_west - $sram_halo - 5}]
+set nv_split [expr {$edge_margin + ($nv_end - $edge_margin) * [llength $nv_read] /
+                    double([llength $nv_read] + [llength $nv_write])}]
+place_edge_pins south Metal2 $nv_read  $edge_margin $nv_split $pin_order
+place_edge_pins south Metal2 $nv_write $nv_split $nv_end $pin_order
+
+# Pass-through low on the west and east edges, level with its register
+# banks, every other bit on Metal5
+foreach side {west east} bus {dma_in dma_out} {
+  set even {}
+  set odd  {}
+  foreach {first second} [port_bits $block [list ${bus}_data ${bus}_side]] {
+    lappend even $first
+    if {$second ne ""} {
+      lappend odd $second
+    }
+  }
+  place_edge_pins $side Metal3 $even 5.0 $low_band $pin_order
+  place_edge_pins $side Metal5 $odd 5.0 $low_band $pin_order
+}
+
+# The pin placer below leaves these rows where they are
+foreach bterm [$block getBTerms] {
+  if {[string match nv_* [$bterm getName]] || [string match dma_in_* [$bterm getName]] ||
+      [string match dma_out_* [$bterm getName]]} {
+    foreach bpin [$bterm getBPins] {
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
+# Clock, reset and tokens through the gap, scan east of the SRAMs, the
+# pass-through's clock and reset and the ring on the west edge above the bus
 set_io_pin_constraint -pin_names [get_ports {clk rst_n cpl_*}] \
   -region bottom:[expr {$sram_west_end + 5}]-[expr {$sram_east - 5}]
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
   -region bottom:[expr {$sram_east_end + $sram_halo}]-[expr {$die_width - $edge_margin}]
-
-# West and east edges along the strip
-set_io_pin_constraint -pin_names [get_ports {dma_in_* dma_clk dma_rst_n ring_*}] \
-  -region left:5-[expr {$strip_height - 5}]
-set_io_pin_constraint -pin_names [get_ports dma_out_*] \
-  -region right:5-[expr {$strip_height - 5}]
+set_io_pin_constraint -pin_names [get_ports {dma_clk dma_rst_n ring_*}] \
+  -region left:[expr {$low_band + 10}]-[expr {$strip_height - 5}]
 
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 5 \
   -min_distance 1 -min_distance_in_tracks
+
+# The grid generator keeps its vias clear of fixed pins only, and the
+# bottom rail's vias at the die edge would otherwise short a pin
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}
 
 # =============================================================================
 # Pass-through stages
 # =============================================================================
 
 # The two register banks of the pass-through stand just west of the first
-# SRAM and just east of the second. The middle segment crosses over the SRAMs
-# in a full cycle, and each end segment has what the port delays leave.
+# SRAM and just east of the second, no higher than the SRAMs. The middle
+# segment then runs straight over them on Metal5 in a full cycle and leaves
+# the band above to the rest. Each end segment has what the port delays leave.
 proc registers_from {net direction depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -241,13 +315,13 @@ if {[llength $stage_one] != 288 || [llength $stage_two] != 288} {
   error "floorplan: pass-through stages of [llength $stage_one] and [llength $stage_two] registers, not 288"
 }
 
-set stage_width 110.0
+set stage_width 200.0
 set regions [list \
   pass_stage_one $stage_one [expr {$sram_west - $sram_halo - $stage_width}] [expr {$sram_west - $sram_halo}] \
   pass_stage_two $stage_two [expr {$sram_east_end + $sram_halo}] [expr {$sram_east_end + $sram_halo + $stage_width}]]
 foreach {name members left right} $regions {
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($left * $dbu)}] 0 [expr {round($right * $dbu)}] [expr {round($strip_height * $dbu)}]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] 0 [expr {round($right * $dbu)}] [expr {round($low_band * $dbu)}]
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
@@ -255,8 +329,38 @@ foreach {name members left right} $regions {
   puts [format "floorplan: %s of %d registers at x %.0f to %.0f um" $name [llength $members] $left $right]
 }
 
+# One strong buffer a bit in the first bank drives the middle segment
+# straight over the SRAMs. From the scan swap on, the repairs keep off these
+# nets, which they would otherwise buffer through the band above, where the
+# rows are.
+set stage_one_group [$block findGroup pass_stage_one]
+set middle 0
+foreach inst $stage_one {
+  set source [[$inst findITerm Q] getNet]
+  set loads  {}
+  foreach iterm [$source getITerms] {
+    if {[lsearch -exact $stage_two [$iterm getInst]] >= 0} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "floorplan: [$inst getName] drives [llength $loads] registers of the second bank, not one"
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] pass_middle_$middle]
+  set net    [odb::dbNet_create $block pass_middle_$middle]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $stage_one_group addInst $buffer
+  incr middle
+}
+puts "floorplan: $middle middle-segment drivers in the first bank"
+
 # The north band is kept for the RAID port buffers alone, which join its
-# group once they exist
+# group once they exist. The clock tree stage lifts it.
 set band [odb::dbRegion_create $block north_band]
 $band setRegionType EXCLUSIVE
 odb::dbBox_create $band 0 [expr {round(($strip_height + $slice_height) * $dbu)}] \

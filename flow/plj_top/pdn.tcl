@@ -88,9 +88,11 @@ add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}
 # =============================================================================
 
 # Their supply pins run upright on Metal4: Metal5 straps cross them and meet
-# the TopMetal1 straps of the strip
+# the TopMetal1 straps of the strip. The pitch of 48 um leaves three quarters
+# of the Metal5 tracks over the SRAMs to the pass-through's middle segment,
+# and still puts a strap of each rail over the periphery and array supplies.
 define_pdn_grid -name srams -macro -cells $index_sram -grid_over_boundary
-add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -pitch 24.0 -offset 8.0
+add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -pitch 48.0 -offset 8.0
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 

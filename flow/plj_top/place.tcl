@@ -40,7 +40,17 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1
+detailed_placement
 
+# Long wires between the slices, the sequencer and the AXI master read up to
+# 1 ns slower on global routes than the placement estimate has them, so the
+# stage ends with a repair on global-route parasitics
+route_settings
+global_route -allow_congestion
+estimate_parasitics -global_routing
+puts [format "place: setup WNS %.3f ns at the slow corner on global routes, before their repair" \
+  [worst_slack -max -corner slow]]
+repair_timing -setup -setup_margin 0.1
 detailed_placement
 check_placement -verbose
 

@@ -38,9 +38,7 @@ foreach {segment from to} [list \
 # -----------------------------------------------------------------------------
 # Routing estimate
 # -----------------------------------------------------------------------------
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+route_settings
 global_route -allow_congestion -congestion_report_file $results/reports/place_congestion.rpt
 estimate_parasitics -global_routing
 puts [format "place_func: setup WNS %.3f ns at the slow corner with global-route parasitics" \

@@ -22,4 +22,17 @@ foreach {group name} $members {
   [$block findGroup $group] addInst [$block findInst $name]
 }
 
+# The pass-through's middle segment is left as the floorplan drew it
+set middle 0
+foreach inst [$block getInsts] {
+  if {[string match pass_middle_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+    incr middle
+  }
+}
+if {$middle != 288} {
+  error "scan_swap: $middle middle-segment drivers, not 288"
+}
+
 save_stage scan_swap

@@ -1,9 +1,13 @@
 # =============================================================================
-# top.mk : slice abstract and top stages from synthesis to placement
+# top.mk : slice abstract and top stages from synthesis to GDS
 # =============================================================================
 
 T := $(BUILD)/plj_top
 A := $(BUILD)/plj_slice/abstract
+
+# The top is built on the routed slice's views, which carry its clock tree.
+# SLICE_VIEW_DIR=$(A) takes the early views of the placed slice instead.
+SLICE_VIEW_DIR ?= $(BUILD)/plj_slice/views
 
 ifneq ($(wildcard designs/plj_top.json),)
 TOP_RTL ?= $(shell jq -r '.files[]' designs/plj_top.json)
@@ -16,9 +20,9 @@ SLICE_ABSTRACT_DB ?= $(BUILD)/plj_slice/place.odb
 STD_LIB_TYP       ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 macro_libs_typ     = $(foreach m,$(1),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
-TOP_MACRO_LEFS      := $(call macro_lefs,$(SRAM_512)) $(A)/plj_slice.lef
-TOP_MACRO_LIBS_SLOW := $(call macro_libs_slow,$(SRAM_512)) $(A)/plj_slice_slow.lib
-TOP_MACRO_LIBS_FAST := $(call macro_libs_fast,$(SRAM_512)) $(A)/plj_slice_fast.lib
+TOP_MACRO_LEFS      := $(call macro_lefs,$(SRAM_512)) $(SLICE_VIEW_DIR)/plj_slice.lef
+TOP_MACRO_LIBS_SLOW := $(call macro_libs_slow,$(SRAM_512)) $(SLICE_VIEW_DIR)/plj_slice_slow.lib
+TOP_MACRO_LIBS_FAST := $(call macro_libs_fast,$(SRAM_512)) $(SLICE_VIEW_DIR)/plj_slice_fast.lib
 TOP_SDC             := constraints/plj_top_func.sdc constraints/plj_top_shift.sdc
 TOP_VIEWS           := $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS_SLOW) $(TOP_MACRO_LIBS_FAST)
 
@@ -27,12 +31,19 @@ TOP_ENV := RESULTS=$(T) NETLIST=$(T)/synth/plj_top.v \
   MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS_SLOW)" \
   MACRO_LIBS_FAST="$(TOP_MACRO_LIBS_FAST)" THREADS=$(THREADS) LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
 
-.PHONY: top top-synth top-floorplan top-place top-report top-check slice-abstract top-early
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-gds top-report top-check slice-abstract \
+        top-early
+
+# The detailed router runs on more threads than the other stages
+TOP_ROUTE_THREADS ?= 8
 
 top: top-report
 top-synth: $(T)/synth/plj_top.v
 top-floorplan: $(T)/pdn.odb
 top-place: $(T)/place.odb
+top-cts: $(T)/cts.odb
+top-route: $(T)/final.odb
+top-gds: $(T)/final.gds
 slice-abstract: $(A)/plj_slice.lef $(A)/plj_slice_slow.lib $(A)/plj_slice_fast.lib $(A)/plj_slice_typ.lib
 
 # -----------------------------------------------------------------------------
@@ -93,6 +104,43 @@ $(eval $(call layout_stage,$(T),plj_top,pdn,$(T)/scan_swap.odb,$(TOP_ENV),$(TOP_
 $(eval $(call layout_stage,$(T),plj_top,global_place,$(T)/pdn.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,$(T),plj_top,scan_stitch,$(T)/global_place.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,$(T),plj_top,place,$(T)/scan_stitch.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call layout_stage,$(T),plj_top,cts,$(T)/place.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS) \
+  flow/plj_slice/clock.tcl flow/plj_top/clock.tcl))
+$(eval $(call layout_stage,$(T),plj_top,global_route,$(T)/cts.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call layout_stage,$(T),plj_top,detail_route,$(T)/global_route.odb,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS),\
+  $(TOP_SDC) $(TOP_VIEWS) flow/plj_slice/route.tcl))
+
+# Fill, checks and the final database, which sign-off reads
+$(T)/final.odb: $(T)/stamps/finish.sum
+	@echo "== plj_top finish"
+	@start=$$(date +%s); \
+	$(TOP_ENV) $(call layout,flow/plj_top/finish.tcl,$(T)/logs/finish.log) \
+	  || { tail -n 40 $(T)/logs/finish.log; exit 1; }; \
+	echo "finish $$(( $$(date +%s) - start )) s" >> $(T)/logs/times.txt
+
+$(T)/stamps/finish.sum: $(T)/detail_route.odb FORCE
+	@flow/common/stamp.sh $@ $(T)/detail_route.odb $(FLOW_COMMON) flow/plj_top/setup.tcl \
+	  flow/plj_top/finish.tcl flow/plj_slice/route.tcl $(TOP_SDC) $(TOP_VIEWS)
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The slice enters as its own routed GDS
+PYTHON_EXE   ?= python3
+TOP_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_512),$(PLATFORM_DIR)/gds/$(m).gds) \
+                $(BUILD)/plj_slice/final.gds
+
+$(T)/final.gds: $(T)/stamps/gds.sum
+	@echo "== plj_top GDS"
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) flow/common/def2gds.py --def $(T)/final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --lef $(TECH_LEF) $(STD_LEF) $(TOP_MACRO_LEFS) --gds $(TOP_CELL_GDS) \
+	  --top plj_top --out $@ > $(T)/logs/gds.log 2>&1 || { rm -f $@; tail -n 20 $(T)/logs/gds.log; exit 1; }; \
+	tail -n 1 $(T)/logs/gds.log; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(T)/logs/times.txt
+
+$(T)/stamps/gds.sum: $(T)/final.odb FORCE
+	@flow/common/stamp.sh $@ $(T)/final.def flow/common/def2gds.py $(TOP_CELL_GDS)
 
 # Placed timing of both modes at the slow corner, the pass-through segments
 # and a routing estimate of the strip
@@ -103,6 +151,14 @@ top-report: $(T)/place.odb
 	    || { tail -n 20 $(T)/logs/report_$$mode.log; exit 1; }; \
 	  grep "^place_$$mode:" $(T)/logs/report_$$mode.log | grep -v "^place_$$mode:   "; \
 	done
+
+# Routed timing at both corners from one extraction
+.PHONY: top-routed-report
+top-routed-report: $(T)/final.odb
+	@echo "== plj_top routed reports"
+	@$(TOP_ENV) RCX_RULES=$(RCX_RULES) $(call layout,flow/plj_top/routed_report.tcl,$(T)/logs/routed_report.log) \
+	  || { tail -n 20 $(T)/logs/routed_report.log; exit 1; }
+	@grep "^final: setup\|^final: standard\|^clock:" $(T)/logs/routed_report.log
 
 # -----------------------------------------------------------------------------
 # Checks for CI

@@ -1,0 +1,55 @@
+# =============================================================================
+# global_route.tcl : global routes, antenna diodes and timing repair
+# =============================================================================
+
+source flow/plj_top/setup.tcl
+
+set ::clock_tree_built 1
+load_stage cts
+add_shift_mode
+
+route_settings
+
+# -----------------------------------------------------------------------------
+# Global routes
+# -----------------------------------------------------------------------------
+file mkdir $results/reports
+global_route -congestion_report_file $results/reports/global_route_congestion.rpt
+
+# -----------------------------------------------------------------------------
+# Timing repair on global routes
+# -----------------------------------------------------------------------------
+# Repairs move cells, so the routes of the nets they touch are redone in
+# one incremental pass at the end.
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+repair_design
+repair_timing -setup -setup_margin 0.05
+
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $index_sram} {
+    lappend sram_clock_pins [get_pins [$inst getName]/A_CLK]
+  }
+}
+set_clock_uncertainty -hold 0.10 $sram_clock_pins
+repair_timing -hold -hold_margin 0.05
+unset_clock_uncertainty -hold $sram_clock_pins
+
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $results/reports/global_route_congestion_final.rpt
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+repair_antennas sg13g2_antennanp -ratio_margin 30
+set antennas [check_antennas -report_file $results/reports/global_route_antennas.rpt]
+puts "global_route: $antennas antenna violations after repair"
+
+global_connect
+estimate_parasitics -global_routing
+report_placed $results/reports global_route
+
+save_stage global_route

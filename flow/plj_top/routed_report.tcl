@@ -1,0 +1,54 @@
+# =============================================================================
+# routed_report.tcl : routed timing of the top at both corners
+# =============================================================================
+
+source flow/plj_top/setup.tcl
+source flow/plj_slice/clock.tcl
+source flow/plj_top/clock.tcl
+
+set ::clock_tree_built 1
+read_db $results/final.odb
+source $::env(RC_SETTINGS)
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# One extraction with the kit's nominal rules, its capacitance scaled by
+# 1.12 for the slow corner and 0.88 for the fast one, as for the slice views
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/final.spef
+set channel [open $results/final.spef r]
+set text [read $channel]
+close $channel
+set unit "*C_UNIT 1 PF"
+set at [string first $unit $text]
+if {$at < 0} {
+  error "routed_report: no line '$unit' in $results/final.spef"
+}
+foreach corner {slow fast} scale {1.12 0.88} {
+  set channel [open $results/final_$corner.spef w]
+  puts -nonewline $channel [string replace $text $at [expr {$at + [string length $unit] - 1}] \
+    "*C_UNIT $scale PF"]
+  close $channel
+}
+
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/final_$corner.spef
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $index_sram} {
+    lappend srams $inst
+  }
+}
+report_top_latencies $srams "of the routed top"
+report_placed $results/reports final
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew capacitance fanout} \
+  -digits 3 > $results/reports/final_hold.rpt
+report_clock_skew -corner slow > $results/reports/final_skew.rpt
+report_clock_skew -corner fast -hold >> $results/reports/final_skew.rpt
