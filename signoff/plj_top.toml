@@ -75,3 +75,12 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "dma_rst_n", "ring_rst_n"]
 reason = "resets are asserted asynchronously and released through two-flop synchronizers"
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+# The top is 8 mm2 of mostly slice macros. As at a release of over 10,000
+# cells, the kit's extra rules are left out, because over this area they
+# take over an hour on one core; the slice runs them in full.
+[decks]
+extra_rules = false
