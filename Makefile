@@ -122,3 +122,23 @@ flat-timing-top:
 test-scan-flat:
 	SIM_CMD="$(sim_gate_level)" tests/cases/scan_cut/cut_link.sh
 	TIMER_CMD="$(static_timing)" THREADS=$(THREADS) tests/cases/flat_timing_bad/run.sh
+
+# -----------------------------------------------------------------------------
+# Pictures for the documents
+# -----------------------------------------------------------------------------
+# doc/images/*.png are made by this target from the routed databases
+.PHONY: pictures
+pictures:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/plj_top/final.def PICTURE_PNG=doc/images/plj_top.png \
+	  PICTURE_RESOLUTION=8 MACRO_LEFS="$(call macro_lefs,$(SRAM_512)) $(BUILD)/plj_slice/views/plj_slice.lef" \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture_top.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/plj_slice/final.def PICTURE_PNG=doc/images/plj_slice.png \
+	  PICTURE_RESOLUTION=3 MACRO_LEFS="$(call macro_lefs,$(SRAM_256))" \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture_slice.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Sign-off of every level, ECOs included (outside CI)
+# -----------------------------------------------------------------------------
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
