@@ -142,3 +142,8 @@ pictures:
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
+
+# Hand-off views of both levels, frozen and after the kit update
+.PHONY: handoff
+handoff:
+	scripts/handoff.sh
