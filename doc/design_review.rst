@@ -8,9 +8,10 @@ Leeway-PLJ Design Review
 
 The specification was reviewed before any design work by working concrete cases through it: area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
-the hazards of the journal protocol. Only faults shown by a failing case are listed. The revised protocol was
-reviewed again in the same way, which gave cases R2-1 to R2-6. No requirement was eased. Rules J1 to J14 and
-the sections named are those of the Leeway-PLJ Parity-Log Journal Datasheet.
+the hazards of the journal protocol. Only faults shown by a failing case are listed. The revised protocol
+was reviewed again in the same way, which gave cases R2-1 to R2-6, and the protocol models gave cases PM-1
+to PM-3. No requirement was eased. Rules J1 to J14 and the sections named are those of the Leeway-PLJ
+Parity-Log Journal Datasheet.
 
 ==============
 1 First review
@@ -31,7 +32,7 @@ The cases of the first review are listed below.
      - An update to stripe 8 is compared while slot 5 holds an older update to the same stripe, so match bit 5 is registered. The last token of slot 5 frees it on the next edge, before the new row is written. The new entry then waits on a slot that is gone, or on itself if it takes slot 5, and is never granted. The tail stops and every slice stalls.
      - serious
      - Match vector masked by every free while it is held, column clear wins over a row write, no entry waits on itself (J2). A free is now the release of a retiring slot by its marker-done (J12), and the masking applies to it.
-     - open-table model, ``test=overlap`` with the marker-done on the compare, allocate and stall cycles, RTL assertion
+     - open-table model, ``test=overlap`` with the last token on the compare, allocate and stall cycles, assertions in ``plj_open_table``
    * - DR-02
      - Two records from different slices are written with different AXI IDs. The later one is answered first and granted. Power fails with the earlier record torn, replay stops there, and the granted record is never replayed.
      - serious
@@ -46,7 +47,7 @@ The cases of the first review are listed below.
      - Entry 40 frees slot 3, which entry 45 then takes. A repeated token for entry 40, or one whose index bit was upset, still names slot 3 and frees entry 45 early. A token from before a reset does the same.
      - serious
      - Tag of slice, slot, index, generation and epoch checked against the granted slot, other tokens dropped and counted (J6).
-     - ``test=tokens``
+     - ``test=tokens``, ``test=review_cases`` case 2
    * - DR-05
      - ``rst_n`` falls 100 beats into a 256-beat burst. The NV buffer, not reset, takes the next record's beats at the old addresses or returns the old B for the new record. Head and seq restart while unretired records remain.
      - serious
@@ -56,12 +57,12 @@ The cases of the first review are listed below.
      - Replayed records have no index entry or tag, and no token can retire them. A new record retires and moves the tail past them while the engine still repairs their stripes. A second power loss then skips them.
      - serious
      - Replayed records re-enter their slices with a slot, an index entry and a grant tag, and retire through tokens (J8).
-     - message model, ``test=power_loss`` with the second power loss during a replayed drive write
+     - message model, ``test=power_loss`` with the second power loss during the replayed drive writes
    * - DR-07
      - Updates to data chunks 0 and 1 of stripe 42 both cover bytes 0 to 4095. Compared by chunk they do not overlap, both are granted, and both read the same old parity, so one delta is lost.
      - moderate
      - Overlap by stripe and beat range, whatever the chunk (J1).
-     - ``test=overlap``, assertion that no two granted entries of a stripe intersect
+     - ``test=overlap`` with two data chunks of one stripe, the reference model's check of every grant against older overlapping entries
    * - DR-08
      - The slot count is kept in the slice, and the top never learns which token is the last. The tail stays put and the index fills after 511 more records.
      - moderate
@@ -71,27 +72,27 @@ The cases of the first review are listed below.
      - S1 and S2 placed back to back put Metal2 shapes 0.05 um apart (1,288 pairs under the 0.21 um rule) and Metal4 straps too close. The LEF does not show it, and only DRC on the GDS fails.
      - serious
      - 5 um gap under a hard placement blockage, kept for any two back edges (section 7.2).
-     - routing of ``plj_slice``, DRC, CI floorplan check of the gap
+     - slice DRC in R05 (passed), floorplan check of the gap and its blockage
    * - DR-10
      - Stages at a third and two thirds of the die fall over the index SRAMs. Their 576 flops then crowd the 139 um logic band with the AXI, replay and index buses, about 800 east-west wires for 576 tracks.
      - serious
      - Stage 1 west of the first index SRAM, stage 2 east of the second, middle segment over the SRAMs with a full cycle (section 7.4).
-     - placement of ``plj_top``, global-route overflow, ``plj_top`` setup of ``dma_clk`` at the slow corner
+     - R06, pass-through banks beside the SRAMs and the routed top's setup
    * - DR-11
      - The slice bands summed to 1,554 um in a 1,540 um core, and the cell estimate gave 50.2% utilization instead of 52%. The fallback outlines were missing.
      - moderate
      - Outline derived from the band stack and the 52% target, again after synthesis, with fallback outlines (sections 7.1 and 7.5).
-     - routing of ``plj_slice``, utilization by the project's script, CI floorplan check
+     - R04 and R05 (routed utilization), R07 (the slice's whole sign-off, in progress), floorplan check
    * - DR-12
      - Synthesis maps comparators, CRC and SEC-DED to ``sg13g2_xnor2_1`` and wide selects to ``sg13g2_mux4_1``, and hold repair may add delay cells. The ECO must rebuild each on the placed database, at the raised capacitance.
      - moderate
      - Not adopted as proposed (banning the cells from the first build), because the first release is closed on the installed kit and the ECO replaces banned instances. The 0.3 ns setup slack at freeze and an early ECO trial are kept (section 11).
-     - ECO trial on the first routed database, banned-instance counts before and after
+     - R08 (trial counts and slack), R09 (slice ECO, no banned cell left)
    * - DR-13
      - The strip's Metal1 rails run east to west, parallel to the TopMetal2 straps, which cannot land on every rail. Most rows of the top stay unconnected.
      - moderate
      - TopMetal1 straps over the strip alone, joined to the rails and to TopMetal2 (section 10).
-     - placement of ``plj_top``, unconnected-supply check, power grid and static IR drop of ``plj_top`` at sign-off
+     - the top's grid check in the whole sign-off, not yet run
 
 ===============
 2 Second review
@@ -112,32 +113,65 @@ The cases of the second review are listed below.
      - Update A to beats 0 to 3 of stripe 8 is accepted but not granted, and update B to beats 2 to 5 of the same stripe follows. If the engine takes B's old data from the drives, without A, the delta of B is formed against stale bytes, and parity is wrong once both are applied or replayed.
      - moderate
      - Old-data rule on the engine (J4). The block keeps only the deltas, not the data, and cannot check it.
-     - ``test=overlap``, ``test=review_cases``, whose reference model checks every replayed delta
+     - ``test=overlap``, ``test=review_cases`` case 1, whose reference model checks every replayed delta
    * - R2-2
      - The walker advances the tail and the sequencer reuses the entries and NV space behind it before the new tail record is durable. Power fails, the old tail record still points into space now holding new records, and replay reads them as the old ones.
      - serious
      - Entries released only on the OKAY of the tail record that passes them (J10).
-     - ``test=power_loss`` with power loss between the tail write and its OKAY, ``test=review_cases``
+     - ``test=review_cases`` case 2, with the tail-record write held and failing once
    * - R2-3
      - Replay ends at torn record 11 and discards record 12 behind it. A new record 11 of the same length takes the old one's place, and power fails again before a new record 12 is written. The next replay finds the old record 12 with a good header and the next seq, and replays a record that was never granted.
      - serious
      - Session in every record, new session written durably at each replay, replay ends where the session decreases (J11).
-     - ``test=review_cases`` with two power losses, message model
+     - message model, ``test=review_cases`` case 3
    * - R2-4
      - Entry A retires and an overlapping entry B is granted, so the engine writes B's data. A's marker waited for the tail and was not yet written. Power fails, and replay applies A's delta again over B's data.
      - serious
      - Retiring guard (J12). The last token moves the slot to a retiring state, in which it still takes part in the overlap compare and keeps its wait column. The slot frees only when its marker is durable, so an overlapping successor is granted after that marker, whether it arrived before or after the last token. This replaces a per-slice marker barrier, which did not hold a successor that arrived after its predecessor's last token.
-     - ``test=retire_order``, ``test=review_cases``, message model
+     - both models, ``test=retire_order``, ``test=review_cases`` case 4
    * - R2-5
      - The epoch is a register cleared by ``rst_n``, and after a core reset it restarts at the old value. A token from before the reset then matches a new entry with the same index and generation.
      - serious
      - Epoch taken from the persisted session, whose tail record returns OKAY before any record is presented (J13).
-     - ``test=tokens`` with pre-reset tokens, ``test=reset_core``
+     - ``test=tokens`` with pre-reset tokens, ``test=reset_core``, ``test=review_cases`` case 5
    * - R2-6
      - A bit in the delta of a durable, granted record is upset in the NV buffer. Replay ends at its bad CRC and discards every later granted record.
      - serious
      - Header CRC and watermark in every record, look-ahead over later headers, skip and count the corrupted record (J14).
-     - ``test=review_cases`` with a corrupted record followed by further records
+     - ``test=review_cases`` case 6, ``test=power_loss`` across the ring wrap
 
-The last column names the bench run, protocol model or flow stage that covers each case. Results are
-recorded in ``runs/``.
+================================
+3 Protocol model counterexamples
+================================
+
+The protocol models of the datasheet, section 3.7, found the three counterexamples below on the earlier
+protocol. Each is closed in the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PM-1
+     - Update 1 on the stripe of update 0 is held between compare and allocate when the last token of update 0 frees its slot. The free masks its match bit, so update 1 is granted before the marker of update 0 is durable.
+     - serious
+     - Retiring guard (J12), the same fix as R2-4.
+     - both models, ``test=overlap`` with the last token on the compare, allocate and stall cycles
+   * - PM-2
+     - Record 0 never lands, so a replay ends there and discards record 1. A new record takes seq 0 and retires, and the tail record names the head (seq 1). After the next power loss, replay starts at seq 1 with no session to compare and replays record 1.
+     - serious
+     - The tail record names the newest retired record, whose session ends the next replay at the stale record (section 3.1).
+     - message model, ``test=review_cases`` case 7
+   * - PM-3
+     - A match vector registered on the edge of a free keeps the freed slot's bit, and stage A writes the entry into that slot waiting on itself.
+     - serious
+     - The match vector is also masked with the free of its own edge (J2).
+     - open-table model, ``test=overlap``
+
+The last column of each table names the bench run, protocol model, flow run or check that covers the
+case. Bench runs are ``test=`` names of the testbench, the models are those of the datasheet, section 3.7,
+and R01 to R09 are the run records in ``runs/``.

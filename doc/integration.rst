@@ -82,19 +82,24 @@ until the next ``rst_n``.
 5 Pin sides
 ===========
 
-The ports are placed on the die edges below, which the chip floorplan must face.
+The ports are placed on the die edges below, which the chip floorplan must face. The pin order of each
+level is part of the hand-off views (section 8).
 
-========================================  =======================================================
-Ports                                     Edge
-========================================  =======================================================
-``raid_*``                                north, each slice's bits above that slice
-``nv_*``                                  south, west of the index SRAMs
-``cpl_*``, ``clk``, ``rst_n``             south, centre, in the 60 um gap between the index SRAMs
-``scan_*``, ``test_mode``                 south, east part
-``dma_in_*``, ``dma_clk``, ``dma_rst_n``  west
-``dma_out_*``                             east
-``ring_*``, ``ring_clk``, ``ring_rst_n``  west
-========================================  =======================================================
+========================================  =======================================================  ==============
+Ports                                     Edge                                                     Layer
+========================================  =======================================================  ==============
+``raid_*``                                north, each pin right above the slice pin that it feeds  Metal2
+``nv_*``                                  south, west of the index SRAMs, the read channels        Metal2
+                                          nearest the west corner and the write data nearest the
+                                          SRAMs
+``cpl_*``, ``clk``, ``rst_n``             south, in the 60 um gap between the index SRAMs          Metal2, Metal4
+``scan_*``, ``test_mode``                 south, east of the index SRAMs                           Metal2, Metal4
+``dma_in_*``                              west, low on the edge beside the first pass-through      Metal3, Metal5
+                                          stage
+``dma_clk``, ``dma_rst_n``, ``ring_*``    west, above ``dma_in_*``                                 Metal3, Metal5
+``dma_out_*``                             east, low on the edge beside the second pass-through     Metal3, Metal5
+                                          stage
+========================================  =======================================================  ==============
 
 ===================
 6 Clocks and resets
@@ -116,16 +121,32 @@ their pins. The block has 20 chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` for 
 for slice i. ``scan_out`` is 0 in the RTL and is driven once the chains are stitched in the layout. In
 functional mode ``test_mode`` and ``scan_en`` must be 0.
 
-==============================
-8 Slice abstract and pin order
-==============================
+================
+8 Hand-off views
+================
 
-``plj_slice`` is hardened once and placed four times. The flow writes its abstract (LEF), its timing views
-(Liberty at the slow and fast corners) and its pin order, with the netlist, SDC, SPEF and GDS of each level,
-into ``build/handoff/`` for the frozen design and for the ECO. These files are built, not committed. The
-slice's pins to the top are spread along its south edge, ``ring_in_*`` is on its west edge and
-``ring_out_*`` on its east edge. The ECO keeps the outline and pins of the frozen slice, so one abstract
-serves both.
+``plj_slice`` is hardened once and placed four times. ``make handoff`` collects the views of both levels
+into ``build/handoff/frozen/`` for the frozen design and ``build/handoff/eco/`` for the design after the
+late kit update. The views are built, not committed, and the target fails when any of them is missing.
+The views of each folder are listed below.
+
+=====================================  ==============================  ==========================
+View                                   ``frozen/``                     ``eco/``
+=====================================  ==============================  ==========================
+GDS                                    both levels                     both levels
+Abstract (LEF)                         ``plj_slice``                   ``plj_slice``
+Liberty, slow, typical and fast        ``plj_slice``                   ``plj_slice``
+Netlist                                both levels                     both levels
+SPEF                                   ``plj_slice`` at every corner,
+                                       ``plj_top`` slow and fast
+SDC, functional and shift modes        both levels
+Pin order                              both levels
+=====================================  ==============================  ==========================
+
+The slice's pins to the top are spread along its south edge, ``ring_in_*`` is on its west edge and
+``ring_out_*`` on its east edge. The ECO keeps the outline, pins and pin order of the frozen slice (R09), so
+the top takes the ECO slice in place of the frozen one, with the same constraints. The top's ECO is in
+progress, so the ``eco/`` views of ``plj_top`` are not yet built and ``make handoff`` does not yet pass.
 
 =======
 9 Power

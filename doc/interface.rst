@@ -283,9 +283,10 @@ Tail record  NV_TAIL_ADDR, one beat                              tail record
 
 The next job is picked in this order: the pending tail record, then a marker, then a record, with rewrites
 before new records. The order is decided when the job is picked. At most one tail-record write is
-outstanding. A failed job is rewritten whole at the same addresses up to RETRY_LIMIT times. B responses
-return in issue order because every write has ID 0 and is non-bufferable. The number of writes outstanding is
-not specified, and the NV buffer may delay its responses.
+outstanding. A failed job is rewritten whole at the same addresses up to RETRY_LIMIT times, and the error
+then becomes final as given in the datasheet, section 3.3. B responses return in issue order because every
+write has ID 0 and is non-bufferable. The number of writes outstanding is not specified, and the NV buffer
+may delay its responses.
 
 Reads are made only during replay, of the tail record, record headers, marker slots and delta beats, split at
 4 KiB boundaries. ``nv_rready`` is 1 at most every second cycle, so a read takes two cycles per beat. A read

@@ -152,9 +152,16 @@ An update goes through the following steps.
 9. The retiring slot whose index entry equals ``cpl_marker_index`` frees. Its valid bit and its column
    in every row clear on the same edge, and the slot can be allocated again.
 10. The walker advances the index tail, one entry per cycle, over entries whose marker is durable. It then
-    writes the tail record with the NV address and seq of the entry at the tail, or with the sequencer's
-    head address and seq when the tail has reached the head. On that write's OKAY the entries behind the
-    new tail are released to the sequencer.
+    writes the tail record with the NV address and seq of the entry at the tail. On that write's OKAY the
+    entries behind the new tail are released to the sequencer.
+
+When the tail reaches the head, every entry has retired and there is no entry at the tail. The tail record
+then names the newest retired record, which is the entry just before the tail, and the entries up to and
+including it are released on the OKAY. Replay skips that record by its marker and takes its session, so a
+stale record behind it fails the session check. A tail record naming the head would start the next replay
+with no earlier session to compare against, and the protocol model showed that a later replay could then
+pick up a record that an earlier replay had discarded (section 3.7). Before any entry has retired since the
+replay, the tail record keeps the tail that the replay read.
 
 The retired vector is kept toggle-coded. An entry's bit flips when its marker is durable, and the tail
 advances while the bit at the tail differs from the tail's generation bit. The tail therefore passes an
@@ -250,11 +257,12 @@ A B response of SLVERR or DECERR marks the whole job failed. For a record, the t
 it again, and all its bursts are rewritten at the same addresses. The buffer stays held until the record is
 durable. Markers and tail records are rewritten the same way. The write-retry counter counts each rewrite.
 
-When a job has failed RETRY_LIMIT rewrites the error is final. The top closes the ingress of every slice and
-sets the fatal write error status bit. No record becomes durable after the failed one, and none of them is
-granted. Records that were durable before it are still granted in turn, and tokens are still checked. Only a
-core reset followed by a replay recovers. Granted records are safe, because each was durable before its
-grant.
+The error is final at the first error response of the last rewrite that RETRY_LIMIT allows, without waiting
+for the rest of that attempt's bursts. The top sets the fatal write error status bit, and the ingress of
+every slice closes within three cycles of that response. No record becomes durable after the failed one, and
+none of them is granted. Records that were durable before it are still granted in turn, and tokens are still
+checked. Only a core reset followed by a replay recovers. Granted records are safe, because each was durable
+before its grant.
 
 An uncorrectable index read for a marker leaves the walker without the seq and session to write. The walker
 then sets the fatal write error status, closes the ingress in the same way and writes no marker. It still
@@ -305,8 +313,8 @@ state other than need-replay. Replay runs as follows.
 
 4. At the end of the journal the sequencer's head takes the address and seq at which the journal ended,
    the index tail starts at the first replayed entry, and the ingress opens at every slice. A tail-record
-   write is forced at this point, so that the tail record holds the new head even when nothing was
-   replayed.
+   write is forced at this point. It names the first replayed record, or repeats the replay's tail when
+   nothing was replayed.
 
 Replay reads take one beat every two cycles, which keeps the read buffer to one register. Replayed records
 are presented on the engine's replay port when their wait row is empty, the same rule as a grant, and
@@ -318,19 +326,97 @@ journal.
 3.6 Limitations
 ---------------
 
-A corrupted record is recognized only when the watermark of a later header covers it. If a granted record
-is corrupted and no later header was issued, it is lost and the journal ends there. The epoch has four bits,
-so a token held across 16 or more replays could match a slot again.
+The design has the known weaknesses below.
+
+- Tokens carry no child number. A duplicate token of an update with two or more child writes therefore
+  counts the slot down twice, and can retire the record while a child write is still due.
+- A corrupted record is recognized only when the watermark of a later record's header covers it. If a
+  granted record is corrupted and no later header was issued, it is lost and the journal ends there.
+- An uncorrectable index read for a marker makes the error final (section 3.3). No marker is written for
+  that record, so it may be replayed after the next power loss although it had retired.
+- The path of ``plj_replay_out`` that holds a record's end pulse while the open table cannot take it
+  (``entry_pending``) cannot be reached from the top's ports. The bench cannot exercise it, and a mutant on
+  it survives.
+- The epoch has four bits, so a token held across 16 or more replays could match a slot again.
 
 3.7 Protocol models
 -------------------
 
-The ordering and replay protocol is model-checked in Murphi by ``make model``. ``model/murphi/plj_messages.m``
-models the messages between the engine, a slice, the sequencer, the NV buffer, the drives and power loss.
-``model/murphi/plj_open_table.m`` models the open-table pipeline cycle by cycle, with its tables and only
-the stalls and masking of rule J2. Both check ownership, data, order and deadlock at the smallest size at
-which requests collide. Their sizes, run times and what each leaves out are recorded in ``runs/``, and every
-counterexample becomes a directed case of ``test=review_cases``.
+The ordering and replay protocol is model-checked in Murphi by ``make model``, which runs both models with
+four threads and fails on any error, on a model that does not compile, or after 300 s. Each model is sized
+at the smallest configuration at which requests collide. The models and their results are listed below.
+
+=====================  ==================================================  ==================================
+Model                  Size                                                Result
+=====================  ==================================================  ==================================
+``plj_messages.m``     2 slices of 2 slots, 3 updates, 4 index entries,    no error, 10,449,640 states in
+                       3 sequence numbers, 4 epochs, RETRY_LIMIT 1, 2      127 s
+                       write jobs outstanding, at most 2 faults drawn
+                       from power losses, B errors, read errors and one
+                       duplicate token
+``plj_open_table.m``   2 slots, 3 updates on one stripe (the first and     no error, 164 states
+                       second overlap, as do the second and third), one
+                       duplicate token
+=====================  ==================================================  ==================================
+
+The message model covers the engine, the slices, the sequencer, the NV buffer, the drives and power loss.
+It checks that every update holds one slot and every index entry names its owner, that an index entry is
+not reused while it is owned or retiring, and that a token retires only the slot that owns it. It also
+checks that no update is granted twice in a session, that no overlapping successor is granted before its
+predecessor's marker is durable, that every granted record that has not retired is replayed, and that no
+retired or discarded record is replayed. A state with no enabled rule other than the legal end states is a
+deadlock.
+
+The open-table model runs the pipeline one clock edge at a time, with durable notices, tokens and
+marker-done pulses landing on any edge and stage A able to stall. It checks that a wait bit points only at
+a valid older entry, that no entry waits on its own slot, that a retiring slot is valid and not granted,
+that no slot is granted and freed on one edge, and that no entry is lost. Its liveness property requires
+that every entry is granted and freed.
+
+On the earlier protocol the models found the three counterexamples below, which are cases PM-1 to PM-3 of
+the Leeway-PLJ Design Review. Each is closed in the design as built, and each is repeated by a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 32 18
+
+   * - Counterexample
+     - Closed by
+     - Bench run
+   * - Grant before an older marker was durable. The last token of update 0 freed its slot at once. That free masked the match bit of update 1, held between compare and allocate, and update 1 was granted before the marker of update 0 was durable (both models).
+     - the retiring guard, which keeps the slot valid and its wait column until its marker is durable (J12)
+     - ``test=overlap``, last token on the compare, allocate and stall cycles
+   * - A discarded record replayed by a later replay. Record 0 never landed, so a replay ended there and discarded record 1. A new record took seq 0 and retired, and the tail record named the head (seq 1). The next replay started at seq 1 with no session to compare and replayed record 1 (message model).
+     - the tail record names the newest retired record, whose session ends the next replay at the stale record (section 3.1)
+     - ``test=review_cases``, case 7
+   * - Self-wait from a free on the capture edge. A match vector registered on the edge of a free kept the freed slot's bit, and stage A wrote the entry into that slot waiting on itself (open-table model).
+     - the match vector is also masked with the free of its own edge (J2)
+     - ``test=overlap``
+
+The models leave out the items below. The bench covers some of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Left out of the models
+     - Bench run
+   * - Index SEC-DED errors, and the marker-done after an uncorrectable entry
+     - ``test=tokens``
+   * - The tail-record write after every replay, which changes no outcome at these sizes and doubles the state count
+     - ``test=review_cases``, case 7
+   * - Ring wrap and marker-slot aliasing (one NV address per seq)
+     - ``test=power_loss``
+   * - Corruption of a durable record
+     - ``test=review_cases``, case 6
+   * - Generation wrap
+     - ``test=review_cases``, case 2
+   * - Epoch wrap
+     - not covered
+   * - Updates with several child writes, and their duplicate tokens
+     - not covered (section 3.6)
+   * - Liveness of the message model, whose liveness pass does not finish at this size
+     - not covered, deadlock is checked
 
 ===================
 4 NV journal format
@@ -372,8 +458,8 @@ The tail record and the retire markers are single beats with the following layou
 =============  ========  ================================================
 Record         Bits      Field
 =============  ========  ================================================
-Tail           [31:0]    NV address of the record at the tail
-Tail           [63:32]   seq of the record at the tail
+Tail           [31:0]    NV address of the record named (section 3.1)
+Tail           [63:32]   seq of the record named
 Tail           [95:64]   session
 Tail           [127:96]  CRC of bytes 0 to 11
 Marker         [31:0]    0x5245_5449
@@ -498,33 +584,52 @@ token's own fields route it (rule J6). An uncorrectable read for a marker is a f
 7.1 Slice outline
 -----------------
 
-The slice outline follows from the synthesis of the committed slice and the 52% utilization target.
-Utilization is the standard-cell area (no fill, decap or tap cells) over the core area less the SRAM
-footprints. The derivation is below. The cell figures are synthesis results, and the growth for the clock
-tree and repair is an estimate.
+The slice outline follows from the synthesized slice and the 52% utilization target. Utilization is the
+standard-cell area (no fill, decap or tap cells) over the core area less the SRAM footprints. The inputs
+to the derivation are listed below.
 
-=====================================  ====================  ===========================================
-Quantity                               Value                 Derivation
-=====================================  ====================  ===========================================
-Standard cells                         16,304                synthesis of the committed slice
-Cell area                              350,963 um2           same synthesis, before scan
-Scan flop swap                         69,397 um2            scan flops less the flops they replace
-Cell area with scan                    420,360 um2           sum of the two above
-Cell area with clock tree and repair   493,923 um2           plus 17.5% (estimate)
-SRAM footprint                         372,722 um2           4 x 784.48 x 118.78
-Rows needed at 52%                     417                   (493,923 / 0.52 + 372,722) / 840 / 3.78
-                                                             = 416.5, rounded up
-Rows used                              416                   predicted utilization 52.1%
-Core                                   840 x 1,572.48 um     SRAM row and two bands (section 7.2),
-                                                             416 rows of 3.78 um
-Die                                    849.6 x 1,580.04 um   core, 4.8 um margins east and west,
-                                                             3.78 um north and south
-=====================================  ====================  ===========================================
+=====================  ===========  =================================================
+Quantity               Value        Source
+=====================  ===========  =================================================
+Standard cells         16,304       synthesis of the committed slice
+Cell area              350,963 um2  same synthesis, before scan
+Scan flop swap         69,397 um2   scan flops less the flops they replace
+Cell area with scan    420,360 um2  sum of the two above
+SRAM footprint         372,722 um2  4 x 784.48 x 118.78
+=====================  ===========  =================================================
 
-From south to north the core holds a south band of 41.58 um (11 rows) for the port registers toward the
-top, an SRAM zone of 784.48 um, and a north band of 746.42 um for the ingress, XOR, CRC, open table and
-control. The placed utilization of the first trial, before the clock tree, is 47.9% by the project's own
-script. The routed figure is recorded in ``runs/``.
+The rows needed are (cell area / 0.52 + 372,722) / (840 x 3.78). The first outline took the cell area with
+scan plus an estimated 17.5% for the clock tree and repair. The routed slice grew only 12.8% from the scan
+netlist, so the core was cut to 404 rows. Repair was then held 15% under the slew and load limits (R05),
+and the core was cut again to 402 rows. The steps are listed below.
+
+=====================================================  ====  ============  ===========  =============
+Step                                                   Rows  Cell area     Utilization  Source
+=====================================================  ====  ============  ===========  =============
+Scan netlist plus 17.5%                                416   493,923 um2   52.1%        estimate
+First routed slice                                     416   474,123 um2   50.0%        R04
+Core cut to 404 rows                                   404                 51.9%        R05
+Repair under the limits, core cut to 402 rows          402   474,291 um2   52.5%        R09, frozen
+After the late kit update                              402   481,231 um2   53.3%        R09, ECO
+=====================================================  ====  ============  ===========  =============
+
+The slice is built on the outline below.
+
+==========  ===================  =========================================================
+Quantity    Value                Derivation
+==========  ===================  =========================================================
+Core        840 x 1,519.56 um    402 rows of 3.78 um
+Die         849.6 x 1,527.12 um  core, 4.8 um margins east and west, 3.78 um north and south
+South band  41.58 um             11 rows, port registers toward the top
+SRAM zone   784.48 um            the quarter-turned SRAMs (section 7.2)
+North band  693.50 um            1,519.56 - 41.58 - 784.48
+==========  ===================  =========================================================
+
+The south band holds the port registers toward the top, and the north band the ingress, XOR, CRC, open
+table and control. The routed slice is shown below, north up.
+
+.. image:: images/plj_slice.png
+   :alt: routed plj_slice
 
 7.2 Slice placement
 -------------------
@@ -546,52 +651,65 @@ the east edge, and the ring hops across each channel.
 7.3 Top outline and south strip
 -------------------------------
 
-The four slices stand in a row at the north of the top with 20 um channels between them, within the 30 um
-limit, and a south strip below holds the top's own logic and SRAMs. The edge margins are as wide as the
-channels, so that the supply straps of the channels repeat in the margins. The strip is sized for 42% cell
-use, well under the slice's 52%, because every east-west bus of the top runs through it. The outline is
-derived below from the slice die of section 7.1.
+The four slices stand in a row at the north of the top, and a south strip below them holds the top's own
+logic and the two index SRAMs. The edge margins are as wide as the 20 um channels, so that the supply
+straps of the channels repeat in the margins. The slices are placed on the 0.48 um site grid, which makes
+the channels 20.16, 19.68 and 20.16 um wide, within the 30 um limit.
 
-======================  ===========  ==============================================================
-Quantity                Value        Derivation
-======================  ===========  ==============================================================
-Width                   3,498.72 um  20 + 4 x 849.6 + 3 x 20 + 20 (margins, slices, channels),
-                                     rounded up to the 0.48 um site
-Strip                   464.94 um    top cell area with scan, plus 17% for the tree and repair, at
-                                     42% (first floorplan trial)
-Height                  2,067.66 um  464.94 + 1,580.04 + 22.68 (strip, slices, north band of six
-                                     rows)
-Index SRAM pair         1,628.96 um  2 x 784.48 + 60 um gap
-Logic band              273.6 um     464.94 - 191.34, above the index SRAMs
-======================  ===========  ==============================================================
+The strip height is set by its east-west wires, not by its cell area. The index SRAMs block Metal1 to
+Metal4, so every east-west wire of the strip except the pass-through crosses the band above them, on
+Metal3 and Metal5 alone. The top's own logic came to about 24,000 cells instead of 14,000 (section 9), and
+the walker, the AXI master and the sequencer exchange about 1,800 nets among themselves. About 2,100 wires
+cross the busiest cut of the band. A strip sized for 42% cell use, 464.94 um, overflowed at global route
+over the SRAMs (R06). The outline is derived below from the slice die of section 7.1.
 
-The strip height and the figures that follow from it are estimates until the top is placed with the final
-slice abstract. In the first top placement trial the three channels measured 19.76, 19.28 and 19.76 um.
+===============  ========================  ============================================================
+Quantity         Value                     Derivation
+===============  ========================  ============================================================
+Width            3,498.72 um               20 + 4 x 849.6 + 3 x 20 + 20 (margins, slices, channels),
+                                           rounded up to the 0.48 um site
+Tracks           3.93 per um               Metal3 and Metal5 at 0.42 um pitch, less the router's 20%
+                                           and 15% adjustments, (0.8 + 0.85) / 0.42
+Wire band        534.55 um                 2,100 / 3.93
+Strip            744.66 um                 191.34 + 15 + 534.55 (SRAM, pin halo, wire band) = 740.89,
+                                           rounded up to 197 rows
+North band       22.68 um                  six rows over the slices for the RAID port buffers
+Height           2,294.46 um               744.66 + 1,527.12 + 22.68 (strip, slice, north band)
+Index SRAM pair  1,628.96 um               2 x 784.48 + 60 um gap
+===============  ========================  ============================================================
 
-The two index SRAMs are mirrored so that their pins face north. They stand side by side on the south edge at
-the die centre, from about x = 935 um to x = 2,564 um, with the 60 um gap between them. ``clk``, ``rst_n``
-and ``cpl_*`` enter through the gap into the logic band above the SRAMs, where the tracker and the
-sequencer sit beside the SRAM pins. The ``nv_*`` pins are on the south edge west of the SRAMs, next to the
-AXI master. The ring enters on the west edge, passes the top node and slices 0 to 3 in order, and returns
-west along the strip.
+The routed top reads 22.9% standard-cell utilization (R06). The two index SRAMs are mirrored so that their
+pins face north. They stand side by side on the south edge at the die centre, from about x = 935 um to
+x = 2,564 um, and the 60 um gap between them holds no rows. ``clk``, ``rst_n`` and ``cpl_*`` enter through
+the gap into the band above the SRAMs, where the tracker and the sequencer sit beside the SRAM pins. The
+``nv_*`` pins are spread over the south edge west of the SRAMs, next to the AXI master. The ring enters on
+the west edge, passes the top node and slices 0 to 3 in order, and returns west along the strip. Every pin
+is fixed before the power grid is built, because the grid keeps its vias clear of fixed pins only. Over the
+SRAMs the Metal5 straps are spaced 48 um apart to leave tracks for the wires that cross them. The routed
+top is shown below, north up.
+
+.. image:: images/plj_top.png
+   :alt: routed plj_top
 
 7.4 Pass-through stages
 -----------------------
 
-Stage 1 of the pass-through sits in the strip just west of the first index SRAM (about x = 815 to 925 um),
-and stage 2 just east of the second (about x = 2,574 to 2,684 um). The 576 stage flops stay out of the logic
-band (DR-10). The wire budget of each segment follows from the 3.0 ns port delays.
+Stage 1 of the pass-through is a bank of 200 x 206 um just west of the first index SRAM (x = 725 to
+925 um), and stage 2 a bank of the same size just east of the second (x = 2,574 to 2,774 um). The 576 stage
+flops stay out of the band above the SRAMs (DR-10). One ``sg13g2_buf_8`` per bit in the first bank drives
+the middle segment over the SRAMs on Metal4 and Metal5, and repair leaves these drivers in place. The wire
+budget of each segment follows from the 3.0 ns port delays.
 
-====================  =======  =================================
-Segment               Length   Time available at the slow corner
-====================  =======  =================================
-West pins to stage 1  0.87 mm  7.518 - 0.226 - 3.0 = 4.29 ns
-Stage 1 to stage 2    1.76 mm  7.518 - 0.226 = 7.29 ns
-Stage 2 to east pins  0.87 mm  4.29 ns
-====================  =======  =================================
+====================  ==================  =================================
+Segment               Length              Time available at the slow corner
+====================  ==================  =================================
+West pins to stage 1  0.73 to 0.93 mm     7.518 - 0.226 - 3.0 = 4.29 ns
+Stage 1 to stage 2    1.65 to 2.05 mm     7.518 - 0.226 = 7.29 ns
+Stage 2 to east pins  0.72 to 0.92 mm     4.29 ns
+====================  ==================  =================================
 
-The middle segment runs over the SRAMs on Metal5 with buffering. The lengths above are floorplan estimates,
-and the placed slack of each segment is recorded in ``runs/``.
+The lengths are measured from the bank edges. The routed top meets setup on every path, the pass-through
+included (R06).
 
 7.5 Fallback
 ------------
@@ -599,7 +717,8 @@ and the placed slack of each segment is recorded in ``runs/``.
 If the quarter-turned SRAMs fail grid connection or pin access, they are placed upright and stacked in the
 slice, with 40 um side channels for the north-south traffic. The slice is then about 865 um wide
 (784.48 + 2 x 40) and the top about 3,600 um with the same channels and margins. Any two SRAM back edges keep
-the 5 um gap.
+the 5 um gap. The routed slice passed the grid and macro checks with the quarter-turned SRAMs (R04), so the
+fallback is not used.
 
 ================
 8 Timing budgets
@@ -662,7 +781,38 @@ characterized at -55 C. The fast corner uses that model with the cells' -40 C li
 judged at the slow corner with scan flops, clock gates, 5% OCV and the uncertainties of section 5.1, and hold
 also at the fast corner.
 
-8.4 Open table
+8.4 Clock trees
+---------------
+
+The clock trees as built are listed below. Latencies are at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Tree
+     - As built
+     - Run
+   * - Slice ``clk``
+     - The SRAM clock pins are taken 0.43 to 0.48 ns ahead of the registers. SRAM input hold is left at +0.43 ns (slow) and +0.11 ns (fast), and the read path at +2.08 ns.
+     - R04
+   * - Slice ``ring_clk``
+     - Ten buffers at the root bring its latency up to that of ``clk``. Under the single test clock of scan shift the small ring tree otherwise ran 0.8 ns ahead of the core tree and failed hold.
+     - R04
+   * - Top ``clk``
+     - Balanced to the slices' own insertion of about 1.3 ns, read from their timing views. The top's registers sit at 2.12 ns mean latency, and the slice clock pins are reached at 0.67 ns.
+     - R06
+   * - Top index SRAMs
+     - Clocked 0.5 ns ahead of the registers around them, from a buffer over each clock pin.
+     - R06
+   * - Top ``ring_clk``, ``dma_clk``
+     - Buffers at the roots bring their latency up to that of ``clk`` for scan shift. Hold is repaired in both modes together.
+     - R06
+
+In the functional mode the three clocks are asynchronous, so the delay added at the roots of the ring and
+pass-through trees affects no other path.
+
+8.5 Open table
 --------------
 
 The compare in stage C fans a 30-bit stripe (stripe bits [31:2], the low two being the slice index) and two
@@ -687,11 +837,11 @@ Tail record, at most            1      1
 Total                           260    5 at most
 ==============================  =====  ===========
 
-A record of 4,128 bytes always crosses one 4 KiB boundary and crosses two when it starts in the last 16 bytes
-of a page. Allowing one idle W cycle for each burst gives at most 265 cycles per update, which is the goal.
-The measured figure is ``update_cycles`` of ``test=workload``, recorded in ``runs/``. Each slice's ingress
-takes 513 cycles per update (one descriptor and 512 data beats), so four slices offer one update about every
-128 cycles and do not limit the rate.
+A record of 4,128 bytes always crosses one 4 KiB boundary and crosses two when it starts in the last 16
+bytes of a page. Allowing one idle W cycle for each burst gives at most 265 cycles per update, which is the
+goal. The measured figure is ``update_cycles``, which ``test=workload`` prints. Each slice's ingress takes
+513 cycles per update (one descriptor and 512 data beats), so four slices offer one update about every 128
+cycles and do not limit the rate.
 
 An open entry is held from its descriptor until its marker is durable. At the port's best rate of 260
 cycles per update, the 88 open entries of the four slices turn over in 88 x 260 x 8.5 ns = 194 us, which is
@@ -716,9 +866,10 @@ Open entries  Slice RTL as first written      Slice RTL with the project's
 283 us with 32. The outline of section 7.1 rests on a later synthesis of the committed slice. The slice's
 locked ceiling is 32,000 cells.
 
-The top's own logic, without the slices, synthesizes to 24,154 cells in the first trial, against an
-estimate of 14,000 (576 pass-through flops included) and a locked ceiling of 28,000. The units are listed
-below.
+The top's own logic, without the slices, synthesizes to 24,243 cells as built (R03), against an estimate
+of 14,000 (576 pass-through flops included) and a locked ceiling of 28,000. The walker alone takes about
+11,000, for its two 512-bit vectors with their decoders and the replay data path. The top's strip and die
+therefore grew (section 7.3). The units of the first trial (R01) are listed below.
 
 =====================  ======
 Unit                   Cells
@@ -757,29 +908,82 @@ grid and the drop inside a slice add. Static IR drop is computed with the activi
 
 The first release is closed on the kit as installed. The foundry's later update, from its radiation
 qualification, bans the cells below and raises wire capacitance by 10% on Metal1 to Metal5. A build-time
-script applies both to a copy of the installed kit.
+script applies both to a copy of the installed kit. The update is taken as an ECO on the frozen database of
+each level, with outline, pins, SRAM placement and every frozen cell unchanged, so the frozen slice
+abstract stays valid and the top takes the ECO slices in place of the frozen ones. The result must hold no
+banned instance at either level and meet every target at the raised capacitance. Any RTL or test change
+for the ECO would be a patch in ``eco/`` that the build applies to a copy, and the frozen RTL and scripts
+still rebuild the frozen database.
 
-==========================  ================================================
-Banned cell                 Replacement in the ECO
-==========================  ================================================
-``sg13g2_dlygate4sd1_1``    buffers of the same delay
-``sg13g2_dlygate4sd2_1``    buffers of the same delay
-``sg13g2_dlygate4sd3_1``    buffers of the same delay
-``sg13g2_mux4_1``           three ``sg13g2_mux2_1``
-``sg13g2_ebufn_2``          none expected, the RTL has no tri-state driver
-``sg13g2_ebufn_4``          none expected
-``sg13g2_ebufn_8``          none expected
-``sg13g2_xnor2_1``          ``sg13g2_xor2_1`` and an inverter
-==========================  ================================================
+11.1 Trial
+----------
 
-The update is taken as an ECO on the frozen database of each level, with outline, pins and SRAM placement
-unchanged. The ECO script replaces every banned instance and then repairs timing, slew and capacitance at the
-raised capacitance. The frozen slice abstract stays valid, and the top takes the ECO slices with unchanged
-outline and pins. The result must hold no banned instance at either level and meet every target at the
-raised capacitance. The frozen design keeps about 0.3 ns of setup slack at the slow corner for this, and an
-ECO trial on the first routed database counts the banned instances early (DR-12). Any RTL or test change for
-the ECO is a patch in ``eco/`` that the build applies to a copy, and the frozen RTL and scripts still rebuild
-the frozen database.
+An ECO trial on the routed frozen slice counted the banned instances and timed the slice on both wire
+models before any change (R08). The counts are listed below.
+
+==========================  ==========  ===================================================
+Banned cell                 Instances   Replacement in the ECO
+==========================  ==========  ===================================================
+``sg13g2_xnor2_1``          1,562       ``sg13g2_xor2_1`` in place, inversion carried on
+``sg13g2_dlygate4sd1_1``    33          ``sg13g2_buf_1`` in place, then hold repair
+``sg13g2_dlygate4sd2_1``    9           same
+``sg13g2_dlygate4sd3_1``    4           same
+``sg13g2_mux4_1``           0           three ``sg13g2_mux2_1``, not needed
+``sg13g2_ebufn_2``, 4, 8    0           none, the RTL has no tri-state driver
+==========================  ==========  ===================================================
+
+The XNOR gates come from synthesis, mostly from the CRC trees and the stripe comparators of the open table.
+The delay cells were added by hold repair, most of them on the paths from ``rp_in_data`` to the replay
+output's port registers. The raised capacitance cost 0.087 ns of setup (+0.365 ns to +0.278 ns at the slow
+corner), within the 0.3 ns that the frozen design keeps for it, and hold moved by at most 0.013 ns.
+
+11.2 Method
+-----------
+
+The ECO runs in five stages (``make eco-slice``), on the updated kit's cells and wires.
+
+1. Swap. Each delay cell becomes ``sg13g2_buf_1`` in its place. Each ``sg13g2_xnor2_1`` becomes an
+   ``sg13g2_xor2_1`` of the same name and place, and its inversion is carried forward through the XOR and
+   CRC trees, where two inversions cancel. An inverter is added only where an inverted net leaves the
+   trees, at the input with the most setup slack of the last gate. Where such a net also feeds further XOR
+   gates it is split first, and the inverter goes between the trees and the other loads. The new
+   inverters are legalized with every other cell locked.
+2. Route. The changed nets are routed again by incremental global and detailed routing.
+3. Repair. The routed result is extracted as sign-off does it, and hold is repaired with the frozen flow's
+   margins (0.05 ns, 0.1 ns at the SRAM inputs), with the banned cells excluded and every frozen cell
+   locked.
+4. Route. The repaired nets are routed again.
+5. Finish. Fill cells, supply connections, router and antenna checks, and the final database, GDS and
+   views.
+
+The frozen check of the sign-off command then confirms that ports, logic, clock tree, placement, pins, pin
+order and outline are those of the frozen design.
+
+11.3 Result
+-----------
+
+The slice ECO is complete (R09). The frozen slice on the updated wires and the ECO result are compared
+below.
+
+=======================================  ===========  ===========
+Figure                                   Frozen       ECO
+=======================================  ===========  ===========
+Banned cells                             1,608        0
+Setup slack, func, slow corner           +0.278 ns    +0.277 ns
+Hold slack, func, fast corner            +0.014 ns    +0.088 ns
+Hold slack, shift, fast corner           +0.092 ns    +0.105 ns
+Cells added                                           1,188 (773 inverters, 415 buffers)
+Cells replaced in place                               1,608
+Cells removed or moved                                0
+Nets routed again                                     4,786
+=======================================  ===========  ===========
+
+The slice ECO passed the sign-off groups for slack, electrical, clocks, placement, routing, antenna, grid,
+macros and the frozen check. The equivalence job proved the ECO netlist equal to the RTL. DRC and LVS of
+the ECO GDS were not run.
+
+The top's ECO is in progress. The routed frozen top keeps only +0.037 ns of setup slack at sign-off (R06),
+far under the 0.3 ns kept for the update, so the top's ECO may need setup repair of its own.
 
 ======================
 12 Verification status
@@ -792,7 +996,7 @@ below.
 Run                    Checks
 =====================  ==========================================================================
 ``test=workload``      sustained traffic on every slice, throughput figure, activity for power
-``test=overlap``       overlapping updates, frees on every pipeline cycle (J1, J2, J4)
+``test=overlap``       overlapping updates, frees on every pipeline cycle (J1, J2, J4, J12)
 ``test=nv_errors``     error responses on records, markers, tail records and replay reads (J5)
 ``test=tokens``        duplicate, stale, flipped and pre-reset tokens, index errors (J6, J13)
 ``test=reset_core``    ``rst_n`` in a burst and with B pending, then replay (J7, J13)
@@ -800,12 +1004,13 @@ Run                    Checks
 ``test=retire_order``  out-of-order retirement, tail and markers (J9, J12)
 ``test=resets_other``  ``dma_rst_n`` and ``ring_rst_n`` alone in traffic, first-cycle access
 ``test=ring_traffic``  register access during traffic
-``test=review_cases``  the failing cases of both reviews (J4, J10 to J14) and model counterexamples
+``test=review_cases``  cases 1 to 7: the second review (J4, J10 to J14) and a model counterexample
 ``test=random``        random traffic, seeds 1 and 2
 =====================  ==========================================================================
 
-The cell counts and cell areas of sections 7.1 and 9 are synthesis figures of the first trial. The placed
-utilization of section 7.1 and the channel widths of section 7.3 come from the first placement trials. The
-growth for the clock tree and repair, the top's strip and height, the pass-through lengths, the timing
-budgets of section 8 and the throughput of section 9 are still estimates from the floorplan, the SRAM timing
-models or the beat count. Every measured figure is recorded in ``runs/``.
+The cell counts of section 9 are synthesis figures. The outlines of section 7, the clock trees of
+section 8.4 and the ECO of section 11 are as built, and each measured figure names its run. The port budgets of
+section 8.1, the SRAM path budgets of section 8.3 and the throughput of section 9 are derived from the
+constraints, the SRAM timing models and the beat count. Not yet run are the whole sign-off of the slice
+(R07, in progress) and of the top, DRC and LVS of the top and of the ECO layouts, static IR drop at the
+workload's activity, and the top's ECO.
