@@ -203,7 +203,9 @@ testbench must not assume any ready pattern.
 =================
 
 A grant is a one-cycle pulse of ``raid_gnt_valid`` with ``raid_gnt_reject`` = 0, the update's id and its tag.
-There is no ready. A slice issues at most one grant or reject per cycle. The grant for an update follows only
+There is no ready. A slice issues at most one grant or reject per cycle. While ``raid_gnt_valid`` is 0,
+``raid_gnt_id`` holds 0 or the id of a replayed record of that slice that is still open, and carries no
+meaning. The grant for an update follows only
 when its record is durable and every older overlapping update of the slice has retired with its marker
 durable. The grant therefore follows the OKAY of every such predecessor's marker. The tag, also used by
 tokens and replayed records, is laid out as follows.

@@ -266,6 +266,17 @@ module plj_tb;
   // Reset and X monitors
   // ===========================================================================
 
+  // Between grants the id port carries zero, or the id of a replayed record
+  // in the cycle after the record is picked for presentation.
+  function automatic bit idle_id_ok(input int slice, input logic [15:0] id);
+    if (id === 16'h0) return 1'b1;
+    if ($isunknown(id)) return 1'b0;
+    foreach (model.live[slice][i]) begin
+      if (model.live[slice][i].replay && model.live[slice][i].id == id) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   int core_reset_edges = 0;
   bit core_booted      = 1'b0;
   int ring_reset_edges = 0;
@@ -298,6 +309,9 @@ module plj_tb;
             if (raid_gnt_valid[s] && $isunknown({raid_gnt_reject[s], raid_gnt_id[16*s +: 16],
                                                  raid_gnt_tag[32*s +: 32]})) begin
               model.fail($sformatf("unknown grant fields on slice %0d", s));
+            end
+            if (!raid_gnt_valid[s] && !idle_id_ok(s, raid_gnt_id[16*s +: 16])) begin
+              model.fail($sformatf("grant id %h between grants on slice %0d", raid_gnt_id[16*s +: 16], s));
             end
             if (raid_rp_valid[s] && $isunknown({raid_rp_last[s], raid_rp_data[128*s +: 128]})) begin
               model.fail($sformatf("unknown replay beat on slice %0d", s));
@@ -727,6 +741,108 @@ module plj_tb;
   // Overlap
   // ===========================================================================
 
+  // One hub entry in slot COLUMN and a one-beat spoke inside its range in every
+  // other slot, so that each row of the wait matrix holds exactly that column.
+  // Invalid descriptors wait behind the full table and enter as the hub frees,
+  // so checks of descriptors fall among the spokes' grants.
+  task automatic wait_matrix_round(input int column);
+    plj_entry    fillers[$];
+    plj_entry    spokes[$];
+    plj_entry    hub;
+    logic [31:0] stripe;
+    int          waited;
+    int          durable;
+    bit          seen[OPEN_ENTRIES];
+
+    for (int i = 0; i < column; i++) begin
+      fillers.push_back(send_held(0, stripe_of(0, 4100 + 32 * column + i), 0, 1, 0, 0));
+    end
+    foreach (fillers[i]) wait_granted(fillers[i], 4000);
+    stripe = stripe_of(0, 4000 + column);
+    hub    = send_held(0, stripe, 0, 1, 0, OPEN_ENTRIES - 2);
+    wait_granted(hub, 4000);
+    if (int'(hub.tag[6:2]) != column) begin
+      model.fail($sformatf("hub entry in slot %0d, expected %0d", hub.tag[6:2], column));
+    end
+    for (int k = 0; k < OPEN_ENTRIES - 1; k++) spokes.push_back(send(0, stripe, 0, 1, k, 0));
+    foreach (fillers[i]) model.release_held(fillers[i], rng_range(0, 8));
+
+    waited = 0;
+    durable = 0;
+    while (durable < spokes.size() && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      durable = 0;
+      foreach (spokes[i]) durable += spokes[i].durable;
+    end
+    if (durable < spokes.size()) model.fail($sformatf("%0d of %0d spokes durable", durable, spokes.size()));
+    cycles(20);
+    for (int n = 0; n < 12; n++) void'(send(0, stripe_of(1, 70 + n), 0, 1, 0, 0));
+
+    model.release_held(hub, 0);
+    foreach (spokes[i]) wait_done(spokes[i], 3000);
+    foreach (spokes[i]) begin
+      int slot;
+      slot = int'(spokes[i].tag[6:2]);
+      if (slot == column || seen[slot]) model.fail($sformatf("spoke in slot %0d twice or in the hub's slot", slot));
+      seen[slot] = 1'b1;
+    end
+    quiesce(5000);
+  endtask
+
+  // Ids with even parity, so that an id with one bit flipped is never another's
+  function automatic logic [15:0] spread_id(input int number);
+    logic [14:0] value;
+    value = 15'(number * 32'h4E37 + 32'h2B1D);
+    if (value == '0) value = 15'h0011;
+    return {^value, value};
+  endfunction
+
+  // Replayed records whose stripes differ from the first one's in exactly one
+  // bit each must all be presented while the first is still open.
+  task automatic replay_stripe_round(input int first_bit, input int last_bit);
+    plj_entry    originals[$];
+    plj_entry    replayed[$];
+    logic [31:0] base;
+    logic [31:0] stripe;
+    logic [15:0] saved_id;
+    int          waited;
+    int          presented;
+
+    base     = 32'h6A3C_9514;
+    saved_id = model.next_id;
+    for (int k = 0; k <= last_bit - first_bit + 1; k++) begin
+      stripe = (k == 0) ? base : base ^ (32'h1 << (first_bit + k - 1));
+      model.next_id = spread_id(first_bit * 64 + k);
+      originals.push_back(send_held(0, stripe, 0, 1, 0, 0));
+    end
+    model.next_id = saved_id;
+    foreach (originals[i]) wait_granted(originals[i], 5000);
+
+    model.hold_replay = 1'b1;
+    power_loss(8);
+    start_replay(1'b1);
+    model.hold_replay = 1'b0;
+    foreach (originals[i]) replayed.push_back(model.by_seq[originals[i].seq]);
+
+    waited    = 0;
+    presented = 0;
+    while (presented < replayed.size() && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+      presented = 0;
+      foreach (replayed[i]) presented += (replayed[i].granted && model.presenting[0] != replayed[i]);
+    end
+    foreach (replayed[i]) begin
+      if (!replayed[i].granted) begin
+        model.fail($sformatf("replayed record not presented while one a stripe bit away is open: %s",
+                             replayed[i].name()));
+      end
+    end
+    foreach (replayed[i]) model.release_held(replayed[i], rng_range(0, 10));
+    quiesce(5000);
+  endtask
+
   task automatic test_overlap();
     plj_entry fillers[$];
     plj_entry first;
@@ -801,6 +917,16 @@ module plj_tb;
         end
       end
     end
+    check_registers();
+
+    // Every cell of slice 0's wait matrix
+    set_fast_nv();
+    for (int column = 0; column < OPEN_ENTRIES; column++) wait_matrix_round(column);
+    check_registers();
+
+    // Replayed records one stripe bit apart, two rounds for the 30 compared bits
+    replay_stripe_round(2, OPEN_ENTRIES);
+    replay_stripe_round(OPEN_ENTRIES + 1, 31);
     check_registers();
   endtask
 
