@@ -307,6 +307,8 @@ package plj_ref_pkg;
     bit           replay_tail_durable;
     bit           fatal;
     int           fatal_cycle;
+    int           tail_fail_run;
+    int           marker_fail_run;
     logic [31:0]  tail_written_seq;
     logic [31:0]  tail_durable_seq;
     logic [31:0]  tail_durable_addr;
@@ -380,6 +382,8 @@ package plj_ref_pkg;
       replay_tail_durable = 0;
       fatal             = 0;
       fatal_cycle       = 0;
+      tail_fail_run     = 0;
+      marker_fail_run   = 0;
       tail_written_seq  = '0;
       tail_durable_seq  = '0;
       tail_durable_addr = NV_RING_BASE;
@@ -536,6 +540,8 @@ package plj_ref_pkg;
       invalid_open        = 0;
       pend_active         = 0;
       fatal               = 0;
+      tail_fail_run       = 0;
+      marker_fail_run     = 0;
       alloc_count         = 0;
       released_alloc      = 0;
       clear_counters();
@@ -1291,6 +1297,14 @@ package plj_ref_pkg;
       end
     endfunction
 
+    function void set_fatal(string what);
+      if (!fatal) begin
+        note($sformatf("%s failed %0d attempts: fatal", what, RETRY_LIMIT + 1));
+        fatal       = 1;
+        fatal_cycle = cycle;
+      end
+    endfunction
+
     function void on_b(logic [31:0] addr, int beats, logic [1:0] resp, logic [127:0] first_data);
       int       kind;
       bit       okay;
@@ -1303,14 +1317,20 @@ package plj_ref_pkg;
         fail($sformatf("write response for %08h out of burst order", addr));
         burst = null;
       end
+      // A tail record or marker write that fails RETRY_LIMIT rewrites in a
+      // row makes the error final, as a journal record does.
       if (kind == KIND_TAIL) begin
         if (okay) begin
           tail_durable_seq  = first_data[63:32];
           tail_durable_addr = first_data[31:0];
           released_alloc    = alloc_after_tail(tail_durable_seq);
           if (replay_tail_written) replay_tail_durable = 1;
-        end else begin
+          tail_fail_run = 0;
+        end else if (tail_fail_run < RETRY_LIMIT) begin
+          tail_fail_run++;
           write_retries++;
+        end else begin
+          set_fatal("tail record");
         end
         return;
       end
@@ -1322,8 +1342,12 @@ package plj_ref_pkg;
             by_seq[seq].marker_durable = 1;
             by_seq[seq].marker_cycle   = cycle;
           end
-        end else begin
+          marker_fail_run = 0;
+        end else if (marker_fail_run < RETRY_LIMIT) begin
+          marker_fail_run++;
           write_retries++;
+        end else begin
+          set_fatal("retire marker");
         end
         return;
       end

@@ -1914,6 +1914,15 @@ module plj_tb;
   // Constrained random mix
   // ===========================================================================
 
+  // One-shot write errors are not stacked on one address, so a random run
+  // never turns a rewrite into a final error by chance.
+  function automatic bit write_error_pending(logic [31:0] address);
+    foreach (ctl.rules[i]) begin
+      if (ctl.rules[i].write && ctl.rules[i].addr == address) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_random();
     plj_entry retired_list[$];
     ctl.in_gap_pct   = rng_range(0, 30);
@@ -1948,8 +1957,8 @@ module plj_tb;
                        rng_range(0, 255 - len_m1), len_m1);
         end
         retired_list.push_back(entry);
-        if (rng_pct(3)) ctl.add_error(1'b1, NV_TAIL_ADDR, 1, RESP_SLVERR);
-        if (rng_pct(3)) ctl.add_error(1'b1, model.head_addr, 1, RESP_SLVERR);
+        if (rng_pct(3) && !write_error_pending(NV_TAIL_ADDR)) ctl.add_error(1'b1, NV_TAIL_ADDR, 1, RESP_SLVERR);
+        if (rng_pct(3) && !write_error_pending(model.head_addr)) ctl.add_error(1'b1, model.head_addr, 1, RESP_SLVERR);
         cycles(rng_range(0, 80));
       end
       if (round == 1) begin
