@@ -102,8 +102,12 @@ report_top_latencies $srams "after the tree"
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+# Setup is repaired to 0.6 ns, about what the long strip wires lose between
+# the placement estimate and global routes
+corner_wire_values
+estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.6
 detailed_placement
 
 # Hold margin of 0.05 ns, and 0.1 ns into the SRAMs, whose hold times are

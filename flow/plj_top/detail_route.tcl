@@ -7,6 +7,7 @@ source flow/plj_slice/route.tcl
 
 set ::clock_tree_built 1
 load_stage global_route
+slice_gates_on_every_layer
 
 route_settings
 
@@ -19,6 +20,18 @@ detailed_route {*}$route_options
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
+# The middle segment of the pass-through leaves dont_touch here, because
+# the antenna repair gives such nets bridges alone and has been seen to
+# leave one over the limit. No timing repair follows to buffer them.
+set middle 0
+foreach net [get_nets pass_middle_*] {
+  unset_dont_touch $net
+  incr middle
+}
+if {$middle != 288} {
+  error "detail_route: $middle middle-segment nets, not 288"
+}
+
 set round 0
 while {[set antennas [check_antennas]] && $round < 4} {
   puts "detail_route: round $round, $antennas antenna violations"

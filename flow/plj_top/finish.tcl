@@ -7,6 +7,7 @@ source flow/plj_slice/route.tcl
 
 set ::clock_tree_built 1
 load_stage detail_route
+slice_gates_on_every_layer
 
 # -----------------------------------------------------------------------------
 # Fill

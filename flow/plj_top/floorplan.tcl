@@ -332,7 +332,8 @@ foreach {name members left right} $regions {
 # One strong buffer a bit in the first bank drives the middle segment
 # straight over the SRAMs. From the scan swap on, the repairs keep off these
 # nets, which they would otherwise buffer through the band above, where the
-# rows are.
+# rows are. Buffers and nets take different names, because a written
+# netlist that gives a cell and a wire one name cannot be read back.
 set stage_one_group [$block findGroup pass_stage_one]
 set middle 0
 foreach inst $stage_one {
@@ -346,7 +347,7 @@ foreach inst $stage_one {
   if {[llength $loads] != 1} {
     error "floorplan: [$inst getName] drives [llength $loads] registers of the second bank, not one"
   }
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] pass_middle_$middle]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] pass_middle_buf_$middle]
   set net    [odb::dbNet_create $block pass_middle_$middle]
   [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $net

@@ -7,6 +7,7 @@ source flow/plj_top/setup.tcl
 set ::clock_tree_built 1
 load_stage cts
 add_shift_mode
+slice_gates_on_every_layer
 
 route_settings
 
@@ -22,10 +23,12 @@ global_route -congestion_report_file $results/reports/global_route_congestion.rp
 # Repairs move cells, so the routes of the nets they touch are redone in
 # one incremental pass at the end.
 global_route -start_incremental
+corner_wire_values
 estimate_parasitics -global_routing
 
+# A setup margin of 0.35 ns is kept for the late kit update's ECO
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.35
 
 set sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -50,7 +50,7 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 puts [format "place: setup WNS %.3f ns at the slow corner on global routes, before their repair" \
   [worst_slack -max -corner slow]]
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.3
 detailed_placement
 check_placement -verbose
 

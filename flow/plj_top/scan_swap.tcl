@@ -25,7 +25,7 @@ foreach {group name} $members {
 # The pass-through's middle segment is left as the floorplan drew it
 set middle 0
 foreach inst [$block getInsts] {
-  if {[string match pass_middle_* [$inst getName]]} {
+  if {[string match pass_middle_buf_* [$inst getName]]} {
     $inst setDoNotTouch 1
     [[$inst findITerm X] getNet] setDoNotTouch 1
     incr middle

@@ -46,3 +46,55 @@ proc add_shift_mode {} {
   read_sdc -mode shift $::env(SDC_SHIFT)
   set_mode func
 }
+
+# -----------------------------------------------------------------------------
+# Antenna gates of the slice pins
+# -----------------------------------------------------------------------------
+# The slice abstract puts each input's gate area on the highest layer of its
+# path inside the slice, and the router's antenna check then counts the
+# top's wires into that pin only from that layer up. Sign-off counts them on
+# every layer, so each gate area is entered once more on Metal1 before
+# antennas are repaired or checked. Only the database changes, never the LEF.
+proc slice_gates_on_every_layer {} {
+  set low    [[ord::get_db_tech] findLayer Metal1]
+  set master [[ord::get_db] findMaster $::slice_cell]
+  set added  0
+  foreach mterm [$master getMTerms] {
+    if {![$mterm hasDefaultAntennaModel]} continue
+    set model  [$mterm getDefaultAntennaModel]
+    set areas  [$model getGateArea]
+    set layers [lmap entry $areas { [lindex $entry 1] getName }]
+    if {[llength $areas] == 0 || "Metal1" in $layers} continue
+    $model addGateAreaEntry [lindex $areas 0 0] $low
+    incr added
+  }
+  puts "slice pins given their gate area on Metal1: $added"
+}
+
+# -----------------------------------------------------------------------------
+# Wire values of the corners
+# -----------------------------------------------------------------------------
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and
+# by 0.88 at the fast one. On the strip's long wires the extraction also
+# reads about 15% above the kit's estimate, so the timing repairs take the
+# estimate's capacitance times 1.3 at the slow corner.
+proc corner_wire_values {} {
+  set channel [open $::env(RC_SETTINGS) r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set found 0
+  foreach corner {slow fast} scale {1.3 0.88} {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+        set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $scale}] -corner $corner
+        incr found
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+        set_wire_rc $kind -resistance $res -capacitance [expr {$cap * $scale}] -corner $corner
+        incr found
+      }
+    }
+  }
+  if {$found != 14} {
+    error "corner_wire_values: $found wire values read from $::env(RC_SETTINGS), not 14"
+  }
+}

@@ -110,17 +110,32 @@ $(eval $(call layout_stage,$(T),plj_top,global_route,$(T)/cts.odb,$(TOP_ENV),$(T
 $(eval $(call layout_stage,$(T),plj_top,detail_route,$(T)/global_route.odb,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS),\
   $(TOP_SDC) $(TOP_VIEWS) flow/plj_slice/route.tcl))
 
-# Fill, checks and the final database, which sign-off reads
+# Fill, checks and the final database, which sign-off reads. The antenna
+# rules are checked once more by the open tool that sign-off runs, on the
+# written DEF and the slice's LEF, because the router's own check counts a
+# slice pin's gate only from the layer that the abstract names. The written
+# netlist must read back with the cells and macros as black boxes.
+ANTENNA_CHECK_TOOL ?= openroad
+NETLIST_CHECK_TOOL ?= yosys
+NETLIST_READ_BACK   = $(foreach lib,$(STD_LIB_SLOW) $(TOP_MACRO_LIBS_SLOW),read_liberty -lib $(lib);) \
+                      read_verilog -sv $(T)/final.v; hierarchy -check -top plj_top
+
 $(T)/final.odb: $(T)/stamps/finish.sum
 	@echo "== plj_top finish"
 	@start=$$(date +%s); \
 	$(TOP_ENV) $(call layout,flow/plj_top/finish.tcl,$(T)/logs/finish.log) \
 	  || { tail -n 40 $(T)/logs/finish.log; exit 1; }; \
+	$(TOP_ENV) $(ANTENNA_CHECK_TOOL) -no_init -no_splash -threads $(THREADS) -exit flow/plj_top/antenna_check.tcl \
+	  > $(T)/logs/antenna_check.log 2>&1 || { tail -n 20 $(T)/logs/antenna_check.log; rm -f $@; exit 1; }; \
+	grep "^antenna_check:" $(T)/logs/antenna_check.log; \
+	$(NETLIST_CHECK_TOOL) -q -p "$(NETLIST_READ_BACK)" > $(T)/logs/netlist_check.log 2>&1 \
+	  || { tail -n 5 $(T)/logs/netlist_check.log; rm -f $@; exit 1; }; \
+	echo "netlist_check: $(T)/final.v reads back"; \
 	echo "finish $$(( $$(date +%s) - start )) s" >> $(T)/logs/times.txt
 
 $(T)/stamps/finish.sum: $(T)/detail_route.odb FORCE
 	@flow/common/stamp.sh $@ $(T)/detail_route.odb $(FLOW_COMMON) flow/plj_top/setup.tcl \
-	  flow/plj_top/finish.tcl flow/plj_slice/route.tcl $(TOP_SDC) $(TOP_VIEWS)
+	  flow/plj_top/finish.tcl flow/plj_top/antenna_check.tcl flow/plj_slice/route.tcl $(TOP_SDC) $(TOP_VIEWS)
 
 # -----------------------------------------------------------------------------
 # GDS
