@@ -35,8 +35,8 @@ step() {
 # Sign-off: lock, design, bench and mutants at both levels
 # -----------------------------------------------------------------------------
 step lock          signoff lock
-step signoff_slice signoff run signoff/plj_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice
-step signoff_top   signoff run signoff/plj_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+step signoff_slice signoff run signoff/plj_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_slice
+step signoff_top   signoff run signoff/plj_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 
 # -----------------------------------------------------------------------------
 # Slice flow through global placement, equivalence and early sign-off
