@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.mk : late kit update taken as an ECO on the frozen slice
+# eco.mk : late kit update taken as an ECO on the frozen slice and top
 # =============================================================================
 
 E := $(BUILD)/plj_slice_eco
@@ -213,3 +213,193 @@ eco-slice-equivalence: $(E)/final.odb
 	MACRO_LIBS_SLOW="$(call macro_libs_slow,$(SLICE_MACROS))" THREADS=$(THREADS) \
 	$(call equivalence,$(E)/final.v,$(E)/equivalence,$(E)/logs/equivalence.log); status=$$?; \
 	tail -n 5 $(E)/logs/equivalence.log; exit $$status
+
+# =============================================================================
+# Top
+# =============================================================================
+ET := $(BUILD)/plj_top_eco
+FT := $(ET)/frozen
+
+# The top takes the ECO slice's views, written at the raised capacitance,
+# and the updated index SRAM
+ECO_TOP_MACRO_LEFS := $(KIT_UPDATED)/lef/$(SRAM_512).lef $(EV)/plj_slice.lef
+ECO_TOP_LEFS       := $(KIT_UPDATED)/lef/sg13g2_tech.lef $(KIT_UPDATED)/lef/sg13g2_stdcell.lef $(ECO_TOP_MACRO_LEFS)
+INSTALLED_TOP_LEFS := $(TECH_LEF) $(STD_LEF) $(call macro_lefs,$(SRAM_512)) $(SLICE_VIEW_DIR)/plj_slice.lef
+ECO_TOP_CELL_GDS   := $(KIT_UPDATED)/gds/sg13g2_stdcell.gds $(KIT_UPDATED)/gds/$(SRAM_512).gds $(E)/final.gds
+ECO_TOP_VIEWS      := $(EV)/plj_slice.lef $(EV)/plj_slice_slow.lib $(EV)/plj_slice_fast.lib
+
+# The index SRAM's Liberty has the same read data limit as the slice's
+ECO_TOP_SRAM_LIB = $(ET)/lib/$(SRAM_512)_$(1).lib
+
+$(ET)/lib/$(SRAM_512)_%.lib: $(BUILD)/kit/updated.log
+	@mkdir -p $(ET)/lib
+	@grep -q 'max_capacitance  : "6.4e-14"' $(KIT_UPDATED)/lib/$(SRAM_512)_$*.lib \
+	  || { echo "eco: no read data limit to mend in $(SRAM_512)_$*.lib"; exit 1; }
+	@sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $(KIT_UPDATED)/lib/$(SRAM_512)_$*.lib > $@
+
+ECO_TOP_SRAM_LIBS := $(foreach c,$(ECO_SRAM_CORNERS),$(call ECO_TOP_SRAM_LIB,$(c)))
+
+# -----------------------------------------------------------------------------
+# Frozen top
+# -----------------------------------------------------------------------------
+$(FT)/final.odb $(FT)/final.def &: $(T)/final.odb
+	@mkdir -p $(FT)
+	@cp $(T)/final.odb $(FT)/final.odb
+	@cp $(T)/final.def $(FT)/final.def
+	@cp $(T)/final.v $(FT)/final.v
+
+# -----------------------------------------------------------------------------
+# Environments
+# -----------------------------------------------------------------------------
+ECO_TOP_KIT_ENV := RESULTS=$(ET) ECO_START=$(FT)/final.odb \
+  ECO_CELL_LEF=$(KIT_UPDATED)/lef/sg13g2_stdcell.lef RC_SETTINGS=$(KIT_UPDATED)/setRC.tcl \
+  MACRO_LEFS="$(ECO_TOP_MACRO_LEFS)" \
+  MACRO_LIBS_SLOW="$(call ECO_TOP_SRAM_LIB,slow_1p08V_125C) $(EV)/plj_slice_slow.lib" \
+  MACRO_LIBS_FAST="$(call ECO_TOP_SRAM_LIB,fast_1p32V_m55C) $(EV)/plj_slice_fast.lib"
+
+# The frozen top is timed with the installed cells and the updated wires.
+# Every later stage has the updated kit's cells alone.
+ECO_TOP_TRIAL_ENV := $(TOP_ENV) $(ECO_TOP_KIT_ENV)
+ECO_TOP_ENV := $(TOP_ENV) $(ECO_TOP_KIT_ENV) STD_LIB_SLOW=$(ECO_STD_SLOW) STD_LIB_FAST=$(ECO_STD_FAST)
+
+ECO_TOP_COMMON := $(FLOW_COMMON) flow/plj_top/setup.tcl flow/plj_slice/route.tcl eco/plj_top/setup.tcl \
+  $(TOP_SDC) $(BUILD)/kit/updated.log $(ECO_TOP_SRAM_LIBS) $(ECO_TOP_VIEWS)
+
+.PHONY: eco-top eco-top-trial eco-top-report eco-top-signoff
+
+eco-top: $(ET)/final.gds $(ET)/reports/final_checks.txt $(ET)/reports/final_func_summary.txt
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# $(call eco_top_parasitics,FOLDER,DEF,LEFS,RULES)
+define eco_top_parasitics
+$(1)/slow.spef $(1)/typ.spef $(1)/fast.spef &: $(2) eco/plj_slice/extract.tcl $(BUILD)/kit/updated.log
+	@mkdir -p $(ET)/logs
+	@EXTRACT_DIR=$(1) EXTRACT_DEF=$(2) EXTRACT_LEFS="$(3)" ECO_RCX=$(4) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit eco/plj_slice/extract.tcl \
+	  > $(ET)/logs/extract_$$(notdir $(1)).log 2>&1 || { tail -n 20 $(ET)/logs/extract_$$(notdir $(1)).log; exit 1; }
+endef
+
+$(eval $(call eco_top_parasitics,$(ET)/installed_parasitics,$(FT)/final.def,$(INSTALLED_TOP_LEFS),$(RCX_RULES)))
+$(eval $(call eco_top_parasitics,$(ET)/trial_parasitics,$(FT)/final.def,$(INSTALLED_TOP_LEFS),$(ECO_RCX)))
+$(eval $(call eco_top_parasitics,$(ET)/swap_route_parasitics,$(ET)/swap_route.def,$(ECO_TOP_LEFS),$(ECO_RCX)))
+$(eval $(call eco_top_parasitics,$(ET)/repair_route_parasitics,$(ET)/repair_route.def,$(ECO_TOP_LEFS),$(ECO_RCX)))
+$(eval $(call eco_top_parasitics,$(ET)/final_parasitics,$(ET)/final.def,$(ECO_TOP_LEFS),$(ECO_RCX)))
+
+$(ET)/swap_route.def: $(ET)/swap_route.odb
+$(ET)/repair_route.def: $(ET)/repair_route.odb
+$(ET)/final.def: $(ET)/final.odb
+
+# -----------------------------------------------------------------------------
+# Trial on the frozen top
+# -----------------------------------------------------------------------------
+eco-top-trial: $(FT)/final.odb $(ET)/installed_parasitics/slow.spef $(ET)/trial_parasitics/slow.spef \
+    $(ECO_TOP_SRAM_LIBS) $(ECO_TOP_VIEWS)
+	@echo "== plj_top ECO trial"
+	@mkdir -p $(ET)/logs
+	@for wires in installed trial; do for mode in func shift; do \
+	  start=$$(date +%s); \
+	  ECO_WIRES=$$wires ECO_MODE=$$mode $(ECO_TOP_TRIAL_ENV) \
+	    $(call layout,eco/plj_top/trial.tcl,$(ET)/logs/$${wires}_$$mode.log) \
+	    || { tail -n 20 $(ET)/logs/$${wires}_$$mode.log; exit 1; }; \
+	  echo "$${wires}_$$mode $$(( $$(date +%s) - start )) s" >> $(ET)/logs/times.txt; \
+	  grep "^$${wires}" $(ET)/logs/$${wires}_$$mode.log | grep -v "^$${wires}_$$mode:   "; \
+	done; done
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+# $(call eco_top_stage,STAGE,SCRIPT,INPUTS,ENVIRONMENT)
+define eco_top_stage
+$(ET)/$(1).odb: $(ET)/stamps/$(1).sum
+	@echo "== plj_top ECO $(1)"
+	@mkdir -p $(ET)/logs $(ET)/reports
+	@start=$$$$(date +%s); \
+	$(ECO_TOP_ENV) $(4) $$(call layout,eco/plj_top/$(2).tcl,$(ET)/logs/$(1).log) \
+	  || { tail -n 40 $(ET)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(ET)/logs/times.txt; \
+	grep "^$(1):\|^eco_route:\|^finish:" $(ET)/logs/$(1).log | grep -v "banned sg13g2" || true
+
+$(ET)/stamps/$(1).sum: $(3) FORCE
+	@flow/common/stamp.sh $$@ $(3) $(ECO_TOP_COMMON) eco/plj_top/$(2).tcl
+endef
+
+$(eval $(call eco_top_stage,swap,swap,$(FT)/final.odb $(ET)/trial_parasitics/slow.spef,\
+  STD_LIB_SLOW=$(STD_LIB_SLOW) STD_LIB_FAST=$(STD_LIB_FAST)))
+$(eval $(call eco_top_stage,swap_route,detail_route,$(ET)/swap.odb,ECO_FROM=swap ECO_TO=swap_route THREADS=$(TOP_ROUTE_THREADS)))
+$(eval $(call eco_top_stage,repair,repair,$(ET)/swap_route.odb $(ET)/swap_route_parasitics/slow.spef,\
+  ECO_FROM=swap_route ECO_TO=repair))
+$(eval $(call eco_top_stage,repair_route,detail_route,$(ET)/repair.odb,ECO_FROM=repair ECO_TO=repair_route THREADS=$(TOP_ROUTE_THREADS)))
+
+# The first repair times its new nets without wires, so a second round on
+# the routed extraction trims what the routes took back
+$(eval $(call eco_top_stage,trim,repair,$(ET)/repair_route.odb $(ET)/repair_route_parasitics/slow.spef,\
+  ECO_FROM=repair_route ECO_TO=trim))
+$(eval $(call eco_top_stage,trim_route,detail_route,$(ET)/trim.odb,ECO_FROM=trim ECO_TO=trim_route THREADS=$(TOP_ROUTE_THREADS)))
+$(eval $(call eco_top_stage,final,finish,$(ET)/trim_route.odb,ECO_FROM=trim_route))
+
+# The final DEF's antennas by the open tool that sign-off runs, and the
+# netlist read back with cells and macros as black boxes, as for the top
+ECO_TOP_READ_BACK = $(foreach lib,$(ECO_STD_SLOW) $(call ECO_TOP_SRAM_LIB,slow_1p08V_125C) $(EV)/plj_slice_slow.lib,\
+                      read_liberty -lib $(lib);) read_verilog -sv $(ET)/final.v; hierarchy -check -top plj_top
+
+$(ET)/reports/final_checks.txt: $(ET)/final.odb flow/plj_top/antenna_check.tcl
+	@RESULTS=$(ET) THREADS=$(THREADS) TECH_LEF=$(word 1,$(ECO_TOP_LEFS)) STD_LEF=$(word 2,$(ECO_TOP_LEFS)) \
+	  MACRO_LEFS="$(ECO_TOP_MACRO_LEFS)" $(ANTENNA_CHECK_TOOL) -no_init -no_splash -threads $(THREADS) \
+	  -exit flow/plj_top/antenna_check.tcl > $(ET)/logs/antenna_check.log 2>&1 \
+	  || { tail -n 20 $(ET)/logs/antenna_check.log; exit 1; }
+	@$(NETLIST_CHECK_TOOL) -q -p "$(ECO_TOP_READ_BACK)" > $(ET)/logs/netlist_check.log 2>&1 \
+	  || { tail -n 5 $(ET)/logs/netlist_check.log; exit 1; }
+	@{ grep "^antenna_check:" $(ET)/logs/antenna_check.log; echo "netlist_check: $(ET)/final.v reads back"; } > $@
+	@cat $@
+
+# -----------------------------------------------------------------------------
+# Timing of a routed round, both modes
+# -----------------------------------------------------------------------------
+# $(call eco_top_report,STAGE)
+define eco_top_report
+$(ET)/reports/$(1)_func_summary.txt $(ET)/reports/$(1)_shift_summary.txt &: $(ET)/$(1).odb \
+    $(ET)/$(1)_parasitics/slow.spef eco/plj_top/report.tcl
+	@echo "== plj_top ECO timing of $(1)"
+	@for mode in func shift; do \
+	  ECO_FROM=$(1) ECO_MODE=$$$$mode $(ECO_TOP_ENV) $$(call layout,eco/plj_top/report.tcl,$(ET)/logs/report_$(1)_$$$$mode.log) \
+	    || { tail -n 20 $(ET)/logs/report_$(1)_$$$$mode.log; exit 1; }; \
+	  grep "^$(1)_$$$$mode" $(ET)/logs/report_$(1)_$$$$mode.log | grep -v "^$(1)_$$$$mode:   "; \
+	done
+endef
+
+$(eval $(call eco_top_report,swap_route))
+$(eval $(call eco_top_report,repair_route))
+$(eval $(call eco_top_report,final))
+
+eco-top-report: $(ET)/reports/swap_route_func_summary.txt $(ET)/reports/final_func_summary.txt
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The slice enters as the ECO slice's GDS
+$(ET)/final.gds: $(ET)/final.odb $(ECO_TOP_CELL_GDS) flow/common/def2gds.py
+	@echo "== plj_top ECO GDS"
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) flow/common/def2gds.py --def $(ET)/final.def --tech $(KIT_UPDATED)/sg13g2.lyt \
+	  --lef $(ECO_TOP_LEFS) --gds $(ECO_TOP_CELL_GDS) --top plj_top --out $@ > $(ET)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(ET)/logs/gds.log; exit 1; }; \
+	tail -n 1 $(ET)/logs/gds.log; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(ET)/logs/times.txt
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# The frozen check reads the frozen top as a database of the installed kit,
+# and names its banned cells by the slice ECO's Liberty of them alone.
+$(ET)/frozen_start.odb: $(FT)/final.def eco/plj_slice/start_db.tcl
+	@mkdir -p $(ET)/logs
+	@START_LEFS="$(INSTALLED_TOP_LEFS)" START_DEF=$(FT)/final.def START_DB=$@ \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit eco/plj_slice/start_db.tcl > $(ET)/logs/frozen_start.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(ET)/logs/frozen_start.log; exit 1; }
+
+ECO_TOP_SIGNOFF_INPUTS := $(ET)/frozen_start.odb $(E)/lib/banned_typ_1p20V_25C.lib
+eco-top-signoff: eco-top $(ECO_TOP_SIGNOFF_INPUTS)
+	signoff run signoff/plj_top_eco.toml -j $(THREADS) \
+	  --only slack,electrical,clocks,placement,routing,antenna,grid,macros,frozen --out $(BUILD)/signoff/top_eco_groups

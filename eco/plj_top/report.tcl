@@ -1,0 +1,12 @@
+# =============================================================================
+# report.tcl : timing of a top ECO round at the raised capacitance
+# =============================================================================
+
+source eco/plj_top/setup.tcl
+
+set stage $::env(ECO_FROM)
+read_db $results/$stage.odb
+report_banned $stage
+
+read_signoff_mode $::env(ECO_MODE) $results/${stage}_parasitics
+report_mode $results/reports ${stage}_$::env(ECO_MODE)
