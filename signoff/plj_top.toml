@@ -71,10 +71,23 @@ reason = "scan flops are swapped in and stitched by placement after synthesis"
 # Crossings
 # -----------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_slice*.rst_n", "u_slice*.ring_rst_n"]
+reason = "each slice releases its resets through its own two-flop synchronizers, behind these pins (slice sign-off, crossings)"
+
+[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "dma_rst_n", "ring_rst_n"]
 reason = "resets are asserted asynchronously and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in", "u_dma_pipe.u_stage2.q*", "u_slice*.scan_out", "u_ring_node.held_data*"]
+to     = ["u_slice*.scan_in", "scan_out"]
+reason = "scan chain links between the top's chains, the slices and the scan ports; they carry data only in shift mode, where one test clock drives every flop"
 
 # -----------------------------------------------------------------------------
 # Structure
@@ -114,8 +127,8 @@ reason = "the answer is held by the core side until the synchronized acknowledge
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.held_addr", "u_ring_node.held_data", "u_ring_node.held_write"]
-to     = ["u_ring_node.core_data"]
-reason = "the request's address and data are held by the ring side until the synchronized request lets the core side take them"
+to     = ["u_ring_node.core_data", "u_regs.inject_valid", "u_regs.inject_bits", "u_regs.start_replay"]
+reason = "the request's address and data are held by the ring side until the synchronized request lets the core side take them into the answer or a register write"
 
 # -----------------------------------------------------------------------------
 # Decks
