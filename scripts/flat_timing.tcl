@@ -52,7 +52,48 @@ read_sdc $env(FLAT_SDC)
 read_parasitics
 
 # =============================================================================
-# Results
+# Register paths at the top
+# =============================================================================
+
+# Register to register only, because the port budgets here refer to the mean
+# arrival of every register, slices included. The paths through the slice pins
+# are reported apart.
+proc worst_slack {delay args} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -sort_by_slack] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return ""
+  }
+  format %.4f $worst
+}
+
+set figures {}
+set boundary {}
+foreach {instance spef} $env(FLAT_BLOCK_SPEFS) {
+  set boundary [concat $boundary [get_pins $instance/*]]
+}
+if {[llength $boundary] > 0} {
+  set starts [all_registers -clock_pins]
+  set ends [concat [all_registers -data_pins] [all_registers -async_pins]]
+  foreach delay {max min} {
+    dict set figures "crossing slack $delay" [worst_slack $delay -from $starts -through $boundary -to $ends]
+    dict set figures "register slack $delay" [worst_slack $delay -from $starts -to $ends]
+  }
+  foreach delay {max min} name {setup hold} {
+    report_checks -path_delay $delay -from $starts -through $boundary -to $ends -group_path_count 5 -digits 4 \
+      -fields {slew capacitance fanout} > $out_dir/crossing_$name.rpt
+    report_checks -path_delay $delay -from $starts -to $ends -slack_max 0 -group_path_count 100000 -format end \
+      -digits 4 > $out_dir/register_${name}_violations.rpt
+  }
+}
+
+# =============================================================================
+# Whole design and checks
 # =============================================================================
 
 with_output_to_variable setup { report_worst_slack -max -digits 4 }
@@ -111,5 +152,8 @@ dict for {warning names} $checks {
 }
 if {[llength $unloaded] > 0} {
   puts "flat: unloaded input ports [llength $unloaded]: [join [lrange $unloaded 0 11] " "]"
+}
+dict for {figure slack} $figures {
+  puts "flat: $figure $slack"
 }
 puts "flat: end"

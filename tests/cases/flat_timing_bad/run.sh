@@ -13,10 +13,11 @@ rm -rf "$build"
 mkdir -p "$build"
 
 # One bad input: expect the exit code and a line of the output
+level=slice
 expect() {
   local name=$1 code=$2 pattern=$3
   shift 3
-  env FLAT_BUILD="$build/$name" "$@" "$root/scripts/flat_timing" slice > "$build/$name.log" 2>&1
+  env FLAT_BUILD="$build/$name" "$@" "$root/scripts/flat_timing" "$level" > "$build/$name.log" 2>&1
   local status=$?
   if [ $status -eq "$code" ] && grep -q "$pattern" "$build/$name.log"; then
     echo "flat_timing_bad: $name fails as it must (exit $status)"
@@ -49,6 +50,16 @@ expect no_spef 2 "missing .*absent.spef" FLAT_SPEF_FAST="$build/absent.spef"
 
 # Timer absent
 expect no_timer 2 "timer .* not found" TIMER_CMD="no_such_timer -exit"
+
+# -----------------------------------------------------------------------------
+# Bad input at the top
+# -----------------------------------------------------------------------------
+# Core clock period cut from 8.5 ns to 5 ns, which the register paths at the top
+# must show
+level=top
+sed 's/-period 8\.500 /-period 5.000 /' "$root/constraints/plj_top_func.sdc" > "$build/top_period_cut.sdc"
+grep -q -- "-period 5.000 " "$build/top_period_cut.sdc" || { echo "flat_timing_bad: could not cut the top's period"; exit 2; }
+expect top_period_cut 1 "negative register setup slack in func at slow" FLAT_SDC_FUNC="$build/top_period_cut.sdc"
 
 if [ $failures -ne 0 ]; then
   exit 1
