@@ -6,14 +6,27 @@
 Runs
 ####
 
-Each run that decided something has a record beside this table. Slack is at the slow corner with 5% OCV
-and the specification's uncertainties unless a record says otherwise; hold is at the fast corner. Overflow
-is global-route overflow. The commit is the one whose files the run used.
+Each run that decided something has a record beside this table. Slack is setup at the slow corner and
+hold at the fast corner, with 5% OCV and the specification's uncertainties; "sign-off" marks the sign-off
+command's own extraction and timing, the others are the flow's reports. Overflow is global-route
+overflow, DRC the router's markers unless the kit's deck ran. The commit is the one whose files the run
+used.
 
-====  ==========  ==========  =====================  ==========  ========  =========  ==========  ========  ===========
-Run   Commit      Level       Stage reached          WNS (ns)    TNS (ns)  Hold (ns)  Overflow    DRC       Cell area
-====  ==========  ==========  =====================  ==========  ========  =========  ==========  ========  ===========
-R01   86d1467     plj_slice   synthesis (sweep)      n/a         n/a       n/a        n/a         n/a       see record
-R02   86d1467     plj_slice   detailed placement     +1.322      0.000     -0.142     0           not run   456,421 um2
-R03   f4ad7ae     plj_top     detailed placement     +0.457      0.000     -0.005     18% of die  not run   36.3% util.
-====  ==========  ==========  =====================  ==========  ========  =========  ==========  ========  ===========
+The runs are listed below.
+
+===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========
+Run  Commit   Level      Stage reached         Setup (ns)        TNS (ns)  Hold (ns)        Overflow    DRC           Cell area
+===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========
+R01  86d1467  plj_slice  synthesis (sweep)     n/a               n/a       n/a              n/a         n/a           see record
+R02  86d1467  plj_slice  placement             +1.322            0.000     -0.142, no tree  0           not run       456,421 um2
+R03  f4ad7ae  plj_top    placement             +0.457            0.000     -0.005, no tree  18% of die  not run       36.3% util.
+R04  8c4261d  plj_slice  GDS, 416 rows         +0.258 sign-off   0.000     +0.059 sign-off  0           0 (router)    474,123 um2
+R05  a59c113  plj_slice  GDS, 404 rows         +0.339 sign-off   0.000     +0.080 sign-off  0           0 (kit deck)  472,238 um2
+R06  24a31cc  plj_top    GDS                   +0.037 sign-off   0.000     +0.071 sign-off  8 tracks    0 (router)    22.9% util.
+R07  e5d5181  plj_slice  whole sign-off, PASS  +0.365 sign-off   0.000     +0.019 sign-off  0           0 (kit deck)  474,291 um2
+R08  167a3aa  plj_slice  ECO trial             +0.278 at +10% C  0.000     +0.014           n/a         n/a           474,291 um2
+R09  d56cae5  plj_slice  ECO to GDS            +0.277 sign-off   0.000     +0.088 sign-off  0           0 (router)    481,231 um2
+R10  6f2fa73  plj_top    ECO to GDS            +0.177 sign-off   0.000     +0.110 sign-off  0           0 (router)    608,468 um2
+R11  a43b028  plj_top    GDS, fixes            +0.807 sign-off   0.000     +0.090 sign-off  0           0 (router)    see record
+R12  e5d5181  plj_top    whole sign-off        see record        n/a       see record       0           see record    see record
+===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

@@ -51,46 +51,113 @@ route_settings
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
-# Legalization of the new and sized cells alone
+# Legalization of the new cells alone
 # -----------------------------------------------------------------------------
-# Every unchanged cell is held. A sized cell of the frozen top that does
-# not fit in its place takes its old size back, because the frozen
-# placement allows no start cell to move. Returns the names of those.
+# Boxes of the cells that stand in each row, by the row's lower edge
+proc row_boxes {} {
+  set rows {}
+  set large {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::masters [$inst getName]]} continue
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend large $entry
+    } else {
+      dict lappend rows [$box yMin] $entry
+    }
+  }
+  return [list $rows $large]
+}
+
+proc row_spans {} {
+  set spans {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return $spans
+}
+
+proc overlaps {box entries inst} {
+  lassign $box x0 y0 x1 y1
+  foreach entry $entries {
+    lassign $entry ex0 ey0 ex1 ey1 other
+    if {$other ne $inst && $ex0 < $x1 && $x0 < $ex1 && $ey0 < $y1 && $y0 < $ey1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Every cell that the round started with goes back to its own place and
+# is locked there before the legalizer runs, so that only new cells move.
+# Repair moves cells when it makes room, and a legalizer run with sized
+# cells movable shifted them, neither of which the frozen placement
+# allows. A sized cell whose new box leaves its row or overlaps another
+# kept cell takes its old size back. Returns the names of those.
 proc legalize_new_cells {} {
-  set held {}
-  set sized {}
+  set kept {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![dict exists $::masters $name]} continue
-    if {[dict get $::masters $name] ne [[$inst getMaster] getName]} {
-      lappend sized $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lassign [dict get $::places $name] x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    lappend kept $inst
+  }
+
+  lassign [row_boxes] rows large
+  set spans [row_spans]
+  set reverted {}
+  foreach inst $kept {
+    set name [$inst getName]
+    if {[dict get $::masters $name] eq [[$inst getMaster] getName]} continue
+    set box [$inst getBBox]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set inside 0
+    if {[dict exists $spans [$box yMin]]} {
+      foreach span [dict get $spans [$box yMin]] {
+        lassign $span x0 x1
+        if {$x0 <= [$box xMin] && [$box xMax] <= $x1} {
+          set inside 1
+        }
+      }
+    }
+    set neighbours {}
+    if {[dict exists $rows [$box yMin]]} {
+      set neighbours [dict get $rows [$box yMin]]
+    }
+    if {!$inside || [overlaps $bounds $neighbours $inst] || [overlaps $bounds $large $inst]} {
+      lassign [dict get $::places $name] x y orient
+      $inst swapMaster [[ord::get_db] findMaster [dict get $::masters $name]]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      lappend reverted $name
+    }
+  }
+
+  set held {}
+  foreach inst $kept {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
   }
   detailed_placement
-
-  set reverted {}
-  foreach inst $sized {
-    set name [$inst getName]
-    lassign [dict get $::places $name] x y orient
-    if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $::masters $name]]
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-      lappend reverted [$inst getName]
-    }
-  }
-  if {[llength $reverted]} {
-    detailed_placement
-  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
   return $reverted
+}
+
+# A cell that took its old size back is kept from sizing for the rest of
+# the round, so that the next repair buffers its path instead.
+proc hold_back {reverted} {
+  if {[llength $reverted]} {
+    set_dont_touch [get_cells $reverted]
+    lappend ::untouchable {*}$reverted
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -106,8 +173,17 @@ set hold_margin  0.05
 set untouchable {}
 set setup_options [list -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp]
 
+# Slew and load keep 15% in hand, because the routes of the new nets add
+# a few percent over the extraction that the round repairs on.
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/${label}_limits_before.rpt
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
+set reverted [legalize_new_cells]
+if {[llength $reverted]} {
+  hold_back $reverted
+  repair_design -slew_margin 15 -cap_margin 15
+  hold_back [legalize_new_cells]
+}
+puts "$label: [llength $untouchable] cells sized for slew or load took their old size back"
 
 # A sized cell that went back is held as it is, and the next round sizes
 # others. Paths still short after three rounds are buffered.
@@ -118,17 +194,14 @@ while {[worst_slack -max] < $setup_margin && $round < 3} {
   puts [format "$label: round %d, %d sized cells took their old size back, setup WNS %.3f ns" \
     $round [llength $reverted] [worst_slack -max]]
   if {![llength $reverted]} break
-  set_dont_touch [get_cells $reverted]
-  lappend untouchable {*}$reverted
+  hold_back $reverted
   incr round
 }
 if {[worst_slack -max] < $setup_margin} {
   repair_timing {*}$setup_options -sequence "buffer"
+  hold_back [legalize_new_cells]
 }
 puts [format "$label: setup WNS %.3f ns after buffering" [worst_slack -max]]
-if {[llength $untouchable]} {
-  unset_dont_touch [get_cells $untouchable]
-}
 
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
@@ -136,16 +209,22 @@ foreach inst [$block getInsts] {
     lappend sram_clock_pins [get_pins [$inst getName]/A_CLK]
   }
 }
+# Hold repair moves cells to make room for its buffers unless told not to
 set_clock_uncertainty -hold 0.10 $sram_clock_pins
-if {[worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+set reverted {}
+for {set round 0} {$round < 2 && [worst_slack -min] < $hold_margin} {incr round} {
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+  set reverted [legalize_new_cells]
+  hold_back $reverted
 }
 unset_clock_uncertainty -hold $sram_clock_pins
+if {[llength $untouchable]} {
+  unset_dont_touch [get_cells $untouchable]
+}
 
-set reverted [legalize_new_cells]
 check_placement
 puts [format "$label: %d sized cells took their old size back; setup WNS %.3f ns, hold WNS %.3f ns" \
-  [llength $reverted] [worst_slack -max] [worst_slack -min]]
+  [llength $untouchable] [worst_slack -max] [worst_slack -min]]
 
 set added   0
 set resized 0

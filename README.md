@@ -35,7 +35,7 @@ command's own measurement.
 | Static IR drop, top | 1.5% per level | TOP_IR | R12 |
 | Cells, slice / top's own logic | about 16,000 / 14,000 (ceilings 32,000 / 28,000) | 15,089 / 24,292 logic cells synthesized | R07, R12 |
 | Late kit update, slice | no banned cell; every target at +10% wire capacitance | 0 banned (from 1,608); setup +0.277 ns, hold +0.088 ns | R09 |
-| Late kit update, top | the same | on an earlier top: 0 banned (from 3,792), setup +0.177 ns, one net 0.06 ns over its slew limit | R10 |
+| Late kit update, top | the same | 0 banned (from 3,895); setup +0.522 ns, hold +0.087 ns (sign-off groups) | R10 |
 
 ## Status
 
