@@ -26,7 +26,7 @@ R06  24a31cc  plj_top    GDS                   +0.037 sign-off   0.000     +0.07
 R07  e5d5181  plj_slice  whole sign-off, PASS  +0.365 sign-off   0.000     +0.019 sign-off  0           0 (kit deck)  474,291 um2
 R08  167a3aa  plj_slice  ECO trial             +0.278 at +10% C  0.000     +0.014           n/a         n/a           474,291 um2
 R09  d56cae5  plj_slice  ECO to GDS            +0.277 sign-off   0.000     +0.088 sign-off  0           0 (router)    481,231 um2
-R10  6f2fa73  plj_top    ECO to GDS            +0.177 sign-off   0.000     +0.110 sign-off  0           0 (router)    608,468 um2
+R10  a43b028  plj_top    ECO to GDS            +0.522 sign-off   0.000     +0.087 sign-off  0           0 (router)    621,363 um2
 R11  a43b028  plj_top    GDS, fixes            +0.807 sign-off   0.000     +0.090 sign-off  0           0 (router)    see record
 R12  e5d5181  plj_top    whole sign-off        see record        n/a       see record       0           see record    see record
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

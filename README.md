@@ -44,8 +44,8 @@ modes; both levels placed, clock-treed, routed and streamed to GDS; the slice's 
 (SIGNOFF PASS, run R07); the late kit update as an ECO on the slice.
 
 Open (each in `signoff/pending` with its figure): TOP_OPEN; the flat timing check's shift-mode hold miss
-inside the slices' ring nodes under one test clock (-0.34 ns, run by the project's own script); the top's
-ECO on the final top and the ECO levels' whole sign-off runs.
+inside the slices' ring nodes under one test clock (-0.34 ns, run by the project's own script); the ECO
+levels' whole sign-off runs (their timing, layout and frozen groups pass, R09 and R10).
 
 RTL freeze is declared at commit 829f9b7. The outlines frozen with it are the slice's core of
 840 x 1,519.56 um (die 849.6 x 1,527.12 um) and the top's die of 3,498.72 x 2,294.46 um. A later RTL
