@@ -125,6 +125,12 @@ to     = ["u_ring_node.ring_out_data"]
 reason = "the answer is held by the core side until the synchronized acknowledge lets the ring side take it"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_ring_node.held_data"]
+to     = ["u_regs.inject_bits"]
+reason = "sampled every cycle from the held write data and used only in the cycle that inject_valid flags; inject_valid follows from the synchronized request, and the held data is stable from before the request"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.held_addr", "u_ring_node.held_data", "u_ring_node.held_write"]
 to     = ["u_ring_node.core_data", "u_regs.inject_valid", "u_regs.inject_bits", "u_regs.start_replay"]
