@@ -133,7 +133,7 @@ reason = "sampled every cycle from the held write data and used only in the cycl
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.held_addr", "u_ring_node.held_data", "u_ring_node.held_write"]
-to     = ["u_ring_node.core_data", "u_regs.inject_valid", "u_regs.inject_bits", "u_regs.start_replay"]
+to     = ["u_ring_node.core_data", "u_regs.inject_valid", "u_regs.start_replay"]
 reason = "the request's address and data are held by the ring side until the synchronized request lets the core side take them into the answer or a register write"
 
 # -----------------------------------------------------------------------------
