@@ -32,8 +32,8 @@ command's own measurement.
 | Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R11 |
 | Scan | four chains a slice, four at the top | 1196/1196/1196/1195 a slice; top 1962/1961/578/147; every chain flushed | R07, R11 |
 | Static IR drop, slice | 1.5% per level | VDD 0.02%, VSS 0.05% (sign-off) | R07 |
-| Static IR drop, top | 1.5% per level | TOP_IR | R12 |
-| Cells, slice / top's own logic | about 16,000 / 14,000 (ceilings 32,000 / 28,000) | 15,089 / 24,292 logic cells synthesized | R07, R12 |
+| Static IR drop, top | 1.5% per level | VSS 2.2% at the south edge (open) | R12 |
+| Cells, slice / top's own logic | about 16,000 / 14,000 (ceilings 32,000 / 28,000) | 16,288 / 24,292 cells synthesized | R07, R12 |
 | Late kit update, slice | no banned cell; every target at +10% wire capacitance | 0 banned (from 1,608); setup +0.277 ns, hold +0.088 ns | R09 |
 | Late kit update, top | the same | 0 banned (from 3,895); setup +0.522 ns, hold +0.087 ns (sign-off groups) | R10 |
 
@@ -43,7 +43,8 @@ Closed: the RTL at full size with its specification, protocol models and testben
 modes; both levels placed, clock-treed, routed and streamed to GDS; the slice's whole sign-off
 (SIGNOFF PASS, run R07); the late kit update as an ECO on the slice.
 
-Open (each in `signoff/pending` with its figure): TOP_OPEN; the flat timing check's shift-mode hold miss
+Open (each in `signoff/pending` with its figure, records R10 to R12): the top's whole sign-off, where the
+static VSS drop reads 2.2% against 1.5% and LVS, DRC, mutants and levels were not yet confirmed; the flat timing check's shift-mode hold miss
 inside the slices' ring nodes under one test clock (-0.34 ns, run by the project's own script); the ECO
 levels' whole sign-off runs (their timing, layout and frozen groups pass, R09 and R10).
 
