@@ -8,8 +8,9 @@ R12 Whole sign-off of ``plj_top``
 
 The top of R11 (layout of commit a43b028, configuration of commit e5d5181) went through one whole run of
 the sign-off command, started while the slice's passing run (R07) was still going. The checks that had
-finished when this record was written are listed below. Mutants, DRC and the levels check were still
-running, and are not claimed.
+finished when this record was written are listed below. Mutants and DRC were still running, and are not
+claimed; the top's mutant check run alone on the bench of commit 047dbbb caught 28 of 30 and 19 of 20,
+which is not this run's figure.
 
 .. code-block:: text
 
@@ -32,8 +33,8 @@ every timing check in both modes at the three corners. Three did not:
   and the slices, the ring node's register writes, and the slice reset pins behind which each slice has its
   own synchronizers. With those entries (commit 85910a9) the check passes alone (10 of 10 items).
 * lvs. The top's LVS takes a hardened block as clean only from a passing deck run on the same GDS. The
-  slice's run (R07) ended after this run had reached the check. A second LVS run with R07 in place was
-  still going when this record was written.
+  slice's run (R07) ended after this run had reached the check. A second run of lvs and levels with R07 in
+  place passed both: ``PASS lvs 11 of 11 items passed`` and ``PASS levels 1 of 1 items passed``.
 * ir. The static drop on VSS is 2.2% at a pass-through buffer at the south edge of the die, against the
   1.5% share of each level. The buffers of the pass-through's middle segment sit in the rows along the die's
   south edge, which the strip's TopMetal1 straps feed from far away. This stays open: the strip's grid

@@ -44,7 +44,8 @@ modes; both levels placed, clock-treed, routed and streamed to GDS; the slice's 
 (SIGNOFF PASS, run R07); the late kit update as an ECO on the slice.
 
 Open (each in `signoff/pending` with its figure, records R10 to R12): the top's whole sign-off, where the
-static VSS drop reads 2.2% against 1.5% and LVS, DRC, mutants and levels were not yet confirmed; the flat timing check's shift-mode hold miss
+static VSS drop reads 2.2% against 1.5%, LVS and levels passed on a second run, and DRC and mutants
+were not yet confirmed; the flat timing check's shift-mode hold miss
 inside the slices' ring nodes under one test clock (-0.34 ns, run by the project's own script); the ECO
 levels' whole sign-off runs (their timing, layout and frozen groups pass, R09 and R10).
 
