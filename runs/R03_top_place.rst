@@ -9,7 +9,7 @@ R03 First placement of ``plj_top``
 The top was synthesized with the slices as black boxes (24,243 cells) and placed on a floorplan of
 3,498.7 x 2,011 um: four slices in a row with 20 um channels, the two index SRAMs mirrored at the south
 centre with a 60 um gap, the two pass-through banks at x = 815 to 925 um and 2,574 to 2,684 um, and a strip of
-465 um. The slice views were a stand-in with the slice's ports, made before the slice had been placed.
+465 um. The slice's views held only its ports, since the slice had not yet been placed.
 
 =====================================  ================
 Figure                                 Value
@@ -23,8 +23,7 @@ Pass-through: stage 1 to stage 2       +3.357 ns
 Pass-through: stage 2 to ports         +2.426 ns
 =====================================  ================
 
-The placed slack meets the milestone, but the strip does not route. A first trial with a 370 um strip
-overflowed worse (25% of the die). The overflow sits over the index SRAMs, where only Metal5 runs east to
-west: the pass-through's middle segment, the slices' record buses to the AXI master and the index data all
-cross there. The next run reads the congestion map with the real slice views and changes the unit placement,
-the strip height or the buses that cross the centre.
+Setup is met at placement, but the strip does not route. A trial with a 370 um strip overflowed worse (25% of
+the die). The overflow sits over the index SRAMs, where only Metal5 runs east to west: the pass-through's
+middle segment, the slices' record buses to the AXI master and the index data all cross there. Run R06 finds
+the cause in the congestion map with the routed slice's views and routes the top with a strip of 744.66 um.

@@ -34,3 +34,8 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 50.0
 uncertainty_ns = [0.05, 1.5]
+
+# Outline frozen with the RTL: 402 rows at 52% utilization, die 849.6 x 1,527.12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 1297500

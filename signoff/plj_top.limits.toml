@@ -88,3 +88,8 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_update_cycles"
 max    = 265
+
+# Outline frozen with the RTL: four slices in a row over the south strip, die 3,498.72 x 2,294.46 um
+[[goal]]
+figure = "die_area_um2"
+max    = 8028000
