@@ -174,6 +174,20 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $gap_rows rows taken out of the SRAM gap"
 
+# No rows along the die's south and north edges. The rail on the edge
+# itself gets no via stack, since the stack would reach past the die, and
+# the cells of those rows were fed along Metal1 alone (2.2% of VSS drop).
+set die_box   [$block getDieArea]
+set edge_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= [$die_box yMin] || [$box yMax] >= [$die_box yMax]} {
+    odb::dbRow_destroy $row
+    incr edge_rows
+  }
+}
+puts "floorplan: $edge_rows rows taken off the die's south and north edges"
+
 # Keep-out around the index SRAMs, deeper on the pin side
 foreach x [list $sram_west $sram_east] {
   create_blockage -region [list [expr {$x - $sram_halo}] 0 \
