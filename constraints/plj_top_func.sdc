@@ -144,6 +144,17 @@ if {[info exists ::flow_test_controls_free]} {
 # Clock crossings
 # =============================================================================
 
+# The last scan chain passes from the core clock's flops to the
+# pass-through's and then to the ring's, each time through a lockup latch
+# that the layout adds. The latch's output reaches only a scan input, which
+# carries data in shift mode alone, where one test clock drives every tree.
+# Here it is bounded as data, like the ring crossings below.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  set_max_delay 8.500 -ignore_clock_latency -through $lockup_outputs
+  set_false_path -hold -through $lockup_outputs ;# scan data between asynchronous clocks, bounded above
+}
+
 # clk and ring_clk meet only in the ring nodes, whose packets cross by a toggle
 # handshake through two-flop synchronizers while the data stands still. The
 # bound keeps each crossing inside one core period. Clock groups would drop the

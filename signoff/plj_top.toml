@@ -85,13 +85,18 @@ reason = "resets are asserted asynchronously and released through two-flop synch
 
 [[crossing]]
 scheme = "other"
-from   = ["scan_in", "u_dma_pipe.u_stage2.q*", "u_slice*.scan_out", "u_ring_node.held_data*"]
+from   = ["scan_in", "u_slice*.scan_out", "u_ring_node.held_data*"]
 to     = ["u_slice*.scan_in", "scan_out"]
 reason = "scan chain links between the top's chains, the slices and the scan ports; they carry data only in shift mode, where one test clock drives every flop"
 
 # -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where the last scan chain passes from the core clock's flops to the pass-through's, and from those to the ring's"
+
 [[allow]]
 what   = "constant_output"
 names  = ["nv_awid", "nv_awsize", "nv_awburst", "nv_awcache", "nv_awprot", "nv_wstrb",
