@@ -11,6 +11,12 @@ create_clock -name scan_clk -period 50.0 [get_ports {clk ring_clk}]
 set_clock_uncertainty -setup 1.5  [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 
+# The top's two trees reach these pins apart. The slice is closed with
+# ring_clk anywhere from 0.3 ns before clk to 0.3 ns after it, late
+# arrival against early, top-level variation included.
+set_clock_latency -source -early -0.30 [get_ports ring_clk]
+set_clock_latency -source -late   0.30 [get_ports ring_clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -40,6 +40,22 @@ proc save_stage {name} {
 }
 
 # -----------------------------------------------------------------------------
+# Scan shift as a second mode
+# -----------------------------------------------------------------------------
+# One test clock drives every tree in shift, and the ports are timed
+# against it, so hold is repaired in both modes at once. The functional
+# constraints are read again under a mode name of their own first.
+proc add_shift_mode {} {
+  set ::flow_test_controls_free 1
+  read_sdc -mode func $::env(SDC_FUNC)
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty [concat $::env(STD_LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
+  define_scene shift_fast -mode shift -liberty [concat $::env(STD_LIB_FAST) $::env(MACRO_LIBS_FAST)]
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  set_mode func
+}
+
+# -----------------------------------------------------------------------------
 # Routing grid
 # -----------------------------------------------------------------------------
 # The kit's own tracks miss the cell pins, so Metal1 to Metal5 take the

@@ -7,6 +7,10 @@ source flow/plj_slice/setup.tcl
 set ::clock_tree_built 1
 load_stage cts
 
+# Shift mode brings the crossings between the two clock pins, whose hold
+# the slice keeps against the top's skew budget
+add_shift_mode
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # -----------------------------------------------------------------------------

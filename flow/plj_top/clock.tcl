@@ -38,3 +38,83 @@ proc report_top_latencies {srams title} {
     }
   }
 }
+
+# Mean late arrival at the slow corner on one clock pin of every slice
+proc slice_pin_latency {port} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::slice_cell} {
+      lappend times [lindex [corner_arrival [get_pins [$inst getName]/$port] slow] 1]
+    }
+  }
+  mean $times
+}
+
+# One more buffer at a clock's root, ahead of the tree. On a routed design
+# the parasitics are left as read: the new net at the port is short.
+proc delay_clock_root {clock parasitics} {
+  insert_buffer -net $clock -buffer_cell sg13g2_buf_2 -buffer_name ${clock}_delay_ -net_name ${clock}_delay_
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
+}
+
+# In scan shift one test clock drives all three clock ports. The slices'
+# core and ring registers meet in their ring nodes, where no hold repair of
+# the top reaches, so the two trees must reach the slice pins together: the
+# earlier one gets buffers at its root. The pass-through's tree is brought
+# up to the core registers' latency, and the top's own paths between the
+# trees are left to hold repair.
+proc balance_shift_trees {parasitics} {
+  set step 0.05
+  set added {}
+  for {set round 0} {$round < 40} {incr round} {
+    set ring [slice_pin_latency ring_clk]
+    set core [slice_pin_latency clk]
+    if {$ring < $core - $step} {
+      delay_clock_root ring_clk $parasitics
+      dict incr added ring_clk
+    } elseif {$core < $ring - $step} {
+      delay_clock_root clk $parasitics
+      dict incr added clk
+    } else {
+      break
+    }
+  }
+  for {set round 0} {$round < 40} {incr round} {
+    if {[mean_register_latency dma_clk] >= [mean_register_latency clk] - $step} break
+    delay_clock_root dma_clk $parasitics
+    dict incr added dma_clk
+  }
+  puts [format "clock: slice pins at %.3f ns on clk and %.3f ns on ring_clk, registers at %.3f ns on clk and %.3f ns on dma_clk; root buffers added: %s" \
+    [slice_pin_latency clk] [slice_pin_latency ring_clk] [mean_register_latency clk] \
+    [mean_register_latency dma_clk] [expr {[dict size $added] ? $added : "none"}]]
+}
+
+# Skew between the two clock pins of every slice in shift mode, late
+# arrival at one against early arrival at the other, at both corners. The
+# slices are closed against the budget, so a pin pair beyond it fails.
+proc check_slice_skew {budget} {
+  set slices {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::slice_cell} {
+      lappend slices [$inst getName]
+    }
+  }
+  set worst -1.0
+  foreach inst [lsort $slices] {
+    foreach scene {shift_slow shift_fast} {
+      lassign [corner_arrival [get_pins $inst/clk] $scene] core_early core_late
+      lassign [corner_arrival [get_pins $inst/ring_clk] $scene] ring_early ring_late
+      set ring_after [expr {$ring_late - $core_early}]
+      set core_after [expr {$core_late - $ring_early}]
+      puts [format "clock: %s %-10s ring_clk late after clk early %6.3f ns, clk late after ring_clk early %6.3f ns" \
+        $inst $scene $ring_after $core_after]
+      set worst [expr {max($worst, $ring_after, $core_after)}]
+    }
+  }
+  puts [format "clock: slice pin skew in shift mode at most %.3f ns, budget %.3f ns" $worst $budget]
+  if {$worst > $budget} {
+    error "clock: slice pin skew of [format %.3f $worst] ns exceeds the budget of $budget ns"
+  }
+}

@@ -59,23 +59,9 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Test clock latencies
 # -----------------------------------------------------------------------------
-# In scan shift one test clock drives all three clock ports. The small
-# trees of the ring and the pass-through would then launch into the core
-# registers half a period of hold ahead of the core tree. Buffers at their
-# roots bring their latency up to that of clk; in functional mode the three
-# clocks are asynchronous, so nothing else sees the delay.
-set core_latency [mean_register_latency clk]
-foreach clock {ring_clk dma_clk} {
-  set delays 0
-  while {[set latency [mean_register_latency $clock]] < $core_latency - 0.05 && $delays < 16} {
-    insert_buffer -net $clock -buffer_cell sg13g2_buf_2 -buffer_name ${clock}_delay_$delays \
-      -net_name ${clock}_delay_$delays
-    estimate_parasitics -placement
-    incr delays
-  }
-  puts [format "cts: %d buffers at the %s root, latency %.3f ns against %.3f ns of clk" \
-    $delays $clock $latency $core_latency]
-}
+# In scan shift one test clock drives all three trees. They are balanced
+# here on the placement estimate and again on the global routes.
+balance_shift_trees -placement
 
 # -----------------------------------------------------------------------------
 # Early SRAM clock

@@ -6,7 +6,7 @@ source flow/plj_top/setup.tcl
 source flow/plj_slice/route.tcl
 
 set ::clock_tree_built 1
-load_stage detail_route
+load_stage post_route
 slice_gates_on_every_layer
 
 # -----------------------------------------------------------------------------

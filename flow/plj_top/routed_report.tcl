@@ -52,3 +52,13 @@ report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew ca
   -digits 3 > $results/reports/final_hold.rpt
 report_clock_skew -corner slow > $results/reports/final_skew.rpt
 report_clock_skew -corner fast -hold >> $results/reports/final_skew.rpt
+
+# -----------------------------------------------------------------------------
+# Slice clock pins in shift mode
+# -----------------------------------------------------------------------------
+add_shift_mode
+foreach {scene corner} {shift_slow slow shift_fast fast} {
+  read_spef -corner $scene $results/final_$corner.spef
+}
+check_slice_skew $::env(SLICE_SHIFT_SKEW)
+

@@ -32,22 +32,6 @@ proc route_settings {} {
 }
 
 # -----------------------------------------------------------------------------
-# Scan shift as a second mode
-# -----------------------------------------------------------------------------
-# One test clock drives all three trees in shift, and the ports are timed
-# against it, so hold is repaired in both modes at once. The functional
-# constraints are read again under a mode name of their own first.
-proc add_shift_mode {} {
-  set ::flow_test_controls_free 1
-  read_sdc -mode func $::env(SDC_FUNC)
-  set_mode shift
-  define_scene shift_slow -mode shift -liberty [concat $::env(STD_LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
-  define_scene shift_fast -mode shift -liberty [concat $::env(STD_LIB_FAST) $::env(MACRO_LIBS_FAST)]
-  read_sdc -mode shift $::env(SDC_SHIFT)
-  set_mode func
-}
-
-# -----------------------------------------------------------------------------
 # Antenna gates of the slice pins
 # -----------------------------------------------------------------------------
 # The slice abstract puts each input's gate area on the highest layer of its
@@ -97,4 +81,97 @@ proc corner_wire_values {} {
   if {$found != 14} {
     error "corner_wire_values: $found wire values read from $::env(RC_SETTINGS), not 14"
   }
+}
+
+# -----------------------------------------------------------------------------
+# Routed repairs
+# -----------------------------------------------------------------------------
+# Extraction with the kit's nominal rules, its capacitance scaled by 1.12
+# for the slow corner and 0.88 for the fast one, read for both corners
+proc read_routed_parasitics {name} {
+  set spef $::results/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  set channel [open $spef r]
+  set text [read $channel]
+  close $channel
+  set unit "*C_UNIT 1 PF"
+  set at [string first $unit $text]
+  if {$at < 0} {
+    error "read_routed_parasitics: no line '$unit' in $spef"
+  }
+  foreach corner {slow fast} scale {1.12 0.88} {
+    set channel [open $::results/${name}_$corner.spef w]
+    puts -nonewline $channel [string replace $text $at [expr {$at + [string length $unit] - 1}] \
+      "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $corner $::results/${name}_$corner.spef
+  }
+}
+
+# Cells that are not in the given set were added by a repair. They are
+# legalized with every other cell held, and their nets are routed again.
+proc route_added_cells {kept label} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $kept [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set added   0
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $kept [$inst getName]]} continue
+    incr added
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+      }
+    }
+  }
+  dict for {net -} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$label: $added cells added, [dict size $touched] nets to route again"
+  global_route -end_incremental
+  global_connect
+  if {!$added} {
+    return
+  }
+
+  set report $::results/reports/${label}_drc.rpt
+  set options [list -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -output_drc $report -verbose 1]
+  detailed_route {*}$options
+
+  set round 0
+  while {[set antennas [check_antennas]] && $round < 4} {
+    puts "$label: round $round, $antennas antenna violations"
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route {*}$options
+    incr round
+  }
+  puts "$label: $antennas antenna violations left"
+
+  set round 0
+  while {[set markers [drc_markers $report]] && $round < 3} {
+    global_route -start_incremental
+    set nets [move_net_cells [marker_nets $report]]
+    global_route -end_incremental
+    puts "$label: round $round, $markers router violations, [llength $nets] nets routed again"
+    detailed_route {*}$options
+    incr round
+  }
+  puts "$label: $markers router violations left"
 }

@@ -109,6 +109,10 @@ $(eval $(call layout_stage,$(T),plj_top,cts,$(T)/place.odb,$(TOP_ENV),$(TOP_SDC)
 $(eval $(call layout_stage,$(T),plj_top,global_route,$(T)/cts.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,$(T),plj_top,detail_route,$(T)/global_route.odb,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS),\
   $(TOP_SDC) $(TOP_VIEWS) flow/plj_slice/route.tcl))
+$(eval $(call layout_stage,$(T),plj_top,clock_balance,$(T)/detail_route.odb,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS),\
+  $(TOP_SDC) $(TOP_VIEWS) $(RCX_RULES) flow/plj_slice/route.tcl flow/plj_slice/clock.tcl flow/plj_top/clock.tcl))
+$(eval $(call layout_stage,$(T),plj_top,post_route,$(T)/clock_balance.odb,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS),\
+  $(TOP_SDC) $(TOP_VIEWS) $(RCX_RULES) flow/plj_slice/route.tcl flow/plj_slice/clock.tcl flow/plj_top/clock.tcl))
 
 # Fill, checks and the final database, which sign-off reads. The antenna
 # rules are checked once more by the open tool that sign-off runs, on the
@@ -133,8 +137,8 @@ $(T)/final.odb: $(T)/stamps/finish.sum
 	echo "netlist_check: $(T)/final.v reads back"; \
 	echo "finish $$(( $$(date +%s) - start )) s" >> $(T)/logs/times.txt
 
-$(T)/stamps/finish.sum: $(T)/detail_route.odb FORCE
-	@flow/common/stamp.sh $@ $(T)/detail_route.odb $(FLOW_COMMON) flow/plj_top/setup.tcl \
+$(T)/stamps/finish.sum: $(T)/post_route.odb FORCE
+	@flow/common/stamp.sh $@ $(T)/post_route.odb $(FLOW_COMMON) flow/plj_top/setup.tcl \
 	  flow/plj_top/finish.tcl flow/plj_top/antenna_check.tcl flow/plj_slice/route.tcl $(TOP_SDC) $(TOP_VIEWS)
 
 # -----------------------------------------------------------------------------
@@ -167,11 +171,14 @@ top-report: $(T)/place.odb
 	  grep "^place_$$mode:" $(T)/logs/report_$$mode.log | grep -v "^place_$$mode:   "; \
 	done
 
-# Routed timing at both corners from one extraction
+# Routed timing at both corners from one extraction, and the skew between
+# the slices' clock pins in shift mode, against which they are closed
+SLICE_SHIFT_SKEW ?= 0.30
+
 .PHONY: top-routed-report
 top-routed-report: $(T)/final.odb
 	@echo "== plj_top routed reports"
-	@$(TOP_ENV) RCX_RULES=$(RCX_RULES) $(call layout,flow/plj_top/routed_report.tcl,$(T)/logs/routed_report.log) \
+	@$(TOP_ENV) RCX_RULES=$(RCX_RULES) SLICE_SHIFT_SKEW=$(SLICE_SHIFT_SKEW) $(call layout,flow/plj_top/routed_report.tcl,$(T)/logs/routed_report.log) \
 	  || { tail -n 20 $(T)/logs/routed_report.log; exit 1; }
 	@grep "^final: setup\|^final: standard\|^clock:" $(T)/logs/routed_report.log
 

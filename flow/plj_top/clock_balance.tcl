@@ -1,0 +1,60 @@
+# =============================================================================
+# clock_balance.tcl : core and ring trees balanced at the slice pins
+# =============================================================================
+
+source flow/plj_top/setup.tcl
+source flow/plj_slice/route.tcl
+source flow/plj_slice/clock.tcl
+source flow/plj_top/clock.tcl
+
+set ::clock_tree_built 1
+read_db $results/detail_route.odb
+source $::env(RC_SETTINGS)
+slice_gates_on_every_layer
+set block [ord::get_db_block]
+
+# The trees were balanced on the placement estimate, which reads the ring
+# tree's long wires up to 0.4 ns off the extraction in either direction.
+# The slices are closed against 0.3 ns between their two clock pins in
+# shift mode, late against early, so the extracted trees are balanced
+# again here by buffers at the earlier tree's root.
+read_routed_parasitics detail_route
+read_constraints
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $index_sram} {
+    lappend srams $inst
+  }
+}
+report_top_latencies $srams "of the routed top before balancing"
+
+set kept {}
+foreach inst [$block getInsts] {
+  dict set kept [$inst getName] 1
+}
+
+route_settings
+global_route -start_incremental
+
+set step  0.04
+set added {}
+for {set round 0} {$round < 30} {incr round} {
+  set ring [slice_pin_latency ring_clk]
+  set core [slice_pin_latency clk]
+  if {$ring < $core - $step} {
+    delay_clock_root ring_clk {}
+    dict incr added ring_clk
+  } elseif {$core < $ring - $step} {
+    delay_clock_root clk {}
+    dict incr added clk
+  } else {
+    break
+  }
+}
+puts [format "clock_balance: slice pins at %.3f ns on clk and %.3f ns on ring_clk; root buffers added: %s" \
+  [slice_pin_latency clk] [slice_pin_latency ring_clk] [expr {[dict size $added] ? $added : "none"}]]
+
+route_added_cells $kept clock_balance
+
+save_stage clock_balance

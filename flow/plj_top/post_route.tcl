@@ -1,0 +1,54 @@
+# =============================================================================
+# post_route.tcl : hold repair of the routed top on extracted parasitics
+# =============================================================================
+
+source flow/plj_top/setup.tcl
+source flow/plj_slice/route.tcl
+source flow/plj_slice/clock.tcl
+source flow/plj_top/clock.tcl
+
+set ::clock_tree_built 1
+read_db $results/clock_balance.odb
+source $::env(RC_SETTINGS)
+slice_gates_on_every_layer
+set block [ord::get_db_block]
+
+# Hold between the ring and the core registers in shift mode follows the
+# balance of the routed trees, which global routes do not predict. It is
+# repaired here in both modes on the extraction that the routed reports
+# use. Port budgets count from the clock arrivals, so the parasitics are
+# read before the constraints.
+read_routed_parasitics clock_balance
+read_constraints
+add_shift_mode
+foreach {scene corner} {shift_slow slow shift_fast fast} {
+  read_spef -corner $scene $results/clock_balance_$corner.spef
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $index_sram} {
+    lappend srams $inst
+  }
+}
+report_top_latencies $srams "of the balanced top"
+puts [format "post_route: before repair, setup WNS %.3f ns, hold WNS %.3f ns over both modes and corners" \
+  [worst_slack -max] [worst_slack -min]]
+
+set kept {}
+foreach inst [$block getInsts] {
+  dict set kept [$inst getName] 1
+}
+
+route_settings
+global_route -start_incremental
+
+set sram_clock_pins [lmap inst $srams { get_pins [$inst getName]/A_CLK }]
+set_clock_uncertainty -hold 0.10 $sram_clock_pins
+repair_timing -hold -hold_margin 0.05 -skip_cell_moves
+unset_clock_uncertainty -hold $sram_clock_pins
+puts [format "post_route: after repair, setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+route_added_cells $kept post_route
+
+save_stage post_route
