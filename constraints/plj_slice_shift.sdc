@@ -11,11 +11,14 @@ create_clock -name scan_clk -period 50.0 [get_ports {clk ring_clk}]
 set_clock_uncertainty -setup 1.5  [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 
-# The top's two trees reach these pins apart. The slice is closed with
-# ring_clk anywhere from 0.3 ns before clk to 0.3 ns after it, late
-# arrival against early, top-level variation included.
-set_clock_latency -source -early -0.30 [get_ports ring_clk]
-set_clock_latency -source -late   0.30 [get_ports ring_clk]
+# The top's two trees reach the two clock pins apart. The source latency
+# spreads 0.3 ns between early and late. Within one pin's tree the spread
+# is common and reconvergence pessimism removal takes it back, so it stands
+# only between the two pins' registers: the slice is closed against 0.3 ns
+# between clk and ring_clk, late against early, top-level variation
+# included.
+set_clock_latency -source -early 0.00 [get_clocks scan_clk]
+set_clock_latency -source -late  0.30 [get_clocks scan_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
