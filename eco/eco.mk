@@ -113,7 +113,7 @@ $(E)/$(1).odb: $(E)/stamps/$(1).sum
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(E)/logs/times.txt; \
 	grep "^$(1):\|^eco_route:\|^finish:" $(E)/logs/$(1).log | grep -v "banned sg13g2" || true
 
-$(E)/stamps/$(1).sum: $(3) FORCE
+$(E)/stamps/$(1).sum: $(3) $(ECO_COMMON) FORCE
 	@flow/common/stamp.sh $$@ $(3) $(ECO_COMMON) eco/plj_slice/$(2).tcl
 endef
 
@@ -321,7 +321,7 @@ $(ET)/$(1).odb: $(ET)/stamps/$(1).sum
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(ET)/logs/times.txt; \
 	grep "^$(1):\|^eco_route:\|^finish:" $(ET)/logs/$(1).log | grep -v "banned sg13g2" || true
 
-$(ET)/stamps/$(1).sum: $(3) FORCE
+$(ET)/stamps/$(1).sum: $(3) $(ECO_TOP_COMMON) FORCE
 	@flow/common/stamp.sh $$@ $(3) $(ECO_TOP_COMMON) eco/plj_top/$(2).tcl
 endef
 
@@ -403,3 +403,16 @@ ECO_TOP_SIGNOFF_INPUTS := $(ET)/frozen_start.odb $(E)/lib/banned_typ_1p20V_25C.l
 eco-top-signoff: eco-top $(ECO_TOP_SIGNOFF_INPUTS)
 	signoff run signoff/plj_top_eco.toml -j $(THREADS) \
 	  --only slack,electrical,clocks,placement,routing,antenna,grid,macros,frozen --out $(BUILD)/signoff/top_eco_groups
+
+# =============================================================================
+# Flat timing of the ECO top
+# =============================================================================
+# Both netlists after the kit update, on the updated kit's cells and the
+# extractions at the raised wire capacitance
+.PHONY: flat-timing-eco-top
+flat-timing-eco-top: $(ET)/final_parasitics/slow.spef $(E)/final_parasitics/slow.spef $(EV)/plj_slice.v
+	TIMER_CMD="$(static_timing)" THREADS=$(THREADS) PLATFORM_DIR=$(abspath $(KIT_UPDATED)) \
+	FLAT_BUILD=$(abspath $(BUILD))/checks/flat_top_eco FLAT_NETLIST=$(ET)/final.v FLAT_SLICE_NETLIST=$(EV)/plj_slice.v \
+	FLAT_SPEF_SLOW=$(ET)/final_parasitics/slow.spef FLAT_SPEF_FAST=$(ET)/final_parasitics/fast.spef \
+	FLAT_SLICE_SPEF_SLOW=$(E)/final_parasitics/slow.spef FLAT_SLICE_SPEF_FAST=$(E)/final_parasitics/fast.spef \
+	scripts/flat_timing top

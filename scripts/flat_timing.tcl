@@ -133,9 +133,36 @@ set channel [open $out_dir/annotation.txt w]
 puts -nonewline $channel $annotation
 close $channel
 
+# An input port that nothing loads needs no parasitics. Some extractors
+# leave such a port's net out, and it is then counted apart.
+set unannotated {}
+set unread {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found } $line]} {
+    set section ""
+  } elseif {$section eq "unannotated" && [string trim $line] ne ""} {
+    set name [string trim $line]
+    set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $port] == 1 && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      lappend unread $name
+    } else {
+      lappend unannotated $name
+    }
+  }
+}
+if {[llength $unread] > 0} {
+  puts "flat: unannotated input ports that nothing loads [llength $unread]: [join [lrange $unread 0 11] " "]"
+}
+
 # Warnings of the timer can come within the captured text
 foreach line [split "$setup\n$hold\n$total\n$annotation" \n] {
-  if {[regexp {^(worst slack|tns|Found) } $line]} {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    puts "flat: Found [llength $unannotated] unannotated drivers."
+  } elseif {[regexp {^(worst slack|tns|Found) } $line]} {
     puts "flat: $line"
   } elseif {[string trim $line] ne ""} {
     puts $line

@@ -12,6 +12,13 @@ read_db $results/$::env(ECO_FROM).odb
 read_corner_spefs $parasitics
 read_constraints
 read_corner_spefs $parasitics
+
+# Shift mode is repaired in the same session, for the crossings between
+# the two clock pins that the slice keeps against the top's skew budget
+add_shift_mode
+foreach {scene corner} {shift_slow slow shift_fast fast} {
+  read_spef -corner $scene $parasitics/$corner.spef
+}
 set block [ord::get_db_block]
 
 set banned [banned_masters]
