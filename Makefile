@@ -66,6 +66,7 @@ endef
 # -----------------------------------------------------------------------------
 include flow/plj_slice/slice.mk
 -include flow/plj_top/top.mk
+-include flow/plj_top/views.mk
 
 # -----------------------------------------------------------------------------
 # Project checks
@@ -85,6 +86,7 @@ test-checks:
 	scripts/test_check_floorplan.sh
 	SIM_CMD="$(sim_four_state)" scripts/test_xcheck.sh
 	tests/cases/kit_update_check.sh
+	tests/cases/handoff_missing/run.sh
 
 # Protocol models (outside CI)
 model:
@@ -97,6 +99,7 @@ model:
 ci:
 	scripts/ci.sh
 -include eco/eco.mk
+-include eco/views.mk
 
 # -----------------------------------------------------------------------------
 # Scan shift and flat timing

@@ -25,7 +25,15 @@ source $env(ABSTRACT_RC)
 # brings the sign-off extraction of its own flow instead.
 set spef $out_dir/plj_top_$corner.spef
 if {[info exists env(ABSTRACT_SPEF)] && $env(ABSTRACT_SPEF) ne ""} {
-  file copy -force $env(ABSTRACT_SPEF) $spef
+  # Copied through channels, because file copy keeps the old date and
+  # make would then take the view for older than its stamp
+  set from    [open $env(ABSTRACT_SPEF) r]
+  set channel [open $spef w]
+  fconfigure $from -translation binary
+  fconfigure $channel -translation binary
+  fcopy $from $channel
+  close $from
+  close $channel
 } else {
   extract_parasitics -ext_model_file $env(ABSTRACT_RCX)
   write_spef $spef

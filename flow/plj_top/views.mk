@@ -2,9 +2,9 @@
 # views.mk : hand-off views of the routed top and constraints
 # =============================================================================
 
-# These views are made from routed databases as they stand: the stamps
-# read the databases' content and never ask make to rebuild a layout, so
-# a missing database stops the target with its name.
+# These views are made from the routed databases as they stand. Their
+# stamps read the databases' content and never ask make to rebuild a
+# layout, so a missing database stops the target with its name.
 TV            := $(T)/views
 SLICE_SDC_DIR := $(V)
 
@@ -100,3 +100,10 @@ top-views: $(TOP_HANDOFF_VIEWS)
 slice-handoff-sdc: $(SLICE_HANDOFF_SDC)
 
 handoff: top-views slice-handoff-sdc
+
+# The collector fails on a missing or foreign view, the comparison on
+# constraints that time the routed slice differently
+.PHONY: test-handoff
+test-handoff:
+	tests/cases/handoff_missing/run.sh
+	TIMER_CMD="$(static_timing)" THREADS=$(THREADS) tests/cases/handoff_sdc_bad/run.sh
