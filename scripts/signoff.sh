@@ -38,12 +38,38 @@ step eco_slice     make eco-slice eco-slice-views
 step eco_top       make eco-top
 
 # -----------------------------------------------------------------------------
-# The sign-off command, one whole run at a time, slice before top
+# The sign-off command, two whole runs at a time
 # -----------------------------------------------------------------------------
-step signoff_slice     signoff run signoff/plj_slice.toml
-step signoff_top       signoff run signoff/plj_top.toml
-step signoff_slice_eco signoff run signoff/plj_slice_eco.toml
-step signoff_top_eco   signoff run signoff/plj_top_eco.toml
+# The top's LVS takes each slice as clean only from a passing deck run on
+# the same GDS, so both slices go before both tops. Each run has four
+# threads, and two fit the machine's memory side by side.
+threads=${SIGNOFF_THREADS:-4}
+
+# Two sign-off runs side by side, counted as two steps. Only a verdict of
+# SIGNOFF PASS passes; an open item on the pending list does not.
+pair() {
+  local name
+  for name in "$@"; do
+    ( signoff run "signoff/plj_$name.toml" -j "$threads" > "$out/signoff_$name.log" 2>&1
+      echo $? > "$out/signoff_$name.status" ) &
+  done
+  wait
+  for name in "$@"; do
+    echo "== signoff_$name"
+    tail -n 3 "$out/signoff_$name.log" | sed 's/^/   /'
+    if [ "$(cat "$out/signoff_$name.status" 2>/dev/null)" = 0 ] \
+       && tail -n 1 "$out/signoff_$name.log" | grep -q "^SIGNOFF PASS"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      missed+=("signoff_$name")
+      echo "   FAIL, exit $(cat "$out/signoff_$name.status" 2>/dev/null || echo none)"
+    fi
+  done
+}
+
+pair slice slice_eco
+pair top top_eco
 
 # -----------------------------------------------------------------------------
 # The project's own checks
@@ -54,8 +80,9 @@ step scan_slice        make scan-flush
 step scan_top          make scan-flush-top
 step flat_slice        make flat-timing
 step flat_top          make flat-timing-top
+step flat_top_eco      make flat-timing-eco-top
 step xcheck            make xcheck
-step bad_inputs        make test-checks test-scan-flat
+step bad_inputs        make test-checks test-scan-flat test-handoff
 
 echo
 if [ $failed -ne 0 ]; then
