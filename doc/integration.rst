@@ -10,15 +10,284 @@ Leeway-PLJ Integration Notes
 1 Design in chip
 ================
 
-The controller carries one instance of ``plj_top``. It connects to the RAID engine on its north edge, to the
-NV buffer and the drive completion path on its south edge, to the host DMA bus on its west and east edges,
-and to the register ring on its west edge. Its outline is derived in the Leeway-PLJ Parity-Log Journal
-Datasheet, section 7.3, port timing is given in section 8.1 of the same document, and the transfer rules in
-the Leeway-PLJ Interface document.
+The controller carries one instance of ``plj_top``. The top holds four instances of the hardened slice
+``plj_slice`` (``u_slice0`` to ``u_slice3``) in a row, and below them a south strip with the top's own logic
+and the two journal-index SRAMs. Each slice holds four delta-buffer SRAMs, so the block contains 18 SRAMs.
+At the top the slice is a hardened block, seen only through its views (section 9.1).
 
-===========
-2 NV buffer
-===========
+The block connects to the RAID engine on its north edge, to the NV buffer and the drive completion path on
+its south edge, to the host DMA bus on its west and east edges, and to the register ring on its west edge.
+Function and ports are given in the Leeway-PLJ Parity-Log Journal Datasheet and the transfer rules in the
+Leeway-PLJ Interface document. Each figure below that comes from a layout names its run, whose record holds
+the reports. Figures that rest on an abstract or a typical-only model are estimates and are listed in
+section 11.
+
+===================
+2 Outlines and pins
+===================
+
+2.1 Slice
+---------
+
+The slice outline is derived in the Leeway-PLJ Parity-Log Journal Datasheet, section 7.1. Its figures are
+given below.
+
+================  ===========================================================================
+Quantity          Value
+================  ===========================================================================
+Die               849.6 x 1,527.12 um
+Core              840 x 1,519.56 um, 402 rows of 3.78 um, from (4.8, 3.78) um
+Delta buffers     four ``RM_IHPSG13_1P_256x64_c2_bm_bist``, quarter-turned, 118.78 x 784.48 um
+                  each, from y = 45.36 um
+Signal layers     Metal1 to Metal5
+Supply pins       VDD and VSS, 17 TopMetal1 straps each
+================  ===========================================================================
+
+The signal pins are placed on the edges below. Positions are pin centres in um from the slice's south-west
+corner, and each group is in port order from west to east or from south to north.
+
+=========================================================  =====  ======  ===============================
+Pins                                                       Edge   Layer   Position (um)
+=========================================================  =====  ======  ===============================
+``raid_*``                                                 north  Metal4  x = 6.24 to 843.36
+``slice_id``, ``seq_*``                                    south  Metal4  x = 5.76 to 404.16
+``clk``, ``rst_n``, ``scan_*``, ``test_mode``              south  Metal4  x = 406.56 to 443.04, ``clk`` at
+                                                                          420.00
+``cpl_*``, ``rp_in_*``                                     south  Metal4  x = 445.92 to 843.84
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``                west   Metal3  y = 841.68 to 1,037.82,
+                                                                          ``ring_clk`` at 841.68
+``ring_out_*``                                             east   Metal3  y = 841.68 to 1,037.82
+=========================================================  =====  ======  ===============================
+
+Each supply rail is a set of 17 TopMetal1 straps, 4 um wide at a 50 um pitch, running north to south over
+almost the whole height of the slice. The top joins them from its TopMetal2 straps (section 7).
+
+2.2 Top
+-------
+
+The top outline is derived in the Leeway-PLJ Parity-Log Journal Datasheet, section 7.3. Its figures are
+given below.
+
+================  ===========================================================================
+Quantity          Value
+================  ===========================================================================
+Die               3,498.72 x 2,294.46 um
+South strip       744.66 um (197 rows), the top's own logic and the index SRAMs
+Slices            in a row at y = 744.66 um, x = 20.16, 889.92, 1,759.20 and 2,628.96 um,
+                  unturned
+Channels          20.16, 19.68 and 20.16 um between the slices, 20.16 um margins west and east
+North band        22.68 um (six rows) over the slices, for the RAID port buffers
+Index SRAMs       two ``RM_IHPSG13_1P_512x64_c2_bm_bist``, mirrored with their pins north, on the
+                  south edge at x = 935.04 and 1,779.36 um, 59.84 um apart
+Signal layers     Metal1 to TopMetal1
+Supply pins       VDD and VSS, 38 TopMetal2 straps each
+================  ===========================================================================
+
+The signal pins of the routed top of run R13 are placed on the edges below, which the chip floorplan must
+face. Positions are pin centres in um from the die's south-west corner.
+
+========================================  =====  ===============  ==============================================
+Pins                                      Edge   Layer            Position (um)
+========================================  =====  ===============  ==============================================
+``raid_*``                                north  Metal2           x = 26.40 to 3,472.32, each pin right above
+                                                                  the slice pin that it feeds
+``nv_*``                                  south  Metal2           x = 21.12 to 918.72, read channels from the
+                                                                  west corner, write data nearest the SRAMs
+``clk``, ``rst_n``, ``cpl_*``             south  Metal2, Metal4   x = 1,724.64 to 1,738.08, in the gap between
+                                                                  the index SRAMs
+``scan_*``, ``test_mode``                 south  Metal2, Metal4   x = 2,574.24 to 3,478.56, east of the index
+                                                                  SRAMs
+``dma_in_*``                              west   Metal3, Metal5   y = 5.88 to 205.80, alternate bits on the two
+                                                                  layers
+``dma_clk``, ``dma_rst_n``                west   Metal3, Metal5   y = 216.72
+``ring_*``                                west   Metal3, Metal5   y = 524.16 to 739.62, inputs and outputs
+``dma_out_*``                             east   Metal3, Metal5   y = 5.88 to 205.80, alternate bits on the two
+                                                                  layers
+========================================  =====  ===============  ==============================================
+
+``clk`` is on Metal2 at x = 1,728.48 um and ``rst_n`` on Metal4 at x = 1,728.00 um. ``dma_clk`` is on Metal3
+and ``dma_rst_n`` on Metal5. The pin list of the hand-off gives every pin (section 9.2).
+
+Each supply rail is a set of 38 TopMetal2 straps, 6 um wide at a 60 um pitch, running east to west over the
+whole die. The routed database gives each rail as 114 pin shapes on TopMetal2, the straps and their ends at
+the west and east edges.
+
+========
+3 Clocks
+========
+
+3.1 Functional clocks
+---------------------
+
+The chip must provide three free-running clocks with no required phase relation. They are listed below
+with the test clock of scan shift.
+
+============  ================  =========  =========  ================  ======  ===============================
+Clock         Ports             Period     Frequency  Setup / hold      Mode    Logic
+                                                      uncertainty
+============  ================  =========  =========  ================  ======  ===============================
+``clk``       ``clk``           8.500 ns   117.6 MHz  0.250 / 0.050 ns  func    journal logic of top and
+                                                                                slices, all SRAMs
+``dma_clk``   ``dma_clk``       7.518 ns   133 MHz    0.226 / 0.050 ns  func    pass-through, top only
+``ring_clk``  ``ring_clk``      50.000 ns  20 MHz     1.500 / 0.050 ns  func    ring nodes of top and slices
+``scan_clk``  every clock port  50.000 ns  20 MHz     1.500 / 0.050 ns  shift   every flop
+============  ================  =========  =========  ================  ======  ===============================
+
+Timing takes 5% on-chip variation (derates 0.95 early and 1.05 late). The block contains no clock mux or
+divider. ``clk`` and ``ring_clk`` meet only inside the ring nodes, whose crossings are bounded to 8.5 ns of
+data delay (Leeway-PLJ Parity-Log Journal Datasheet, section 5.1). The pass-through has no crossing.
+
+3.2 Trees at the slice pins
+---------------------------
+
+The top drives each slice's ``clk`` and ``ring_clk`` pins from its own two trees. At the slow corner the late
+arrival at the slice pins is 1.676 to 1.743 ns on ``clk`` and 1.704 to 1.710 ns on ``ring_clk`` (run R13).
+The trees are balanced at the slice pins by buffers at the root of the earlier tree, once on the placement
+estimate after clock tree synthesis and again after detailed routing on the extraction, because the ring
+tree's long wires read up to 0.4 ns apart between the two.
+
+3.3 Shift-mode skew at the slice pins
+-------------------------------------
+
+In scan shift one test clock reaches both clock pins of every slice, through the top's core tree and its
+ring tree. The slice is closed against 0.3 ns of skew between its two clock pins in shift mode. The late
+arrival at either pin may follow the early arrival at the other by up to 0.3 ns, top-level variation
+included. The slice's shift constraints give the test clock a source latency of 0 ns early and 0.3 ns late.
+Within the tree of one pin that spread is common to launch and capture and clock reconvergence pessimism
+removal takes it back, so it stands only between registers behind different pins.
+
+The routed report of the top checks every slice pin pair at the slow and fast corners and fails beyond the
+budget. The routed top of run R13 reads the figures below.
+
+==========  ======  ================================  ================================
+Slice       Corner  ``ring_clk`` late after ``clk``   ``clk`` late after ``ring_clk``
+                    early                             early
+==========  ======  ================================  ================================
+u_slice0    slow    0.194 ns                          0.129 ns
+u_slice0    fast    0.179 ns                          -0.043 ns
+u_slice1    slow    0.187 ns                          0.135 ns
+u_slice1    fast    0.174 ns                          -0.038 ns
+u_slice2    slow    0.127 ns                          0.202 ns
+u_slice2    fast    0.134 ns                          0.006 ns
+u_slice3    slow    0.129 ns                          0.200 ns
+u_slice3    fast    0.136 ns                          0.005 ns
+==========  ======  ================================  ================================
+
+The worst pair reads 0.202 ns, which leaves 0.098 ns of the budget. The top's shift constraints define the
+test clock on ``clk``, ``dma_clk`` and ``ring_clk`` as one clock with no skew between the ports. Any skew that
+the chip adds between the test clock at those ports adds to the skew at the slice pins, so the chip must
+drive the three ports from one point with matched delays.
+
+==============
+4 Port budgets
+==============
+
+4.1 Reference
+-------------
+
+Every port budget counts from the mean arrival of its clock at the block's registers, not from the clock
+port. The project's constraints obtain that arrival from the sign-off procedure ``at_mean_arrival``, and the
+stand-alone constraints of the hand-off have it written in as numbers (section 9.4). Every input is driven
+by ``sg13g2_buf_4`` and every output is loaded with 20 fF. The budgets left inside the block are derived in
+the Leeway-PLJ Parity-Log Journal Datasheet, section 8.1.
+
+4.2 Top, functional mode
+------------------------
+
+The synchronous ports of the top have the delays below, each with a minimum of 0 ns.
+
+=====================================  ==========  ===========  ============
+Ports                                  Clock       Input delay  Output delay
+=====================================  ==========  ===========  ============
+``raid_*``                             clk         3.8 ns       3.8 ns
+``cpl_*``                              clk         3.4 ns
+``nv_*``                               clk         4.3 ns       4.3 ns
+``dma_in_*``, ``dma_out_*``            dma_clk     3.0 ns       3.0 ns
+``ring_in_*``, ``ring_out_*``          ring_clk    20 ns        20 ns
+=====================================  ==========  ===========  ============
+
+The asynchronous and static ports are bounded as below. A bound of data delay ignores clock latency, and
+hold is not checked on these ports. The reset bounds are one period of the domain, so that every
+synchronizer of a level sees the release on the same edge or the next one.
+
+=============================  ===============================================================
+Ports                          Functional mode
+=============================  ===============================================================
+``rst_n``                      8.5 ns of data delay
+``dma_rst_n``                  7.518 ns of data delay
+``ring_rst_n``                 50 ns of data delay
+``scan_in``, ``scan_out``      20 ns of data delay, held still by the tester
+``test_mode``, ``scan_en``     held at 0
+=============================  ===============================================================
+
+4.3 Top, shift mode
+-------------------
+
+In shift mode every input other than ``test_mode`` and ``scan_en`` has an input delay of 20 ns, and every
+output an output delay of 20 ns, against ``scan_clk`` with minimums of 0 ns. The tester therefore changes
+its inputs 20 ns after a rising edge and strobes the outputs 20 ns before the next one. ``test_mode`` and
+``scan_en`` are held at 1.
+
+4.4 Slice pins
+--------------
+
+The slices are timed at their own pins with the budgets below, each with a minimum of 0 ns. They are what
+the slice views were made with, and the top meets them at the slice pins.
+
+=====================================================  =========  ===========  ============
+Pins                                                   Clock      Input delay  Output delay
+=====================================================  =========  ===========  ============
+``raid_*``                                             clk        4.0 ns       4.0 ns
+``slice_id``, ``seq_*``, ``cpl_*``, ``rp_in_*``        clk        4.25 ns      4.25 ns
+``ring_in_*``, ``ring_out_*``                          ring_clk   20 ns        20 ns
+every pin but ``test_mode`` and ``scan_en``, shift     scan_clk   20 ns        20 ns
+=====================================================  =========  ===========  ============
+
+The ``raid_*`` budget is the engine's 3.8 ns and 0.2 ns for the top's wires, because the top passes these
+ports through without a register. The ports toward the top are registered on both sides, so each side takes
+half of the period. ``rst_n`` is bounded to 4.25 ns and ``ring_rst_n`` to 20 ns of data delay, and paths
+between ``clk`` and ``ring_clk`` to 8.5 ns.
+
+========
+5 Resets
+========
+
+Each clock domain has its own active-low reset, ``rst_n`` for ``clk``, ``dma_rst_n`` for ``dma_clk`` and
+``ring_rst_n`` for ``ring_clk``. Each may be asserted asynchronously and alone. It is released inside the
+block through a two-flop synchronizer in its domain at each level. The top takes ``rst_n`` and
+``ring_rst_n`` to the slice pins as they come from its own pins, and each slice releases them through its
+own synchronizers.
+
+A reset runs in the following sequence.
+
+1. The reset pin is asserted at any time. The registers of the domain clear at once, and the handshake
+   outputs of the domain go to 0 (Leeway-PLJ Interface, section 13).
+2. The pin is released while the clock of the domain runs. Each level leaves reset at the second rising edge
+   of that clock after the release, and the first transfer that it takes is sampled at the third. A
+   synchronizer can resolve a cycle late, so the top and a slice can leave reset up to two cycles apart,
+   which every handshake between them tolerates.
+3. After a release of ``rst_n`` the host starts the replay over the ring (section 6.3). The ingress stays
+   closed until the replay has run.
+
+Each reset acts alone as follows.
+
+==============  ================================================================================
+Reset           Effect when asserted alone
+==============  ================================================================================
+``rst_n``       power loss, the journal state in NV is kept and replayed
+``dma_rst_n``   both pass-through stages clear and ``dma_out_*`` is 0, the journal is unaffected
+``ring_rst_n``  ring nodes clear and a packet on the ring is lost, the journal is unaffected
+==============  ================================================================================
+
+With ``test_mode`` at 1 the synchronizers are bypassed and each reset reaches its flops straight from the
+pin, which gives scan control of reset.
+
+==================
+6 Connected blocks
+==================
+
+6.1 NV buffer
+-------------
 
 The NV buffer's AXI port must be reset by the same ``rst_n`` as the block (DR-05). A core reset is a power
 loss for the journal, so no burst, W beat or B response may cross it on either side. A buffer whose port
@@ -33,12 +302,8 @@ The buffer must also meet the following:
 - It decodes at least 0x0000_0000 to 0x004F_FFFF, and its content survives ``rst_n`` and power loss.
 - The addresses 0x0000_0010 to 0x0000_3FFF and 0x0000_8000 to 0x000F_FFFF are not used by the block.
 
-=============
-3 RAID engine
-=============
-
-3.1 Tokens
-----------
+6.2 RAID engine
+---------------
 
 The grant tag is 32 bits. The engine must copy it into the completion token of every child drive write of
 the update, and the drive path must return exactly one token per child write, as many as the descriptor's
@@ -47,13 +312,10 @@ would count down the slot wrongly, and is not detected. Tokens enter on ``cpl_va
 most one per cycle and without a ready, so the chip must merge the drives' tokens upstream.
 
 An update that overlaps an older one is granted only after the older one's last token and the durable write
-of its retire marker. The engine must therefore return every token of a granted update without waiting for a
-later grant. A slot stays in use from the descriptor until its marker is durable, and the drive latency that
-the open entries cover at full rate is given in the datasheet, section 9. Longer token latency holds the
-ingress ready low and lowers the throughput, but does not affect the journal.
-
-3.2 Old data of overlapping updates
------------------------------------
+of its retire marker. The engine must therefore return every token of a granted update without waiting for
+a later grant. A slot stays in use from the descriptor until its marker is durable, and the drive latency
+that the open entries cover at full rate is given in the Leeway-PLJ Parity-Log Journal Datasheet, section 9.
+Longer token latency holds the ingress ready low and lowers the throughput, but does not affect the journal.
 
 The engine must present as old data the bytes as they stand after every earlier accepted update, including
 updates that are accepted but not yet granted (R2-1). For example, if update A writes beats 0 to 3 of stripe
@@ -61,103 +323,305 @@ updates that are accepted but not yet granted (R2-1). For example, if update A w
 3 the new data of A. The block keeps only the deltas, not the data, and does not check this. A delta formed
 against stale data would give wrong parity when both records are replayed.
 
-3.3 Replay
-----------
-
 After every core reset the ingress stays closed until the host starts a replay. The engine must then take
 every replayed record from its slice's ``raid_rp_*`` port, apply the delta to parity, perform the child
 writes with the tag given in beat 0, and return their tokens. It must finish a presented record without
 waiting for a later presentation. New updates are accepted once the status register shows the ingress open.
 
-======
-4 Host
-======
+6.3 Host
+--------
 
 The host reaches the block over the register ring, with at most one packet on the ring at a time. After
 every ``rst_n`` it must start the replay by writing 1 to bit 0 of the top's control register, and it can
 follow progress in the status register. A fatal write error or a replay read error leaves the ingress closed
 until the next ``rst_n``.
 
-===========
-5 Pin sides
-===========
+====================
+7 Supply and IR drop
+====================
 
-The ports are placed on the die edges below, which the chip floorplan must face. The pin order of each
-level is part of the hand-off views (section 8).
+The static IR-drop limit is 3% per rail, shared equally with 1.5% to each level, because the drop of the
+top's grid and the drop inside a slice add. Over the slices the top's only supply layer is TopMetal2, whose
+straps join the slices' TopMetal1 straps through vias. TopMetal1 straps in the channels and margins tie the
+TopMetal2 straps down to the strip. The chip grid must deliver the supply at the top's TopMetal2 pins within
+its own budget.
 
-========================================  =======================================================  ==============
-Ports                                     Edge                                                     Layer
-========================================  =======================================================  ==============
-``raid_*``                                north, each pin right above the slice pin that it feeds  Metal2
-``nv_*``                                  south, west of the index SRAMs, the read channels        Metal2
-                                          nearest the west corner and the write data nearest the
-                                          SRAMs
-``cpl_*``, ``clk``, ``rst_n``             south, in the 60 um gap between the index SRAMs          Metal2, Metal4
-``scan_*``, ``test_mode``                 south, east of the index SRAMs                           Metal2, Metal4
-``dma_in_*``                              west, low on the edge beside the first pass-through      Metal3, Metal5
-                                          stage
-``dma_clk``, ``dma_rst_n``, ``ring_*``    west, above ``dma_in_*``                                 Metal3, Metal5
-``dma_out_*``                             east, low on the edge beside the second pass-through     Metal3, Metal5
-                                          stage
-========================================  =======================================================  ==============
+The static drop of each level, computed with the activity of ``test=workload`` and ideal supplies on the
+level's own pins, is given below.
 
-===================
-6 Clocks and resets
-===================
+=============  ===================================  ================  =======  =======  ===
+Level          Supply pins                          Joined by         VDD      VSS      Run
+=============  ===================================  ================  =======  =======  ===
+``plj_slice``  17 TopMetal1 straps per rail         the top, from     0.02%    0.05%    R07
+                                                    TopMetal2
+``plj_top``    38 TopMetal2 straps per rail (114    the chip          0.152%   0.146%   R13
+               pin shapes)
+Limit, each                                                           1.5%     1.5%
+=============  ===================================  ================  =======  =======  ===
 
-The chip must provide three free-running clocks, ``clk``, ``dma_clk`` and ``ring_clk``, with no required
-phase relation and the periods of the datasheet, section 5.1. Each has its own active-low reset, which may be
-asserted asynchronously and is released inside the block through a two-flop synchronizer at each level. Each
-reset may be asserted alone. A DMA or ring reset leaves the journal running, and a core reset must be
-followed by a replay (section 4). The block contains no clock mux or divider.
+The slice's Liberty views carry no power data, so the top's analysis draws no slice current through the
+top's grid, and the drop inside each slice is left to the slice's own share. The top's figures are
+therefore estimates that cover its own cells.
+
+The slice draws 16.97 mW at the typical corner with the activity of ``test=workload`` (run R07). This is an
+estimate, from activity without cell delays and at the typical corner alone. The top's power is not stated,
+for the same reason as its drop.
 
 ======
-7 Scan
+8 Scan
 ======
 
-In scan shift the tester drives one clock, at the ring clock's period, onto ``clk``, ``dma_clk`` and
-``ring_clk`` and holds ``test_mode`` and ``scan_en`` at 1. ``test_mode`` then takes the resets straight from
-their pins. The block has 20 chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` for the top and bits [4i+7:4i+4]
-for slice i. ``scan_out`` is 0 in the RTL and is driven once the chains are stitched in the layout. In
-functional mode ``test_mode`` and ``scan_en`` must be 0.
+8.1 Shift mode
+--------------
+
+In scan shift the tester drives one 20 MHz clock (``scan_clk``) onto ``clk``, ``dma_clk`` and ``ring_clk``,
+and holds ``test_mode`` and ``scan_en`` at 1. The three resets must be held released at 1, because in test
+mode they reach the flops straight from their pins. Input and output timing is given in section 4.3, and
+capture is not timed. In functional mode ``test_mode`` and ``scan_en`` must be 0.
+
+8.2 Chains
+----------
+
+Flops are swapped for scan flops after the floorplan and stitched by placement at each level. The block has
+the 20 chains below. Bits 19:4 of ``scan_in`` and ``scan_out`` go straight to the slices' chains, without a
+top flop between.
+
+================================  =========  ======  ====================================  =======
+``scan_in`` / ``scan_out`` bit    Level      Flops   Clocks in chain order                 Lockup
+                                                                                           latches
+================================  =========  ======  ====================================  =======
+0, 1, 2                           top        1,162   ``clk``                               0
+3                                 top        1,162   ``clk``, ``dma_clk``, ``ring_clk``    2
+4i + 4, 4i + 5, 4i + 6            slice i    1,196   ``clk``                               0
+4i + 7                            slice i    1,195   ``clk``, ``ring_clk``                 1
+================================  =========  ======  ====================================  =======
+
+The top's chains hold 3,923 flops on ``clk``, 578 on ``dma_clk`` and 147 on ``ring_clk`` (run R13). A lockup
+latch stands wherever a chain passes from one clock tree to the next. It is an ``sg13g2_dllrq_1`` with
+``RESET_B`` tied high and gated by the clock of the flop before it, so that flop's new value passes on only
+when its clock falls, half a cycle later. No chain ends on the first stage of a synchronizer.
+
+Shift takes as many cycles as the longest chain, 1,196, which is 59.8 us per load at 50 ns.
+
+8.3 Shift checks
+----------------
+
+``make scan-flush`` and ``make scan-flush-top`` shift a pattern through every chain of the routed netlists
+of the slice and the top, and check that each chain returns it after exactly its length. The top's run
+takes the slice netlist under each of the four instances and passed on all 20 chains (run R13). The check
+runs in simulation without cell delays, with 100 ps on every register output, so it proves connection and
+order but not timing. Shift timing is covered by the shift mode of each level's timing and by the top's flat
+timing (section 11).
 
 ================
-8 Hand-off views
+9 Hand-off views
 ================
 
-``plj_slice`` is hardened once and placed four times. ``make handoff`` collects the views of both levels
-into ``build/handoff/frozen/`` for the frozen design and ``build/handoff/eco/`` for the design after the
-late kit update. The views are built, not committed, and the target fails when any of them is missing.
-The views of each folder are listed below.
+9.1 Slice views at the top
+--------------------------
 
-=====================================  ==============================  ==========================
-View                                   ``frozen/``                     ``eco/``
-=====================================  ==============================  ==========================
-GDS                                    both levels                     both levels
-Abstract (LEF)                         ``plj_slice``                   ``plj_slice``
-Liberty, slow, typical and fast        ``plj_slice``                   ``plj_slice``
-Netlist                                both levels                     both levels
-SPEF                                   ``plj_slice`` at every corner,
-                                       ``plj_top`` slow and fast
-SDC, functional and shift modes        both levels
-Pin order                              both levels
-=====================================  ==============================  ==========================
+At the top the slices are the hardened block. The top's netlist, LEF, Liberty and SPEF hold each slice as one
+instance of ``plj_slice``, and the top was built and timed with the slice's LEF and the Liberty view of each
+corner. The frozen top's views were made with the frozen slice's views in ``build/plj_slice/views``, and
+the ECO top's views with the ECO slice's views in ``build/plj_slice_eco/views``. Each corner of the top's
+views records the SHA-256 of the slice Liberty and LEF that it read.
 
-The slice's pins to the top are spread along its south edge, ``ring_in_*`` is on its west edge and
-``ring_out_*`` on its east edge. The ECO keeps the outline, pins and pin order of the frozen slice (R09), so
-the top takes the ECO slice in place of the frozen one, with the same constraints. The top's ECO is in
-progress, so the ``eco/`` views of ``plj_top`` are not yet built and ``make handoff`` does not yet pass.
+9.2 Collected views
+-------------------
 
-=======
-9 Power
-=======
+``make handoff`` writes the views of both levels from their routed databases as they stand, without
+rebuilding a layout, and collects them into ``build/handoff/``. The frozen design goes into ``frozen/`` and
+the design after the late kit update into ``eco/``.
+Each of ``frozen/plj_slice``, ``frozen/plj_top``, ``eco/plj_slice`` and ``eco/plj_top`` holds the files below,
+where NAME is the level.
 
-The top's supply pins are on TopMetal2. The block's static IR-drop limit of 3% per rail is shared equally
-between the top and the slices. The chip grid must deliver the supply at the TopMetal2 pins within its own
-budget.
+==================================================  =====================================================
+File                                                Contents
+==================================================  =====================================================
+NAME.gds                                            layout
+NAME.v                                              netlist of the routed layout
+NAME.lef                                            abstract, written with the slow corner
+NAME_pins.txt                                       every signal pin with its side, index along the side
+                                                    from west or south, layer, and x and y in um
+NAME_slow.lib, NAME_typ.lib, NAME_fast.lib          timing model of each corner
+NAME_slow.spef, NAME_typ.spef, NAME_fast.spef       parasitics of each corner
+NAME_func.sdc, NAME_shift.sdc                       stand-alone constraints of each mode
+NAME_sdc_check.txt                                  worst slacks of the routed layout under these
+                                                    constraints and under the project's own
+==================================================  =====================================================
+
+Each Liberty view is written in a session that holds its corner alone, from the functional constraints
+without their driving cells. With several corners loaded every view would take the slow corner's
+clock-to-output, which hides hold misses at the top. The driver is left out because it would be counted
+into every arc of the view.
+
+The folder also holds ``manifest.txt`` and ``README.md``. The manifest lists the SHA-256 of every file, the
+commit (marked dirty when the work tree has changes), the run and the time of collection. It also lists,
+for each corner of each top, the slice Liberty and LEF that the top read. The views are built, not
+committed. The target fails and writes no manifest when a view is missing or empty, or when a top's corner
+was made with slice views other than those handed off beside it.
+
+9.3 Corners
+-----------
+
+The views are given at the corners below. The capacitance of the extraction is scaled as shown.
+
+======  =============  =============  ===========
+Corner  Cells          SRAMs          Capacitance
+======  =============  =============  ===========
+slow    1.08 V, 125 C  1.08 V, 125 C  x 1.12
+typ     1.20 V, 25 C   1.20 V, 25 C   x 1.00
+fast    1.32 V, -40 C  1.32 V, -55 C  x 0.88
+======  =============  =============  ===========
+
+In ``eco/`` the cells and wires are those of the updated kit (section 10), and the parasitics are extracted
+from the final DEF in the way that sign-off extracts them.
+
+9.4 Stand-alone constraints
+---------------------------
+
+The constraints of each mode are derived by ``scripts/handoff_sdc`` from the project's constraints for the
+routed layout, with the clock tree built and the test controls held as in sign-off. The clock arrival that
+the port budgets count from is written in as a number. Inputs take the late arrival at the slow corner for
+their maximum and the early arrival at the fast corner for their minimum. Outputs take the arrival that the
+worst output path of each clock sees, with its clock reconvergence credit. Setup is therefore checked at the
+slow corner and hold at the fast one.
+
+The script times the routed layout under both sets of constraints and fails unless each mode's worst setup
+and hold slack agree within 1 ps. A path bounded by a data delay that ignores clock latency (resets, scan
+ports, crossings between clocks) can be timed more loosely by up to the clock arrival, and the comparison
+shows this only where such a path has the worst slack. The typical corner is not compared.
+
+==================
+10 Late kit update
+==================
+
+10.1 Update
+-----------
+
+The foundry's late update of the kit bans eight cells (section 10.2) and raises the wire capacitance on
+Metal1 to Metal5 by 10%. ``scripts/kit_update.py`` applies it at build time to a copy of the installed kit in
+``build/kit``, and the installed kit is never changed. The banned cells are removed from the cell LEF and
+from the Liberty of every corner. The capacitance of Metal1 to Metal5 is raised by 10% in the technology
+LEF, in the RC settings of the router and in the extraction rules. The script then checks the copy against
+the installed kit.
+
+The update is taken as an ECO on the routed database of each level. Every stage runs on the updated kit's
+cells and wires, and the frozen RTL and scripts still rebuild the frozen database.
+
+10.2 What changed
+-----------------
+
+The ECO swaps each banned cell in place, keeping its instance name. It then routes the changed nets again,
+repairs hold, slew and load with every frozen cell locked, routes again and finishes with fill, supply
+connections and antenna checks. At the top the repair may also size cells and add buffers for setup, and
+it runs a second time on the extraction of the routed repair. Hold repair keeps the frozen flow's margins of
+0.05 ns, and 0.1 ns at the SRAM inputs. The banned cells and their replacements are listed below with the
+counts of each run. The columns marked R13 are the ECO taken again on the layouts of run R13, counted from
+its logs.
+
+==========================  ====================================  ======  ======  ======  ======
+Banned cell                 Replacement                           Slice   Slice   Top     Top
+                                                                  R09     R13     R10     R13
+==========================  ====================================  ======  ======  ======  ======
+``sg13g2_xnor2_1``          ``sg13g2_xor2_1``, inversion carried  1,562   1,562   3,021   3,190
+                            forward
+``sg13g2_dlygate4sd1_1``    ``sg13g2_buf_1``, then hold repair    33      42      124     138
+``sg13g2_dlygate4sd2_1``    same                                  9       22      156     208
+``sg13g2_dlygate4sd3_1``    same                                  4       39      594     818
+``sg13g2_mux4_1``           three ``sg13g2_mux2_1``               0       0       0       0
+``sg13g2_ebufn_2``, 4, 8    none, the RTL has no tri-state        0       0       0       0
+                            driver
+Total before the ECO                                              1,608   1,665   3,895   4,354
+Total after the ECO                                               0       0       0       0
+==========================  ====================================  ======  ======  ======  ======
+
+The inversion of each ``sg13g2_xnor2_1`` is carried forward through the XOR and CRC trees, where two
+inversions cancel. An inverter is added only where an inverted net leaves the trees, at the input with the
+most setup slack of its last gate, or between the trees and the other loads where the net also feeds
+further XOR gates. The delay cells came from hold repair, at the top mostly on scan shift paths, and the
+ECO's hold repair restores that hold with buffers. The cells added, sized and moved are listed below, where
+n/c marks a figure that was not counted.
+
+=======================================  ======  ======  ======  ======
+Change                                   Slice   Slice   Top     Top
+                                         R09     R13     R10     R13
+=======================================  ======  ======  ======  ======
+Inverters added                          773     773     540     724
+Buffers added by repair                  415     651     1,974   3,046
+Cells resized in place                   0       0       10      7
+Frozen cells moved or removed            0       n/c     0       0
+=======================================  ======  ======  ======  ======
+
+Only the top's repair sizes cells. A sized cell that no longer fits its place is given back its old size,
+and its path is buffered instead.
+
+10.3 What was kept
+------------------
+
+The ECO keeps the following of each frozen level, which the frozen check of sign-off compares with the
+frozen database:
+
+- ports, and the logic at every register, SRAM and port
+- clock tree
+- placement of every frozen cell and SRAM
+- pins and pin order
+- outline
+
+The frozen check passed with no exception on the slice (run R09) and on the top (run R10). The ECO slice
+therefore has the frozen slice's outline and pins, and the top takes it in place of the frozen one with the
+same constraints. The whole sign-off runs of the two ECO levels on the layouts of run R13 are not yet run.
+
+10.4 Result
+-----------
+
+The slack of each ECO at the raised capacitance is given below. The R09 and R10 figures are sign-off's, and
+the R13 figures are the ECO flow's own timing on the sign-off extraction.
+
+=======================================  ==========  ==========  ==========  ==========
+Figure                                   Slice R09   Slice R13   Top R10     Top R13
+=======================================  ==========  ==========  ==========  ==========
+Setup slack, func, slow corner           +0.277 ns   +0.228 ns   +0.523 ns   +0.252 ns
+Hold slack, func, fast corner            +0.088 ns   +0.088 ns   +0.087 ns   +0.119 ns
+Hold slack, shift, fast corner           +0.105 ns   +0.101 ns   +0.084 ns   +0.025 ns
+Slew, load and fanout violations         0           0           0           0
+=======================================  ==========  ==========  ==========  ==========
+
+The ECO top keeps the frozen clock trees, and its flow does not repeat the skew check of section 3.3. Its
+flat timing, which times the slices' own paths under the top's trees, passes (run R13). DRC and LVS of the
+ECO layouts were not run in R09 or R10.
+
+============
+11 Estimates
+============
+
+The figures below rest on an abstract or on a model of the typical corner alone, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Figure
+     - Rests on
+     - Cross-check
+   * - Timing of the top, both modes, every corner
+     - the slice's Liberty view of each corner, written from the slice's functional constraints
+     - flat timing of the top with the slices' netlists and parasitics, worst shift-mode register hold +0.069 ns at the fast corner (run R13)
+   * - Static IR drop of the top
+     - the slice's views, which carry no power, with the drop inside each slice left to its own share
+     - none
+   * - Power of the slice (16.97 mW, run R07)
+     - activity of ``test=workload`` without cell delays, at the typical corner
+     - none
+   * - Typical-corner views of both levels
+     - the typical corner alone
+     - not compared with anything
+   * - Clock arrivals in the stand-alone constraints
+     - one routed layout, slow corner for setup and fast corner for hold
+     - worst slacks against the project's constraints within 1 ps (section 9.4)
 
 =============================
-10 What the chip must provide
+12 What the chip must provide
 =============================
 
 The chip must provide the items below.
@@ -169,7 +633,11 @@ NV buffer                        AXI4 slave with persistent OKAY, in-order respo
 RAID engine                      stripe-owner routing, old-data rule, tag copied into every token
 Drive path                       exactly one token per child write, one per cycle at most
 Host                             replay start after every ``rst_n``, one ring packet at a time
-Clocks                           ``clk``, ``dma_clk`` and ``ring_clk``, asynchronous
-Resets                           ``rst_n``, ``dma_rst_n`` and ``ring_rst_n``, active low
-Test                             one shift clock on every clock port, ``test_mode``, ``scan_en``
+Clocks                           ``clk``, ``dma_clk`` and ``ring_clk``, asynchronous (section 3.1)
+Resets                           ``rst_n``, ``dma_rst_n`` and ``ring_rst_n``, active low, released with the
+                                 clocks running
+Test                             one shift clock on every clock port with matched delays, ``test_mode``
+                                 and ``scan_en`` at 1, resets held released
+Supply                           VDD and VSS at the TopMetal2 pins, within the chip's own drop budget
+Floorplan                        the pin edges of section 2.2 faced by their partners
 ===============================  ==========================================================================

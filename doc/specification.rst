@@ -763,12 +763,13 @@ Edge  Event                                                                   Pl
 ====  ======================================================================  ==========================
 
 Edge 5 is the longest wire, from the tracker at the die centre to the far end of slice 0 or slice 3, about
-1.7 mm in one 8.25 ns cycle. The seventh edge is spare.
+1.7 mm in one cycle, 8.25 ns once the 0.25 ns setup uncertainty is taken off the 8.5 ns period. The
+seventh edge is spare.
 
 8.3 SRAM paths
 --------------
 
-With 5% derate the index read takes 6.93 ns of the 8.25 ns cycle, leaving about 1.3 ns for the wire to the
+With 5% derate the index read takes 6.93 ns of those 8.25 ns, leaving about 1.3 ns for the wire to the
 capture register and its setup. The SEC-DED decode takes the next cycle. The delta-buffer read takes
 5.57 ns and leaves about 2.7 ns. SRAM inputs need up to 1.05 ns of hold at the slow corner and 0.41 ns at the
 fast one. The SRAM clock pins are therefore taken from a point of the tree about 0.5 ns earlier than the
