@@ -416,3 +416,7 @@ flat-timing-eco-top: $(ET)/final_parasitics/slow.spef $(E)/final_parasitics/slow
 	FLAT_SPEF_SLOW=$(ET)/final_parasitics/slow.spef FLAT_SPEF_FAST=$(ET)/final_parasitics/fast.spef \
 	FLAT_SLICE_SPEF_SLOW=$(E)/final_parasitics/slow.spef FLAT_SLICE_SPEF_FAST=$(E)/final_parasitics/fast.spef \
 	scripts/flat_timing top
+
+# Files that the ECO levels' sign-off configurations read
+.PHONY: eco-signoff-inputs
+eco-signoff-inputs: $(ECO_SIGNOFF_INPUTS) $(ECO_TOP_SIGNOFF_INPUTS)

@@ -29,4 +29,5 @@ R09  d56cae5  plj_slice  ECO to GDS            +0.277 sign-off   0.000     +0.08
 R10  a43b028  plj_top    ECO to GDS            +0.522 sign-off   0.000     +0.087 sign-off  0           0 (router)    621,363 um2
 R11  a43b028  plj_top    GDS, fixes            +0.807 sign-off   0.000     +0.090 sign-off  0           0 (router)    see record
 R12  e5d5181  plj_top    whole sign-off        see record        n/a       see record       0           see record    see record
+R13  8648fb0  plj_top    GDS, fixes            +0.466 sign-off   0.000     +0.093 sign-off  0           0 (router)    621,635 um2
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

@@ -1,15 +1,57 @@
 name,figure,value
 plj_slice,bench_update_cycles,259
-plj_slice,cell_area_um2,474291
+plj_slice,cell_area_um2,475369
 plj_slice,core_area_um2,1.27643e+06
 plj_slice,die_area_um2,1.29744e+06
 plj_slice,excepted_endpoints,268
 plj_slice,exceptions,12
-plj_slice,hold_slack_ns,0.01866
+plj_slice,hold_slack_ns,0.019335
 plj_slice,max_delays_ns,32.75
 plj_slice,period_ns,8.5
-plj_slice,power_mw,16.9743
-plj_slice,setup_slack_ns,0.365142
+plj_slice,power_mw,16.9772
+plj_slice,setup_slack_ns,0.343514
 plj_slice,synth_cells,16288
 plj_slice,timed_endpoints,24170
-plj_slice,wire_length_um,2.0334e+06
+plj_slice,wire_length_um,2.03505e+06
+plj_slice_eco,bench_update_cycles,259
+plj_slice_eco,cell_area_um2,483639
+plj_slice_eco,core_area_um2,1.27643e+06
+plj_slice_eco,die_area_um2,1.29744e+06
+plj_slice_eco,excepted_endpoints,268
+plj_slice_eco,exceptions,12
+plj_slice_eco,hold_slack_ns,0.087808
+plj_slice_eco,max_delays_ns,32.75
+plj_slice_eco,period_ns,8.5
+plj_slice_eco,power_mw,17.2088
+plj_slice_eco,setup_slack_ns,0.228105
+plj_slice_eco,synth_cells,16288
+plj_slice_eco,timed_endpoints,24170
+plj_slice_eco,wire_length_um,2.04525e+06
+plj_top,bench_update_cycles,259
+plj_top,cell_area_um2,621635
+plj_top,core_area_um2,8.00122e+06
+plj_top,die_area_um2,8.02767e+06
+plj_top,excepted_endpoints,272
+plj_top,exceptions,20
+plj_top,hold_slack_ns,0.092778
+plj_top,max_delays_ns,86.018
+plj_top,period_ns,8.5
+plj_top,power_mw,42.2386
+plj_top,setup_slack_ns,0.466082
+plj_top,synth_cells,24055
+plj_top,timed_endpoints,31484
+plj_top,wire_length_um,5.61222e+06
+plj_top_eco,bench_update_cycles,259
+plj_top_eco,cell_area_um2,638700
+plj_top_eco,core_area_um2,8.00122e+06
+plj_top_eco,die_area_um2,8.02767e+06
+plj_top_eco,excepted_endpoints,272
+plj_top_eco,exceptions,20
+plj_top_eco,hold_slack_ns,0.042326
+plj_top_eco,max_delays_ns,86.018
+plj_top_eco,period_ns,8.5
+plj_top_eco,power_mw,44.2675
+plj_top_eco,setup_slack_ns,0.251513
+plj_top_eco,synth_cells,24055
+plj_top_eco,timed_endpoints,31484
+plj_top_eco,wire_length_um,5.71996e+06

@@ -35,7 +35,7 @@ step build_slice   make slice
 step build_top     make top-report top-gds top-routed-report top-check
 step kit_update    make kit-update
 step eco_slice     make eco-slice eco-slice-views
-step eco_top       make eco-top
+step eco_top       make eco-top eco-signoff-inputs
 
 # -----------------------------------------------------------------------------
 # The sign-off command, two whole runs at a time
