@@ -97,13 +97,14 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # -----------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # -----------------------------------------------------------------------------
-# The ring node crosses by toggles through two-flop synchronizers, with the
-# packet and the answer held stable while the toggle crosses. The held words
-# must settle within one clk period, so every path between the two clocks is
+# The ring node crosses by a four-phase handshake of request and
+# acknowledge levels, each through a two-flop synchronizer, with the packet
+# and the answer held stable while a level crosses. The held words must
+# settle within one clk period, so every path between the two clocks is
 # bounded to 8.5 ns of data delay, and hold is not checked between unrelated
 # edges. Clock groups are not used because an asynchronous group removes
-# these bounds as well (Static Timing Analysis Concise Tutorial (6): Clock
-# Groups and Other Clock Properties, section 2.2.3).
+# these bounds as well (A Concise Tutorial on Static Timing Analysis (6):
+# Clock Groups and Other Clock Properties, section 2.2.3).
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -155,11 +155,11 @@ if {[llength $lockup_outputs]} {
   set_false_path -hold -through $lockup_outputs ;# scan data between asynchronous clocks, bounded above
 }
 
-# clk and ring_clk meet only in the ring nodes, whose packets cross by a toggle
-# handshake through two-flop synchronizers while the data stands still. The
-# bound keeps each crossing inside one core period. Clock groups would drop the
-# paths altogether (A Concise Tutorial on Static Timing Analysis, part 6,
-# Clock Groups and Other Clock Properties, section 2.2.3).
+# clk and ring_clk meet only in the ring nodes, whose packets cross by a
+# four-phase handshake of levels through two-flop synchronizers while the data
+# stands still. The bound keeps each crossing inside one core period. Clock
+# groups would drop the paths altogether (A Concise Tutorial on Static Timing
+# Analysis (6): Clock Groups and Other Clock Properties, section 2.2.3).
 set_max_delay 8.500 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay 8.500 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk] ;# synchronized handshake, bounded above

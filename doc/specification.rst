@@ -505,7 +505,7 @@ through a two-flop synchronizer, and an acknowledge level returns the same way (
 Levels are used rather than toggles, so that a reset of either side alone leaves both lines low and no stale
 access is repeated. The data paths of these crossings are bounded by a maximum delay with clock latency
 ignored, and their hold is not checked. Clock groups are not used, because an asynchronous group removes
-these paths from analysis altogether (A Concise Tutorial of Static Timing Analysis, part 6, Clock Groups and
+these paths from analysis altogether (A Concise Tutorial on Static Timing Analysis (6): Clock Groups and
 Other Clock Properties, section 2.2.3). The pass-through has no crossing.
 
 5.2 Resets
