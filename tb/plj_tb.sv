@@ -1621,6 +1621,27 @@ module plj_tb;
     start_replay(1'b1);
     quiesce(5000);
     check_registers();
+
+    // Core reset during an access to each node
+    // The reset starts once the node has taken the request and lasts until the answer is back,
+    // so the node must answer with the error bit from its ring side.
+    for (int node = 0; node <= SLICES; node++) begin
+      fork
+        ring_access(1'b0, node, 8'h00, 32'h0, 1'b1, value);
+        begin
+          @(posedge ring_clk iff ring_in_valid === 1'b1);
+          repeat (node) @(posedge ring_clk);
+          #(ring_period * 0.2);
+          reset_core_assert();
+        end
+      join
+      cycles(10);
+      reset_core_release();
+      cycles(8);
+      start_replay(1'b1);
+    end
+    quiesce(5000);
+    check_registers();
   endtask
 
   // ===========================================================================
@@ -1635,6 +1656,22 @@ module plj_tb;
       waited++;
     end
     if (!entry.granted) model.fail($sformatf("replayed record not presented: %s", entry.name()));
+  endtask
+
+  // Both buffers of a slice in use after its replayed records were presented
+  // A slow B keeps the first record from becoming durable, so the second record is journaled in
+  // time only if every presented record gave its buffer back.
+  task automatic check_both_buffers(input int slice, input int number);
+    plj_entry first;
+    plj_entry second;
+    ctl.b_delay = 600;
+    first  = send(slice, stripe_of(slice, number), 0, 1, 0, 15);
+    second = send(slice, stripe_of(slice, number + 1), 0, 1, 0, 15);
+    wait_journaled(first, 400);
+    wait_journaled(second, 400);
+    if (first.durable) model.fail($sformatf("slice %0d: first record durable too early, buffers not checked", slice));
+    ctl.b_delay = 3;
+    quiesce(5000);
   endtask
 
   plj_entry fill_list[$];
@@ -1701,6 +1738,7 @@ module plj_tb;
     end
     model.release_held(second, 0);
     quiesce(5000);
+    check_both_buffers(1, 140);
 
     // 2: index full, the tail-record write held, then a power loss
     set_fast_nv();
@@ -1852,6 +1890,7 @@ module plj_tb;
     if (replayed.marker_written) model.fail("pre-reset token retired the replayed entry");
     model.release_held(replayed, 0);
     quiesce(5000);
+    check_both_buffers(0, 62);
     check_registers();
 
     // 6: a corrupted durable record is reported and skipped
