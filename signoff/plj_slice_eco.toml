@@ -149,3 +149,44 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "ring_rst_n"]
 reason = "resets are asserted asynchronously and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.core_ack", "u_ring_node.request"]
+reason = "the ring node's four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage_two"]
+reason = "the ring node samples the core's synchronized reset through a two-flop synchronizer, to answer with the error bit while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_data"]
+to     = ["u_ring_node.ring_out_data"]
+reason = "the answer is held by the core side until the synchronized acknowledge lets the ring side take it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.held_addr", "u_ring_node.held_data", "u_ring_node.held_write"]
+to     = ["u_ring_node.core_data"]
+reason = "the request's address and data are held by the ring side until the synchronized request lets the core side take them"
+
+[[crossing]]
+scheme = "static"
+from   = ["slice_id"]
+reason = "the slice index is tied to a constant at the top"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.ring_out_data*"]
+to     = ["scan_out"]
+reason = "a scan chain ends on a ring-clock flop; the scan output carries data only in shift mode, where one test clock drives every flop"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the ring clock tree to the core clock tree"

@@ -108,10 +108,75 @@ reason = "scan flops are swapped in and stitched by placement after synthesis"
 # Crossings
 # -----------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_slice*.rst_n", "u_slice*.ring_rst_n"]
+reason = "each slice releases its resets through its own two-flop synchronizers, behind these pins (slice sign-off, crossings)"
+
+[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "dma_rst_n", "ring_rst_n"]
 reason = "resets are asserted asynchronously and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in", "u_slice*.scan_out", "u_ring_node.held_data*"]
+to     = ["u_slice*.scan_in", "scan_out"]
+reason = "scan chain links between the top's chains, the slices and the scan ports; they carry data only in shift mode, where one test clock drives every flop"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where the last scan chain passes from the core clock's flops to the pass-through's, and from those to the ring's"
+
+[[allow]]
+what   = "constant_output"
+names  = ["nv_awid", "nv_awsize", "nv_awburst", "nv_awcache", "nv_awprot", "nv_wstrb",
+          "nv_arid", "nv_arsize", "nv_arburst", "nv_arcache", "nv_arprot"]
+reason = "fixed AXI fields: one ID, 16-byte beats, INCR bursts, non-bufferable writes, full strobes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cpl_token[21]", "cpl_token[22]", "cpl_token[23]", "cpl_token[24]", "cpl_token[25]",
+          "cpl_token[26]", "cpl_token[27]", "cpl_token[28]", "cpl_token[29]", "cpl_token[30]",
+          "cpl_token[31]", "nv_bid", "nv_rid", "nv_bresp[0]", "nv_rresp[0]", "nv_rlast"]
+reason = "token bits 31:21 are ignored by the specification; one AXI ID is used, so responses carry no ID to read; SLVERR and DECERR are both errors, so bit 0 of a response is not needed; read bursts are counted by beats"
+
+# -----------------------------------------------------------------------------
+# Crossings of the top's own logic
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.core_ack", "u_ring_node.request"]
+reason = "the ring node's four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage_two"]
+reason = "the ring node samples the core's synchronized reset through a two-flop synchronizer, to answer with the error bit while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_data"]
+to     = ["u_ring_node.ring_out_data"]
+reason = "the answer is held by the core side until the synchronized acknowledge lets the ring side take it"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.held_data"]
+to     = ["u_regs.inject_bits"]
+reason = "sampled every cycle from the held write data and used only in the cycle that inject_valid flags; inject_valid follows from the synchronized request, and the held data is stable from before the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.held_addr", "u_ring_node.held_data", "u_ring_node.held_write"]
+to     = ["u_ring_node.core_data", "u_regs.inject_valid", "u_regs.start_replay"]
+reason = "the request's address and data are held by the ring side until the synchronized request lets the core side take them into the answer or a register write"
 
 # -----------------------------------------------------------------------------
 # Decks
