@@ -36,7 +36,7 @@ plj_top,exceptions,20
 plj_top,hold_slack_ns,0.092778
 plj_top,max_delays_ns,86.018
 plj_top,period_ns,8.5
-plj_top,power_mw,42.2386
+plj_top,power_mw,110.147
 plj_top,setup_slack_ns,0.466082
 plj_top,synth_cells,24055
 plj_top,timed_endpoints,31484
@@ -50,7 +50,7 @@ plj_top_eco,exceptions,20
 plj_top_eco,hold_slack_ns,0.042326
 plj_top_eco,max_delays_ns,86.018
 plj_top_eco,period_ns,8.5
-plj_top_eco,power_mw,44.2675
+plj_top_eco,power_mw,113.103
 plj_top_eco,setup_slack_ns,0.251513
 plj_top_eco,synth_cells,24055
 plj_top_eco,timed_endpoints,31484
