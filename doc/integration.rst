@@ -461,6 +461,9 @@ for each corner of each top, the slice Liberty and LEF that the top read. The vi
 committed. The target fails and writes no manifest when a view is missing or empty, or when a top's corner
 was made with slice views other than those handed off beside it.
 
+On the layouts of run R14, ``make handoff`` collected 52 files for the four designs, and the stand-alone
+constraints timed each design in both modes to the project's worst slack within 1 ps (run R18).
+
 9.3 Corners
 -----------
 
@@ -570,13 +573,16 @@ frozen database:
 
 The frozen check passed with no exception on the slice (run R09) and on the top (run R10). The ECO slice
 therefore has the frozen slice's outline and pins, and the top takes it in place of the frozen one with the
-same constraints. The whole sign-off runs of the two ECO levels on the layouts of run R13 are not yet run.
+same constraints. On the layouts of run R13 the frozen check passed again in the ECO levels' whole sign-off
+runs (run R14).
 
 10.4 Result
 -----------
 
 The slack of each ECO at the raised capacitance is given below. The R09 and R10 figures are sign-off's, and
-the R13 figures are the ECO flow's own timing on the sign-off extraction.
+the R13 figures are the ECO flow's own timing on the sign-off extraction. The whole sign-off runs of run
+R14 read setup +0.228 ns and hold +0.088 ns for the slice, and setup +0.252 ns and hold +0.042 ns for the
+top, over both modes.
 
 =======================================  ==========  ==========  ==========  ==========
 Figure                                   Slice R09   Slice R13   Top R10     Top R13
@@ -588,8 +594,8 @@ Slew, load and fanout violations         0           0           0           0
 =======================================  ==========  ==========  ==========  ==========
 
 The ECO top keeps the frozen clock trees, and its flow does not repeat the skew check of section 3.3. Its
-flat timing, which times the slices' own paths under the top's trees, passes (run R13). DRC and LVS of the
-ECO layouts were not run in R09 or R10.
+flat timing, which times the slices' own paths under the top's trees, passes (runs R13 and R14). DRC and
+LVS of the ECO layouts passed in their whole sign-off runs (run R14); they were not run in R09 or R10.
 
 ============
 11 Estimates

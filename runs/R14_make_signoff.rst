@@ -34,17 +34,17 @@ plj_top_eco     SIGNOFF FAIL        31 passed, record failed; rebuilt and faults
 
 The main figures of the four runs are these.
 
-==============================  ============  ============  ============  ============
-Figure (sign-off)               plj_slice     plj_slice_eco plj_top       plj_top_eco
-==============================  ============  ============  ============  ============
-Setup slack, slow               +0.344 ns     +0.228 ns     +0.466 ns     +0.252 ns
-Hold slack, fast                +0.019 ns     +0.088 ns     +0.093 ns     +0.042 ns
-Static drop, worst rail         0.048%        0.052%        0.152%        0.190%
-Power, workload, typical        16.98 mW      17.21 mW      110.15 mW     113.10 mW
-Cell area                       475,369 um2   483,639 um2   621,635 um2   638,700 um2
-Mutants, all / control          30/30, 17/20  30/30, 17/20  28/30, 19/20  28/30, 19/20
-bench_update_cycles             259           259           259           259
-==============================  ============  ============  ============  ============
+==============================  ============  ==============  ============  ============
+Figure (sign-off)               plj_slice     plj_slice_eco   plj_top       plj_top_eco
+==============================  ============  ==============  ============  ============
+Setup slack, slow               +0.344 ns     +0.228 ns       +0.466 ns     +0.252 ns
+Hold slack, fast                +0.019 ns     +0.088 ns       +0.093 ns     +0.042 ns
+Static drop, worst rail         0.048%        0.052%          0.152%        0.190%
+Power, workload, typical        16.98 mW      17.21 mW        110.15 mW     113.10 mW
+Cell area                       475,369 um2   483,639 um2     621,635 um2   638,700 um2
+Mutants, all / control          30/30, 17/20  30/30, 17/20    28/30, 19/20  28/30, 19/20
+bench_update_cycles             259           259             259           259
+==============================  ============  ==============  ============  ============
 
 DRC (the kit's deck; the tops without the extra rules, as the configuration sets it), LVS, gatesim,
 equivalence, crossings, IR drop and every timing check passed at all four levels. The ECO levels' frozen

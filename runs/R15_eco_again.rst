@@ -56,7 +56,8 @@ then added 651 cells in the slice and 3,046 in the top, and resized 7 cells of t
 Timing
 *********
 
-Every target holds at the raised capacitance, by the flow's reports of the ECO layouts:
+Every target holds at the raised capacitance, by the flow's reports of the ECO layouts. The whole
+sign-off runs of both ECO levels are in R14.
 
 ==============================  ================  ================
 Figure                          Slice ECO         Top ECO
@@ -64,7 +65,7 @@ Figure                          Slice ECO         Top ECO
 Setup, func, slow               +0.228 ns         +0.252 ns
 Hold, func, fast                +0.088 ns         +0.119 ns
 Hold, shift, fast               +0.101 ns         +0.025 ns
-Flat timing of the ECO top      pass in both modes at both corners
+Flat timing of the ECO top      n/a               pass, both modes
 ==============================  ================  ================
 
 Before the slice's repair covered shift mode, the ECO slice missed shift hold by 0.093 ns at the fast

@@ -30,4 +30,9 @@ R10  a43b028  plj_top    ECO to GDS            +0.522 sign-off   0.000     +0.08
 R11  a43b028  plj_top    GDS, fixes            +0.807 sign-off   0.000     +0.090 sign-off  0           0 (router)    see record
 R12  e5d5181  plj_top    whole sign-off        see record        n/a       see record       0           see record    see record
 R13  8648fb0  plj_top    GDS, fixes            +0.466 sign-off   0.000     +0.093 sign-off  0           0 (router)    621,635 um2
+R14  a2022d2  all four   make signoff          +0.344 / +0.466   0.000     +0.019 / +0.093  0           0 (kit deck)  see record
+R15  a2022d2  both ECO   ECO to GDS            +0.228 / +0.252   0.000     +0.088 / +0.042  0           0 (kit deck)  see record
+R16  6dbbc52  both       trial, not committed  +0.625 (flow)     n/a       +0.072 (flow)    0           not run       474,291 um2
+R17  6dbbc52  both tops  whole sign-off, PASS  +0.466 / +0.252   0.000     +0.093 / +0.042  0           0 (kit deck)  see R14
+R18  6dbbc52  all four   hand-off views        see record        n/a       see record       n/a         n/a           n/a
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

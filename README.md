@@ -9,49 +9,71 @@ identical hardened slices, `plj_slice`, and 18 SRAMs.
 
 ![Routed top level](doc/images/plj_top.png)
 
-The picture shows the routed top (run R11): the four slices in a row, the strip along the south edge with
-the two index SRAMs at its centre. `make pictures` makes it from the routed database.
+The picture shows the routed top of runs R13 and R14: the four slices in a row, the strip along the south
+edge with the two index SRAMs at its centre. `make pictures` makes it from the routed database.
 
-**The design is not signed off.** The slice's whole sign-off run and the top's are listed below with
-their open items; `signoff/pending` holds each miss with its figure.
+**The design is not signed off.** One `make signoff` run from a clean checkout (run R14, commit a2022d2)
+gave SIGNOFF PASS for `plj_slice` and `plj_slice_eco`; both tops passed every check but the record of
+their power figure, and after that figure was recorded again their whole runs gave SIGNOFF PASS on the
+same layouts (run R17). The slice's utilization reads 52.60% against its 52% target, and six drawn
+mutants survive the bench. `signoff/pending` holds each open item with its figure.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`. "Sign-off" means the `signoff`
-command's own measurement.
+The figures come from run R14 unless another run is named; the records are in `runs/`. "Sign-off" means
+the `signoff` command's own measurement.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, slice | 8.5 ns, setup slack >= 0 | +0.365 ns (sign-off) | R07 |
-| Core clock, slow corner, 5% OCV, top | 8.5 ns, setup slack >= 0 | +0.807 ns (sign-off) | R11 |
-| Hold, fast corner, slice / top | slack >= 0 | +0.019 / +0.090 ns (sign-off) | R07, R11 |
-| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R11 |
-| Ring clock and shift mode, 20 MHz | 50 ns | met at both levels (sign-off); flat top shift hold -0.34 ns inside the slices' ring nodes | R07, R11 |
-| Throughput | at most 265 NV-port cycles per 4 KiB update | 259 (`bench_update_cycles`, sign-off bench) | R07 |
-| Slice utilization | 52% | 52.5% routed (project check) | R07 |
-| Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R11 |
-| Scan | four chains a slice, four at the top | 1196/1196/1196/1195 a slice; top 1962/1961/578/147; every chain flushed | R07, R11 |
-| Static IR drop, slice | 1.5% per level | VDD 0.02%, VSS 0.05% (sign-off) | R07 |
-| Static IR drop, top | 1.5% per level | VSS 2.2% at the south edge (open) | R12 |
-| Cells, slice / top's own logic | about 16,000 / 14,000 (ceilings 32,000 / 28,000) | 16,288 / 24,292 cells synthesized | R07, R12 |
-| Late kit update, slice | no banned cell; every target at +10% wire capacitance | 0 banned (from 1,608); setup +0.277 ns, hold +0.088 ns | R09 |
-| Late kit update, top | the same | 0 banned (from 3,895); setup +0.522 ns, hold +0.087 ns (sign-off groups) | R10 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice and ECO slice PASS (R14); top and ECO top PASS (R17) | R14, R17 |
+| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0 | slice +0.344 ns, top +0.466 ns (sign-off) | R14 |
+| Hold, fast corner | slack >= 0 | slice +0.019 ns, top +0.093 ns (sign-off) | R14 |
+| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R14 |
+| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off); flat timing of the top passes in both modes at both corners | R14 |
+| Shift skew at the slice pins | within the 0.3 ns the slice is closed against | 0.202 ns, late against early | R13, R14 |
+| Throughput | at most 265 NV-port cycles per 4 KiB update | 259 (`bench_update_cycles`) | R14 |
+| Slice utilization | 52% | 52.60% (project check, misses 51.5% to 52.5%) | R14 |
+| Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R14 |
+| Scan | four chains a slice, four at the top | slice 1196/1196/1196/1195; top 1162/1162/1162/1162; every chain flushed | R14 |
+| Static IR drop | 1.5% per level and rail | slice 0.048%, top 0.152% (sign-off) | R14 |
+| Cells, slice / top's own logic | about 16,000 / 14,000 (ceilings 32,000 / 28,000) | 16,288 / 24,055 synthesized | R14 |
+| Power, workload, typical corner | none stated | slice 16.98 mW, top 110.15 mW with its slices (sign-off, estimates) | R14 |
+| Mutants | every drawn mutant caught | slice 30 of 30 and 17 of 20, top 28 of 30 and 19 of 20 | R14 |
+| Late kit update, slice | no banned cell; every target at +10% wire capacitance | 0 banned (from 1,665); SIGNOFF PASS, setup +0.228 ns, hold +0.088 ns | R14, R15 |
+| Late kit update, top | the same | 0 banned (from 4,354); setup +0.252 ns, hold +0.042 ns; flat timing passes | R14, R15 |
 
 ## Status
 
 Closed: the RTL at full size with its specification, protocol models and testbench; constraints for both
-modes; both levels placed, clock-treed, routed and streamed to GDS; the slice's whole sign-off
-(SIGNOFF PASS, run R07); the late kit update as an ECO on the slice.
+modes; both levels routed to GDS and the late kit update taken as ECOs on both; whole sign-off runs of
+all four levels in one `make signoff` run (R14), with DRC, LVS, gatesim, equivalence, crossings, IR drop
+and timing passing at every level; the top's static drop (0.152%, from 2.2% in R12), its four balanced
+scan chains and its flat timing (R13); the hand-off views of all four designs (`make handoff`).
 
-Open (each in `signoff/pending` with its figure, records R10 to R12): the top's whole sign-off, where the
-static VSS drop reads 2.2% against 1.5%, LVS and levels passed on a second run, and DRC and mutants
-were not yet confirmed; the flat timing check's shift-mode hold miss
-inside the slices' ring nodes under one test clock (-0.34 ns, run by the project's own script); the ECO
-levels' whole sign-off runs (their timing, layout and frozen groups pass, R09 and R10).
+Open, each in `signoff/pending`:
 
-RTL freeze is declared at commit 829f9b7. The outlines frozen with it are the slice's core of
-840 x 1,519.56 um (die 849.6 x 1,527.12 um) and the top's die of 3,498.72 x 2,294.46 um. A later RTL
+* Slice utilization 52.60% against 52% (the project's check takes 51.5% to 52.5%). The repair of
+  shift-mode hold for the skew budget added 1,078 um2. Run R16 found the cause (hold into D inputs that
+  shift never captures) and reached 52.48%, but left the ECO top 0.207 ns short of setup; it is not
+  committed.
+* Six drawn mutants survive the bench. Each is argued in the pending list: two are equivalent, three
+  cannot arise or be seen at the top's ports, one needs 2^32 rewrites of a counter.
+* The tops' SIGNOFF PASS (R17) came from a second invocation after their power figure was recorded
+  again; R14's `make signoff` alone failed their record check.
+
+RTL freeze is declared at commit 829f9b7. The outlines frozen with it are the slice's die of
+849.6 x 1,527.12 um (core 840 x 1,519.56 um) and the top's die of 3,498.72 x 2,294.46 um. A later RTL
 change needs a reason from a report, a review finding or a failing test, named in its commit.
+
+## Release 1.0
+
+Release 1.0 is the routed layouts of run R14 (commit a2022d2), the best routed database, and it is not
+signed off: the open items above stand. `make handoff` collects its views into `build/handoff/` after
+`make signoff`: GDS, netlist, LEF, pin list, Liberty and SPEF at three corners and stand-alone SDC of
+each mode for the frozen and ECO slice and top, with a manifest of SHA-256 sums, the commit and the run.
+The integration notes are in `doc/integration.rst`. The sign-off command's release bars
+(`signoff run ... --release`) passed for `plj_slice` and `plj_slice_eco` on the R14 layouts; those of the
+two tops were not run.
 
 ## Building and testing
 
@@ -66,9 +88,9 @@ the floorplan check, early sign-off at both levels and the project's own checks 
 | `make top-gds` | `plj_top` from synthesis to GDS, in `build/plj_top/` |
 | `make kit-update`, `make eco-slice`, `make eco-top` | the late kit update and the ECO at each level |
 | `make signoff` | every level to GDS, ECOs included, the sign-off command and the project's checks |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, pin lists, Liberty, netlists, SPEF and stand-alone SDC of all four designs, with a manifest, in `build/handoff/` |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make xcheck`, `make scan-flush`, `make flat-timing-top` | the project's own checks |
+| `make xcheck`, `make scan-flush`, `make scan-flush-top`, `make flat-timing`, `make flat-timing-top`, `make flat-timing-eco-top` | the project's own checks |
 
 The project needs the sign-off command `signoff`, the open tools of the machine (OpenROAD, KLayout,
 Verilator, Yosys, rumur for `make model`) and the synthesis, layout, simulation and equivalence tools that
