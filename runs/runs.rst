@@ -35,4 +35,5 @@ R15  a2022d2  both ECO   ECO to GDS            +0.228 / +0.252   0.000     +0.08
 R16  6dbbc52  both       trial, not committed  +0.625 (flow)     n/a       +0.072 (flow)    0           not run       474,291 um2
 R17  6dbbc52  both tops  whole sign-off, PASS  +0.466 / +0.252   0.000     +0.093 / +0.042  0           0 (kit deck)  see R14
 R18  6dbbc52  all four   hand-off views        see record        n/a       see record       n/a         n/a           n/a
+R19  6dbbc52  all four   release runs, PASS    +0.344 / +0.466   0.000     +0.019 / +0.093  0           0 (kit deck)  see R14
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

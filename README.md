@@ -67,13 +67,13 @@ change needs a reason from a report, a review finding or a failing test, named i
 
 ## Release 1.0
 
-Release 1.0 is the routed layouts of run R14 (commit a2022d2), the best routed database, and it is not
-signed off: the open items above stand. `make handoff` collects its views into `build/handoff/` after
-`make signoff`: GDS, netlist, LEF, pin list, Liberty and SPEF at three corners and stand-alone SDC of
-each mode for the frozen and ECO slice and top, with a manifest of SHA-256 sums, the commit and the run.
-The integration notes are in `doc/integration.rst`. The sign-off command's release bars
-(`signoff run ... --release`) passed for `plj_slice` and `plj_slice_eco` on the R14 layouts; those of the
-two tops were not run.
+Release 1.0 is the routed layouts of run R14 (commit a2022d2; the records of R17 to R19 are at commit
+6dbbc52, whose layout scripts and constraints are the same). It is not signed off, for the open items
+above. The sign-off command's release runs gave SIGNOFF PASS for all four configurations on these layouts
+(run R19). `make handoff`, after `make signoff`, collects the views into `build/handoff/` (run R18):
+GDS, netlist, LEF, pin list, Liberty and SPEF at three corners and the stand-alone SDC of each mode for
+the frozen and ECO slice and top, with a manifest of SHA-256 sums, the commit and the run. The
+integration notes are in `doc/integration.rst`.
 
 ## Building and testing
 
