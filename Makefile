@@ -87,6 +87,7 @@ test-checks:
 	SIM_CMD="$(sim_four_state)" scripts/test_xcheck.sh
 	tests/cases/kit_update_check.sh
 	tests/cases/handoff_missing/run.sh
+	$(MAKE) --no-print-directory slice-check-bad
 
 # Protocol models (outside CI)
 model:

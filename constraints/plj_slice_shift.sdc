@@ -41,6 +41,30 @@ set_load 0.020 [all_outputs]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# With scan_en at 1 every scan flop takes SCD, so no D input is captured in
+# shift. The ring node's crossings between the two clock pins end on D
+# inputs, and the timer would still check their hold against the skew
+# budget above. Their hold is cut from the other pin's registers alone, so
+# the ports keep theirs; func mode bounds these paths. The slice's shift
+# check proves that every pin in shift_uncaptured_d is the D input of a
+# scan flop whose SCE is 1 under these constraints.
+proc shift_cell_pins {patterns lib_pin} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $patterns]] {
+    if {[get_property $pin lib_pin_name] eq $lib_pin} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set ring_to_core_d [shift_cell_pins {u_ring_node.core_data* u_ring_node.u_core_sync.stage_one*} D]
+set core_to_ring_d [shift_cell_pins {u_ring_node.ring_out_data* u_ring_node.u_ring_sync.stage_one*} D]
+set ::shift_uncaptured_d [concat $ring_to_core_d $core_to_ring_d]
+set_false_path -hold -from [shift_cell_pins {u_ring_node.held_write* u_ring_node.held_data* u_ring_node.request*} CLK] \
+  -to $ring_to_core_d ;# D is not captured while scan_en holds every flop on SCD
+set_false_path -hold -from [shift_cell_pins {u_ring_node.core_data* u_ring_node.core_ack*} CLK] \
+  -to $core_to_ring_d ;# D is not captured while scan_en holds every flop on SCD
+
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------

@@ -29,6 +29,29 @@ set_timing_derate -late  1.05
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Inside each slice the ring node's crossings between its two clock pins
+# end on D inputs, which no scan flop captures in shift. The slice's shift
+# constraints cut their hold from the other pin's registers, and the
+# slice's shift check proves each of them held on SCD. These cells exist
+# here only in flat timing, where the slices' netlists are read too.
+proc slice_cell_pins {patterns lib_pin} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet $patterns]] {
+    if {[get_property $pin lib_pin_name] eq $lib_pin} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set ring_to_core_d [slice_cell_pins {u_slice*/u_ring_node.core_data* u_slice*/u_ring_node.u_core_sync.stage_one*} D]
+set core_to_ring_d [slice_cell_pins {u_slice*/u_ring_node.ring_out_data* u_slice*/u_ring_node.u_ring_sync.stage_one*} D]
+if {[llength $ring_to_core_d] && [llength $core_to_ring_d]} {
+  set_false_path -hold -from [slice_cell_pins {u_slice*/u_ring_node.held_write* u_slice*/u_ring_node.held_data*
+      u_slice*/u_ring_node.request*} CLK] -to $ring_to_core_d ;# D is not captured while scan_en holds every flop on SCD
+  set_false_path -hold -from [slice_cell_pins {u_slice*/u_ring_node.core_data* u_slice*/u_ring_node.core_ack*} CLK] \
+    -to $core_to_ring_d ;# D is not captured while scan_en holds every flop on SCD
+}
+
 # =============================================================================
 # Drivers and loads
 # =============================================================================

@@ -156,6 +156,15 @@ included. The slice's shift constraints give the test clock a source latency of 
 Within the tree of one pin that spread is common to launch and capture and clock reconvergence pessimism
 removal takes it back, so it stands only between registers behind different pins.
 
+The budget binds the scan paths between the two pins, which pass through a lockup latch, and the ports. It
+does not bind the ring node's crossings between the pins: they end on D inputs, and with ``scan_en`` at 1
+every scan flop takes its scan input, so no D input is captured in shift. The shift constraints of the
+slice and of the top therefore cut hold into those 83 D inputs of each slice, from the other pin's
+registers alone, so that the ports keep their hold checks; functional mode bounds the same paths. The
+slice's shift check (``make slice-check``) proves for every such pin that it is the D input of a scan flop
+whose scan enable is at 1 under the shift constraints, and ``make slice-check-bad`` shows the proof failing
+on constraints that leave ``scan_en`` at 0.
+
 The routed report of the top checks every slice pin pair at the slow and fast corners and fails beyond the
 budget. The routed top of run R13 reads the figures below.
 

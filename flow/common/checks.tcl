@@ -217,3 +217,44 @@ proc check_constraints {sdc} {
   }
   return $found
 }
+
+# -----------------------------------------------------------------------------
+# Shift-mode hold cut
+# -----------------------------------------------------------------------------
+# The shift constraints cut hold into the D inputs named in
+# shift_uncaptured_d, because no scan flop captures D in shift. Each such
+# pin must be the D input of a scan flop whose SCE pin the constraints hold
+# at 1. Run after the shift constraints are read. An empty or missing list
+# is a finding: the check then proves nothing.
+proc check_shift_uncaptured {} {
+  if {![info exists ::shift_uncaptured_d] || ![llength $::shift_uncaptured_d]} {
+    finding shift_cut "the shift constraints name no uncaptured D inputs (shift_uncaptured_d)"
+    return 1
+  }
+  set found 0
+  set proved 0
+  foreach pin $::shift_uncaptured_d {
+    set name [get_full_name $pin]
+    if {[get_property $pin lib_pin_name] ne "D"} {
+      finding shift_cut "$name is not a D input"
+      incr found
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set enable [get_pins -quiet [get_full_name $inst]/SCE]
+    if {![llength $enable]} {
+      finding shift_cut "$name belongs to [get_property $inst ref_name], which has no scan enable"
+      incr found
+      continue
+    }
+    set value [sta::pin_sim_logic_value $enable]
+    if {$value ne "1"} {
+      finding shift_cut "$name: scan enable [get_full_name $enable] is '$value' in shift, not 1"
+      incr found
+      continue
+    }
+    incr proved
+  }
+  puts "check: shift_cut: $proved D inputs proved uncaptured in shift, $found findings"
+  return $found
+}

@@ -14,6 +14,9 @@ if {$mode eq "func"} {
 }
 
 incr found [check_constraints $::env(SDC_[string toupper $mode])]
+if {$mode eq "shift"} {
+  incr found [check_shift_uncaptured]
+}
 
 puts "check: $mode mode, $found findings"
 if {$found} {

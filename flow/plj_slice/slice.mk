@@ -24,7 +24,7 @@ SLICE_ENV := RESULTS=$(S) NETLIST=$(S)/synth/plj_slice.v \
   THREADS=$(THREADS) LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
 
 .PHONY: slice slice-synth slice-floorplan slice-place slice-cts slice-route slice-report slice-gds \
-        slice-views slice-pictures slice-routed-report slice-final slice-signoff ci-slice slice-check \
+        slice-views slice-pictures slice-routed-report slice-final slice-signoff ci-slice slice-check slice-check-bad \
         slice-equivalence slice-early
 
 slice: slice-report slice-final
@@ -190,6 +190,25 @@ slice-check: $(S)/scan_stitch.odb
 	  status=$$?; grep "^check:" $(S)/logs/check_$$mode.log; \
 	  if [ $$status -ne 0 ]; then tail -n 5 $(S)/logs/check_$$mode.log; exit 1; fi; \
 	done
+
+# The shift check's proof fails on constraints that leave scan_en at 0
+SHIFT_BAD_SDC := $(S)/tests/shift_scan_en_low.sdc
+
+slice-check-bad: $(S)/scan_stitch.odb
+	@echo "== plj_slice shift check on a bad input"
+	@mkdir -p $(S)/tests $(S)/logs
+	@sed 's/^set_case_analysis 1 \[get_ports scan_en\]/set_case_analysis 0 [get_ports scan_en]/' \
+	  constraints/plj_slice_shift.sdc > $(SHIFT_BAD_SDC)
+	@grep -q '^set_case_analysis 0 \[get_ports scan_en\]' $(SHIFT_BAD_SDC) \
+	  || { echo "test: no scan_en case analysis to plant in constraints/plj_slice_shift.sdc"; exit 1; }
+	@CHECK_MODE=shift $(SLICE_ENV) SDC_SHIFT=$(SHIFT_BAD_SDC) \
+	  $(call layout,flow/plj_slice/check.tcl,$(S)/logs/check_bad.log); status=$$?; \
+	  grep "^check: shift_cut:" $(S)/logs/check_bad.log | tail -n 2; \
+	  if [ $$status -ne 0 ] && grep -q "^check: shift_cut: .*scan enable .* not 1" $(S)/logs/check_bad.log; then \
+	    echo "test: shift_cut fails with scan_en at 0: pass"; \
+	  else \
+	    echo "test: shift_cut did not fail with scan_en at 0"; exit 1; \
+	  fi
 
 slice-equivalence: $(S)/scan_stitch.odb
 	@echo "== plj_slice equivalence"
