@@ -3,13 +3,13 @@ plj_slice,bench_update_cycles,259
 plj_slice,cell_area_um2,475369
 plj_slice,core_area_um2,1.27643e+06
 plj_slice,die_area_um2,1.29744e+06
-plj_slice,excepted_endpoints,268
-plj_slice,exceptions,12
-plj_slice,hold_slack_ns,0.019335
+plj_slice,excepted_endpoints,334
+plj_slice,exceptions,14
+plj_slice,hold_slack_ns,0.020491
 plj_slice,max_delays_ns,32.75
 plj_slice,period_ns,8.5
 plj_slice,power_mw,16.9772
-plj_slice,setup_slack_ns,0.343514
+plj_slice,setup_slack_ns,0.380393
 plj_slice,synth_cells,16288
 plj_slice,timed_endpoints,24170
 plj_slice,wire_length_um,2.03505e+06
@@ -17,13 +17,13 @@ plj_slice_eco,bench_update_cycles,259
 plj_slice_eco,cell_area_um2,483639
 plj_slice_eco,core_area_um2,1.27643e+06
 plj_slice_eco,die_area_um2,1.29744e+06
-plj_slice_eco,excepted_endpoints,268
-plj_slice_eco,exceptions,12
-plj_slice_eco,hold_slack_ns,0.087808
+plj_slice_eco,excepted_endpoints,334
+plj_slice_eco,exceptions,14
+plj_slice_eco,hold_slack_ns,0.088901
 plj_slice_eco,max_delays_ns,32.75
 plj_slice_eco,period_ns,8.5
 plj_slice_eco,power_mw,17.2088
-plj_slice_eco,setup_slack_ns,0.228105
+plj_slice_eco,setup_slack_ns,0.289043
 plj_slice_eco,synth_cells,16288
 plj_slice_eco,timed_endpoints,24170
 plj_slice_eco,wire_length_um,2.04525e+06
