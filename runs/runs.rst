@@ -36,4 +36,6 @@ R16  6dbbc52  both       trial, not committed  +0.625 (flow)     n/a       +0.07
 R17  6dbbc52  both tops  whole sign-off, PASS  +0.466 / +0.252   0.000     +0.093 / +0.042  0           0 (kit deck)  see R14
 R18  6dbbc52  all four   hand-off views        see record        n/a       see record       n/a         n/a           n/a
 R19  6dbbc52  all four   release runs, PASS    +0.344 / +0.466   0.000     +0.019 / +0.093  0           0 (kit deck)  see R14
+R20  86be872  all four   GDS, shift cut        +0.380 / +0.477   0.000     +0.020 / +0.110  0           0 (router)    474,322 um2
+R21  c0a7b97  all four   make signoff, FAIL    +0.380 / +0.477   0.000     +0.020 / +0.110  0           0 (kit deck)  474,320 um2
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

@@ -31,27 +31,27 @@ plj_top,bench_update_cycles,259
 plj_top,cell_area_um2,621635
 plj_top,core_area_um2,8.00122e+06
 plj_top,die_area_um2,8.02767e+06
-plj_top,excepted_endpoints,272
+plj_top,excepted_endpoints,274
 plj_top,exceptions,20
-plj_top,hold_slack_ns,0.092778
+plj_top,hold_slack_ns,0.110493
 plj_top,max_delays_ns,86.018
 plj_top,period_ns,8.5
 plj_top,power_mw,110.147
-plj_top,setup_slack_ns,0.466082
+plj_top,setup_slack_ns,0.476722
 plj_top,synth_cells,24055
-plj_top,timed_endpoints,31484
+plj_top,timed_endpoints,31485
 plj_top,wire_length_um,5.61222e+06
 plj_top_eco,bench_update_cycles,259
-plj_top_eco,cell_area_um2,638700
+plj_top_eco,cell_area_um2,621543
 plj_top_eco,core_area_um2,8.00122e+06
 plj_top_eco,die_area_um2,8.02767e+06
-plj_top_eco,excepted_endpoints,272
+plj_top_eco,excepted_endpoints,274
 plj_top_eco,exceptions,20
-plj_top_eco,hold_slack_ns,0.042326
+plj_top_eco,hold_slack_ns,0.081758
 plj_top_eco,max_delays_ns,86.018
 plj_top_eco,period_ns,8.5
 plj_top_eco,power_mw,113.103
-plj_top_eco,setup_slack_ns,0.251513
+plj_top_eco,setup_slack_ns,0.373644
 plj_top_eco,synth_cells,24055
-plj_top_eco,timed_endpoints,31484
-plj_top_eco,wire_length_um,5.71996e+06
+plj_top_eco,timed_endpoints,31485
+plj_top_eco,wire_length_um,5.59267e+06
