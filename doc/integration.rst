@@ -141,7 +141,7 @@ data delay (Leeway-PLJ Parity-Log Journal Datasheet, section 5.1). The pass-thro
 ---------------------------
 
 The top drives each slice's ``clk`` and ``ring_clk`` pins from its own two trees. At the slow corner the late
-arrival at the slice pins is 1.676 to 1.743 ns on ``clk`` and 1.704 to 1.710 ns on ``ring_clk`` (run R13).
+arrival at the slice pins is 1.683 to 1.696 ns on ``clk`` and 1.637 to 1.701 ns on ``ring_clk`` (run R22).
 The trees are balanced at the slice pins by buffers at the root of the earlier tree, once on the placement
 estimate after clock tree synthesis and again after detailed routing on the extraction, because the ring
 tree's long wires read up to 0.4 ns apart between the two.
@@ -166,23 +166,23 @@ whose scan enable is at 1 under the shift constraints, and ``make slice-check-ba
 on constraints that leave ``scan_en`` at 0.
 
 The routed report of the top checks every slice pin pair at the slow and fast corners and fails beyond the
-budget. The routed top of run R13 reads the figures below.
+budget. The routed top of run R22 reads the figures below.
 
 ==========  ======  ================================  ================================
 Slice       Corner  ``ring_clk`` late after ``clk``   ``clk`` late after ``ring_clk``
                     early                             early
 ==========  ======  ================================  ================================
-u_slice0    slow    0.194 ns                          0.129 ns
-u_slice0    fast    0.179 ns                          -0.043 ns
-u_slice1    slow    0.187 ns                          0.135 ns
-u_slice1    fast    0.174 ns                          -0.038 ns
-u_slice2    slow    0.127 ns                          0.202 ns
-u_slice2    fast    0.134 ns                          0.006 ns
-u_slice3    slow    0.129 ns                          0.200 ns
-u_slice3    fast    0.136 ns                          0.005 ns
+u_slice0    slow    0.135 ns                          0.184 ns
+u_slice0    fast    0.074 ns                          0.061 ns
+u_slice1    slow    0.115 ns                          0.201 ns
+u_slice1    fast    0.053 ns                          0.079 ns
+u_slice2    slow    0.107 ns                          0.211 ns
+u_slice2    fast    0.043 ns                          0.091 ns
+u_slice3    slow    0.170 ns                          0.153 ns
+u_slice3    fast    0.095 ns                          0.043 ns
 ==========  ======  ================================  ================================
 
-The worst pair reads 0.202 ns, which leaves 0.098 ns of the budget. The top's shift constraints define the
+The worst pair reads 0.211 ns, which leaves 0.089 ns of the budget. The top's shift constraints define the
 test clock on ``clk``, ``dma_clk`` and ``ring_clk`` as one clock with no skew between the ports. Any skew that
 the chip adds between the test clock at those ports adds to the skew at the slice pins, so the chip must
 drive the three ports from one point with matched delays.
@@ -361,9 +361,9 @@ level's own pins, is given below.
 =============  ===================================  ================  =======  =======  ===
 Level          Supply pins                          Joined by         VDD      VSS      Run
 =============  ===================================  ================  =======  =======  ===
-``plj_slice``  17 TopMetal1 straps per rail         the top, from     0.02%    0.05%    R07
+``plj_slice``  17 TopMetal1 straps per rail         the top, from     0.024%   0.048%   R22
                                                     TopMetal2
-``plj_top``    38 TopMetal2 straps per rail (114    the chip          0.152%   0.146%   R13
+``plj_top``    38 TopMetal2 straps per rail (114    the chip          0.143%   0.156%   R22
                pin shapes)
 Limit, each                                                           1.5%     1.5%
 =============  ===================================  ================  =======  =======  ===
@@ -417,7 +417,7 @@ Shift takes as many cycles as the longest chain, 1,196, which is 59.8 us per loa
 
 ``make scan-flush`` and ``make scan-flush-top`` shift a pattern through every chain of the routed netlists
 of the slice and the top, and check that each chain returns it after exactly its length. The top's run
-takes the slice netlist under each of the four instances and passed on all 20 chains (run R13). The check
+takes the slice netlist under each of the four instances and passed on all 20 chains (runs R13 and R22). The check
 runs in simulation without cell delays, with 100 ps on every register output, so it proves connection and
 order but not timing. Shift timing is covered by the shift mode of each level's timing and by the top's flat
 timing (section 11).
@@ -529,22 +529,22 @@ repairs hold, slew and load with every frozen cell locked, routes again and fini
 connections and antenna checks. At the top the repair may also size cells and add buffers for setup, and
 it runs a second time on the extraction of the routed repair. Hold repair keeps the frozen flow's margins of
 0.05 ns, and 0.1 ns at the SRAM inputs. The banned cells and their replacements are listed below with the
-counts of each run. The columns marked R13 are the ECO taken again on the layouts of run R13, counted from
-its logs.
+counts of each run. The columns marked R22 are the ECO taken on the layouts of run R22 (the release), counted
+from its logs.
 
 ==========================  ====================================  ======  ======  ======  ======
 Banned cell                 Replacement                           Slice   Slice   Top     Top
-                                                                  R09     R13     R10     R13
+                                                                  R09     R22     R10     R22
 ==========================  ====================================  ======  ======  ======  ======
-``sg13g2_xnor2_1``          ``sg13g2_xor2_1``, inversion carried  1,562   1,562   3,021   3,190
+``sg13g2_xnor2_1``          ``sg13g2_xor2_1``, inversion carried  1,562   1,562   3,021   3,278
                             forward
-``sg13g2_dlygate4sd1_1``    ``sg13g2_buf_1``, then hold repair    33      42      124     138
-``sg13g2_dlygate4sd2_1``    same                                  9       22      156     208
-``sg13g2_dlygate4sd3_1``    same                                  4       39      594     818
+``sg13g2_dlygate4sd1_1``    ``sg13g2_buf_1``, then hold repair    33      33      124     124
+``sg13g2_dlygate4sd2_1``    same                                  9       10      156     179
+``sg13g2_dlygate4sd3_1``    same                                  4       4       594     496
 ``sg13g2_mux4_1``           three ``sg13g2_mux2_1``               0       0       0       0
 ``sg13g2_ebufn_2``, 4, 8    none, the RTL has no tri-state        0       0       0       0
                             driver
-Total before the ECO                                              1,608   1,665   3,895   4,354
+Total before the ECO                                              1,608   1,609   3,895   4,077
 Total after the ECO                                               0       0       0       0
 ==========================  ====================================  ======  ======  ======  ======
 
@@ -557,11 +557,11 @@ n/c marks a figure that was not counted.
 
 =======================================  ======  ======  ======  ======
 Change                                   Slice   Slice   Top     Top
-                                         R09     R13     R10     R13
+                                         R09     R22     R10     R22
 =======================================  ======  ======  ======  ======
-Inverters added                          773     773     540     724
-Buffers added by repair                  415     651     1,974   3,046
-Cells resized in place                   0       0       10      7
+Inverters added                          773     773     540     744
+Buffers added by repair                  415     400     1,974   1,030
+Cells resized in place                   0       0       10      9
 Frozen cells moved or removed            0       n/c     0       0
 =======================================  ======  ======  ======  ======
 
@@ -582,29 +582,29 @@ frozen database:
 
 The frozen check passed with no exception on the slice (run R09) and on the top (run R10). The ECO slice
 therefore has the frozen slice's outline and pins, and the top takes it in place of the frozen one with the
-same constraints. On the layouts of run R13 the frozen check passed again in the ECO levels' whole sign-off
-runs (run R14).
+same constraints. On the layouts of run R22 the frozen check passed again in the ECO levels' whole sign-off
+runs (run R22).
 
 10.4 Result
 -----------
 
 The slack of each ECO at the raised capacitance is given below. The R09 and R10 figures are sign-off's, and
-the R13 figures are the ECO flow's own timing on the sign-off extraction. The whole sign-off runs of run
-R14 read setup +0.228 ns and hold +0.088 ns for the slice, and setup +0.252 ns and hold +0.042 ns for the
+the R22 figures are the ECO flow's own timing on the sign-off extraction. The whole sign-off runs of run
+R22 read setup +0.289 ns and hold +0.089 ns for the slice, and setup +0.374 ns and hold +0.082 ns for the
 top, over both modes.
 
 =======================================  ==========  ==========  ==========  ==========
-Figure                                   Slice R09   Slice R13   Top R10     Top R13
+Figure                                   Slice R09   Slice R22   Top R10     Top R22
 =======================================  ==========  ==========  ==========  ==========
-Setup slack, func, slow corner           +0.277 ns   +0.228 ns   +0.523 ns   +0.252 ns
-Hold slack, func, fast corner            +0.088 ns   +0.088 ns   +0.087 ns   +0.119 ns
-Hold slack, shift, fast corner           +0.105 ns   +0.101 ns   +0.084 ns   +0.025 ns
+Setup slack, func, slow corner           +0.277 ns   +0.290 ns   +0.523 ns   +0.377 ns
+Hold slack, func, fast corner            +0.088 ns   +0.089 ns   +0.087 ns   +0.104 ns
+Hold slack, shift, fast corner           +0.105 ns   +0.103 ns   +0.084 ns   +0.081 ns
 Slew, load and fanout violations         0           0           0           0
 =======================================  ==========  ==========  ==========  ==========
 
 The ECO top keeps the frozen clock trees, and its flow does not repeat the skew check of section 3.3. Its
-flat timing, which times the slices' own paths under the top's trees, passes (runs R13 and R14). DRC and
-LVS of the ECO layouts passed in their whole sign-off runs (run R14); they were not run in R09 or R10.
+flat timing, which times the slices' own paths under the top's trees, passes (run R22). DRC and LVS of
+the ECO layouts passed in their whole sign-off runs (run R22); they were not run in R09 or R10.
 
 ============
 11 Estimates
@@ -621,11 +621,11 @@ The figures below rest on an abstract or on a model of the typical corner alone,
      - Cross-check
    * - Timing of the top, both modes, every corner
      - the slice's Liberty view of each corner, written from the slice's functional constraints
-     - flat timing of the top with the slices' netlists and parasitics, worst shift-mode register hold +0.069 ns at the fast corner (run R13)
+     - flat timing of the top with the slices' netlists and parasitics, worst shift-mode register hold +0.069 ns at the fast corner (run R22)
    * - Static IR drop of the top
      - the slice's views, which carry no power, with the drop inside each slice left to its own share
      - none
-   * - Power of the slice (16.97 mW, run R07)
+   * - Power of the slice (16.98 mW, run R22)
      - activity of ``test=workload`` without cell delays, at the typical corner
      - none
    * - Typical-corner views of both levels

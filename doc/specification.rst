@@ -963,8 +963,7 @@ order and outline are those of the frozen design.
 11.3 Result
 -----------
 
-The slice ECO is complete (R09). The frozen slice on the updated wires and the ECO result are compared
-below.
+The first slice ECO (R09) compared the frozen slice on the updated wires with the ECO result as below.
 
 =======================================  ===========  ===========
 Figure                                   Frozen       ECO
@@ -979,12 +978,15 @@ Cells removed or moved                                0
 Nets routed again                                     4,786
 =======================================  ===========  ===========
 
-The slice ECO passed the sign-off groups for slack, electrical, clocks, placement, routing, antenna, grid,
-macros and the frozen check. The equivalence job proved the ECO netlist equal to the RTL. DRC and LVS of
-the ECO GDS were not run.
+In R09 the slice ECO passed the sign-off groups for slack, electrical, clocks, placement, routing, antenna,
+grid, macros and the frozen check, and the equivalence job proved the ECO netlist equal to the RTL; DRC
+and LVS of the ECO GDS were not run then.
 
-The top's ECO is in progress. The routed frozen top keeps only +0.037 ns of setup slack at sign-off (R06),
-far under the 0.3 ns kept for the update, so the top's ECO may need setup repair of its own.
+On the final layouts the ECO was taken on both levels in run R22, inside one ``make signoff``: it took
+1,609 banned cells out of the slice and 4,077 out of the top, leaving none, and the whole sign-off runs of
+``plj_slice_eco`` and ``plj_top_eco`` gave SIGNOFF PASS, DRC, LVS and the frozen check included, with
+setup +0.289 and +0.374 ns and hold +0.089 and +0.082 ns at +10% wire capacitance. The Leeway-PLJ
+Integration Notes, section 10, give the counts and slacks of each run.
 
 ======================
 12 Verification status
@@ -1012,6 +1014,7 @@ Run                    Checks
 The cell counts of section 9 are synthesis figures. The outlines of section 7, the clock trees of
 section 8.4 and the ECO of section 11 are as built, and each measured figure names its run. The port budgets of
 section 8.1, the SRAM path budgets of section 8.3 and the throughput of section 9 are derived from the
-constraints, the SRAM timing models and the beat count. Not yet run are the whole sign-off of the slice
-(R07, in progress) and of the top, DRC and LVS of the top and of the ECO layouts, static IR drop at the
-workload's activity, and the top's ECO.
+constraints, the SRAM timing models and the beat count. Run R22 is one ``make signoff`` from a clean
+checkout in which the whole sign-off runs of the slice, the top and both ECO levels passed, with DRC, LVS,
+static IR drop at the workload's activity, gatesim and mutants, and every project check passed. Six drawn
+mutants survive the bench there; the pending list of the sign-off configurations argues each.

@@ -9,71 +9,68 @@ identical hardened slices, `plj_slice`, and 18 SRAMs.
 
 ![Routed top level](doc/images/plj_top.png)
 
-The picture shows the routed top of runs R13 and R14: the four slices in a row, the strip along the south
-edge with the two index SRAMs at its centre. `make pictures` makes it from the routed database.
+The picture shows the routed top of run R22: the four slices in a row, the strip along the south edge
+with the two index SRAMs at its centre. `make pictures` makes it from the routed database.
 
-**The design is not signed off.** One `make signoff` run from a clean checkout (run R14, commit a2022d2)
-gave SIGNOFF PASS for `plj_slice` and `plj_slice_eco`; both tops passed every check but the record of
-their power figure, and after that figure was recorded again their whole runs gave SIGNOFF PASS on the
-same layouts (run R17). The slice's utilization reads 52.60% against its 52% target, and six drawn
-mutants survive the bench. `signoff/pending` holds each open item with its figure.
+**The design is not signed off**, for one open item: six drawn mutants survive the bench (below). One
+`make signoff` run from a clean checkout (run R22, commit b2c7a91) gave SIGNOFF PASS for `plj_slice`,
+`plj_slice_eco`, `plj_top` and `plj_top_eco`, and every project check passed in the same run.
+`signoff/pending` holds the open item with its figure.
 
 ## Targets and results
 
-The figures come from run R14 unless another run is named; the records are in `runs/`. "Sign-off" means
+Every figure comes from run R22 unless another run is named; the records are in `runs/`. "Sign-off" means
 the `signoff` command's own measurement.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | slice and ECO slice PASS (R14); top and ECO top PASS (R17) | R14, R17 |
-| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0 | slice +0.344 ns, top +0.466 ns (sign-off) | R14 |
-| Hold, fast corner | slack >= 0 | slice +0.019 ns, top +0.093 ns (sign-off) | R14 |
-| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R14 |
-| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off); flat timing of the top passes in both modes at both corners | R14 |
-| Shift skew at the slice pins | within the 0.3 ns the slice is closed against | 0.202 ns, late against early | R13, R14 |
-| Throughput | at most 265 NV-port cycles per 4 KiB update | 259 (`bench_update_cycles`) | R14 |
-| Slice utilization | 52% | 52.60% (project check, misses 51.5% to 52.5%) | R14 |
-| Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R14 |
-| Scan | four chains a slice, four at the top | slice 1196/1196/1196/1195; top 1162/1162/1162/1162; every chain flushed | R14 |
-| Static IR drop | 1.5% per level and rail | slice 0.048%, top 0.152% (sign-off) | R14 |
-| Cells, slice / top's own logic | about 16,000 / 14,000 (ceilings 32,000 / 28,000) | 16,288 / 24,055 synthesized | R14 |
-| Power, workload, typical corner | none stated | slice 16.98 mW, top 110.15 mW with its slices (sign-off, estimates) | R14 |
-| Mutants | every drawn mutant caught | slice 30 of 30 and 17 of 20, top 28 of 30 and 19 of 20 | R14 |
-| Late kit update, slice | no banned cell; every target at +10% wire capacitance | 0 banned (from 1,665); SIGNOFF PASS, setup +0.228 ns, hold +0.088 ns | R14, R15 |
-| Late kit update, top | the same | 0 banned (from 4,354); setup +0.252 ns, hold +0.042 ns; flat timing passes | R14, R15 |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice, ECO slice, top and ECO top, in one `make signoff` | R22 |
+| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0 | slice +0.380 ns, top +0.477 ns (sign-off) | R22 |
+| Hold, fast corner | slack >= 0 | slice +0.020 ns, top +0.110 ns (sign-off) | R22 |
+| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R22 |
+| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off); flat timing of the top and the ECO top passes in both modes at both corners | R22 |
+| Shift skew at the slice pins | within the 0.3 ns the slice is closed against | 0.211 ns, late against early | R22 |
+| Throughput | at most 265 NV-port cycles per 4 KiB update | 259 (`bench_update_cycles`) | R22 |
+| Slice utilization | 52% | 52.49% (project check, window 51.5% to 52.5%) | R22 |
+| Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R22 |
+| Scan | four chains a slice, four at the top | slice 1196/1196/1196/1195; top 1162/1162/1162/1162; every chain flushed | R22 |
+| Static IR drop | 1.5% per level and rail | slice 0.048%, top 0.156% (sign-off) | R22 |
+| Cells, slice / top's own logic | about 16,000 / 14,000 (ceilings 32,000 / 28,000) | 16,288 / 24,121 synthesized | R22 |
+| Power, workload, typical corner | none stated | slice 16.98 mW, top 111.32 mW with its slices (sign-off, estimates) | R22 |
+| Mutants | every drawn mutant caught | slice 30 of 30 and 17 of 20, top 28 of 30 and 19 of 20: six survive | R22 |
+| Late kit update, slice | no banned cell; every target at +10% wire capacitance | 0 banned (from 1,609); SIGNOFF PASS, setup +0.289 ns, hold +0.089 ns | R22 |
+| Late kit update, top | the same | 0 banned (from 4,077); SIGNOFF PASS, setup +0.374 ns, hold +0.082 ns; flat timing passes | R22 |
 
 ## Status
 
 Closed: the RTL at full size with its specification, protocol models and testbench; constraints for both
 modes; both levels routed to GDS and the late kit update taken as ECOs on both; whole sign-off runs of
-all four levels in one `make signoff` run (R14), with DRC, LVS, gatesim, equivalence, crossings, IR drop
-and timing passing at every level; the top's static drop (0.152%, from 2.2% in R12), its four balanced
-scan chains and its flat timing (R13); the hand-off views of all four designs (`make handoff`).
+all four levels with every project check in one `make signoff` run (R22), with DRC, LVS, gatesim,
+equivalence, crossings, IR drop and timing passing at every level; the top's static drop (0.156%, from
+2.2% in R12), its four balanced scan chains and its flat timing; the slice's utilization, brought back
+inside its window by cutting shift-mode hold into D inputs that shift never captures, with a proof that
+each cut pin belongs to a scan flop held on its scan input (R20); the hand-off views of all four designs
+(`make handoff`).
 
-Open, each in `signoff/pending`:
+Open, in `signoff/pending`:
 
-* Slice utilization 52.60% against 52% (the project's check takes 51.5% to 52.5%). The repair of
-  shift-mode hold for the skew budget added 1,078 um2. Run R16 found the cause (hold into D inputs that
-  shift never captures) and reached 52.48%, but left the ECO top 0.207 ns short of setup; it is not
-  committed.
-* Six drawn mutants survive the bench. Each is argued in the pending list: two are equivalent, three
-  cannot arise or be seen at the top's ports, one needs 2^32 rewrites of a counter.
-* The tops' SIGNOFF PASS (R17) came from a second invocation after their power figure was recorded
-  again; R14's `make signoff` alone failed their record check.
+* Six drawn mutants survive the bench (R22), the same six as in R14. Each is argued in the pending
+  list: two are equivalent, three cannot arise or be seen at the top's ports, one needs 2^32 rewrites of
+  a counter, which the bench may not preload from inside the design. The sign-off command's mutant bars
+  pass at every level; the project's target of every mutant caught does not.
 
 RTL freeze is declared at commit 829f9b7. The outlines frozen with it are the slice's die of
 849.6 x 1,527.12 um (core 840 x 1,519.56 um) and the top's die of 3,498.72 x 2,294.46 um. A later RTL
 change needs a reason from a report, a review finding or a failing test, named in its commit.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the routed layouts of run R14 (commit a2022d2; the records of R17 to R19 are at commit
-6dbbc52, whose layout scripts and constraints are the same). It is not signed off, for the open items
-above. The sign-off command's release runs gave SIGNOFF PASS for all four configurations on these layouts
-(run R19). `make handoff`, after `make signoff`, collects the views into `build/handoff/` (run R18):
-GDS, netlist, LEF, pin list, Liberty and SPEF at three corners and the stand-alone SDC of each mode for
-the frozen and ECO slice and top, with a manifest of SHA-256 sums, the commit and the run. The
-integration notes are in `doc/integration.rst`.
+Release 1.1 is the routed layouts of run R22 (commit b2c7a91), which replace those of release 1.0 (run
+R14, commit a2022d2). It is not signed off, for the open item above. The sign-off command's release runs
+on these layouts are run R23. `make handoff`, after `make signoff`, collects the views into
+`build/handoff/`: GDS, netlist, LEF, pin list, Liberty and SPEF at three corners and the stand-alone SDC
+of each mode for the frozen and ECO slice and top, with a manifest of SHA-256 sums, the commit and the
+run. The integration notes are in `doc/integration.rst`.
 
 ## Building and testing
 
@@ -90,7 +87,7 @@ the floorplan check, early sign-off at both levels and the project's own checks 
 | `make signoff` | every level to GDS, ECOs included, the sign-off command and the project's checks |
 | `make handoff` | GDS, LEF, pin lists, Liberty, netlists, SPEF and stand-alone SDC of all four designs, with a manifest, in `build/handoff/` |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make xcheck`, `make scan-flush`, `make scan-flush-top`, `make flat-timing`, `make flat-timing-top`, `make flat-timing-eco-top` | the project's own checks |
+| `make xcheck`, `make scan-flush`, `make scan-flush-top`, `make flat-timing`, `make flat-timing-top`, `make flat-timing-eco-top`, `make slice-check` | the project's own checks |
 
 The project needs the sign-off command `signoff`, the open tools of the machine (OpenROAD, KLayout,
 Verilator, Yosys, rumur for `make model`) and the synthesis, layout, simulation and equivalence tools that
