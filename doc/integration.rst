@@ -470,8 +470,8 @@ for each corner of each top, the slice Liberty and LEF that the top read. The vi
 committed. The target fails and writes no manifest when a view is missing or empty, or when a top's corner
 was made with slice views other than those handed off beside it.
 
-On the layouts of run R14, ``make handoff`` collected 52 files for the four designs, and the stand-alone
-constraints timed each design in both modes to the project's worst slack within 1 ps (run R18).
+On the layouts of run R22, ``make handoff`` collected 52 files for the four designs, and the stand-alone
+constraints timed each design in both modes to the project's worst slack within 1 ps (run R23).
 
 9.3 Corners
 -----------

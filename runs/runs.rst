@@ -39,4 +39,5 @@ R19  6dbbc52  all four   release runs, PASS    +0.344 / +0.466   0.000     +0.01
 R20  86be872  all four   GDS, shift cut        +0.380 / +0.477   0.000     +0.020 / +0.110  0           0 (router)    474,322 um2
 R21  c0a7b97  all four   make signoff, FAIL    +0.380 / +0.477   0.000     +0.020 / +0.110  0           0 (kit deck)  474,320 um2
 R22  b2c7a91  all four   make signoff, PASS    +0.380 / +0.477   0.000     +0.020 / +0.110  0           0 (kit deck)  474,320 um2
+R23  b2c7a91  all four   release runs, views   +0.380 / +0.477   0.000     +0.020 / +0.110  0           0 (kit deck)  see R22
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

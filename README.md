@@ -67,7 +67,8 @@ change needs a reason from a report, a review finding or a failing test, named i
 
 Release 1.1 is the routed layouts of run R22 (commit b2c7a91), which replace those of release 1.0 (run
 R14, commit a2022d2). It is not signed off, for the open item above. The sign-off command's release runs
-on these layouts are run R23. `make handoff`, after `make signoff`, collects the views into
+gave SIGNOFF PASS for all four configurations on these layouts, and the hand-off views were collected
+from them (run R23). `make handoff`, after `make signoff`, collects the views into
 `build/handoff/`: GDS, netlist, LEF, pin list, Liberty and SPEF at three corners and the stand-alone SDC
 of each mode for the frozen and ECO slice and top, with a manifest of SHA-256 sums, the commit and the
 run. The integration notes are in `doc/integration.rst`.
