@@ -147,6 +147,16 @@ pictures:
 signoff:
 	scripts/signoff.sh
 
+# The tops' DRC with the kit's extra rules, which their whole runs leave out
+# (see [decks] in each configuration). Each configuration is copied with
+# extra_rules on, and only drc runs, into a folder of its own.
+.PHONY: drc-extra-top drc-extra-top_eco
+drc-extra-top drc-extra-top_eco: drc-extra-%:
+	@mkdir -p $(BUILD)/drc_extra
+	@grep -q '^extra_rules = false$$' signoff/plj_$*.toml || { echo "drc-extra: no extra_rules = false in plj_$*.toml"; exit 1; }
+	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/plj_$*.toml > $(BUILD)/drc_extra/plj_$*.toml
+	signoff run $(BUILD)/drc_extra/plj_$*.toml -j $(THREADS) --only drc --out $(BUILD)/signoff/drc_extra_$*
+
 # Hand-off views of both levels, frozen and after the kit update
 .PHONY: handoff
 handoff:
