@@ -119,7 +119,8 @@ endef
 
 $(eval $(call eco_stage,swap,swap,$(F)/final.odb $(E)/trial_parasitics/slow.spef,STD_LIB_SLOW=$(STD_LIB_SLOW) STD_LIB_FAST=$(STD_LIB_FAST)))
 $(eval $(call eco_stage,swap_route,detail_route,$(E)/swap.odb,ECO_FROM=swap ECO_TO=swap_route THREADS=$(ROUTE_THREADS)))
-$(eval $(call eco_stage,repair,repair,$(E)/swap_route.odb $(E)/swap_route_parasitics/slow.spef,ECO_FROM=swap_route))
+$(eval $(call eco_stage,downsize,downsize,$(E)/swap_route.odb $(E)/swap_route_parasitics/slow.spef,ECO_FROM=swap_route))
+$(eval $(call eco_stage,repair,repair,$(E)/downsize.odb $(E)/swap_route_parasitics/slow.spef,ECO_FROM=downsize ECO_PARASITICS=swap_route))
 $(eval $(call eco_stage,repair_route,detail_route,$(E)/repair.odb,ECO_FROM=repair ECO_TO=repair_route THREADS=$(ROUTE_THREADS)))
 $(eval $(call eco_stage,final,finish,$(E)/repair_route.odb,ECO_FROM=repair_route))
 

@@ -7,7 +7,9 @@ source eco/plj_slice/setup.tcl
 # The port budgets count from clock arrivals, so the parasitics are read
 # before the constraints, and again after them for the loads they set
 set ::clock_tree_built 1
-set parasitics $results/$::env(ECO_FROM)_parasitics
+# The downsized database has no extraction of its own: its few rerouted
+# nets are timed on the extraction of the round before it.
+set parasitics $results/$::env(ECO_PARASITICS)_parasitics
 read_db $results/$::env(ECO_FROM).odb
 read_corner_spefs $parasitics
 read_constraints
@@ -34,9 +36,11 @@ foreach name $banned {
 # Every cell of the frozen slice stays LOCKED through repair and
 # legalization. Only the cells that repair adds or sizes are then placed.
 set masters {}
+set places {}
 set held {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held [$inst getName]
@@ -77,15 +81,33 @@ unset_clock_uncertainty -hold $sram_clock_pins
 # -----------------------------------------------------------------------------
 # Legalization of the new and sized cells alone
 # -----------------------------------------------------------------------------
+# A sized cell of the frozen slice keeps its place: one that got smaller
+# fits it, and one that got wider takes its old size back. Cells that the
+# ECO added (eco_*) and repair's new cells are placed again.
 set moving {}
+set widened 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+    if {[dict exists $masters $name] && ![string match eco_* $name]} {
+      set old [[ord::get_db] findMaster [dict get $masters $name]]
+      if {[[$inst getMaster] getWidth] > [$old getWidth]} {
+        $inst swapMaster $old
+        incr widened
+      }
+      lassign [dict get $places $name] x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
+    } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
     lappend moving $inst
   }
+}
+puts "repair: $widened frozen cells that grew took their old size back"
+if {$widened && [worst_slack -max] < 0} {
+  error "repair: setup fails once the grown cells have their old size"
 }
 detailed_placement
 foreach name $held {

@@ -206,8 +206,199 @@ dict for {name value} $inversion {
 }
 set split $inverters
 
-# Gates whose inverted output leaves the trees alone, after the splits, so
-# that an input taken from a split net is the value that the gate saw
+# Gates whose inverted output leaves the trees alone are righted at an
+# input, after the splits, so that an input taken from a split net is the
+# value that the gate saw. Most such gates compare a register with a value
+# that an inverter or a buffer brings, so the inversion is taken there
+# first, and an inverter is added only where neither serves.
+set buffer_to_inverter {sg13g2_buf_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_inv_2 sg13g2_buf_4 sg13g2_inv_4
+                        sg13g2_buf_8 sg13g2_inv_8 sg13g2_buf_16 sg13g2_inv_16}
+
+# The driving instance of a net, if it is an inverter or buffer of the
+# frozen slice that carries its own value through this swap
+proc plain_driver {net kind} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    return NULL
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_${kind}_* $master] || [dict exists $::added $inst]
+      || [dict exists $::parity [$inst getName]]} {
+    return NULL
+  }
+  return $inst
+}
+
+# The loads of a net, as {instance pin} pairs; empty if a port reads it
+proc net_loads {net} {
+  if {[llength [$net getBTerms]]} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
+# 1. A buffer whose every load is an input of such a gate, one input each,
+#    becomes the inverter of the same drive, under its name and in its
+#    place (each inverter is narrower than its buffer): the gates behind it
+#    are righted with no cell added.
+set to_inverters 0
+set righted_at_buffers 0
+set buffer_nets {}
+dict for {name pin} $input_side {
+  foreach input {A B} {
+    set net [[[$block findInst $name] findITerm $input] getNet]
+    if {[plain_driver $net buf] ne "NULL"} {
+      dict set buffer_nets $net 1
+    }
+  }
+}
+dict for {net -} $buffer_nets {
+  set loads [net_loads $net]
+  set gates [lsort -unique [lmap load $loads {lindex $load 0}]]
+  if {![llength $loads] || [llength $gates] != [llength $loads]} continue
+  set all 1
+  foreach gate $gates {
+    if {![dict exists $input_side $gate]} {
+      set all 0
+      break
+    }
+  }
+  if {!$all} continue
+  set buffer [plain_driver $net buf]
+  set master [dict get $buffer_to_inverter [[$buffer getMaster] getName]]
+  touch [[$buffer findITerm A] getNet]
+  replace_cell $buffer $master {A A X Y}
+  foreach gate $gates {
+    dict unset input_side $gate
+  }
+  incr to_inverters
+  incr righted_at_buffers [llength $gates]
+}
+
+# 2. An input that an inverter drives is taken from the inverter's input
+#    instead, where the inverter keeps at least one other load, so that no
+#    frozen cell is left without a load, the inverter's input stays within
+#    the kit's fanout limit, and the gate lies within reach of that input's
+#    wire, so that no register or gate that drives it sees a long new wire.
+set max_fanout 8
+set reach_um 10.0
+
+# Distance from an instance to the box of a net's pins, in um
+proc distance_to_net {inst net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  lassign [$inst getLocation] x y
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set dx [expr {max(0, [lindex $xs 0] - $x, $x - [lindex $xs end])}]
+  set dy [expr {max(0, [lindex $ys 0] - $y, $y - [lindex $ys end])}]
+  expr {double($dx + $dy) / $dbu}
+}
+set bypassed 0
+set inverter_loads {}
+set source_loads {}
+dict for {name pin} $input_side {
+  set gate [$block findInst $name]
+  foreach input {A B} {
+    set iterm [$gate findITerm $input]
+    set inverter [plain_driver [$iterm getNet] inv]
+    if {$inverter eq "NULL"} continue
+    set source [[$inverter findITerm A] getNet]
+    if {$source eq "NULL" || [$source isSpecial] || [$source getSigType] ne "SIGNAL"} continue
+    set source_driver [driver_of $source]
+    if {$source_driver ne "NULL" && ([dict exists $parity [[$source_driver getInst] getName]]
+                                    || [dict exists $added [$source_driver getInst]])} continue
+    set net [$iterm getNet]
+    if {![dict exists $inverter_loads $net]} {
+      dict set inverter_loads $net [llength [net_loads $net]]
+      if {[llength [$net getBTerms]]} {
+        dict set inverter_loads $net 1000000
+      }
+    }
+    if {[dict get $inverter_loads $net] < 2} continue
+    if {![dict exists $source_loads $source]} {
+      dict set source_loads $source [expr {[llength [net_loads $source]] + [llength [$source getBTerms]]}]
+    }
+    if {[dict get $source_loads $source] >= $max_fanout} continue
+    if {[distance_to_net $gate $source] > $reach_um} continue
+    dict incr source_loads $source
+    dict incr inverter_loads $net -1
+    touch $net
+    touch $source
+    $iterm disconnect
+    $iterm connect $source
+    dict unset input_side $name
+    incr bypassed
+    break
+  }
+}
+
+# 3. Gates that read one net share one inverter on it, up to the fanout
+#    limit, the net with the most such gates first. A value that fans out
+#    to several comparators so needs one inverter, not one a comparator.
+set shared_from $inverters
+set shared_gates 0
+while {1} {
+  set by_net {}
+  dict for {name pin} $input_side {
+    set gate [$block findInst $name]
+    foreach input {A B} {
+      dict lappend by_net [[$gate findITerm $input] getNet] [list $name $input]
+    }
+  }
+  set best {}
+  dict for {net readers} $by_net {
+    if {[llength $readers] > [llength [lindex $best 1]]} {
+      set best [list $net $readers]
+    }
+  }
+  lassign $best net readers
+  if {[llength $readers] < 2} break
+  set readers [lrange $readers 0 [expr {$max_fanout - 1}]]
+  set complement [odb::dbNet_create $block eco_inverted_$inverters]
+  set x 0
+  set y 0
+  foreach reader $readers {
+    lassign $reader name input
+    set gate [$block findInst $name]
+    set iterm [$gate findITerm $input]
+    $iterm disconnect
+    $iterm connect $complement
+    lassign [$gate getLocation] gx gy
+    incr x $gx
+    incr y $gy
+    dict unset input_side $name
+  }
+  incr shared_gates [llength $readers]
+  add_inverter $net $complement [list [expr {$x / [llength $readers]}] [expr {$y / [llength $readers]}]]
+}
+puts "swap: [expr {$inverters - $shared_from}] inverters shared by $shared_gates gates"
+
+# 4. Elsewhere an inverter goes on the input with the most setup slack
+set before_fallback $inverters
 dict for {name pin} $input_side {
   set gate [$block findInst $name]
   set iterm [$gate findITerm $pin]
@@ -217,7 +408,9 @@ dict for {name pin} $input_side {
   $iterm connect $complement
   add_inverter $source $complement [$gate getLocation]
 }
-puts "swap: $split inverters on split nets, [expr {$inverters - $split}] at gate inputs"
+puts "swap: $to_inverters buffers became inverters, righting $righted_at_buffers gates"
+puts "swap: $bypassed gate inputs taken from before their inverter"
+puts "swap: $split inverters on split nets, [expr {$inverters - $before_fallback}] alone at gate inputs, $inverters in all"
 
 # -----------------------------------------------------------------------------
 # Legalization of the new cells alone
