@@ -81,6 +81,17 @@ xcheck:
 floorplan-check: $(BUILD)/plj_slice/place.odb
 	python3 scripts/check_floorplan.py slice $(BUILD)/plj_slice/place.def
 
+# The layouts after the kit update, with the updated kit's LEF
+UPDATED_LEF_ENV = TECH_LEF=$(BUILD)/kit/ihp-sg13g2/lef/sg13g2_tech.lef STD_LEF=$(BUILD)/kit/ihp-sg13g2/lef/sg13g2_stdcell.lef
+.PHONY: floorplan-check-eco-slice floorplan-check-eco-top
+floorplan-check-eco-slice: $(BUILD)/plj_slice_eco/final.odb
+	$(UPDATED_LEF_ENV) python3 scripts/check_floorplan.py slice $(BUILD)/plj_slice_eco/final.def \
+	  --lef-dir $(BUILD)/kit/ihp-sg13g2/lef
+
+floorplan-check-eco-top: $(BUILD)/plj_top_eco/final.odb
+	$(UPDATED_LEF_ENV) python3 scripts/check_floorplan.py top $(BUILD)/plj_top_eco/final.def \
+	  --lef-dir $(BUILD)/kit/ihp-sg13g2/lef --lef $(BUILD)/plj_slice_eco/views/plj_slice.lef
+
 # Each project check fails on its planted bad input
 test-checks:
 	scripts/test_check_floorplan.sh

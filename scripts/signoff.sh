@@ -76,6 +76,8 @@ pair top top_eco
 # -----------------------------------------------------------------------------
 step floorplan_slice   python3 scripts/check_floorplan.py slice build/plj_slice/final.def
 step floorplan_top     python3 scripts/check_floorplan.py top build/plj_top/final.def --lef build/plj_slice/views/plj_slice.lef
+step floorplan_slice_eco make floorplan-check-eco-slice
+step floorplan_top_eco   make floorplan-check-eco-top
 step scan_slice        make scan-flush
 step scan_top          make scan-flush-top
 step flat_slice        make flat-timing
