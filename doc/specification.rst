@@ -339,6 +339,29 @@ The design has the known weaknesses below.
   it survives.
 - The epoch has four bits, so a token held across 16 or more replays could match a slot again.
 
+Six drawn mutants survive the bench, and are listed below as known weaknesses of the bench. The sign-off
+mutant bars pass at every level with them (top 28 of 30 and 19 of 20, slice 30 of 30 and 17 of 20, run
+R22). Top 104 and slice 99 were proved equivalent, slice 99 on a 13-entry version of the open table; the
+other four are reasoned from the RTL.
+
+=============  =====================  ===============================================  ==============================================
+Mutant         Module, line           Change                                           Why no bench run catches it
+=============  =====================  ===============================================  ==============================================
+top 5          plj_replay_out, 120    ``entry_pending`` stuck at 0                     the held end pulse above is never needed from
+                                                                                       the top's ports
+top 9          plj_top_regs, 75       bit 28 of event counter 2 stuck at 0 in the      the counter wraps instead of saturating, which
+                                      saturation compare                               shows only after 2^32 - 1 events, and the
+                                                                                       bench may not preload it
+top 104        plj_replay_out, 70     ``port_head`` not reset                          equivalent: rewritten every clock and read
+                                                                                       only with the reset ``port_valid``
+slice 97       plj_slice_commit, 80   load condition of ``seq_req_id`` stuck at 1      the grant identifier holds while a request
+                                                                                       waits, so the reload takes the same value
+slice 98       plj_open_table, 236    ``|free_slots`` stuck at 1 in ``alloc_fire``     an allocation arrives only after
+                                                                                       ``accept_ok``, which needs a free slot
+slice 99       plj_open_table, 313    children count of entry 12 not reset             equivalent: written at allocation before any
+                                                                                       read
+=============  =====================  ===============================================  ==============================================
+
 3.7 Protocol models
 -------------------
 
@@ -941,20 +964,39 @@ corner), within the 0.3 ns that the frozen design keeps for it, and hold moved b
 11.2 Method
 -----------
 
-The ECO runs in five stages (``make eco-slice``), on the updated kit's cells and wires.
+The slice's ECO runs in six stages (``make eco-slice``), on the updated kit's cells and wires. The top's
+runs in the same way without the downsizing stage.
 
 1. Swap. Each delay cell becomes ``sg13g2_buf_1`` in its place. Each ``sg13g2_xnor2_1`` becomes an
    ``sg13g2_xor2_1`` of the same name and place, and its inversion is carried forward through the XOR and
-   CRC trees, where two inversions cancel. An inverter is added only where an inverted net leaves the
-   trees, at the input with the most setup slack of the last gate. Where such a net also feeds further XOR
-   gates it is split first, and the inverter goes between the trees and the other loads. The new
-   inverters are legalized with every other cell locked.
+   CRC trees, where two inversions cancel. Where an inverted net also feeds further XOR gates it is split
+   first, and an inverter goes between the trees and the other loads. A gate whose inverted output leaves
+   the trees alone is righted at one of its inputs, taken in this order at the slice:
+
+   a. A buffer whose every load is such a gate becomes the inverter of the same drive, under its name
+      and in its place; each inverter is narrower than its buffer, so nothing moves.
+   b. An input that an inverter drives is taken from that inverter's input instead, where the inverter
+      keeps another load, the source net stays within the fanout limit of 8, and the gate lies within
+      10 um of the source net's pins, so that no driver sees a long new wire.
+   c. Gates that read one net share one inverter on it, up to eight gates an inverter, the net with the
+      most such gates first. Most such gates are the open table's comparators, which compare a value
+      fanned out to several entries with each entry's register.
+   d. Elsewhere an inverter goes on the input with the most setup slack.
+
+   The new inverters are legalized with every other cell locked.
 2. Route. The changed nets are routed again by incremental global and detailed routing.
-3. Repair. The routed result is extracted as sign-off does it, and hold is repaired with the frozen flow's
-   margins (0.05 ns, 0.1 ns at the SRAM inputs), with the banned cells excluded and every frozen cell
-   locked.
-4. Route. The repaired nets are routed again.
-5. Finish. Fill cells, supply connections, router and antenna checks, and the final database, GDS and
+3. Downsize (slice). On the routed result, extracted as sign-off does it, each logic cell whose setup
+   slack allows takes a smaller size of its own kind, in place, keeping 0.1 ns of setup in hand. Clock
+   tree cells, registers, lockup latches, cells at the slice's ports (whose gate and diffusion areas the
+   top's antenna rules read from the abstract) and drivers of SRAM inputs are held. A frozen cell that
+   would grow keeps its size; a cell on the worst path takes its size back until setup holds the margin,
+   and so does the driver of any net over a slew, load or fanout limit. The stage writes its own report of
+   every change (``reports/downsize.rpt``).
+4. Repair. Hold is repaired with the frozen flow's margins (0.05 ns, 0.1 ns at the SRAM inputs), with the
+   banned cells excluded and every frozen cell locked. A frozen cell that repair sizes keeps its place,
+   and takes its old size back if it would grow.
+5. Route. The repaired nets are routed again.
+6. Finish. Fill cells, supply connections, router and antenna checks, and the final database, GDS and
    views.
 
 The frozen check of the sign-off command then confirms that ports, logic, clock tree, placement, pins, pin
@@ -1017,4 +1059,4 @@ section 8.1, the SRAM path budgets of section 8.3 and the throughput of section 
 constraints, the SRAM timing models and the beat count. Run R22 is one ``make signoff`` from a clean
 checkout in which the whole sign-off runs of the slice, the top and both ECO levels passed, with DRC, LVS,
 static IR drop at the workload's activity, gatesim and mutants, and every project check passed. Six drawn
-mutants survive the bench there; the pending list of the sign-off configurations argues each.
+mutants survive the bench there, each listed in section 3.6.

@@ -14,19 +14,19 @@ plj_slice,synth_cells,16288
 plj_slice,timed_endpoints,24170
 plj_slice,wire_length_um,2.03505e+06
 plj_slice_eco,bench_update_cycles,259
-plj_slice_eco,cell_area_um2,483639
+plj_slice_eco,cell_area_um2,470721
 plj_slice_eco,core_area_um2,1.27643e+06
 plj_slice_eco,die_area_um2,1.29744e+06
 plj_slice_eco,excepted_endpoints,334
 plj_slice_eco,exceptions,14
-plj_slice_eco,hold_slack_ns,0.088901
+plj_slice_eco,hold_slack_ns,0.07788
 plj_slice_eco,max_delays_ns,32.75
 plj_slice_eco,period_ns,8.5
-plj_slice_eco,power_mw,17.2088
-plj_slice_eco,setup_slack_ns,0.289043
+plj_slice_eco,power_mw,17.18
+plj_slice_eco,setup_slack_ns,0.200495
 plj_slice_eco,synth_cells,16288
 plj_slice_eco,timed_endpoints,24170
-plj_slice_eco,wire_length_um,2.04525e+06
+plj_slice_eco,wire_length_um,2.04624e+06
 plj_top,bench_update_cycles,259
 plj_top,cell_area_um2,621635
 plj_top,core_area_um2,8.00122e+06
@@ -42,16 +42,16 @@ plj_top,synth_cells,24055
 plj_top,timed_endpoints,31485
 plj_top,wire_length_um,5.61222e+06
 plj_top_eco,bench_update_cycles,259
-plj_top_eco,cell_area_um2,621543
+plj_top_eco,cell_area_um2,621448
 plj_top_eco,core_area_um2,8.00122e+06
 plj_top_eco,die_area_um2,8.02767e+06
 plj_top_eco,excepted_endpoints,274
 plj_top_eco,exceptions,20
-plj_top_eco,hold_slack_ns,0.081758
+plj_top_eco,hold_slack_ns,0.079228
 plj_top_eco,max_delays_ns,86.018
 plj_top_eco,period_ns,8.5
-plj_top_eco,power_mw,113.103
-plj_top_eco,setup_slack_ns,0.373644
+plj_top_eco,power_mw,113.015
+plj_top_eco,setup_slack_ns,0.292667
 plj_top_eco,synth_cells,24055
 plj_top_eco,timed_endpoints,31485
-plj_top_eco,wire_length_um,5.59267e+06
+plj_top_eco,wire_length_um,5.59197e+06
