@@ -768,8 +768,12 @@ def check_pin_sides(report, design, groups, sram_boxes=None):
             if part and sram_boxes:
                 x = design.port_centre_x(port)
                 west_sram, east_sram = sram_boxes
+                if stacked(sram_boxes):
+                    beside = west_sram[0] - STACK_TOKEN_ZONE <= x <= west_sram[0]
+                else:
+                    beside = west_sram[2] <= x <= east_sram[0]
                 inside = {"west of the index SRAMs": x <= west_sram[0],
-                          "between the index SRAMs": west_sram[2] <= x <= east_sram[0],
+                          "beside the index SRAMs": beside,
                           "east half": x >= (design.layout.die[0] + design.layout.die[2]) / 2}[part]
                 if not inside:
                     wrong.append(f"{plain(port.name)} (x {x:.1f})")
@@ -1006,15 +1010,54 @@ def check_slice(report, design, args):
 # Top
 # =============================================================================
 
+# Tokens, clock and reset enter between the two SRAMs where they stand side
+# by side, and within this distance west of them where they are stacked
+STACK_TOKEN_ZONE = 620.0
+
 TOP_PIN_GROUPS = [
     ("raid", "north", ["raid_"], None),
     ("nv", "south", ["nv_"], "west of the index SRAMs"),
-    ("tokens and clock", "south", ["cpl_", "clk", "rst_n"], "between the index SRAMs"),
+    ("tokens and clock", "south", ["cpl_", "clk", "rst_n"], "beside the index SRAMs"),
     ("scan", "south", ["scan_", "test_mode"], "east half"),
     ("pass-through in", "west", ["dma_in_", "dma_clk", "dma_rst_n"], None),
     ("pass-through out", "east", ["dma_out_"], None),
     ("ring", "west", ["ring_"], None),
 ]
+
+
+def stacked(sram_boxes):
+    first, second = sram_boxes
+    return first[0] < second[2] and second[0] < first[2]
+
+
+def check_strip(report, design, slices, srams):
+    layout = design.layout
+    strip_top = min(design.box(c)[1] for c in slices)
+    strip_rows = [box for box in design.row_boxes() if box[3] <= strip_top + EPSILON]
+    kept_out = [b[1:] for b in layout.blockages if b[0]] + [design.box(c) for c in srams]
+    free = 0.0
+    for x0, y0, x1, y1 in strip_rows:
+        area = (x1 - x0) * (y1 - y0)
+        for bx0, by0, bx1, by1 in kept_out:
+            dx = min(x1, bx1) - max(x0, bx0)
+            dy = min(y1, by1) - max(y0, by0)
+            if dx > 0 and dy > 0:
+                area -= dx * dy
+        free += max(area, 0.0)
+    cells = 0.0
+    for component in layout.components.values():
+        macro = design.macro(component)
+        kind = macro.cell_class
+        if kind.startswith("BLOCK") or "SPACER" in kind or "WELLTAP" in kind or "ENDCAP" in kind:
+            continue
+        if re.search(r"fill|decap|tap", macro.name.lower()):
+            continue
+        if design.box(component)[3] <= strip_top + EPSILON:
+            cells += macro.width * macro.height
+    if free <= 0:
+        raise ReadError("no rows in the strip")
+    report.note(f"strip utilization {100.0 * cells / free:.1f}% ({cells:,.0f} um2 of cells over "
+                f"{free:,.0f} um2 of strip rows less SRAMs and hard keep-outs, strip {strip_top:.2f} um tall)")
 
 
 def check_top(report, design, args):
@@ -1033,13 +1076,19 @@ def check_top(report, design, args):
         report.item(f"channel {index} to {index + 1}", 0 < width <= CHANNEL_MAX + 1e-3,
                     f"{width:.2f} um (at most {CHANNEL_MAX:.0f})")
 
-    # Index SRAMs
+    # Index SRAMs: pins north side by side, or facing each other when stacked
+    sram_boxes = [design.box(c) for c in srams]
+    if stacked(sram_boxes):
+        srams = sorted(srams, key=lambda c: design.box(c)[1])
+        sram_boxes = [design.box(c) for c in srams]
+        wanted = ["north", "south"]
+    else:
+        wanted = ["north", "north"]
     for index, component in enumerate(srams):
         facing = design.pin_side(component)
-        report.item(f"index SRAM {index}", facing == "north",
+        report.item(f"index SRAM {index}", facing == wanted[index],
                     f"{plain(component.name)} {ROTATION_NAMES[component.orient]}, pins {facing}")
-
-    sram_boxes = [design.box(c) for c in srams]
+    check_strip(report, design, slices, srams)
     check_pin_sides(report, design, TOP_PIN_GROUPS, sram_boxes)
 
     # Pass-through banks
