@@ -119,19 +119,19 @@ ci:
 .PHONY: scan-flush scan-flush-top flat-timing flat-timing-top test-scan-flat
 
 # The top's stitched layout stands in for its netlist until it is routed
-TOP_SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/plj_top/final.v) $(BUILD)/plj_top/scan_stitch.def)
+TOP_SCAN_NETLIST ?= $(firstword $(wildcard $(T)/final.v) $(T)/scan_stitch.def)
 
 scan-flush:
 	SIM_CMD="$(sim_gate_level)" scripts/scan_flush slice
 
 scan-flush-top:
-	SIM_CMD="$(sim_gate_level)" SCAN_NETLIST=$(TOP_SCAN_NETLIST) scripts/scan_flush top
+	SIM_CMD="$(sim_gate_level)" SCAN_NETLIST=$(TOP_SCAN_NETLIST) SCAN_CHAINS=$(T)/scan_chains.txt scripts/scan_flush top
 
 flat-timing:
 	TIMER_CMD="$(static_timing)" THREADS=$(THREADS) scripts/flat_timing slice
 
 flat-timing-top:
-	TIMER_CMD="$(static_timing)" THREADS=$(THREADS) scripts/flat_timing top
+	TIMER_CMD="$(static_timing)" THREADS=$(THREADS) FLAT_TOP_DIR=$(abspath $(T)) scripts/flat_timing top
 
 # Both checks fail on their planted bad inputs
 test-scan-flat:

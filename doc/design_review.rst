@@ -172,6 +172,104 @@ protocol. Each is closed in the design as built.
      - The match vector is also masked with the free of its own edge (J2).
      - open-table model, ``test=overlap``
 
+===========================
+4 Review of a smaller strip
+===========================
+
+The smaller strip of the datasheet, section 7.6, was read against the budgets before any layout (cases
+R3-1 to R3-5), and its derivation was then worked through by a reviewer who had no part in it, before
+the first layout of a candidate (cases R4-1 to R4-11). R28 to R30 are the candidate runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - At 132 rows with the SRAM pair at the centre, the band above it is 292.62 um, about 1,150 tracks, and only Metal5 crosses the SRAMs, where the pass-through takes 288 of about 340 tracks. With the sequencer beside the SRAM pins the band's entry cut carries about 1,635 wires, 142% of its tracks.
+     - serious
+     - Arrangement A is not taken (section 7.6). Every attempt counts the wires across full-height cuts at global route with ``scripts/strip_figures.tcl``, which the release reads at 83% on its busiest cut.
+     - derivation, section 7.6; R28 to R30, global route
+   * - R3-2
+     - Held out of the band, the walker, AXI master and sequencer take about 460,000 um2 in about 900,000 um2 beside the pair, 53% to 56%, above the slice's 52%, and their cut of about 1,214 nets exceeds the tracks left.
+     - serious
+     - The derivation judges each arrangement by the local utilization of the rows left to the units; the floorplan check reports the strip's utilization.
+     - derivation, section 7.6; floorplan check of R28 to R30
+   * - R3-3
+     - Setup on global routes moved between -0.32 and +0.42 ns over runs with the same settings (R06), and the ring's long wires read up to 0.4 ns apart between estimate and extraction (R13).
+     - moderate
+     - Candidates are decided at global route on overflow, the congestion map and the cuts, and timed after detailed routing and extraction.
+     - R28 to R30
+   * - R3-4
+     - The completion token's edge 5 has 4.0 ns in the top against the slices' 4.25 ns on ``cpl_*``, and edge 3 about 1.3 ns from the SRAM pins to the capture registers; both wires move with the SRAMs.
+     - moderate
+     - Section 7.6 works edges 2 to 5 for the farthest slice; the routed timing of each candidate that is routed is read for them.
+     - R28, routed timing
+   * - R3-5
+     - The pin zones of the floorplan check are defined relative to the SRAMs, and the ring and DMA pins move with the strip.
+     - minor
+     - The check takes its zones from where the SRAMs stand (stacked, side by side); the split floorplan needs its own zones before it is adopted.
+     - floorplan check, commit 2d1794e
+   * - R4-1
+     - The stack's west edge was counted at 96% with 4% for the Metal5 straps; the straps take 11%, clock, reset and scan add 20 to 55 wires, and the release's reference is 82% over the band, not 69%. The edge then runs at about 100%, and B needs 148 to 151 rows.
+     - serious
+     - Section 7.6 restated on one basis; B is attempted at 148 rows, where global route read the edge's channel at 109% and the band above the stack at 104%, up to 182% locally.
+     - R29, global route
+   * - R4-2
+     - About 400 nets start on slice pins directly above the stack, where the upper SRAM blocks Metal2 and Metal4, and 182 tracks of band cannot take them.
+     - moderate
+     - Counted in the derivation; B fails there (R29's hot spot at the stack's west edge above the stack).
+     - R29, congestion map
+   * - R4-3
+     - All 266 SRAM nets leave the channel by its west mouth: at 70 um that is 97% of its tracks, and 120% with the capture registers at the channel's centre.
+     - moderate
+     - Channel widened to 80.82 um (21 rows); capture registers under their DOUT pins. R29 still read 109% in the channel at the mouth.
+     - R29, global route
+   * - R4-4
+     - A_DOUT allows 64 fF; central capture puts about ten bits per SRAM past it at the raised capacitance.
+     - minor
+     - Capture registers under their DOUT pins (section 7.6).
+     - not reached: B was not routed
+   * - R4-5
+     - With the pass-through crossing every cut from the west edge to the first bank, the cuts inside the units' strip reach 73% to 79% before the units' own nets.
+     - moderate
+     - Every attempt is read at the die centre and the unit boundaries as well as at the SRAM edges.
+     - R28 to R30, global route
+   * - R4-6
+     - The figure script counted only the band above the highest SRAM, which misses the channel and the Metal5 over stacked SRAMs.
+     - moderate
+     - The script counts full-height lines by zone and layer, with the straps and the SRAMs' blockage taken off the tracks.
+     - ``scripts/strip_figures.tcl``, R28 to R30
+   * - R4-7
+     - Attempt 2 at 140 rows would run at 88% to 92% and miss the area by construction; attempt 3 with both banks west of the stack keeps the same demand.
+     - moderate
+     - Attempt 2 is B at its derived 148 rows; the third attempt is chosen from what limits the first two.
+     - R29, R30
+   * - R4-8
+     - One SRAM under slice 0 and one under slice 3, pins north, leaves each column at 61% to 84% and the middle rows at about 50%, and was not judged.
+     - moderate
+     - Judged as arrangement D and taken as the first attempt.
+     - R28
+   * - R4-9
+     - A and C were judged on tracks that left out the Metal5 over the SRAMs, which B counted.
+     - minor
+     - All arrangements on one basis in section 7.6; both still fail on utilization.
+     - derivation, section 7.6
+   * - R4-10
+     - The token zone within 400 um west of the stack lay under the first bank.
+     - minor
+     - The zone is measured from the bank's west edge in the flow and the check.
+     - floorplan of R29
+   * - R4-11
+     - The die area is 7,168,038 um2, edge 2 was not worked, and section 8.2 still places the tracker at the die centre.
+     - minor
+     - Figures corrected and edge 2 added in section 7.6; sections 7.3, 7.4 and 8.2 follow only an adopted outline.
+     - derivation, section 7.6
+
 The last column of each table names the bench run, protocol model, flow run or check that covers the
 case. Bench runs are ``test=`` names of the testbench, the models are those of the datasheet, section 3.7,
-and R01 to R09 are the run records in ``runs/``.
+and R01 to R30 are the run records in ``runs/``.

@@ -743,6 +743,88 @@ slice, with 40 um side channels for the north-south traffic. The slice is then a
 the 5 um gap. The routed slice passed the grid and macro checks with the quarter-turned SRAMs (R04), so the
 fallback is not used.
 
+7.6 A smaller strip
+-------------------
+
+The strip of section 7.3 is sized by the wires that cross the band above the index SRAMs, not by its cells,
+which fill 26.9% of its rows (floorplan check, R22). This section derives a strip of at most 132 rows
+(498.96 um), for a die of 3,498.72 x 2,048.76 um (7,168,038 um2, 1,962 um2 under the target, so no
+rounding may add a row), with the slices, channels, margins and north band unchanged. The figures below
+were measured on the placed top of run R22 by ``scripts/strip_figures.tcl``, which gives each cell the
+unit of its registers (registers keep their hierarchical names, and the unnamed logic takes the label of
+the cells it shares nets with).
+
+==================================  ============  ==================================================
+Figure                              Value         Note
+==================================  ============  ==================================================
+Walker, AXI master, sequencer       421,869 um2   230,516 + 147,904 + 43,449, placed
+Index port, tracker                 31,830 um2    24,304 + 7,526
+Registers, ring node, other logic   43,600 um2    about, with the clock and reset buffers
+Pass-through banks                  48,882 um2    two banks of 200 x 206 um
+Growth from placement to routing    12%           621,635 um2 routed against 555,197 placed (R22)
+Walker to AXI master                925 nets
+AXI master to sequencer             571 nets
+Sequencer to walker                 298 nets
+Each slice to the three units       about 444     about 153, 139 and 132 nets, and 21 to the tracker
+Index port to the three units       620 nets      363, 159 and 98
+Index port to the two SRAMs         266 nets      all SRAM pins on one long edge, Metal2
+Clock, reset, scan and test         20 to 55      wires across any long cut
+East-west tracks                    3.93 per um   Metal3 and Metal5 after their adjustments
+East-west tracks over an SRAM       1.80 per um   Metal5 alone, less 11% for its 2 um straps
+Busiest cut, released top           1,736 wires   x = 1,296 um, over the band's 2,116 tracks: 82%
+==================================  ============  ==================================================
+
+Each arrangement is judged on one basis: the local utilization of the rows left to the walker, the AXI
+master, the sequencer, the index port and the tracker (about 497,000 um2 placed), and the demand on each
+full-height cut against its tracks, every net class included. The released top runs at 82% on its
+busiest cut, which routes clean, and run R06 overflowed at about 128%.
+
+A. The SRAM pair stays at the die centre and the units are held beside it. The rows beside the pair, less
+   the stage banks, are about 807,000 um2: 62% placed, 69% routed. A is not supported.
+B. The SRAMs are stacked at the east end, pins facing each other across an 80 um channel, the first
+   pass-through bank west of the stack and the second east of it. The units keep about 1,149,000 um2
+   west of it (43% placed). The stack's west edge carries slice 3 to the units (444), slice 2's pins east
+   of the edge (52), the pass-through (288), the ring's return (49), the SRAM nets through the channel
+   (266) and 30 clock, reset and scan wires, about 1,130 wires, in about 1,125 tracks (688 of Metal5 over
+   the two SRAMs, the channel and the band above): about 100%. About 400 of those nets start on slice pins
+   right above the stack, where the upper SRAM blocks Metal2 and Metal4. At 82% the edge needs 148 to
+   151 rows (7.38 to 7.42 million um2). B does not reach the target.
+C. The SRAM pair stands side by side at the east end. The units keep about 852,000 um2 (58% placed), and
+   the pair's west edge carries about 1,450 wires in 1,520 tracks (95%). C is not supported.
+D. One SRAM stands on the south edge under slice 0 and the other under slice 3, pins north, and each
+   pass-through bank stands above its SRAM, next to its edge pins. The middle rows, x 814 to 2,684 um,
+   are about 916,000 um2 (54% placed with every unit there, about 47% once the ring node, the registers
+   and each end slice's own port logic take the rows above the SRAMs). A line over the west SRAM carries
+   the pass-through (288), half of slice 0's nets (222), the ring (100), half of the SRAM's nets (63) and
+   30 more, about 700 wires in about 1,490 tracks (47%); the east column is lighter. The die centre
+   carries the pass-through, both SRAMs' nets to the index port and the slice buses in 1,961 tracks.
+   Each SRAM's nets run up to about 1 mm to the index port, and edges 2 and 4 of the completion path
+   (section 8.2) each carry about 1.35 mm in a cycle.
+
+D is the only arrangement that the derivation supports at 132 rows, at a local utilization near the
+slice's 52%. B is the fallback at 148 rows. The attempts are therefore:
+
+1. D at 132 rows.
+2. B at 148 rows, the height that its stack edge needs.
+3. A third chosen from the first two by what limits them, at placement and global route.
+
+Each is judged at global route by its overflow, the congestion map, the wires across full-height cuts at
+the SRAM edges, the die centre and the unit boundaries, and its static drop. Timing is judged after
+detailed routing and extraction, because setup on global routes moved by up to 0.74 ns between runs of the
+same settings (R06) and the ring's long wires read up to 0.4 ns apart between estimate and extraction
+(R13).
+
+The completion path keeps its six edges. Edge 2, from the token register to the SRAM address pins, has
+8.25 - 0.5 (early SRAM clock) - 0.97 (address setup) = 6.8 ns; edge 3, from the SRAM pins to the capture
+registers, about 1.3 ns, so the capture registers stand under their DOUT pins (the bit pitch is 12.2 um)
+and edge 4 carries the captured bits to the decoder; edge 5 runs from the index port to the far slice in
+the 4.0 ns that the top keeps (8.5 - 0.25 - 4.25) against the slices' 4.25 ns on ``cpl_*``. The RAID pins
+follow the north edge down. In D the AXI port runs along the south edge from the west SRAM to 300 um
+west of the die centre, the clock, reset and tokens enter within 295 um of the die centre, scan takes the
+south edge from there to the east SRAM, and the pass-through's pins and the ring stand on the west and
+east edges above the SRAMs, level with the banks. The floorplan check takes its pin zones from where the
+SRAMs stand. Sections 7.3, 7.4 and 8.2 are rewritten for the outline that is adopted.
+
 ================
 8 Timing budgets
 ================
@@ -1024,11 +1106,13 @@ In R09 the slice ECO passed the sign-off groups for slack, electrical, clocks, p
 grid, macros and the frozen check, and the equivalence job proved the ECO netlist equal to the RTL; DRC
 and LVS of the ECO GDS were not run then.
 
-On the final layouts the ECO was taken on both levels in run R22, inside one ``make signoff``: it took
-1,609 banned cells out of the slice and 4,077 out of the top, leaving none, and the whole sign-off runs of
-``plj_slice_eco`` and ``plj_top_eco`` gave SIGNOFF PASS, DRC, LVS and the frozen check included, with
-setup +0.289 and +0.374 ns and hold +0.089 and +0.082 ns at +10% wire capacitance. The Leeway-PLJ
-Integration Notes, section 10, give the counts and slacks of each run.
+On the final layouts the ECO was taken on both levels in run R26 (release 1.2), inside one ``make
+signoff``: it took 1,609 banned cells out of the slice and 4,077 out of the top, leaving none, and the
+whole sign-off runs of ``plj_slice_eco`` and ``plj_top_eco`` gave SIGNOFF PASS, DRC, LVS and the frozen
+check included, with setup +0.200 and +0.293 ns and hold +0.078 and +0.079 ns at +10% wire capacitance.
+The slice's swap added 362 inverters (773 in R22) and its downsizing gave back 7,697 um2 on 1,101 cells,
+so the ECO slice stands at 52.09% utilization, inside the window (53.24% in R22, run R25). The
+Leeway-PLJ Integration Notes, section 10, give the counts and slacks of each run.
 
 ======================
 12 Verification status
@@ -1056,7 +1140,7 @@ Run                    Checks
 The cell counts of section 9 are synthesis figures. The outlines of section 7, the clock trees of
 section 8.4 and the ECO of section 11 are as built, and each measured figure names its run. The port budgets of
 section 8.1, the SRAM path budgets of section 8.3 and the throughput of section 9 are derived from the
-constraints, the SRAM timing models and the beat count. Run R22 is one ``make signoff`` from a clean
+constraints, the SRAM timing models and the beat count. Run R26 is one ``make signoff`` from a clean
 checkout in which the whole sign-off runs of the slice, the top and both ECO levels passed, with DRC, LVS,
 static IR drop at the workload's activity, gatesim and mutants, and every project check passed. Six drawn
 mutants survive the bench there, each listed in section 3.6.

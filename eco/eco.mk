@@ -218,7 +218,8 @@ eco-slice-equivalence: $(E)/final.odb
 # =============================================================================
 # Top
 # =============================================================================
-ET := $(BUILD)/plj_top_eco
+# The ECO top beside the top that it starts from
+ET := $(T)_eco
 FT := $(ET)/frozen
 
 # The top takes the ECO slice's views, written at the raised capacitance,

@@ -768,13 +768,22 @@ def check_pin_sides(report, design, groups, sram_boxes=None):
             if part and sram_boxes:
                 x = design.port_centre_x(port)
                 west_sram, east_sram = sram_boxes
+                centre = (design.layout.die[0] + design.layout.die[2]) / 2
                 if stacked(sram_boxes):
                     beside = west_sram[0] - STACK_TOKEN_ZONE <= x <= west_sram[0]
+                elif split(sram_boxes):
+                    beside = abs(x - centre) <= SPLIT_TOKEN_ZONE
                 else:
                     beside = west_sram[2] <= x <= east_sram[0]
-                inside = {"west of the index SRAMs": x <= west_sram[0],
+                if split(sram_boxes):
+                    west = west_sram[2] <= x <= centre
+                    east = centre <= x <= east_sram[0]
+                else:
+                    west = x <= west_sram[0]
+                    east = x >= centre
+                inside = {"west of the index SRAMs": west,
                           "beside the index SRAMs": beside,
-                          "east half": x >= (design.layout.die[0] + design.layout.die[2]) / 2}[part]
+                          "east half": east}[part]
                 if not inside:
                     wrong.append(f"{plain(port.name)} (x {x:.1f})")
         where = side + (f", {part}" if part else "")
@@ -1013,6 +1022,8 @@ def check_slice(report, design, args):
 # Tokens, clock and reset enter between the two SRAMs where they stand side
 # by side, and within this distance west of them where they are stacked
 STACK_TOKEN_ZONE = 620.0
+SPLIT_GAP        = 1000.0
+SPLIT_TOKEN_ZONE = 300.0
 
 TOP_PIN_GROUPS = [
     ("raid", "north", ["raid_"], None),
@@ -1028,6 +1039,13 @@ TOP_PIN_GROUPS = [
 def stacked(sram_boxes):
     first, second = sram_boxes
     return first[0] < second[2] and second[0] < first[2]
+
+
+# One SRAM under each end slice: the AXI port then runs from the west SRAM
+# to the die centre, and scan from there to the east SRAM
+def split(sram_boxes):
+    first, second = sorted(sram_boxes)
+    return second[0] - first[2] > SPLIT_GAP
 
 
 def check_strip(report, design, slices, srams):
@@ -1107,7 +1125,12 @@ def check_top(report, design, args):
             report.item(label, False, f"{len(members)} registers found, {PASS_THROUGH_BITS} expected")
             continue
         low, high = min(b[0] for b in boxes), max(b[2] for b in boxes)
-        if passed_side == "west":
+        if split(sram_boxes):
+            sram = 0 if passed_side == "west" else 1
+            box = sram_boxes[sram]
+            passed = low >= box[0] - EPSILON and high <= box[2] + EPSILON
+            where = f"over {plain(srams[sram].name)} at x {box[0]:.1f} to {box[2]:.1f}"
+        elif passed_side == "west":
             passed = high <= sram_boxes[0][0] + EPSILON
             where = f"west of {plain(srams[0].name)} at x {sram_boxes[0][0]:.1f}"
         else:

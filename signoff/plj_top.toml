@@ -9,11 +9,12 @@ patience = 3
 # The routed slice's views; CI's early run takes those of the placed slice
 [vars]
 slice_views = "build/plj_slice/views"
+top         = "build/plj_top"
 
 [files]
-synth = "build/plj_top/synth/plj_top.v"
-def   = "build/plj_top/final.def"
-gds   = "build/plj_top/final.gds"
+synth = "$top/synth/plj_top.v"
+def   = "$top/final.def"
+gds   = "$top/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -145,7 +146,8 @@ reason = "the request's address and data are held by the ring side until the syn
 # Decks
 # -----------------------------------------------------------------------------
 # The top is 8 mm2 of mostly slice macros. As at a release of over 10,000
-# cells, the kit's extra rules are left out, because over this area they
-# take over an hour on one core; the slice runs them in full.
+# cells, the kit's extra rules are left out of the routine runs, because
+# over this area they take over half an hour; the slice runs them in full.
+# make drc-extra-top runs them alone on this layout: clean in run R24.
 [decks]
 extra_rules = false

@@ -8,11 +8,13 @@ patience = 3
 
 [vars]
 slice_eco = "build/plj_slice_eco"
+top       = "build/plj_top"
+top_eco   = "build/plj_top_eco"
 
 [files]
-synth = "build/plj_top/synth/plj_top.v"
-def   = "build/plj_top_eco/final.def"
-gds   = "build/plj_top_eco/final.gds"
+synth = "$top/synth/plj_top.v"
+def   = "$top_eco/final.def"
+gds   = "$top_eco/final.gds"
 
 # -----------------------------------------------------------------------------
 # Updated kit
@@ -51,7 +53,7 @@ rcx  = "build/kit/ihp-sg13g2/IHP_rcx_patterns.rules"
 # has the banned cells. Replaced and sized cells keep their names and
 # places, so no cell of the frozen top may move or go.
 [frozen]
-start = "build/plj_top_eco/frozen_start.odb"
+start = "$top_eco/frozen_start.odb"
 keep  = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # -----------------------------------------------------------------------------
@@ -181,5 +183,7 @@ reason = "the request's address and data are held by the ring side until the syn
 # -----------------------------------------------------------------------------
 # Decks
 # -----------------------------------------------------------------------------
+# As at the frozen top, the kit's extra rules are left out of the routine
+# runs; make drc-extra-top_eco runs them alone: clean in run R27.
 [decks]
 extra_rules = false

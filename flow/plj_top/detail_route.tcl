@@ -24,11 +24,12 @@ detailed_route {*}$route_options
 # the antenna repair gives such nets bridges alone and has been seen to
 # leave one over the limit. No timing repair follows to buffer them.
 set middle 0
-foreach net [get_nets pass_middle_*] {
+foreach net [get_nets -quiet -of_objects [get_pins -quiet pass_middle_buf_*/X]] {
   unset_dont_touch $net
   incr middle
 }
-if {$middle != 288} {
+set split_floorplan [expr {[info exists ::env(TOP_FLOORPLAN)] && $::env(TOP_FLOORPLAN) eq "split"}]
+if {$middle != 288 && !$split_floorplan} {
   error "detail_route: $middle middle-segment nets, not 288"
 }
 

@@ -107,6 +107,16 @@ set east_west_wires   2100
 set tracks_per_micron [expr {(1.0 - 0.2) / $track_pitch_y + (1.0 - 0.15) / $track_pitch_y}]
 set wire_height       [expr {$sram_height + $pin_halo + $east_west_wires / $tracks_per_micron}]
 set strip_height      [on_grid [expr {max($area_height, $wire_height)}] $row_height]
+
+# The candidates of section 7.6 of the specification take their strip
+# height in rows. The stack holds both SRAMs at the east end, pins facing
+# each other across a channel; the split puts one SRAM under each end slice.
+set floorplan [expr {[info exists ::env(TOP_FLOORPLAN)] ? $::env(TOP_FLOORPLAN) : "release"}]
+if {$floorplan in {stack split}} {
+  set strip_height [expr {$::env(TOP_STRIP_ROWS) * $row_height}]
+} elseif {$floorplan ne "release"} {
+  error "floorplan: unknown floorplan $floorplan"
+}
 set die_height   [on_grid [expr {$strip_height + $slice_height + $north_band}] $row_height]
 
 puts [format "floorplan: cells %.0f um2 with scan, %.0f um2 of rows at %.0f%%, a strip of %.0f um" \
@@ -140,15 +150,45 @@ foreach entry $slices {
 
 # Mirrored so their pins face north, side by side at the die centre with a
 # gap through which the clock, reset and tokens enter
-set die_centre [expr {$die_width / 2.0}]
-set sram_west  [on_grid [expr {$die_centre - $sram_gap / 2.0 - $sram_width}] $site_width]
-set sram_east  [on_grid [expr {$die_centre + $sram_gap / 2.0}] $site_width]
-foreach entry $srams x [list $sram_west $sram_east] {
-  place_macro -macro_name [lindex $entry 0] -location [list $x 0] -orientation MX -exact
-  [lindex $entry 1] setPlacementStatus FIRM
+set die_centre  [expr {$die_width / 2.0}]
+set stage_width 200.0
+if {$floorplan eq "release"} {
+  set sram_west  [on_grid [expr {$die_centre - $sram_gap / 2.0 - $sram_width}] $site_width]
+  set sram_east  [on_grid [expr {$die_centre + $sram_gap / 2.0}] $site_width]
+  foreach entry $srams x [list $sram_west $sram_east] {
+    place_macro -macro_name [lindex $entry 0] -location [list $x 0] -orientation MX -exact
+    [lindex $entry 1] setPlacementStatus FIRM
+  }
+  set sram_west_end [expr {$sram_west + $sram_width}]
+  set sram_east_end [expr {$sram_east + $sram_width}]
+} elseif {$floorplan eq "split"} {
+  set sram_west [expr {$edge_margin}]
+  set sram_east [expr {floor(($die_width - $edge_margin - $sram_width) / $site_width) * $site_width}]
+  foreach entry $srams x [list $sram_west $sram_east] {
+    place_macro -macro_name [lindex $entry 0] -location [list $x 0] -orientation MX -exact
+    [lindex $entry 1] setPlacementStatus FIRM
+  }
+  set sram_west_end [expr {$sram_west + $sram_width}]
+  set sram_east_end [expr {$sram_east + $sram_width}]
+} else {
+  # Stack: the lower SRAM faces north, the upper one south, both against
+  # the east margin less the second pass-through bank
+  set channel_rows  [expr {$::env(TOP_SRAM_CHANNEL_ROWS)}]
+  set stack_east    [expr {$die_width - $edge_margin - $stage_width - $sram_halo}]
+  set sram_west     [expr {floor(($stack_east - $sram_width) / $site_width) * $site_width}]
+  set sram_east     $sram_west
+  set upper_y       [on_grid [expr {$sram_height + $channel_rows * $row_height}] $row_height]
+  place_macro -macro_name [lindex $srams 0 0] -location [list $sram_west 0] -orientation MX -exact
+  place_macro -macro_name [lindex $srams 1 0] -location [list $sram_west $upper_y] -orientation R0 -exact
+  foreach entry $srams {
+    [lindex $entry 1] setPlacementStatus FIRM
+  }
+  set sram_west_end [expr {$sram_west + $sram_width}]
+  set sram_east_end $sram_west_end
+  set stack_top     [expr {$upper_y + $sram_height}]
+  puts [format "floorplan: SRAM stack at x %.2f to %.2f um, channel %.2f um, top at %.2f um" \
+    $sram_west $sram_west_end [expr {$upper_y - $sram_height}] $stack_top]
 }
-set sram_west_end [expr {$sram_west + $sram_width}]
-set sram_east_end [expr {$sram_east + $sram_width}]
 
 # =============================================================================
 # Rows and keep-outs
@@ -161,18 +201,20 @@ cut_rows -halo_width_x 2 -halo_width_y 6 -row_min_width 30
 # No rows in the gap between the SRAMs. The clock, reset and token pins come
 # up through it on Metal2 and Metal4, and the supply vias of rails there
 # would take most of those tracks.
-set gap_left  [expr {round($sram_west_end * $dbu)}]
-set gap_right [expr {round($sram_east * $dbu)}]
-set gap_top   [expr {round(($sram_height + $pin_halo) * $dbu)}]
-set gap_rows  0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMax] > $gap_left && [$box xMin] < $gap_right && [$box yMax] <= $gap_top} {
-    odb::dbRow_destroy $row
-    incr gap_rows
+if {$floorplan eq "release"} {
+  set gap_left  [expr {round($sram_west_end * $dbu)}]
+  set gap_right [expr {round($sram_east * $dbu)}]
+  set gap_top   [expr {round(($sram_height + $pin_halo) * $dbu)}]
+  set gap_rows  0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $gap_left && [$box xMin] < $gap_right && [$box yMax] <= $gap_top} {
+      odb::dbRow_destroy $row
+      incr gap_rows
+    }
   }
+  puts "floorplan: $gap_rows rows taken out of the SRAM gap"
 }
-puts "floorplan: $gap_rows rows taken out of the SRAM gap"
 
 # No rows along the die's south and north edges. The rail on the edge
 # itself gets no via stack, since the stack would reach past the die, and
@@ -188,10 +230,19 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $edge_rows rows taken off the die's south and north edges"
 
-# Keep-out around the index SRAMs, deeper on the pin side
-foreach x [list $sram_west $sram_east] {
-  create_blockage -region [list [expr {$x - $sram_halo}] 0 \
-                                [expr {$x + $sram_width + $sram_halo}] [expr {$sram_height + $pin_halo}]]
+# Keep-out around the index SRAMs, deeper on the pin side. In the stack the
+# channel keeps only a few microns at each pin edge, for pin access.
+if {$floorplan in {release split}} {
+  foreach x [list $sram_west $sram_east] {
+    create_blockage -region [list [expr {$x - $sram_halo}] 0 \
+                                  [expr {$x + $sram_width + $sram_halo}] [expr {$sram_height + $pin_halo}]]
+  }
+} else {
+  set channel_halo 5.0
+  create_blockage -region [list [expr {$sram_west - $sram_halo}] 0 \
+                                [expr {$sram_west_end + $sram_halo}] [expr {$sram_height + $channel_halo}]]
+  create_blockage -region [list [expr {$sram_west - $sram_halo}] [expr {$upper_y - $channel_halo}] \
+                                [expr {$sram_west_end + $sram_halo}] [expr {$stack_top + $sram_halo}]]
 }
 
 # =============================================================================
@@ -232,14 +283,29 @@ set nv_read  [port_bits $block {nv_rdata nv_rvalid nv_rready nv_rlast nv_rresp n
 set nv_write [port_bits $block {nv_bvalid nv_bready nv_bresp nv_bid nv_awvalid nv_awready nv_awaddr
                                 nv_awlen nv_awsize nv_awburst nv_awcache nv_awprot nv_awid
                                 nv_wvalid nv_wready nv_wlast nv_wstrb nv_wdata}]
-set nv_end   [expr {$sram_west - $sram_halo - 5}]
-set nv_split [expr {$edge_margin + ($nv_end - $edge_margin) * [llength $nv_read] /
+set nv_start $edge_margin
+if {$floorplan eq "release"} {
+  set nv_end [expr {$sram_west - $sram_halo - 5}]
+} elseif {$floorplan eq "split"} {
+  set nv_start [expr {$sram_west_end + $sram_halo + 5}]
+  set nv_end   [expr {$die_centre - 300}]
+} else {
+  set nv_end [expr {$die_centre - 5}]
+}
+set nv_split [expr {$nv_start + ($nv_end - $nv_start) * [llength $nv_read] /
                     double([llength $nv_read] + [llength $nv_write])}]
-place_edge_pins south Metal2 $nv_read  $edge_margin $nv_split $pin_order
+place_edge_pins south Metal2 $nv_read  $nv_start $nv_split $pin_order
 place_edge_pins south Metal2 $nv_write $nv_split $nv_end $pin_order
 
 # Pass-through low on the west and east edges, level with its register
-# banks, every other bit on Metal5
+# banks, every other bit on Metal5. In the split floorplan the banks stand
+# over the end SRAMs.
+set bank_bottom 0.0
+set bank_top    $low_band
+if {$floorplan eq "split"} {
+  set bank_bottom $low_band
+  set bank_top    [expr {2 * $low_band}]
+}
 foreach side {west east} bus {dma_in dma_out} {
   set even {}
   set odd  {}
@@ -249,8 +315,8 @@ foreach side {west east} bus {dma_in dma_out} {
       lappend odd $second
     }
   }
-  place_edge_pins $side Metal3 $even 5.0 $low_band $pin_order
-  place_edge_pins $side Metal5 $odd 5.0 $low_band $pin_order
+  place_edge_pins $side Metal3 $even [expr {$bank_bottom + 5.0}] $bank_top $pin_order
+  place_edge_pins $side Metal5 $odd [expr {$bank_bottom + 5.0}] $bank_top $pin_order
 }
 
 # The pin placer below leaves these rows where they are
@@ -265,12 +331,29 @@ foreach bterm [$block getBTerms] {
 
 # Clock, reset and tokens through the gap, scan east of the SRAMs, the
 # pass-through's clock and reset and the ring on the west edge above the bus
-set_io_pin_constraint -pin_names [get_ports {clk rst_n cpl_*}] \
-  -region bottom:[expr {$sram_west_end + 5}]-[expr {$sram_east - 5}]
-set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
-  -region bottom:[expr {$sram_east_end + $sram_halo}]-[expr {$die_width - $edge_margin}]
+if {$floorplan eq "release"} {
+  set_io_pin_constraint -pin_names [get_ports {clk rst_n cpl_*}] \
+    -region bottom:[expr {$sram_west_end + 5}]-[expr {$sram_east - 5}]
+  set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
+    -region bottom:[expr {$sram_east_end + $sram_halo}]-[expr {$die_width - $edge_margin}]
+} elseif {$floorplan eq "split"} {
+  # Tokens, clock and reset near the die centre, scan east of them
+  set_io_pin_constraint -pin_names [get_ports {clk rst_n cpl_*}] \
+    -region bottom:[expr {$die_centre - 295}]-[expr {$die_centre + 295}]
+  set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
+    -region bottom:[expr {$die_centre + 300}]-[expr {$sram_east - $sram_halo - 5}]
+} else {
+  # Tokens, clock and reset within 400 um west of the first bank, beside the
+  # tracker and the index port at the channel's mouth; scan between those
+  # and the die centre
+  set bank_west [expr {$sram_west - $sram_halo - $stage_width}]
+  set_io_pin_constraint -pin_names [get_ports {clk rst_n cpl_*}] \
+    -region bottom:[expr {$bank_west - 400}]-[expr {$bank_west - 5}]
+  set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
+    -region bottom:[expr {$die_centre + 5}]-[expr {$bank_west - 405}]
+}
 set_io_pin_constraint -pin_names [get_ports {dma_clk dma_rst_n ring_*}] \
-  -region left:[expr {$low_band + 10}]-[expr {$strip_height - 5}]
+  -region left:[expr {$bank_top + 10}]-[expr {$strip_height - 5}]
 
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 5 \
   -min_distance 1 -min_distance_in_tracks
@@ -329,13 +412,21 @@ if {[llength $stage_one] != 288 || [llength $stage_two] != 288} {
   error "floorplan: pass-through stages of [llength $stage_one] and [llength $stage_two] registers, not 288"
 }
 
-set stage_width 200.0
-set regions [list \
-  pass_stage_one $stage_one [expr {$sram_west - $sram_halo - $stage_width}] [expr {$sram_west - $sram_halo}] \
-  pass_stage_two $stage_two [expr {$sram_east_end + $sram_halo}] [expr {$sram_east_end + $sram_halo + $stage_width}]]
+if {$floorplan eq "split"} {
+  # Each bank over the inner end of its SRAM, so that the pass-through's
+  # reset reaches the second bank no farther than in the released top
+  set regions [list \
+    pass_stage_one $stage_one [expr {$sram_west_end - $stage_width}] $sram_west_end \
+    pass_stage_two $stage_two $sram_east [expr {$sram_east + $stage_width}]]
+} else {
+  set regions [list \
+    pass_stage_one $stage_one [expr {$sram_west - $sram_halo - $stage_width}] [expr {$sram_west - $sram_halo}] \
+    pass_stage_two $stage_two [expr {$sram_east_end + $sram_halo}] [expr {$sram_east_end + $sram_halo + $stage_width}]]
+}
 foreach {name members left right} $regions {
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($left * $dbu)}] 0 [expr {round($right * $dbu)}] [expr {round($low_band * $dbu)}]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bank_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($bank_top * $dbu)}]
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst

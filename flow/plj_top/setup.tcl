@@ -24,7 +24,11 @@ proc route_settings {} {
 
   # The pass-through's middle segment keeps to Metal4 and Metal5, so that it
   # crosses the SRAMs on Metal5 and leaves Metal3 above them to the rest
-  set nets [get_nets pass_middle_*]
+  # In the split floorplan repair buffers the middle segment like any net
+  if {[info exists ::env(TOP_FLOORPLAN)] && $::env(TOP_FLOORPLAN) eq "split"} {
+    return
+  }
+  set nets [get_nets -of_objects [get_pins pass_middle_buf_*/X]]
   if {[llength $nets] != 288} {
     error "route_settings: [llength $nets] middle-segment nets of the pass-through, not 288"
   }

@@ -2,7 +2,24 @@
 # top.mk : slice abstract and top stages from synthesis to GDS
 # =============================================================================
 
+# The released floorplan, or a candidate of section 7.6 of the specification
+# in a build folder of its own
+TOP_FLOORPLAN ?= release
+ifeq ($(TOP_FLOORPLAN),release)
 T := $(BUILD)/plj_top
+TOP_FLOORPLAN_ENV := TOP_FLOORPLAN=release
+else ifeq ($(TOP_FLOORPLAN),stack)
+TOP_STRIP_ROWS        ?= 132
+TOP_SRAM_CHANNEL_ROWS ?= 21
+T := $(BUILD)/plj_top_stack$(TOP_STRIP_ROWS)
+TOP_FLOORPLAN_ENV := TOP_FLOORPLAN=stack TOP_STRIP_ROWS=$(TOP_STRIP_ROWS) TOP_SRAM_CHANNEL_ROWS=$(TOP_SRAM_CHANNEL_ROWS)
+else ifeq ($(TOP_FLOORPLAN),split)
+TOP_STRIP_ROWS ?= 132
+T := $(BUILD)/plj_top_split$(TOP_STRIP_ROWS)
+TOP_FLOORPLAN_ENV := TOP_FLOORPLAN=split TOP_STRIP_ROWS=$(TOP_STRIP_ROWS)
+else
+$(error unknown TOP_FLOORPLAN $(TOP_FLOORPLAN))
+endif
 A := $(BUILD)/plj_slice/abstract
 
 # The top is built on the routed slice's views, which carry its clock tree.
@@ -29,7 +46,8 @@ TOP_VIEWS           := $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS_SLOW) $(TOP_MACRO_LIBS
 TOP_ENV := RESULTS=$(T) NETLIST=$(T)/synth/plj_top.v \
   SDC_FUNC=constraints/plj_top_func.sdc SDC_SHIFT=constraints/plj_top_shift.sdc \
   MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS_SLOW)" \
-  MACRO_LIBS_FAST="$(TOP_MACRO_LIBS_FAST)" THREADS=$(THREADS) LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
+  MACRO_LIBS_FAST="$(TOP_MACRO_LIBS_FAST)" THREADS=$(THREADS) LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
+  $(TOP_FLOORPLAN_ENV)
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-route top-gds top-report top-check slice-abstract \
         top-early
@@ -98,7 +116,8 @@ $(T)/stamps/synth.sum: $(TOP_RTL) $(TOP_VIEWS) FORCE
 # -----------------------------------------------------------------------------
 # Layout stages
 # -----------------------------------------------------------------------------
-$(eval $(call layout_stage,$(T),plj_top,floorplan,$(T)/synth/plj_top.v,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call layout_stage,$(T),plj_top,floorplan,$(T)/synth/plj_top.v,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS) \
+  $(addprefix set:,$(TOP_FLOORPLAN_ENV))))
 $(eval $(call layout_stage,$(T),plj_top,scan_swap,$(T)/floorplan.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,$(T),plj_top,pdn,$(T)/scan_swap.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,$(T),plj_top,global_place,$(T)/pdn.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
