@@ -470,8 +470,9 @@ for each corner of each top, the slice Liberty and LEF that the top read. The vi
 committed. The target fails and writes no manifest when a view is missing or empty, or when a top's corner
 was made with slice views other than those handed off beside it.
 
-On the layouts of run R22, ``make handoff`` collected 52 files for the four designs, and the stand-alone
-constraints timed each design in both modes to the project's worst slack within 1 ps (run R23).
+On the layouts of release 1.2 (run R26), ``make handoff`` collected 52 files for the four designs, and the
+stand-alone constraints timed each design in both modes to the project's worst slack within 1 ps (run
+R27).
 
 9.3 Corners
 -----------
@@ -526,15 +527,16 @@ cells and wires, and the frozen RTL and scripts still rebuild the frozen databas
 
 The ECO swaps each banned cell in place, keeping its instance name. It then routes the changed nets again,
 repairs hold, slew and load with every frozen cell locked, routes again and finishes with fill, supply
-connections and antenna checks. At the top the repair may also size cells and add buffers for setup, and
-it runs a second time on the extraction of the routed repair. Hold repair keeps the frozen flow's margins of
+connections and antenna checks. At the slice a downsizing stage between the first route and the repair
+sizes logic cells down in place where setup slack allows, which keeps the ECO slice inside the
+utilization window (52.09%). At the top the repair may also size cells and add buffers for setup, and it
+runs a second time on the extraction of the routed repair. Hold repair keeps the frozen flow's margins of
 0.05 ns, and 0.1 ns at the SRAM inputs. The banned cells and their replacements are listed below with the
-counts of each run. The columns marked R22 are the ECO taken on the layouts of run R22 (the release), counted
-from its logs.
+counts of each run. The columns marked R26 are the ECO of release 1.2, counted from its logs.
 
 ==========================  ====================================  ======  ======  ======  ======
 Banned cell                 Replacement                           Slice   Slice   Top     Top
-                                                                  R09     R22     R10     R22
+                                                                  R09     R26     R10     R26
 ==========================  ====================================  ======  ======  ======  ======
 ``sg13g2_xnor2_1``          ``sg13g2_xor2_1``, inversion carried  1,562   1,562   3,021   3,278
                             forward
@@ -549,24 +551,28 @@ Total after the ECO                                               0       0     
 ==========================  ====================================  ======  ======  ======  ======
 
 The inversion of each ``sg13g2_xnor2_1`` is carried forward through the XOR and CRC trees, where two
-inversions cancel. An inverter is added only where an inverted net leaves the trees, at the input with the
-most setup slack of its last gate, or between the trees and the other loads where the net also feeds
-further XOR gates. The delay cells came from hold repair, at the top mostly on scan shift paths, and the
-ECO's hold repair restores that hold with buffers. The cells added, sized and moved are listed below, where
-n/c marks a figure that was not counted.
+inversions cancel, and is righted only where an inverted net leaves the trees. At the slice, a gate whose
+inverted output leaves the trees alone is righted at a buffer that only such gates read (made an inverter
+in place), at an inverter's input nearby, or by one inverter that every such gate reading the same net
+shares; an inverter of its own on the input with the most setup slack is the last resort, and the only
+way used at the top. The delay cells came from hold repair, at the top mostly on scan shift paths, and the
+ECO's hold repair restores that hold with buffers. The cells added, sized and moved are listed below.
 
 =======================================  ======  ======  ======  ======
 Change                                   Slice   Slice   Top     Top
-                                         R09     R22     R10     R22
+                                         R09     R26     R10     R26
 =======================================  ======  ======  ======  ======
-Inverters added                          773     773     540     744
-Buffers added by repair                  415     400     1,974   1,030
-Cells resized in place                   0       0       10      9
-Frozen cells moved or removed            0       n/c     0       0
+Inverters added                          773     362     540     744
+Buffers made inverters in place          0       9       0       0
+Buffers added by repair                  415     335     1,974   1,021
+Cells downsized in place                 0       1,101   0       0
+Cells resized by repair                  0       0       10      7
+Frozen cells moved or removed            0       0       0       0
 =======================================  ======  ======  ======  ======
 
-Only the top's repair sizes cells. A sized cell that no longer fits its place is given back its old size,
-and its path is buffered instead.
+A sized cell that no longer fits its place is given back its old size, and its path is buffered instead.
+The slice's downsizing holds clock tree cells, registers, lockup latches, the cells at its ports (whose
+gate and diffusion areas the top's antenna rules read from the abstract) and the drivers of SRAM inputs.
 
 10.3 What was kept
 ------------------
@@ -582,29 +588,29 @@ frozen database:
 
 The frozen check passed with no exception on the slice (run R09) and on the top (run R10). The ECO slice
 therefore has the frozen slice's outline and pins, and the top takes it in place of the frozen one with the
-same constraints. On the layouts of run R22 the frozen check passed again in the ECO levels' whole sign-off
-runs (run R22).
+same constraints. The frozen check passed again in the ECO levels' whole sign-off runs of run R26.
 
 10.4 Result
 -----------
 
 The slack of each ECO at the raised capacitance is given below. The R09 and R10 figures are sign-off's, and
-the R22 figures are the ECO flow's own timing on the sign-off extraction. The whole sign-off runs of run
-R22 read setup +0.289 ns and hold +0.089 ns for the slice, and setup +0.374 ns and hold +0.082 ns for the
+the R26 figures are the ECO flow's own timing on the sign-off extraction. The whole sign-off runs of run
+R26 read setup +0.200 ns and hold +0.078 ns for the slice, and setup +0.293 ns and hold +0.079 ns for the
 top, over both modes.
 
 =======================================  ==========  ==========  ==========  ==========
-Figure                                   Slice R09   Slice R22   Top R10     Top R22
+Figure                                   Slice R09   Slice R26   Top R10     Top R26
 =======================================  ==========  ==========  ==========  ==========
-Setup slack, func, slow corner           +0.277 ns   +0.290 ns   +0.523 ns   +0.377 ns
-Hold slack, func, fast corner            +0.088 ns   +0.089 ns   +0.087 ns   +0.104 ns
-Hold slack, shift, fast corner           +0.105 ns   +0.103 ns   +0.084 ns   +0.081 ns
+Setup slack, func, slow corner           +0.277 ns   +0.200 ns   +0.523 ns   +0.292 ns
+Hold slack, func, fast corner            +0.088 ns   +0.079 ns   +0.087 ns   +0.104 ns
+Hold slack, shift, fast corner           +0.105 ns   +0.107 ns   +0.084 ns   +0.079 ns
 Slew, load and fanout violations         0           0           0           0
 =======================================  ==========  ==========  ==========  ==========
 
 The ECO top keeps the frozen clock trees, and its flow does not repeat the skew check of section 3.3. Its
-flat timing, which times the slices' own paths under the top's trees, passes (run R22). DRC and LVS of
-the ECO layouts passed in their whole sign-off runs (run R22); they were not run in R09 or R10.
+flat timing, which times the slices' own paths under the top's trees, passes (run R26). DRC and LVS of
+the ECO layouts passed in their whole sign-off runs (run R26), and the ECO top's DRC with the kit's extra
+rules in run R27; they were not run in R09 or R10.
 
 ============
 11 Estimates

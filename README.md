@@ -9,50 +9,55 @@ identical hardened slices, `plj_slice`, and 18 SRAMs.
 
 ![Routed top level](doc/images/plj_top.png)
 
-The picture shows the routed top of run R22: the four slices in a row, the strip along the south edge
-with the two index SRAMs at its centre. `make pictures` makes it from the routed database.
+The picture shows the routed top of release 1.2 (runs R22 and R26 built the same layout): the four
+slices in a row, the strip along the south edge with the two index SRAMs at its centre. `make pictures` makes it from the routed database.
 
-**The design is not signed off yet.** One `make signoff` run from a clean checkout (run R22, commit
-b2c7a91) gave SIGNOFF PASS for `plj_slice`, `plj_slice_eco`, `plj_top` and `plj_top_eco`, and every
-project check passed in the same run. Two gaps to the specification remain open until release 1.2: the
-ECO slice's utilization (53.24% in R22, outside the window of 51.5% to 52.5%, which the ECO floorplan
-checks now test) and the tops' DRC with the kit's extra rules, which their whole runs leave out.
-`signoff/pending` is empty. The surviving mutants are listed under Known weaknesses.
+**The design is signed off**, release 1.2. One `make signoff` run from a clean checkout (run R26, commit
+2d1794e) gave SIGNOFF PASS for `plj_slice`, `plj_slice_eco`, `plj_top` and `plj_top_eco`, and all 20 of
+its steps passed, the floorplan checks of the ECO slice and the ECO top included. The tops' DRC with the
+kit's extra rules, which their whole runs leave out, is clean on these layouts (runs R24 and R27).
+`signoff/pending` is empty. The figures below are R26's unless another run is named; the records are in
+`runs/`.
 
 ## Targets and results
 
-Every figure comes from run R22 unless another run is named; the records are in `runs/`. "Sign-off" means
-the `signoff` command's own measurement.
+"Sign-off" means the `signoff` command's own measurement.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice, ECO slice, top and ECO top, in one `make signoff` | R22 |
-| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0 | slice +0.380 ns, top +0.477 ns (sign-off) | R22 |
-| Hold, fast corner | slack >= 0 | slice +0.020 ns, top +0.110 ns (sign-off) | R22 |
-| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R22 |
-| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off); flat timing of the top and the ECO top passes in both modes at both corners | R22 |
-| Shift skew at the slice pins | within the 0.3 ns the slice is closed against | 0.211 ns, late against early | R22 |
-| Throughput | at most 265 NV-port cycles per 4 KiB update | 259 (`bench_update_cycles`) | R22 |
-| Slice utilization | 52% | 52.49% (project check, window 51.5% to 52.5%) | R22 |
-| Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R22 |
-| Scan | four chains a slice, four at the top | slice 1196/1196/1196/1195; top 1162/1162/1162/1162; every chain flushed | R22 |
-| Static IR drop | 1.5% per level and rail | slice 0.048%, top 0.156% (sign-off) | R22 |
-| Cells, slice / top's own logic | about 16,000 / 14,000 (ceilings 32,000 / 28,000) | 16,288 / 24,121 synthesized | R22 |
-| Power, workload, typical corner | none stated | slice 16.98 mW, top 111.32 mW with its slices (sign-off, estimates) | R22 |
-| Mutants | every drawn mutant caught | slice 30 of 30 and 17 of 20, top 28 of 30 and 19 of 20: six survive | R22 |
-| Late kit update, slice | no banned cell; every target at +10% wire capacitance | 0 banned (from 1,609); SIGNOFF PASS, setup +0.289 ns, hold +0.089 ns | R22 |
-| Late kit update, top | the same | 0 banned (from 4,077); SIGNOFF PASS, setup +0.374 ns, hold +0.082 ns; flat timing passes | R22 |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice, ECO slice, top and ECO top, in one `make signoff` | R26 |
+| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0 | slice +0.380 ns, top +0.477 ns (sign-off) | R26 |
+| Hold, fast corner | slack >= 0 | slice +0.020 ns, top +0.110 ns (sign-off) | R26 |
+| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R26 |
+| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off); flat timing of the slice, the top and the ECO top passes in both modes at both corners | R26 |
+| Shift skew at the slice pins | within the 0.3 ns the slice is closed against | 0.211 ns, late against early | R26 |
+| Throughput | at most 265 NV-port cycles per 4 KiB update | 259 (`bench_update_cycles`) | R26 |
+| Slice utilization | 52% | 52.49% (floorplan check, window 51.5% to 52.5%) | R26 |
+| ECO slice utilization | 52% at the raised capacitance | 52.09% (floorplan check; 53.24% in R22) | R26 |
+| Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R26 |
+| Scan | four chains a slice, four at the top | slice 1196/1196/1196/1195; top 1162/1162/1162/1162; every chain flushed | R26 |
+| Static IR drop | 1.5% per level and rail | slice 0.048%, top 0.156% (sign-off) | R26 |
+| Cells, slice / top's own logic | about 16,000 / 14,000 (ceilings 32,000 / 28,000) | 16,288 / 24,121 synthesized | R26 |
+| Power, workload, typical corner | none stated | slice 16.98 mW, top 111.32 mW with its slices (sign-off, estimates) | R26 |
+| Mutants | the sign-off command's bars | slice 100% and 85% of the control draw, top 93.3% and 95%; six survivors listed under Known weaknesses | R26 |
+| DRC with the kit's extra rules, tops | clean | no marker at the top and the ECO top | R24, R27 |
+| Late kit update, slice | no banned cell; every target at +10% wire capacitance | 0 banned (from 1,609); SIGNOFF PASS, setup +0.200 ns, hold +0.078 ns | R26 |
+| Late kit update, top | the same | 0 banned (from 4,077); SIGNOFF PASS, setup +0.293 ns, hold +0.079 ns; flat timing passes | R26 |
 
 ## Status
 
 Closed: the RTL at full size with its specification, protocol models and testbench; constraints for both
 modes; both levels routed to GDS and the late kit update taken as ECOs on both; whole sign-off runs of
-all four levels with every project check in one `make signoff` run (R22), with DRC, LVS, gatesim,
-equivalence, crossings, IR drop and timing passing at every level; the top's static drop (0.156%, from
-2.2% in R12), its four balanced scan chains and its flat timing; the slice's utilization, brought back
-inside its window by cutting shift-mode hold into D inputs that shift never captures, with a proof that
-each cut pin belongs to a scan flop held on its scan input (R20); the hand-off views of all four designs
-(`make handoff`).
+all four levels with every project check in one `make signoff` run (R26), with DRC, LVS, gatesim,
+equivalence, crossings, IR drop and timing passing at every level; the ECO slice back inside its
+utilization window, by taking the swap's inversions at buffers, nearby inverters and shared inverters and
+by downsizing cells in place where setup allows (R25); the tops' DRC with the kit's extra rules (R24,
+R27); the hand-off views of all four designs (`make handoff`).
+
+Open, outside sign-off: a smaller top. The specification, section 7.6, derives a south strip of 132 rows
+(a die of 7,168,038 um2 against 8,027,670 um2) with one index SRAM under each end slice. That candidate
+is built beside the release with `make TOP_FLOORPLAN=split` and is not yet signed off; the stacked
+arrangement missed at 148 rows (run R29). Release 1.2 keeps the outline below.
 
 ## Known weaknesses
 
@@ -80,15 +85,15 @@ RTL freeze is declared at commit 829f9b7. The outlines frozen with it are the sl
 849.6 x 1,527.12 um (core 840 x 1,519.56 um) and the top's die of 3,498.72 x 2,294.46 um. A later RTL
 change needs a reason from a report, a review finding or a failing test, named in its commit.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the routed layouts of run R22 (commit b2c7a91), which replace those of release 1.0 (run
-R14, commit a2022d2). It is not signed off, for the open item above. The sign-off command's release runs
-gave SIGNOFF PASS for all four configurations on these layouts, and the hand-off views were collected
-from them (run R23). `make handoff`, after `make signoff`, collects the views into
-`build/handoff/`: GDS, netlist, LEF, pin list, Liberty and SPEF at three corners and the stand-alone SDC
-of each mode for the frozen and ECO slice and top, with a manifest of SHA-256 sums, the commit and the
-run. The integration notes are in `doc/integration.rst`.
+Release 1.2 is the routed layouts of run R26 (commit 2d1794e), which replace those of release 1.1 (run
+R22, commit b2c7a91). The frozen slice and top are release 1.1's, unchanged; the ECO slice and the ECO top
+are new. The sign-off command's release runs gave SIGNOFF PASS for all four configurations on these
+layouts, and the hand-off views were collected from them (run R27). `make handoff`, after `make
+signoff`, collects the views into `build/handoff/`: GDS, netlist, LEF, pin list, Liberty and SPEF at three
+corners and the stand-alone SDC of each mode for the frozen and ECO slice and top, with a manifest of
+SHA-256 sums, the commit and the run. The integration notes are in `doc/integration.rst`.
 
 ## Building and testing
 
@@ -104,6 +109,9 @@ the floorplan check, early sign-off at both levels and the project's own checks 
 | `make kit-update`, `make eco-slice`, `make eco-top` | the late kit update and the ECO at each level |
 | `make signoff` | every level to GDS, ECOs included, the sign-off command and the project's checks |
 | `make handoff` | GDS, LEF, pin lists, Liberty, netlists, SPEF and stand-alone SDC of all four designs, with a manifest, in `build/handoff/` |
+| `make drc-extra-top`, `make drc-extra-top_eco` | a top's DRC with the kit's extra rules alone, which its whole run leaves out (about 35 minutes) |
+| `make TOP_FLOORPLAN=split ...`, `make TOP_FLOORPLAN=stack TOP_STRIP_ROWS=N ...` | the top's candidate floorplans of the specification, section 7.6, each in a build folder of its own |
+| `make floorplan-check-eco-slice`, `make floorplan-check-eco-top` | the floorplan check on the ECO layouts |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make xcheck`, `make scan-flush`, `make scan-flush-top`, `make flat-timing`, `make flat-timing-top`, `make flat-timing-eco-top`, `make slice-check` | the project's own checks |
 
