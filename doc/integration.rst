@@ -65,25 +65,26 @@ almost the whole height of the slice. The top joins them from its TopMetal2 stra
 2.2 Top
 -------
 
-The top outline is derived in the Leeway-PLJ Parity-Log Journal Datasheet, section 7.3. Its figures are
-given below.
+The top outline is derived in the Leeway-PLJ Parity-Log Journal Datasheet, sections 7.3 and 7.6. From
+release 1.3 the die is 245.70 um lower than in release 1.2, and the pins of every edge have moved. Its
+figures are given below.
 
 ================  ===========================================================================
 Quantity          Value
 ================  ===========================================================================
-Die               3,498.72 x 2,294.46 um
-South strip       744.66 um (197 rows), the top's own logic and the index SRAMs
-Slices            in a row at y = 744.66 um, x = 20.16, 889.92, 1,759.20 and 2,628.96 um,
+Die               3,498.72 x 2,048.76 um (7,168,038 um2)
+South strip       498.96 um (132 rows), the top's own logic and the index SRAMs
+Slices            in a row at y = 498.96 um, x = 20.16, 889.92, 1,759.20 and 2,628.96 um,
                   unturned
 Channels          20.16, 19.68 and 20.16 um between the slices, 20.16 um margins west and east
 North band        22.68 um (six rows) over the slices, for the RAID port buffers
 Index SRAMs       two ``RM_IHPSG13_1P_512x64_c2_bm_bist``, mirrored with their pins north, on the
-                  south edge at x = 935.04 and 1,779.36 um, 59.84 um apart
+                  south edge at x = 20.00 and 2,694.24 um, one under slice 0 and one under slice 3
 Signal layers     Metal1 to TopMetal1
-Supply pins       VDD and VSS, 38 TopMetal2 straps each
+Supply pins       VDD and VSS on TopMetal2 straps
 ================  ===========================================================================
 
-The signal pins of the routed top of run R13 are placed on the edges below, which the chip floorplan must
+The signal pins of the routed top of run R28 are placed on the edges below, which the chip floorplan must
 face. Positions are pin centres in um from the die's south-west corner.
 
 ========================================  =====  ===============  ==============================================
@@ -91,21 +92,21 @@ Pins                                      Edge   Layer            Position (um)
 ========================================  =====  ===============  ==============================================
 ``raid_*``                                north  Metal2           x = 26.40 to 3,472.32, each pin right above
                                                                   the slice pin that it feeds
-``nv_*``                                  south  Metal2           x = 21.12 to 918.72, read channels from the
-                                                                  west corner, write data nearest the SRAMs
-``clk``, ``rst_n``, ``cpl_*``             south  Metal2, Metal4   x = 1,724.64 to 1,738.08, in the gap between
-                                                                  the index SRAMs
-``scan_*``, ``test_mode``                 south  Metal2, Metal4   x = 2,574.24 to 3,478.56, east of the index
-                                                                  SRAMs
-``dma_in_*``                              west   Metal3, Metal5   y = 5.88 to 205.80, alternate bits on the two
-                                                                  layers
-``dma_clk``, ``dma_rst_n``                west   Metal3, Metal5   y = 216.72
-``ring_*``                                west   Metal3, Metal5   y = 524.16 to 739.62, inputs and outputs
-``dma_out_*``                             east   Metal3, Metal5   y = 5.88 to 205.80, alternate bits on the two
-                                                                  layers
+``nv_*``                                  south  Metal2           x = 820.32 to 1,448.64, read channels from the
+                                                                  west, write data nearest the die centre
+``clk``, ``rst_n``, ``cpl_*``             south  Metal2, Metal4   x = 1,454.40 to 2,044.32, around the die
+                                                                  centre
+``scan_*``, ``test_mode``                 south  Metal2, Metal4   x = 2,049.60 to 2,678.88, up to the east
+                                                                  index SRAM
+``dma_in_*``                              west   Metal3, Metal5   y = 212.10 to 412.02, alternate bits on the two
+                                                                  layers, level with the first bank
+``dma_clk``, ``dma_rst_n``                west   Metal3, Metal5   y = 422.94 and 425.88
+``ring_*``                                west   Metal3, Metal5   y = 422.94 to 493.92, inputs and outputs
+``dma_out_*``                             east   Metal3, Metal5   y = 212.10 to 412.02, alternate bits on the two
+                                                                  layers, level with the second bank
 ========================================  =====  ===============  ==============================================
 
-``clk`` is on Metal2 at x = 1,728.48 um and ``rst_n`` on Metal4 at x = 1,728.00 um. ``dma_clk`` is on Metal3
+``clk`` is on Metal2 at x = 1,613.76 um and ``rst_n`` on Metal2 at x = 1,583.52 um. ``dma_clk`` is on Metal3
 and ``dma_rst_n`` on Metal5. The pin list of the hand-off gives every pin (section 9.2).
 
 Each supply rail is a set of 38 TopMetal2 straps, 6 um wide at a 60 um pitch, running east to west over the

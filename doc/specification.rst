@@ -679,35 +679,29 @@ logic and the two index SRAMs. The edge margins are as wide as the 20 um channel
 straps of the channels repeat in the margins. The slices are placed on the 0.48 um site grid, which makes
 the channels 20.16, 19.68 and 20.16 um wide, within the 30 um limit.
 
-The strip height is set by its east-west wires, not by its cell area. The index SRAMs block Metal1 to
-Metal4, so every east-west wire of the strip except the pass-through crosses the band above them, on
-Metal3 and Metal5 alone. The top's own logic came to about 24,000 cells instead of 14,000 (section 9), and
-the walker, the AXI master and the sequencer exchange about 1,800 nets among themselves. About 2,100 wires
-cross the busiest cut of the band. A strip sized for 42% cell use, 464.94 um, overflowed at global route
-over the SRAMs (R06). The outline is derived below from the slice die of section 7.1.
+The strip is 132 rows, derived in section 7.6. One index SRAM stands on the south edge under slice 0 and
+the other under slice 3, so that the walker, the AXI master and the sequencer keep the middle of the
+strip together and no SRAM blocks the wires between them. Up to release 1.2 the strip was 197 rows
+(744.66 um), sized for the wires over an SRAM pair at the die centre. The outline is given below.
 
 ===============  ========================  ============================================================
 Quantity         Value                     Derivation
 ===============  ========================  ============================================================
 Width            3,498.72 um               20 + 4 x 849.6 + 3 x 20 + 20 (margins, slices, channels),
                                            rounded up to the 0.48 um site
-Tracks           3.93 per um               Metal3 and Metal5 at 0.42 um pitch, less the router's 20%
-                                           and 15% adjustments, (0.8 + 0.85) / 0.42
-Wire band        534.55 um                 2,100 / 3.93
-Strip            744.66 um                 191.34 + 15 + 534.55 (SRAM, pin halo, wire band) = 740.89,
-                                           rounded up to 197 rows
+Strip            498.96 um                 132 rows (section 7.6)
 North band       22.68 um                  six rows over the slices for the RAID port buffers
-Height           2,294.46 um               744.66 + 1,527.12 + 22.68 (strip, slice, north band)
-Index SRAM pair  1,628.96 um               2 x 784.48 + 60 um gap
+Height           2,048.76 um               498.96 + 1,527.12 + 22.68 (strip, slice, north band)
+Die area         7,168,038 um2             against 8,027,670 um2 up to release 1.2
+Index SRAMs      20.00, 2,694.24 um        x of each on the south edge, mirrored with their pins north
 ===============  ========================  ============================================================
 
-The routed top reads 22.9% standard-cell utilization (R06). The two index SRAMs are mirrored so that their
-pins face north. They stand side by side on the south edge at the die centre, from about x = 935 um to
-x = 2,564 um, and the 60 um gap between them holds no rows. ``clk``, ``rst_n`` and ``cpl_*`` enter through
-the gap into the band above the SRAMs, where the tracker and the sequencer sit beside the SRAM pins. The
-``nv_*`` pins are spread over the south edge west of the SRAMs, next to the AXI master. The ring enters on
-the west edge, passes the top node and slices 0 to 3 in order, and returns west along the strip. Every pin
-is fixed before the power grid is built, because the grid keeps its vias clear of fixed pins only. Over the
+The routed top fills 44.7% of the strip's rows less the SRAMs and their keep-outs (floorplan check, run
+R28). ``clk``, ``rst_n`` and ``cpl_*`` enter on the south edge within 300 um of the die centre, next to
+the tracker, scan east of them up to the east SRAM, and the ``nv_*`` pins west of them from the west
+SRAM, next to the AXI master. The index port spreads between its two SRAMs. The ring enters on the west edge above the pass-through's
+inputs, passes the top node and slices 0 to 3 in order, and returns west along the strip. Every pin is
+fixed before the power grid is built, because the grid keeps its vias clear of fixed pins only. Over the
 SRAMs the Metal5 straps are spaced 48 um apart to leave tracks for the wires that cross them. The routed
 top is shown below, north up.
 
@@ -717,22 +711,23 @@ top is shown below, north up.
 7.4 Pass-through stages
 -----------------------
 
-Stage 1 of the pass-through is a bank of 200 x 206 um just west of the first index SRAM (x = 725 to
-925 um), and stage 2 a bank of the same size just east of the second (x = 2,574 to 2,774 um). The 576 stage
-flops stay out of the band above the SRAMs (DR-10). One ``sg13g2_buf_8`` per bit in the first bank drives
-the middle segment over the SRAMs on Metal4 and Metal5, and repair leaves these drivers in place. The wire
-budget of each segment follows from the 3.0 ns port delays.
+Stage 1 of the pass-through is a bank of 200 x 206 um over the east end of the west index SRAM (x = 604.5
+to 804.5 um, y = 206.34 to 412.68 um), and stage 2 a bank of the same size over the west end of the east
+SRAM (x = 2,694.24 to 2,894.24 um). Each bank stands next to its edge pins, which are level with it on
+the west and east edges. The middle segment crosses the units' rows rather than an SRAM, so repair buffers
+it like the two end segments. The wire budget of each segment follows from the 3.0 ns port delays.
 
 ====================  ==================  =================================
 Segment               Length              Time available at the slow corner
 ====================  ==================  =================================
-West pins to stage 1  0.73 to 0.93 mm     7.518 - 0.226 - 3.0 = 4.29 ns
-Stage 1 to stage 2    1.65 to 2.05 mm     7.518 - 0.226 = 7.29 ns
-Stage 2 to east pins  0.72 to 0.92 mm     4.29 ns
+West pins to stage 1  0.60 to 0.81 mm     7.518 - 0.226 - 3.0 = 4.29 ns
+Stage 1 to stage 2    1.89 to 2.29 mm     7.518 - 0.226 = 7.29 ns
+Stage 2 to east pins  0.60 to 0.81 mm     4.29 ns
 ====================  ==================  =================================
 
 The lengths are measured from the bank edges. The routed top meets setup on every path, the pass-through
-included (R06).
+included (R28). In the floorplan of release 1.2 one ``sg13g2_buf_8`` per bit drove the middle segment over
+the SRAM pair unbuffered; section 7.6 and run R28 give why that no longer holds.
 
 7.5 Fallback
 ------------

@@ -2,9 +2,9 @@
 .. R27_release.rst : release runs, extra DRC rules and views of release 1.2
 .. =============================================================================
 
-########################################################################
+############################################################################
 R27 Release runs, the ECO top's extra DRC rules and the views of release 1.2
-########################################################################
+############################################################################
 
 In the clean clone of R26 (commit 2d1794e), after its ``make signoff``, the sign-off command ran with
 ``--release`` on all four configurations, each with an ``--out`` of its own, the slices first and then

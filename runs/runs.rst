@@ -44,6 +44,6 @@ R24  cbfed7c  both tops  extra DRC rules       n/a               n/a       n/a  
 R25  d45eafc  both ECO   ECO slice area        +0.200 / +0.293   0.000     +0.078 / +0.079  0           0 (kit deck)  470,721 um2
 R26  2d1794e  all four   make signoff, PASS    +0.380 / +0.477   0.000     +0.020 / +0.110  0           0 (kit deck)  see record
 R27  2d1794e  all four   release runs, views   +0.380 / +0.477   0.000     +0.020 / +0.110  0           ECO top all   see R26
-R28  see rec  plj_top    split, 132 rows       +0.287 (flow)     0.000     +0.120 (flow)    8% >115%    0 (router)    44.7% strip
-R29  see rec  plj_top    stack, 148 rows, GR   -6.004 (GR)       -38.378   +0.051 (GR)      3% >115%    not run       n/a
+R28  077040d  plj_top    split, 132 rows       +0.287 (flow)     0.000     +0.120 (flow)    8% >115%    0 (router)    44.7% strip
+R29  077040d  plj_top    stack, 148 rows, GR   -6.004 (GR)       -38.378   +0.051 (GR)      3% >115%    not run       n/a
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

@@ -187,3 +187,11 @@ reason = "the request's address and data are held by the ring side until the syn
 # runs; make drc-extra-top_eco runs them alone: clean in run R27.
 [decks]
 extra_rules = false
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+# The die of the 132-row strip (specification, section 7.6): 7,168,038 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 7170000

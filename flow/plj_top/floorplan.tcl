@@ -111,10 +111,10 @@ set strip_height      [on_grid [expr {max($area_height, $wire_height)}] $row_hei
 # The candidates of section 7.6 of the specification take their strip
 # height in rows. The stack holds both SRAMs at the east end, pins facing
 # each other across a channel; the split puts one SRAM under each end slice.
-set floorplan [expr {[info exists ::env(TOP_FLOORPLAN)] ? $::env(TOP_FLOORPLAN) : "release"}]
+set floorplan [expr {[info exists ::env(TOP_FLOORPLAN)] ? $::env(TOP_FLOORPLAN) : "split"}]
 if {$floorplan in {stack split}} {
   set strip_height [expr {$::env(TOP_STRIP_ROWS) * $row_height}]
-} elseif {$floorplan ne "release"} {
+} elseif {$floorplan ne "pair"} {
   error "floorplan: unknown floorplan $floorplan"
 }
 set die_height   [on_grid [expr {$strip_height + $slice_height + $north_band}] $row_height]
@@ -152,7 +152,7 @@ foreach entry $slices {
 # gap through which the clock, reset and tokens enter
 set die_centre  [expr {$die_width / 2.0}]
 set stage_width 200.0
-if {$floorplan eq "release"} {
+if {$floorplan eq "pair"} {
   set sram_west  [on_grid [expr {$die_centre - $sram_gap / 2.0 - $sram_width}] $site_width]
   set sram_east  [on_grid [expr {$die_centre + $sram_gap / 2.0}] $site_width]
   foreach entry $srams x [list $sram_west $sram_east] {
@@ -201,7 +201,7 @@ cut_rows -halo_width_x 2 -halo_width_y 6 -row_min_width 30
 # No rows in the gap between the SRAMs. The clock, reset and token pins come
 # up through it on Metal2 and Metal4, and the supply vias of rails there
 # would take most of those tracks.
-if {$floorplan eq "release"} {
+if {$floorplan eq "pair"} {
   set gap_left  [expr {round($sram_west_end * $dbu)}]
   set gap_right [expr {round($sram_east * $dbu)}]
   set gap_top   [expr {round(($sram_height + $pin_halo) * $dbu)}]
@@ -232,7 +232,7 @@ puts "floorplan: $edge_rows rows taken off the die's south and north edges"
 
 # Keep-out around the index SRAMs, deeper on the pin side. In the stack the
 # channel keeps only a few microns at each pin edge, for pin access.
-if {$floorplan in {release split}} {
+if {$floorplan in {pair split}} {
   foreach x [list $sram_west $sram_east] {
     create_blockage -region [list [expr {$x - $sram_halo}] 0 \
                                   [expr {$x + $sram_width + $sram_halo}] [expr {$sram_height + $pin_halo}]]
@@ -284,7 +284,7 @@ set nv_write [port_bits $block {nv_bvalid nv_bready nv_bresp nv_bid nv_awvalid n
                                 nv_awlen nv_awsize nv_awburst nv_awcache nv_awprot nv_awid
                                 nv_wvalid nv_wready nv_wlast nv_wstrb nv_wdata}]
 set nv_start $edge_margin
-if {$floorplan eq "release"} {
+if {$floorplan eq "pair"} {
   set nv_end [expr {$sram_west - $sram_halo - 5}]
 } elseif {$floorplan eq "split"} {
   set nv_start [expr {$sram_west_end + $sram_halo + 5}]
@@ -331,7 +331,7 @@ foreach bterm [$block getBTerms] {
 
 # Clock, reset and tokens through the gap, scan east of the SRAMs, the
 # pass-through's clock and reset and the ring on the west edge above the bus
-if {$floorplan eq "release"} {
+if {$floorplan eq "pair"} {
   set_io_pin_constraint -pin_names [get_ports {clk rst_n cpl_*}] \
     -region bottom:[expr {$sram_west_end + 5}]-[expr {$sram_east - 5}]
   set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \

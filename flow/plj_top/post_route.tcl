@@ -47,7 +47,7 @@ set sram_clock_pins [lmap inst $srams { get_pins [$inst getName]/A_CLK }]
 # The candidate floorplans route with more detours than their global
 # routes showed, so slew and load are repaired again on the extraction,
 # with room for the kit update's 10% and the ECO's reroutes
-if {[info exists ::env(TOP_FLOORPLAN)] && $::env(TOP_FLOORPLAN) ne "release"} {
+if {[info exists ::env(TOP_FLOORPLAN)] && $::env(TOP_FLOORPLAN) ne "pair"} {
   repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 }
 set_clock_uncertainty -hold 0.10 $sram_clock_pins

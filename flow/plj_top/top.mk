@@ -2,21 +2,26 @@
 # top.mk : slice abstract and top stages from synthesis to GDS
 # =============================================================================
 
-# The released floorplan, or a candidate of section 7.6 of the specification
-# in a build folder of its own
-TOP_FLOORPLAN ?= release
-ifeq ($(TOP_FLOORPLAN),release)
+# The floorplan of the specification, section 7.3 (split, 132 rows), or
+# another of section 7.6 in a build folder of its own: the SRAM pair at the
+# die centre of release 1.2 and earlier (pair), or the stacked SRAMs (stack)
+TOP_FLOORPLAN ?= split
+ifeq ($(TOP_FLOORPLAN),split)
+TOP_STRIP_ROWS ?= 132
+ifeq ($(TOP_STRIP_ROWS),132)
 T := $(BUILD)/plj_top
-TOP_FLOORPLAN_ENV := TOP_FLOORPLAN=release
+else
+T := $(BUILD)/plj_top_split$(TOP_STRIP_ROWS)
+endif
+TOP_FLOORPLAN_ENV := TOP_FLOORPLAN=split TOP_STRIP_ROWS=$(TOP_STRIP_ROWS)
+else ifeq ($(TOP_FLOORPLAN),pair)
+T := $(BUILD)/plj_top_pair
+TOP_FLOORPLAN_ENV := TOP_FLOORPLAN=pair
 else ifeq ($(TOP_FLOORPLAN),stack)
-TOP_STRIP_ROWS        ?= 132
+TOP_STRIP_ROWS        ?= 148
 TOP_SRAM_CHANNEL_ROWS ?= 21
 T := $(BUILD)/plj_top_stack$(TOP_STRIP_ROWS)
 TOP_FLOORPLAN_ENV := TOP_FLOORPLAN=stack TOP_STRIP_ROWS=$(TOP_STRIP_ROWS) TOP_SRAM_CHANNEL_ROWS=$(TOP_SRAM_CHANNEL_ROWS)
-else ifeq ($(TOP_FLOORPLAN),split)
-TOP_STRIP_ROWS ?= 132
-T := $(BUILD)/plj_top_split$(TOP_STRIP_ROWS)
-TOP_FLOORPLAN_ENV := TOP_FLOORPLAN=split TOP_STRIP_ROWS=$(TOP_STRIP_ROWS)
 else
 $(error unknown TOP_FLOORPLAN $(TOP_FLOORPLAN))
 endif

@@ -54,10 +54,12 @@ utilization window, by taking the swap's inversions at buffers, nearby inverters
 by downsizing cells in place where setup allows (R25); the tops' DRC with the kit's extra rules (R24,
 R27); the hand-off views of all four designs (`make handoff`).
 
-Open, outside sign-off: a smaller top. The specification, section 7.6, derives a south strip of 132 rows
-(a die of 7,168,038 um2 against 8,027,670 um2) with one index SRAM under each end slice. That candidate
-is built beside the release with `make TOP_FLOORPLAN=split` and is not yet signed off; the stacked
-arrangement missed at 148 rows (run R29). Release 1.2 keeps the outline below.
+In progress: a smaller top, release 1.3. The specification, sections 7.3 and 7.6, derives a south strip
+of 132 rows with one index SRAM under each end slice (a die of 7,168,038 um2 against 8,027,670 um2, run
+R28), and this outline is the default from the commit that follows release 1.2's records. Its two tops
+passed their whole sign-off runs in the working tree (R28); until a `make signoff` from a clean checkout
+passes on it, release 1.2 below is the signed-off release. The stacked arrangement missed at 148 rows
+(run R29).
 
 ## Known weaknesses
 
@@ -82,7 +84,8 @@ The protocol's own limits (tokens without a child number, a four-bit epoch, an u
 for a marker) are in the specification, section 3.6.
 
 RTL freeze is declared at commit 829f9b7. The outlines frozen with it are the slice's die of
-849.6 x 1,527.12 um (core 840 x 1,519.56 um) and the top's die of 3,498.72 x 2,294.46 um. A later RTL
+849.6 x 1,527.12 um (core 840 x 1,519.56 um) and the top's die of 3,498.72 x 2,294.46 um; the top's
+outline becomes 3,498.72 x 2,048.76 um with release 1.3, with the RTL unchanged. A later RTL
 change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 ## Release 1.2
@@ -110,7 +113,7 @@ the floorplan check, early sign-off at both levels and the project's own checks 
 | `make signoff` | every level to GDS, ECOs included, the sign-off command and the project's checks |
 | `make handoff` | GDS, LEF, pin lists, Liberty, netlists, SPEF and stand-alone SDC of all four designs, with a manifest, in `build/handoff/` |
 | `make drc-extra-top`, `make drc-extra-top_eco` | a top's DRC with the kit's extra rules alone, which its whole run leaves out (about 35 minutes) |
-| `make TOP_FLOORPLAN=split ...`, `make TOP_FLOORPLAN=stack TOP_STRIP_ROWS=N ...` | the top's candidate floorplans of the specification, section 7.6, each in a build folder of its own |
+| `make TOP_FLOORPLAN=pair ...`, `make TOP_FLOORPLAN=stack TOP_STRIP_ROWS=N ...` | the top's other floorplans of the specification, section 7.6 (release 1.2's SRAM pair, the stacked SRAMs), each in a build folder of its own; the default is the split floorplan of section 7.3 |
 | `make floorplan-check-eco-slice`, `make floorplan-check-eco-top` | the floorplan check on the ECO layouts |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make xcheck`, `make scan-flush`, `make scan-flush-top`, `make flat-timing`, `make flat-timing-top`, `make flat-timing-eco-top`, `make slice-check` | the project's own checks |
