@@ -81,10 +81,10 @@ North band        22.68 um (six rows) over the slices, for the RAID port buffers
 Index SRAMs       two ``RM_IHPSG13_1P_512x64_c2_bm_bist``, mirrored with their pins north, on the
                   south edge at x = 20.00 and 2,694.24 um, one under slice 0 and one under slice 3
 Signal layers     Metal1 to TopMetal1
-Supply pins       VDD and VSS on TopMetal2 straps
+Supply pins       VDD and VSS, 34 TopMetal2 straps each
 ================  ===========================================================================
 
-The signal pins of the routed top of run R28 are placed on the edges below, which the chip floorplan must
+The signal pins of the routed top of runs R28 and R30 are placed on the edges below, which the chip floorplan must
 face. Positions are pin centres in um from the die's south-west corner.
 
 ========================================  =====  ===============  ==============================================
@@ -109,8 +109,8 @@ Pins                                      Edge   Layer            Position (um)
 ``clk`` is on Metal2 at x = 1,613.76 um and ``rst_n`` on Metal2 at x = 1,583.52 um. ``dma_clk`` is on Metal3
 and ``dma_rst_n`` on Metal5. The pin list of the hand-off gives every pin (section 9.2).
 
-Each supply rail is a set of 38 TopMetal2 straps, 6 um wide at a 60 um pitch, running east to west over the
-whole die. The routed database gives each rail as 114 pin shapes on TopMetal2, the straps and their ends at
+Each supply rail is a set of 34 TopMetal2 straps, 6 um wide at a 60 um pitch, running east to west over the
+whole die. The routed database gives each rail as 102 pin shapes on TopMetal2, the straps and their ends at
 the west and east edges.
 
 ========
@@ -142,7 +142,10 @@ data delay (Leeway-PLJ Parity-Log Journal Datasheet, section 5.1). The pass-thro
 ---------------------------
 
 The top drives each slice's ``clk`` and ``ring_clk`` pins from its own two trees. At the slow corner the late
-arrival at the slice pins is 1.683 to 1.696 ns on ``clk`` and 1.637 to 1.701 ns on ``ring_clk`` (run R22).
+arrival at the slice pins is 2.428 to 2.443 ns on ``clk`` and 2.421 to 2.446 ns on ``ring_clk``, and at the
+top's own registers of ``clk`` 4.353 to 4.472 ns (run R30). These are about 0.75 ns and 1.1 ns longer than
+in release 1.2 (1.683 to 1.696 ns and 3.213 to 3.390 ns, run R26), because the split strip's trees reach
+from one end SRAM to the other.
 The trees are balanced at the slice pins by buffers at the root of the earlier tree, once on the placement
 estimate after clock tree synthesis and again after detailed routing on the extraction, because the ring
 tree's long wires read up to 0.4 ns apart between the two.
@@ -167,23 +170,23 @@ whose scan enable is at 1 under the shift constraints, and ``make slice-check-ba
 on constraints that leave ``scan_en`` at 0.
 
 The routed report of the top checks every slice pin pair at the slow and fast corners and fails beyond the
-budget. The routed top of run R22 reads the figures below.
+budget. The routed top of run R30 reads the figures below.
 
 ==========  ======  ================================  ================================
 Slice       Corner  ``ring_clk`` late after ``clk``   ``clk`` late after ``ring_clk``
                     early                             early
 ==========  ======  ================================  ================================
-u_slice0    slow    0.135 ns                          0.184 ns
-u_slice0    fast    0.074 ns                          0.061 ns
-u_slice1    slow    0.115 ns                          0.201 ns
-u_slice1    fast    0.053 ns                          0.079 ns
-u_slice2    slow    0.107 ns                          0.211 ns
-u_slice2    fast    0.043 ns                          0.091 ns
-u_slice3    slow    0.170 ns                          0.153 ns
-u_slice3    fast    0.095 ns                          0.043 ns
+u_slice0    slow    0.240 ns                          0.224 ns
+u_slice0    fast    0.043 ns                          0.143 ns
+u_slice1    slow    0.223 ns                          0.238 ns
+u_slice1    fast    0.027 ns                          0.156 ns
+u_slice2    slow    0.238 ns                          0.227 ns
+u_slice2    fast    0.042 ns                          0.144 ns
+u_slice3    slow    0.230 ns                          0.235 ns
+u_slice3    fast    0.038 ns                          0.149 ns
 ==========  ======  ================================  ================================
 
-The worst pair reads 0.211 ns, which leaves 0.089 ns of the budget. The top's shift constraints define the
+The worst pair reads 0.240 ns, which leaves 0.060 ns of the budget (0.211 ns in release 1.2). The top's shift constraints define the
 test clock on ``clk``, ``dma_clk`` and ``ring_clk`` as one clock with no skew between the ports. Any skew that
 the chip adds between the test clock at those ports adds to the skew at the slice pins, so the chip must
 drive the three ports from one point with matched delays.
@@ -364,7 +367,7 @@ Level          Supply pins                          Joined by         VDD      V
 =============  ===================================  ================  =======  =======  ===
 ``plj_slice``  17 TopMetal1 straps per rail         the top, from     0.024%   0.048%   R22
                                                     TopMetal2
-``plj_top``    38 TopMetal2 straps per rail (114    the chip          0.143%   0.156%   R22
+``plj_top``    34 TopMetal2 straps per rail (102    the chip          0.058%   0.062%   R30
                pin shapes)
 Limit, each                                                           1.5%     1.5%
 =============  ===================================  ================  =======  =======  ===
@@ -471,9 +474,9 @@ for each corner of each top, the slice Liberty and LEF that the top read. The vi
 committed. The target fails and writes no manifest when a view is missing or empty, or when a top's corner
 was made with slice views other than those handed off beside it.
 
-On the layouts of release 1.2 (run R26), ``make handoff`` collected 52 files for the four designs, and the
+On the layouts of release 1.3 (run R30), ``make handoff`` collected 52 files for the four designs, and the
 stand-alone constraints timed each design in both modes to the project's worst slack within 1 ps (run
-R27).
+R31).
 
 9.3 Corners
 -----------
@@ -533,21 +536,22 @@ sizes logic cells down in place where setup slack allows, which keeps the ECO sl
 utilization window (52.09%). At the top the repair may also size cells and add buffers for setup, and it
 runs a second time on the extraction of the routed repair. Hold repair keeps the frozen flow's margins of
 0.05 ns, and 0.1 ns at the SRAM inputs. The banned cells and their replacements are listed below with the
-counts of each run. The columns marked R26 are the ECO of release 1.2, counted from its logs.
+counts of each run. The columns marked R30 are the ECO of release 1.3, counted from its logs; the slice's
+ECO is release 1.2's (R26).
 
 ==========================  ====================================  ======  ======  ======  ======
 Banned cell                 Replacement                           Slice   Slice   Top     Top
-                                                                  R09     R26     R10     R26
+                                                                  R09     R30     R10     R30
 ==========================  ====================================  ======  ======  ======  ======
-``sg13g2_xnor2_1``          ``sg13g2_xor2_1``, inversion carried  1,562   1,562   3,021   3,278
+``sg13g2_xnor2_1``          ``sg13g2_xor2_1``, inversion carried  1,562   1,562   3,021   3,391
                             forward
-``sg13g2_dlygate4sd1_1``    ``sg13g2_buf_1``, then hold repair    33      33      124     124
-``sg13g2_dlygate4sd2_1``    same                                  9       10      156     179
-``sg13g2_dlygate4sd3_1``    same                                  4       4       594     496
+``sg13g2_dlygate4sd1_1``    ``sg13g2_buf_1``, then hold repair    33      33      124     373
+``sg13g2_dlygate4sd2_1``    same                                  9       10      156     557
+``sg13g2_dlygate4sd3_1``    same                                  4       4       594     815
 ``sg13g2_mux4_1``           three ``sg13g2_mux2_1``               0       0       0       0
 ``sg13g2_ebufn_2``, 4, 8    none, the RTL has no tri-state        0       0       0       0
                             driver
-Total before the ECO                                              1,608   1,609   3,895   4,077
+Total before the ECO                                              1,608   1,609   3,895   5,136
 Total after the ECO                                               0       0       0       0
 ==========================  ====================================  ======  ======  ======  ======
 
@@ -561,13 +565,13 @@ ECO's hold repair restores that hold with buffers. The cells added, sized and mo
 
 =======================================  ======  ======  ======  ======
 Change                                   Slice   Slice   Top     Top
-                                         R09     R26     R10     R26
+                                         R09     R30     R10     R30
 =======================================  ======  ======  ======  ======
-Inverters added                          773     362     540     744
+Inverters added                          773     362     540     931
 Buffers made inverters in place          0       9       0       0
-Buffers added by repair                  415     335     1,974   1,021
+Buffers added by repair                  415     335     1,974   2,580
 Cells downsized in place                 0       1,101   0       0
-Cells resized by repair                  0       0       10      7
+Cells resized by repair                  0       0       10      35
 Frozen cells moved or removed            0       0       0       0
 =======================================  ======  ======  ======  ======
 
@@ -589,29 +593,29 @@ frozen database:
 
 The frozen check passed with no exception on the slice (run R09) and on the top (run R10). The ECO slice
 therefore has the frozen slice's outline and pins, and the top takes it in place of the frozen one with the
-same constraints. The frozen check passed again in the ECO levels' whole sign-off runs of run R26.
+same constraints. The frozen check passed again in the ECO levels' whole sign-off runs of runs R26 and R30.
 
 10.4 Result
 -----------
 
 The slack of each ECO at the raised capacitance is given below. The R09 and R10 figures are sign-off's, and
-the R26 figures are the ECO flow's own timing on the sign-off extraction. The whole sign-off runs of run
-R26 read setup +0.200 ns and hold +0.078 ns for the slice, and setup +0.293 ns and hold +0.079 ns for the
+the R30 figures are the ECO flow's own timing on the sign-off extraction. The whole sign-off runs of run
+R30 read setup +0.200 ns and hold +0.078 ns for the slice, and setup +0.122 ns and hold +0.075 ns for the
 top, over both modes.
 
 =======================================  ==========  ==========  ==========  ==========
-Figure                                   Slice R09   Slice R26   Top R10     Top R26
+Figure                                   Slice R09   Slice R30   Top R10     Top R30
 =======================================  ==========  ==========  ==========  ==========
-Setup slack, func, slow corner           +0.277 ns   +0.200 ns   +0.523 ns   +0.292 ns
-Hold slack, func, fast corner            +0.088 ns   +0.079 ns   +0.087 ns   +0.104 ns
-Hold slack, shift, fast corner           +0.105 ns   +0.107 ns   +0.084 ns   +0.079 ns
+Setup slack, func, slow corner           +0.277 ns   +0.200 ns   +0.523 ns   +0.122 ns
+Hold slack, func, fast corner            +0.088 ns   +0.079 ns   +0.087 ns   +0.076 ns
+Hold slack, shift, fast corner           +0.105 ns   +0.107 ns   +0.084 ns   +0.028 ns
 Slew, load and fanout violations         0           0           0           0
 =======================================  ==========  ==========  ==========  ==========
 
 The ECO top keeps the frozen clock trees, and its flow does not repeat the skew check of section 3.3. Its
-flat timing, which times the slices' own paths under the top's trees, passes (run R26). DRC and LVS of
-the ECO layouts passed in their whole sign-off runs (run R26), and the ECO top's DRC with the kit's extra
-rules in run R27; they were not run in R09 or R10.
+flat timing, which times the slices' own paths under the top's trees, passes (run R30). DRC and LVS of
+the ECO layouts passed in their whole sign-off runs (run R30); the kit's extra DRC rules passed on release
+1.2's ECO top (run R27) and were not run on release 1.3's. None of these was run in R09 or R10.
 
 ============
 11 Estimates

@@ -1106,8 +1106,10 @@ signoff``: it took 1,609 banned cells out of the slice and 4,077 out of the top,
 whole sign-off runs of ``plj_slice_eco`` and ``plj_top_eco`` gave SIGNOFF PASS, DRC, LVS and the frozen
 check included, with setup +0.200 and +0.293 ns and hold +0.078 and +0.079 ns at +10% wire capacitance.
 The slice's swap added 362 inverters (773 in R22) and its downsizing gave back 7,697 um2 on 1,101 cells,
-so the ECO slice stands at 52.09% utilization, inside the window (53.24% in R22, run R25). The
-Leeway-PLJ Integration Notes, section 10, give the counts and slacks of each run.
+so the ECO slice stands at 52.09% utilization, inside the window (53.24% in R22, run R25). On the top of
+release 1.3 (run R30) the ECO took out 5,136 banned cells, and the whole sign-off run of ``plj_top_eco``
+passed with setup +0.122 ns and hold +0.075 ns. The Leeway-PLJ Integration Notes, section 10, give the
+counts and slacks of each run.
 
 ======================
 12 Verification status
@@ -1135,7 +1137,7 @@ Run                    Checks
 The cell counts of section 9 are synthesis figures. The outlines of section 7, the clock trees of
 section 8.4 and the ECO of section 11 are as built, and each measured figure names its run. The port budgets of
 section 8.1, the SRAM path budgets of section 8.3 and the throughput of section 9 are derived from the
-constraints, the SRAM timing models and the beat count. Run R26 is one ``make signoff`` from a clean
+constraints, the SRAM timing models and the beat count. Run R30 is one ``make signoff`` from a clean
 checkout in which the whole sign-off runs of the slice, the top and both ECO levels passed, with DRC, LVS,
 static IR drop at the workload's activity, gatesim and mutants, and every project check passed. Six drawn
 mutants survive the bench there, each listed in section 3.6.

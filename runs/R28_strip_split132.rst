@@ -97,15 +97,16 @@ TNS                             0                0                0             
 Hold slack                      +0.110 ns        +0.063 ns        +0.079 ns        +0.075 ns
 Overflow (gcell edges short)    0                0                n/a              n/a
 Power, workload                 111.32 mW        112.79 mW        113.01 mW        115.23 mW
-Static drop, worst rail         0.156%           see note         0.153%           0.066%
+Static drop, worst rail         0.156%           0.062%           0.153%           0.066%
 Cell area                       616,280 um2      641,630 um2      621,450 um2      652,620 um2
 Slice-pin shift skew            0.211 ns         0.240 ns         n/a              n/a
 Token latency                   6 edges          6 edges          6 edges          6 edges
 ==============================  ===============  ===============  ===============  ===============
 
-The frozen top's static drop of 0.062% in its whole run counted the slices without their power, because
-no whole run of the slice stood beside it then; the ECO top's 0.066% counts them at 17.18 mW each. The
-token path keeps its six edges, the RTL being unchanged, and every edge meets its cycle in the sign-off
+The static drop is the top's own logic through its grid, as in R26 (the slices' views carry no power
+data); it fell with the shorter TopMetal1 straps of the lower strip. The first whole run of the frozen
+top counted the slices without their power in its power figure (44.88 mW), because no whole run of the
+slice stood beside it then; the figure above is the later run's. The token path keeps its six edges, the RTL being unchanged, and every edge meets its cycle in the sign-off
 timing. The clock tree of the top spans the strip from one SRAM to the other: the command's clock skew
 figure is 0.78 ns against 0.33 ns in R26, within its checks, and the slice-pin shift skew stays inside its
 0.3 ns budget.

@@ -46,4 +46,6 @@ R26  2d1794e  all four   make signoff, PASS    +0.380 / +0.477   0.000     +0.02
 R27  2d1794e  all four   release runs, views   +0.380 / +0.477   0.000     +0.020 / +0.110  0           ECO top all   see R26
 R28  077040d  plj_top    split, 132 rows       +0.287 (flow)     0.000     +0.120 (flow)    8% >115%    0 (router)    44.7% strip
 R29  077040d  plj_top    stack, 148 rows, GR   -6.004 (GR)       -38.378   +0.051 (GR)      3% >115%    not run       n/a
+R30  17b4786  all four   make signoff, PASS    +0.380 / +0.302   0.000     +0.020 / +0.063  0           0 (kit deck)  see record
+R31  17b4786  all four   release runs, views   +0.380 / +0.302   0.000     +0.020 / +0.063  0           0 (kit deck)  see R30
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

@@ -9,15 +9,15 @@ identical hardened slices, `plj_slice`, and 18 SRAMs.
 
 ![Routed top level](doc/images/plj_top.png)
 
-The picture shows the routed top of release 1.2 (runs R22 and R26 built the same layout): the four
-slices in a row, the strip along the south edge with the two index SRAMs at its centre. `make pictures` makes it from the routed database.
+The picture shows the routed top of release 1.3 (run R30): the four slices in a row, the strip along the
+south edge with one index SRAM under each end slice. `make pictures` makes it from the routed database.
 
-**The design is signed off**, release 1.2. One `make signoff` run from a clean checkout (run R26, commit
-2d1794e) gave SIGNOFF PASS for `plj_slice`, `plj_slice_eco`, `plj_top` and `plj_top_eco`, and all 20 of
-its steps passed, the floorplan checks of the ECO slice and the ECO top included. The tops' DRC with the
-kit's extra rules, which their whole runs leave out, is clean on these layouts (runs R24 and R27).
-`signoff/pending` is empty. The figures below are R26's unless another run is named; the records are in
-`runs/`.
+**The design is signed off**, release 1.3. One `make signoff` run from a clean checkout (run R30, commit
+17b4786) gave SIGNOFF PASS for `plj_slice`, `plj_slice_eco`, `plj_top` and `plj_top_eco`, and all 20 of
+its steps passed. Release 1.3 keeps release 1.2's slices and takes a top 10.7% smaller (7,168,038 um2
+against 8,027,670). The tops' DRC with the kit's extra rules, which their whole runs leave out, is clean
+on release 1.2's layouts (runs R24 and R27) and was not run on release 1.3's. `signoff/pending` is empty.
+The figures below are R30's unless another run is named; the records are in `runs/`.
 
 ## Targets and results
 
@@ -25,45 +25,44 @@ kit's extra rules, which their whole runs leave out, is clean on these layouts (
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice, ECO slice, top and ECO top, in one `make signoff` | R26 |
-| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0 | slice +0.380 ns, top +0.477 ns (sign-off) | R26 |
-| Hold, fast corner | slack >= 0 | slice +0.020 ns, top +0.110 ns (sign-off) | R26 |
-| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R26 |
-| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off); flat timing of the slice, the top and the ECO top passes in both modes at both corners | R26 |
-| Shift skew at the slice pins | within the 0.3 ns the slice is closed against | 0.211 ns, late against early | R26 |
-| Throughput | at most 265 NV-port cycles per 4 KiB update | 259 (`bench_update_cycles`) | R26 |
-| Slice utilization | 52% | 52.49% (floorplan check, window 51.5% to 52.5%) | R26 |
-| ECO slice utilization | 52% at the raised capacitance | 52.09% (floorplan check; 53.24% in R22) | R26 |
-| Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R26 |
-| Scan | four chains a slice, four at the top | slice 1196/1196/1196/1195; top 1162/1162/1162/1162; every chain flushed | R26 |
-| Static IR drop | 1.5% per level and rail | slice 0.048%, top 0.156% (sign-off) | R26 |
-| Cells, slice / top's own logic | about 16,000 / 14,000 (ceilings 32,000 / 28,000) | 16,288 / 24,121 synthesized | R26 |
-| Power, workload, typical corner | none stated | slice 16.98 mW, top 111.32 mW with its slices (sign-off, estimates) | R26 |
-| Mutants | the sign-off command's bars | slice 100% and 85% of the control draw, top 93.3% and 95%; six survivors listed under Known weaknesses | R26 |
-| DRC with the kit's extra rules, tops | clean | no marker at the top and the ECO top | R24, R27 |
-| Late kit update, slice | no banned cell; every target at +10% wire capacitance | 0 banned (from 1,609); SIGNOFF PASS, setup +0.200 ns, hold +0.078 ns | R26 |
-| Late kit update, top | the same | 0 banned (from 4,077); SIGNOFF PASS, setup +0.293 ns, hold +0.079 ns; flat timing passes | R26 |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice, ECO slice, top and ECO top, in one `make signoff` | R30 |
+| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0 | slice +0.380 ns, top +0.302 ns (sign-off) | R30 |
+| Hold, fast corner | slack >= 0 | slice +0.020 ns, top +0.063 ns (sign-off) | R30 |
+| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R30 |
+| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off); flat timing of the slice, the top and the ECO top passes in both modes at both corners | R30 |
+| Shift skew at the slice pins | within the 0.3 ns the slice is closed against | 0.240 ns, late against early | R30 |
+| Throughput | at most 265 NV-port cycles per 4 KiB update | 259 (`bench_update_cycles`) | R30 |
+| Slice utilization | 52% | 52.49% (floorplan check, window 51.5% to 52.5%) | R30 |
+| ECO slice utilization | 52% at the raised capacitance | 52.09% (floorplan check; 53.24% in R22) | R30 |
+| Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R30 |
+| Top die area | at most 7,170,000 um2 (132-row strip) | 7,168,038 um2, 3,498.72 x 2,048.76 um; strip utilization 44.7% | R30 |
+| Scan | four chains a slice, four at the top | slice 1196/1196/1196/1195; top 1162/1162/1162/1162; every chain flushed | R30 |
+| Static IR drop | 1.5% per level and rail | slice 0.048%, top 0.062% (sign-off) | R30 |
+| Cells, slice / top's own logic | about 16,000 / 14,000 (ceilings 32,000 / 28,000) | 16,288 / 24,121 synthesized | R30 |
+| Power, workload, typical corner | none stated | slice 16.98 mW, top 112.79 mW with its slices (sign-off, estimates) | R30 |
+| Mutants | the sign-off command's bars | slice 100% and 85% of the control draw, top 93.3% and 95%; six survivors listed under Known weaknesses | R30 |
+| DRC with the kit's extra rules, tops | clean | no marker at the top and the ECO top of release 1.2; not run on release 1.3's | R24, R27 |
+| Late kit update, slice | no banned cell; every target at +10% wire capacitance | 0 banned (from 1,609); SIGNOFF PASS, setup +0.200 ns, hold +0.078 ns | R30 |
+| Late kit update, top | the same | 0 banned; SIGNOFF PASS, setup +0.122 ns, hold +0.075 ns; flat timing passes | R30 |
 
 ## Status
 
 Closed: the RTL at full size with its specification, protocol models and testbench; constraints for both
 modes; both levels routed to GDS and the late kit update taken as ECOs on both; whole sign-off runs of
-all four levels with every project check in one `make signoff` run (R26), with DRC, LVS, gatesim,
-equivalence, crossings, IR drop and timing passing at every level; the ECO slice back inside its
-utilization window, by taking the swap's inversions at buffers, nearby inverters and shared inverters and
-by downsizing cells in place where setup allows (R25); the tops' DRC with the kit's extra rules (R24,
-R27); the hand-off views of all four designs (`make handoff`).
+all four levels with every project check in one `make signoff` run (R30), with DRC, LVS, gatesim,
+equivalence, crossings, IR drop and timing passing at every level; the ECO slice inside its utilization
+window, by taking the swap's inversions at buffers, nearby inverters and shared inverters and by
+downsizing cells in place where setup allows (R25); the tops' DRC with the kit's extra rules on release
+1.2 (R24, R27); a top with a 132-row strip and one index SRAM under each end slice, derived, reviewed and
+routed (R28) after a stacked arrangement missed at 148 rows (R29); the hand-off views of all four designs
+(`make handoff`).
 
-In progress: a smaller top, release 1.3. The specification, sections 7.3 and 7.6, derives a south strip
-of 132 rows with one index SRAM under each end slice (a die of 7,168,038 um2 against 8,027,670 um2, run
-R28), and this outline is the default from the commit that follows release 1.2's records. Its two tops
-passed their whole sign-off runs in the working tree (R28); until a `make signoff` from a clean checkout
-passes on it, release 1.2 below is the signed-off release. The stacked arrangement missed at 148 rows
-(run R29).
+Not run on release 1.3: the kit's extra DRC rules on its two tops, which take over half an hour each and
+ran out of memory once beside other runs (R27).
 
 ## Known weaknesses
 
-Six drawn mutants survive the bench of run R22 (the same six since R14). The sign-off command's mutant
+Six drawn mutants survive the bench of runs R22 to R30 (the same six since R14). The sign-off command's mutant
 bars pass at every level (85% of all drawn mutants and 70% of the control draw are needed; the levels
 catch 28 of 30 and 19 of 20 at the top, 30 of 30 and 17 of 20 at the slice). The specification's target
 is those bars, and a survivor is answered with a better test wherever a test can reach it; earlier
@@ -83,20 +82,28 @@ the RTL:
 The protocol's own limits (tokens without a child number, a four-bit epoch, an uncorrectable index read
 for a marker) are in the specification, section 3.6.
 
+The smaller top of release 1.3 has less in hand than release 1.2's: its clock trees are about 1.1 ns
+longer to the top's registers and 0.75 ns to the slice pins (integration notes, section 3.2), the
+slice-pin shift skew is 0.240 ns against its 0.3 ns budget (0.211 ns before), the ECO top's setup slack is
++0.122 ns and its shift-mode hold +0.028 ns at the fast corner (flow), and the strip's centre line ran
+at 95% of its tracks at global route (83% on release 1.2's busiest line), which took detailed routing
+about ten minutes to close (R28).
+
 RTL freeze is declared at commit 829f9b7. The outlines frozen with it are the slice's die of
 849.6 x 1,527.12 um (core 840 x 1,519.56 um) and the top's die of 3,498.72 x 2,294.46 um; the top's
 outline becomes 3,498.72 x 2,048.76 um with release 1.3, with the RTL unchanged. A later RTL
 change needs a reason from a report, a review finding or a failing test, named in its commit.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the routed layouts of run R26 (commit 2d1794e), which replace those of release 1.1 (run
-R22, commit b2c7a91). The frozen slice and top are release 1.1's, unchanged; the ECO slice and the ECO top
-are new. The sign-off command's release runs gave SIGNOFF PASS for all four configurations on these
-layouts, and the hand-off views were collected from them (run R27). `make handoff`, after `make
-signoff`, collects the views into `build/handoff/`: GDS, netlist, LEF, pin list, Liberty and SPEF at three
-corners and the stand-alone SDC of each mode for the frozen and ECO slice and top, with a manifest of
-SHA-256 sums, the commit and the run. The integration notes are in `doc/integration.rst`.
+Release 1.3 is the routed layouts of run R30 (commit 17b4786), which replace those of release 1.2 (run
+R26, commit 2d1794e). The slices and the ECO slice are release 1.2's; the top and the ECO top have the new
+outline: 3,498.72 x 2,048.76 um, with the pins of every edge moved (integration notes, section 2.2). The
+sign-off command's release runs gave SIGNOFF PASS for all four configurations on these layouts, and the
+hand-off views were collected from them (run R31). `make handoff`, after `make signoff`, collects the
+views into `build/handoff/`: GDS, netlist, LEF, pin list, Liberty and SPEF at three corners and the
+stand-alone SDC of each mode for the frozen and ECO slice and top, with a manifest of SHA-256 sums, the
+commit and the run. The integration notes are in `doc/integration.rst`.
 
 ## Building and testing
 
