@@ -272,4 +272,4 @@ the first layout of a candidate (cases R4-1 to R4-11). R28 to R30 are the candid
 
 The last column of each table names the bench run, protocol model, flow run or check that covers the
 case. Bench runs are ``test=`` names of the testbench, the models are those of the datasheet, section 3.7,
-and R01 to R30 are the run records in ``runs/``.
+and R01 to R32 are the run records in ``runs/``.

@@ -614,8 +614,8 @@ Slew, load and fanout violations         0           0           0           0
 
 The ECO top keeps the frozen clock trees, and its flow does not repeat the skew check of section 3.3. Its
 flat timing, which times the slices' own paths under the top's trees, passes (run R30). DRC and LVS of
-the ECO layouts passed in their whole sign-off runs (run R30); the kit's extra DRC rules passed on release
-1.2's ECO top (run R27) and were not run on release 1.3's. None of these was run in R09 or R10.
+the ECO layouts passed in their whole sign-off runs (run R30); the kit's extra DRC rules passed on the ECO
+tops of release 1.2 (run R27) and release 1.3 (run R32). None of these was run in R09 or R10.
 
 ============
 11 Estimates

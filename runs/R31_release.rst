@@ -36,7 +36,7 @@ Each pair is the project's constraints against the hand-off ones. The slices' fi
 Release 1.3 is these layouts and views; the top's LEF, pin list and Liberty follow the new outline.
 
 The kit's extra DRC rules were started on both new tops after the release runs (``make drc-extra-top``
-and ``make drc-extra-top_eco``, two threads each); their results are recorded in run R32.
+and ``make drc-extra-top_eco``, two threads each); both passed (run R32).
 
 Not checked: the typical-corner views against anything else, and the top's Liberty models against flat
 timing.

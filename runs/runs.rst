@@ -48,4 +48,5 @@ R28  077040d  plj_top    split, 132 rows       +0.287 (flow)     0.000     +0.12
 R29  077040d  plj_top    stack, 148 rows, GR   -6.004 (GR)       -38.378   +0.051 (GR)      3% >115%    not run       n/a
 R30  17b4786  all four   make signoff, PASS    +0.380 / +0.302   0.000     +0.020 / +0.063  0           0 (kit deck)  see record
 R31  17b4786  all four   release runs, views   +0.380 / +0.302   0.000     +0.020 / +0.063  0           0 (kit deck)  see R30
+R32  17b4786  both tops  extra DRC rules       n/a               n/a       n/a              n/a         0, all rules  n/a
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========
