@@ -10,6 +10,10 @@ EQUIV_TOOL  ?= eqcheck
 # Synthesis of one level: $(call synthesize,LOG); the level comes from the environment
 synthesize = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 
+# The layout tool's own commands and options, behind procs that the layout
+# scripts call (sourced by flow/common/setup.tcl)
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # One layout stage: $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
