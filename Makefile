@@ -41,7 +41,7 @@ export LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfr
                           sg13g2_dllr* sg13g2_dlh* sg13g2_ebufn_* sg13g2_einvn_*
 
 # Stage inputs shared by every layout stage
-FLOW_COMMON := $(wildcard flow/common/*.tcl) $(RC_SETTINGS)
+FLOW_COMMON := $(wildcard flow/common/*.tcl) $(RC_SETTINGS) $(LAYOUT_HOOKS)
 
 # -----------------------------------------------------------------------------
 # Stages

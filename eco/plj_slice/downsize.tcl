@@ -129,8 +129,8 @@ set hold_before  [worst_slack -min]
 
 route_settings
 global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $setup_margin -skip_remap -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_cell_moves
+repair_timing -recover_power 100 -setup_margin $setup_margin {*}[hook_repair_no_remap] -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_vt_swap {*}[hook_repair_no_moves]
 
 # A cell of the frozen slice that power recovery made wider would not fit
 # its place: it takes its old size back. A cell that the swap added (an

@@ -214,7 +214,7 @@ foreach inst [$block getInsts] {
 set_clock_uncertainty -hold 0.10 $sram_clock_pins
 set reverted {}
 for {set round 0} {$round < 2 && [worst_slack -min] < $hold_margin} {incr round} {
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin $hold_margin {*}[hook_repair_no_moves_no_replace]
   set reverted [legalize_new_cells]
   hold_back $reverted
 }

@@ -5,6 +5,12 @@
 set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
 
+# The layout tool's own commands and options, behind procs
+if {![info exists ::env(LAYOUT_HOOKS)]} {
+  error "setup: LAYOUT_HOOKS is not set"
+}
+source $::env(LAYOUT_HOOKS)
+
 # -----------------------------------------------------------------------------
 # Corners and libraries
 # -----------------------------------------------------------------------------

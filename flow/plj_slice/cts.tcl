@@ -32,7 +32,7 @@ foreach inst $srams {
 # Liberty's fanout limit of 8 binds the tree too. The skew bound keeps the
 # builder from spending skew on data paths, so port registers stay near
 # the mean arrival that the port budgets count from.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.15
+clock_tree_synthesis -sink_clustering_size 8 {*}[hook_tree_bounds 0.15 0.15]
 
 # Small clock nets left without a tree
 set small 0

@@ -276,7 +276,7 @@ proc protect_trunks {} {
   foreach net $nets {
     assign_ndr -ndr $::trunk_ndr -net [$net getName]
   }
-  set_net_routing -layers Metal4-Metal5 [get_nets [lmap net $nets { $net getName }]]
+  hook_route_on_layers Metal4-Metal5 [get_nets [lmap net $nets { $net getName }]]
 
   # Each trunk net is routed first and kept within 10% (and 20 um) of the
   # half perimeter of its pins, so that both trunks take straight routes
@@ -296,7 +296,7 @@ proc protect_trunks {} {
     }
     set span [um_of [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    set_net_routing -max_length [format %.0f [expr {1.1 * $span + 20.0}]] [get_nets [$net getName]]
+    hook_route_within [format %.0f [expr {1.1 * $span + 20.0}]] [get_nets [$net getName]]
   }
 
   set_dont_touch [get_cells [lmap inst $insts { $inst getName }]]

@@ -52,7 +52,7 @@ foreach inst $srams {
 # and ring_clk to the slice pins and to one tap a column, and the tree
 # builder builds the register trees under the taps and the pass-through's
 # tree from its port. No buffer is added at the root of clk or ring_clk.
-set clock_variant [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "stock"}]
+set clock_variant [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "trunk"}]
 if {$clock_variant eq "trunk"} {
   source flow/plj_top/clock_trunk.tcl
   set spine_y [trunk_spine_y]
@@ -61,9 +61,9 @@ if {$clock_variant eq "trunk"} {
   set tree_nets [concat $taps [gated_nets $taps]]
   detailed_placement
   clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
-    -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.15
+    -sink_clustering_size 8 {*}[hook_tree_bounds 0.15 0.15]
 } elseif {$clock_variant eq "stock"} {
-  clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.15
+  clock_tree_synthesis -sink_clustering_size 8 {*}[hook_tree_bounds 0.15 0.15]
 } else {
   error "cts: unknown TOP_CLOCK $clock_variant"
 }

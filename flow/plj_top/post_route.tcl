@@ -56,13 +56,13 @@ if {[info exists ::env(TOP_CLOCK)] && $::env(TOP_CLOCK) eq "trunk"} {
   # no pin swaps, clones, buffer removal or clock tree changes, and no cell
   # moves, so that every other route stands.
   repair_timing -setup -setup_margin 0.40 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -skip_last_gasp -skip_cell_moves
+    -skip_buffer_removal -skip_last_gasp {*}[hook_repair_no_moves]
   puts [format "post_route: after setup repair, setup WNS %.3f ns" [worst_slack -max]]
 } elseif {[info exists ::env(TOP_FLOORPLAN)] && $::env(TOP_FLOORPLAN) ne "pair"} {
   repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 }
 set_clock_uncertainty -hold 0.10 $sram_clock_pins
-repair_timing -hold -hold_margin 0.05 -skip_cell_moves
+repair_timing -hold -hold_margin 0.05 {*}[hook_repair_no_moves]
 unset_clock_uncertainty -hold $sram_clock_pins
 puts [format "post_route: after repair, setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
 

@@ -32,7 +32,7 @@ proc route_settings {} {
   if {[llength $nets] != 288} {
     error "route_settings: [llength $nets] middle-segment nets of the pass-through, not 288"
   }
-  set_net_routing -layers Metal4-Metal5 $nets
+  hook_route_on_layers Metal4-Metal5 $nets
 }
 
 # -----------------------------------------------------------------------------
