@@ -39,7 +39,7 @@ global_route -start_incremental
 
 # The designed trunks reach the slice pins matched by construction and take
 # no buffer at a root: their stage only reports.
-set clock_variant [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "stock"}]
+set clock_variant [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "trunk"}]
 set step  0.04
 set added {}
 set rounds [expr {$clock_variant eq "stock" ? 30 : 0}]

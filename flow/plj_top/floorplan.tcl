@@ -354,7 +354,7 @@ if {$floorplan eq "pair"} {
 }
 # With the designed clock trunks of section 5.4, ring_clk stands on the
 # south edge beside clk instead, where its trunk mirrors clk's
-set clock_variant [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "stock"}]
+set clock_variant [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "trunk"}]
 set west_ports [get_ports {dma_clk dma_rst_n ring_*}]
 if {$clock_variant eq "trunk"} {
   set west_ports [get_ports {dma_clk dma_rst_n ring_rst_n ring_in_* ring_out_*}]

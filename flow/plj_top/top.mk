@@ -26,14 +26,14 @@ else
 $(error unknown TOP_FLOORPLAN $(TOP_FLOORPLAN))
 endif
 
-# Clock distribution: the tree builder's trees of release 1.3 (stock), or the
-# designed trunks of the specification, section 5.4 (trunk), in a build
-# folder of their own
-TOP_CLOCK ?= stock
+# Clock distribution: the designed trunks of the specification, section 5.4
+# (trunk, release 1.4), or the tree builder's trees of release 1.3 (stock)
+# in a build folder of their own
+TOP_CLOCK ?= trunk
 ifeq ($(TOP_CLOCK),trunk)
-T := $(T)_trunk
 TOP_CLOCK_ENV := TOP_CLOCK=trunk
 else ifeq ($(TOP_CLOCK),stock)
+T := $(T)_stock
 TOP_CLOCK_ENV := TOP_CLOCK=stock
 else
 $(error unknown TOP_CLOCK $(TOP_CLOCK))
