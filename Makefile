@@ -150,6 +150,9 @@ pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/plj_slice/final.def PICTURE_PNG=doc/images/plj_slice.png \
 	  PICTURE_RESOLUTION=3 MACRO_LEFS="$(call macro_lefs,$(SRAM_256))" \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture_slice.log 2>&1
+	python3 scripts/clock_picture.py --def $(BUILD)/plj_top/final.def --lef $(TECH_LEF) \
+	  $(addprefix --lef ,$(call macro_lefs,$(SRAM_512)) $(BUILD)/plj_slice/views/plj_slice.lef) \
+	  --out doc/images/plj_top_trunks.png --y-max 1400 --scale 3 --tree > $(BUILD)/picture_trunks.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Sign-off of every level, ECOs included (outside CI)

@@ -292,7 +292,7 @@ their flow reports as well as the derivation. Cases R5-1 to R5-7 are listed belo
      - With ``ring_clk`` on the south edge the floorplan check reads "1 of 100 not west: ring_clk (south)", and sections 7.3 and the integration notes still put it west.
      - serious
      - The move is written as the one pin exception in sections 5.4 and 7.3 and in the integration notes' pin table. The floorplan check gives ``ring_clk`` a group of its own beside the clock pins, and fails release 1.3's top on it.
-     - floorplan check, R34 and every ``make signoff`` from R35
+     - floorplan check, seen to fail on a copy of the routed top with ``ring_clk`` on the west edge in R35, and every ``make signoff`` from R36
    * - R5-2
      - The routed top's registers of ``clk`` read 0.225 ns after the slices' registers, because the delay sections were sized on the placement estimate, which reads the builder's trees about 0.25 ns early, and the routed trim only raised the earliest column to the latest. The worst frozen path became top to slice at +0.332 ns.
      - moderate
@@ -322,8 +322,8 @@ their flow reports as well as the derivation. Cases R5-1 to R5-7 are listed belo
      - ``TOP_CLOCK`` defaulted to the release 1.3 trees, so ``make signoff`` would judge the targets on the old clock.
      - minor
      - The trunks become the default once the candidate passes sign-off.
-     - R35
+     - the default from commit 67692e9; clean ``make signoff``, R36
 
 The last column of each table names the bench run, protocol model, flow run or check that covers the
 case. Bench runs are ``test=`` names of the testbench, the models are those of the datasheet, section 3.7,
-and R01 to R36 are the run records in ``runs/``.
+and R01 to R37 are the run records in ``runs/``.

@@ -84,8 +84,10 @@ Signal layers     Metal1 to TopMetal1
 Supply pins       VDD and VSS, 34 TopMetal2 straps each
 ================  ===========================================================================
 
-The signal pins of the routed top of runs R28 and R30 are placed on the edges below, which the chip floorplan must
-face. Positions are pin centres in um from the die's south-west corner.
+The signal pins of the routed top of release 1.4 (run R35) are placed on the edges below, which the chip
+floorplan must face. They are those of release 1.3 (runs R28 and R30) but for ``ring_clk``, which moves
+from the west edge (Metal3, y = 472 um) to the south edge for the ring clock's trunk (datasheet, section
+5.4). Positions are pin centres in um from the die's south-west corner.
 
 ========================================  =====  ===============  ==============================================
 Pins                                      Edge   Layer            Position (um)
@@ -101,7 +103,9 @@ Pins                                      Edge   Layer            Position (um)
 ``dma_in_*``                              west   Metal3, Metal5   y = 212.10 to 412.02, alternate bits on the two
                                                                   layers, level with the first bank
 ``dma_clk``, ``dma_rst_n``                west   Metal3, Metal5   y = 422.94 and 425.88
-``ring_*``                                west   Metal3, Metal5   y = 422.94 to 493.92, inputs and outputs
+``ring_clk``                              south  Metal2           x = 1,457.28, among the ``cpl_*`` pins (from
+                                                                  release 1.4)
+``ring_*`` but ``ring_clk``               west   Metal3, Metal5   y = 422.94 to 493.92, inputs and outputs
 ``dma_out_*``                             east   Metal3, Metal5   y = 212.10 to 412.02, alternate bits on the two
                                                                   layers, level with the second bank
 ========================================  =====  ===============  ==============================================
@@ -141,14 +145,19 @@ data delay (Leeway-PLJ Parity-Log Journal Datasheet, section 5.1). The pass-thro
 3.2 Trees at the slice pins
 ---------------------------
 
-The top drives each slice's ``clk`` and ``ring_clk`` pins from its own two trees. At the slow corner the late
-arrival at the slice pins is 2.428 to 2.443 ns on ``clk`` and 2.421 to 2.446 ns on ``ring_clk``, and at the
-top's own registers of ``clk`` 4.353 to 4.472 ns (run R30). These are about 0.75 ns and 1.1 ns longer than
-in release 1.2 (1.683 to 1.696 ns and 3.213 to 3.390 ns, run R26), because the split strip's trees reach
-from one end SRAM to the other.
-The trees are balanced at the slice pins by buffers at the root of the earlier tree, once on the placement
-estimate after clock tree synthesis and again after detailed routing on the extraction, because the ring
-tree's long wires read up to 0.4 ns apart between the two.
+The top drives each slice's ``clk`` and ``ring_clk`` pins from two designed trunks (datasheet, section 5.4):
+port buffer, root, two branches and a leaf under each slice pin, on Metal4 and Metal5 at double width and
+spacing, with no buffer at a root for balance. At the slow corner the late arrival at the slice pins of the
+routed top of release 1.4 is 0.834 to 0.844 ns on ``clk`` and 0.819 to 0.848 ns on ``ring_clk``, and at the
+top's own registers of ``clk`` 2.195 to 2.353 ns, mean 2.279 ns (run R35, the top's routed report). The
+slices' registers of ``clk`` come at the pin plus the slice view's 1.401 ns, 2.239 ns on average, so the top's
+registers are level with them (0.040 ns later). At the fast corner the early arrival at the slice pins is
+0.296 to 0.306 ns.
+
+Release 1.3's trees reached the slice pins at 2.428 to 2.446 ns and the top's registers at 4.353 to 4.472 ns
+(run R30), through 14 buffers at the root of ``clk`` and 7 at the root of ``ring_clk``. The chip sees the
+shorter insertion as a shorter clock latency from the ports: a chip-level tree that balances the block's
+ports against other blocks must take the new figures.
 
 3.3 Shift-mode skew at the slice pins
 -------------------------------------
@@ -170,23 +179,23 @@ whose scan enable is at 1 under the shift constraints, and ``make slice-check-ba
 on constraints that leave ``scan_en`` at 0.
 
 The routed report of the top checks every slice pin pair at the slow and fast corners and fails beyond the
-budget. The routed top of run R30 reads the figures below.
+budget. The routed top of release 1.4 (run R35) reads the figures below.
 
 ==========  ======  ================================  ================================
 Slice       Corner  ``ring_clk`` late after ``clk``   ``clk`` late after ``ring_clk``
                     early                             early
 ==========  ======  ================================  ================================
-u_slice0    slow    0.240 ns                          0.224 ns
-u_slice0    fast    0.043 ns                          0.143 ns
-u_slice1    slow    0.223 ns                          0.238 ns
-u_slice1    fast    0.027 ns                          0.156 ns
-u_slice2    slow    0.238 ns                          0.227 ns
-u_slice2    fast    0.042 ns                          0.144 ns
-u_slice3    slow    0.230 ns                          0.235 ns
-u_slice3    fast    0.038 ns                          0.149 ns
+u_slice0    slow    0.084 ns                          0.077 ns
+u_slice0    fast    0.036 ns                          0.028 ns
+u_slice1    slow    0.072 ns                          0.087 ns
+u_slice1    fast    0.032 ns                          0.031 ns
+u_slice2    slow    0.063 ns                          0.094 ns
+u_slice2    fast    0.027 ns                          0.035 ns
+u_slice3    slow    0.064 ns                          0.093 ns
+u_slice3    fast    0.027 ns                          0.036 ns
 ==========  ======  ================================  ================================
 
-The worst pair reads 0.240 ns, which leaves 0.060 ns of the budget (0.211 ns in release 1.2). The top's shift constraints define the
+The worst pair reads 0.094 ns, which leaves 0.206 ns of the budget (0.240 ns in release 1.3, run R30, and 0.211 ns in release 1.2); the ECO top's worst pair reads 0.119 ns. The top's shift constraints define the
 test clock on ``clk``, ``dma_clk`` and ``ring_clk`` as one clock with no skew between the ports. Any skew that
 the chip adds between the test clock at those ports adds to the skew at the slice pins, so the chip must
 drive the three ports from one point with matched delays.

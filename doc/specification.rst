@@ -850,7 +850,9 @@ The routed top fills 44.7% of the strip's rows less the SRAMs and their keep-out
 R28). ``clk``, ``rst_n`` and ``cpl_*`` enter on the south edge within 300 um of the die centre, next to
 the tracker, scan east of them up to the east SRAM, and the ``nv_*`` pins west of them from the west
 SRAM, next to the AXI master. The index port spreads between its two SRAMs. The ring enters on the west edge above the pass-through's
-inputs, passes the top node and slices 0 to 3 in order, and returns west along the strip. Every pin is
+inputs, passes the top node and slices 0 to 3 in order, and returns west along the strip. From release 1.4
+``ring_clk`` alone enters on the south edge, on Metal2 at x = 1,457.28 um, where the ring trunk's root is
+fed like that of ``clk`` (section 5.4). Every pin is
 fixed before the power grid is built, because the grid keeps its vias clear of fixed pins only. Over the
 SRAMs the Metal5 straps are spaced 48 um apart to leave tracks for the wires that cross them. The routed
 top is shown below, north up.
@@ -1035,7 +1037,9 @@ also at the fast corner.
 8.4 Clock trees
 ---------------
 
-The clock trees as built are listed below. Latencies are at the slow corner.
+The clock trees as built are listed below. Latencies are late arrivals at the slow corner unless a
+corner is named, as the top's routed report reads them (a register's clock pin, the SRAM's ``A_CLK`` and
+the slice pins).
 
 .. list-table::
    :header-rows: 1
@@ -1050,18 +1054,24 @@ The clock trees as built are listed below. Latencies are at the slow corner.
    * - Slice ``ring_clk``
      - Ten buffers at the root bring its latency up to that of ``clk``. Under the single test clock of scan shift the small ring tree otherwise ran 0.8 ns ahead of the core tree and failed hold.
      - R04
-   * - Top ``clk``
-     - Balanced to the slices' own insertion of about 1.3 ns, read from their timing views. The top's registers sit at 2.12 ns mean latency, and the slice clock pins are reached at 0.67 ns.
-     - R06
+   * - Top ``clk`` (release 1.4)
+     - The designed trunk of section 5.4: port buffer, root, two branches and four ``sg13g2_buf_4`` leaves on Metal4 and Metal5, with column drivers, delay sections and taps feeding the tree builder's column trees. The slice ``clk`` pins are reached at 0.834 to 0.844 ns (0.300 to 0.302 ns early at the fast corner), the top's registers at 2.195 to 2.353 ns (mean 2.279 ns), 0.040 ns after the slices' registers (pin plus the view's 1.401 ns). 735 cells and 103,163 um of routed wire, against 622 cells and 107,241 um in release 1.3. No buffer at the root.
+     - R35
    * - Top index SRAMs
-     - Clocked 0.5 ns ahead of the registers around them, from a buffer over each clock pin.
-     - R06
-   * - Top ``ring_clk``, ``dma_clk``
-     - Buffers at the roots bring their latency up to that of ``clk`` for scan shift. Hold is repaired in both modes together.
-     - R06
+     - Clocked from a column's nets, aimed 0.3 ns ahead of their neighbours on the placement estimate: 1.756 and 2.032 ns at the slow corner on the routed top.
+     - R35
+   * - Top ``ring_clk`` (release 1.4)
+     - The second trunk, the same stages as ``clk``'s with ``sg13g2_buf_16`` leaves up the channels west of each slice, from the port on the south edge. The slice pins are reached at 0.819 to 0.848 ns (0.296 to 0.306 ns early at the fast corner), the ring registers at 2.242 to 2.263 ns. The slice-pin shift skew is at most 0.094 ns (0.119 ns at the ECO top) against 0.211 ns. 56 cells, 13,192 um. No buffer at the root.
+     - R35
+   * - Top ``dma_clk``
+     - The tree builder's tree from its port, with buffers at the root that bring its registers (2.066 to 2.265 ns) up to those of ``clk`` for scan shift. 112 cells, 20,648 um.
+     - R35
+   * - Top ``clk``, ``ring_clk``, ``dma_clk`` (release 1.3, ``TOP_CLOCK=stock``)
+     - The tree builder's trees, balanced for scan shift by buffers at the roots: 14 on ``clk``, 7 on ``ring_clk``, 22 on ``dma_clk``. Slice pins at 2.43 ns, the top's registers of ``clk`` at 4.353 to 4.472 ns, shift skew 0.240 ns.
+     - R30
 
-In the functional mode the three clocks are asynchronous, so the delay added at the roots of the ring and
-pass-through trees affects no other path.
+In the functional mode the three clocks are asynchronous, so the delay added at the root of the
+pass-through tree affects no other path.
 
 8.5 Open table
 --------------

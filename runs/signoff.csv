@@ -28,30 +28,30 @@ plj_slice_eco,synth_cells,16288
 plj_slice_eco,timed_endpoints,24170
 plj_slice_eco,wire_length_um,2.04624e+06
 plj_top,bench_update_cycles,259
-plj_top,cell_area_um2,641630
+plj_top,cell_area_um2,656571
 plj_top,core_area_um2,7.14159e+06
 plj_top,die_area_um2,7.16804e+06
 plj_top,excepted_endpoints,272
 plj_top,exceptions,20
-plj_top,hold_slack_ns,0.063474
+plj_top,hold_slack_ns,0.097863
 plj_top,max_delays_ns,86.018
 plj_top,period_ns,8.5
-plj_top,power_mw,112.793
-plj_top,setup_slack_ns,0.302264
+plj_top,power_mw,112.38
+plj_top,setup_slack_ns,0.363912
 plj_top,synth_cells,24121
 plj_top,timed_endpoints,31484
-plj_top,wire_length_um,6.58121e+06
+plj_top,wire_length_um,6.534e+06
 plj_top_eco,bench_update_cycles,259
-plj_top_eco,cell_area_um2,652618
+plj_top_eco,cell_area_um2,671486
 plj_top_eco,core_area_um2,7.14159e+06
 plj_top_eco,die_area_um2,7.16804e+06
-plj_top_eco,excepted_endpoints,272
+plj_top_eco,excepted_endpoints,276
 plj_top_eco,exceptions,20
-plj_top_eco,hold_slack_ns,0.075468
+plj_top_eco,hold_slack_ns,0.120598
 plj_top_eco,max_delays_ns,86.018
 plj_top_eco,period_ns,8.5
-plj_top_eco,power_mw,115.228
-plj_top_eco,setup_slack_ns,0.121576
+plj_top_eco,power_mw,114.366
+plj_top_eco,setup_slack_ns,0.34635
 plj_top_eco,synth_cells,24121
-plj_top_eco,timed_endpoints,31484
-plj_top_eco,wire_length_um,6.56067e+06
+plj_top_eco,timed_endpoints,31486
+plj_top_eco,wire_length_um,6.49442e+06

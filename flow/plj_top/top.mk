@@ -228,6 +228,18 @@ top-routed-report: $(T)/final.odb
 	  || { tail -n 20 $(T)/logs/routed_report.log; exit 1; }
 	@grep "^final: setup\|^final: standard\|^clock:\|^clock_trunk:" $(T)/logs/routed_report.log
 
+# Unit, net and cut figures of the strip, and the global route's wires across
+# its full-height lines against their tracks (the centre line's use)
+.PHONY: top-strip-figures
+top-strip-figures: $(T)/global_route.odb
+	@echo "== plj_top strip figures"
+	@mkdir -p $(T)/reports
+	@STRIP_DEF=$(T)/global_route.def STRIP_ROUTE_DB=$(T)/global_route.odb MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	  $(TOP_ENV) $(static_timing) scripts/strip_figures.tcl > $(T)/reports/strip_figures.txt 2>&1 \
+	  || { tail -n 20 $(T)/reports/strip_figures.txt; exit 1; }
+	@if grep -q "could not be read" $(T)/reports/strip_figures.txt; then \
+	  grep "could not be read" $(T)/reports/strip_figures.txt; exit 1; fi
+
 # -----------------------------------------------------------------------------
 # Checks for CI
 # -----------------------------------------------------------------------------
