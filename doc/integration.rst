@@ -376,7 +376,7 @@ Level          Supply pins                          Joined by         VDD      V
 =============  ===================================  ================  =======  =======  ===
 ``plj_slice``  17 TopMetal1 straps per rail         the top, from     0.024%   0.048%   R22
                                                     TopMetal2
-``plj_top``    34 TopMetal2 straps per rail (102    the chip          0.058%   0.062%   R30
+``plj_top``    34 TopMetal2 straps per rail (102    the chip          0.070%   0.080%   R35
                pin shapes)
 Limit, each                                                           1.5%     1.5%
 =============  ===================================  ================  =======  =======  ===
@@ -608,23 +608,25 @@ same constraints. The frozen check passed again in the ECO levels' whole sign-of
 -----------
 
 The slack of each ECO at the raised capacitance is given below. The R09 and R10 figures are sign-off's, and
-the R30 figures are the ECO flow's own timing on the sign-off extraction. The whole sign-off runs of run
-R30 read setup +0.200 ns and hold +0.078 ns for the slice, and setup +0.122 ns and hold +0.075 ns for the
-top, over both modes.
+the R30 and R35 figures are the ECO flow's own timing on the sign-off extraction. The whole sign-off runs
+of run R30 read setup +0.200 ns and hold +0.078 ns for the slice, and setup +0.122 ns and hold +0.075 ns for
+the top of release 1.3, over both modes; those of run R35 read setup +0.346 ns and hold +0.121 ns for the
+top of release 1.4.
 
-=======================================  ==========  ==========  ==========  ==========
-Figure                                   Slice R09   Slice R30   Top R10     Top R30
-=======================================  ==========  ==========  ==========  ==========
-Setup slack, func, slow corner           +0.277 ns   +0.200 ns   +0.523 ns   +0.122 ns
-Hold slack, func, fast corner            +0.088 ns   +0.079 ns   +0.087 ns   +0.076 ns
-Hold slack, shift, fast corner           +0.105 ns   +0.107 ns   +0.084 ns   +0.028 ns
-Slew, load and fanout violations         0           0           0           0
-=======================================  ==========  ==========  ==========  ==========
+=======================================  ==========  ==========  ==========  ==========  ==========
+Figure                                   Slice R09   Slice R30   Top R10     Top R30     Top R35
+=======================================  ==========  ==========  ==========  ==========  ==========
+Setup slack, func, slow corner           +0.277 ns   +0.200 ns   +0.523 ns   +0.122 ns   +0.345 ns
+Hold slack, func, fast corner            +0.088 ns   +0.079 ns   +0.087 ns   +0.076 ns   +0.120 ns
+Hold slack, shift, fast corner           +0.105 ns   +0.107 ns   +0.084 ns   +0.028 ns   +0.120 ns
+Slew, load and fanout violations         0           0           0           0           0
+=======================================  ==========  ==========  ==========  ==========  ==========
 
-The ECO top keeps the frozen clock trees, and its flow does not repeat the skew check of section 3.3. Its
-flat timing, which times the slices' own paths under the top's trees, passes (run R30). DRC and LVS of
-the ECO layouts passed in their whole sign-off runs (run R30); the kit's extra DRC rules passed on the ECO
-tops of release 1.2 (run R27) and release 1.3 (run R32). None of these was run in R09 or R10.
+The ECO top keeps the frozen clock trees. From release 1.4 its flow repeats the skew check of section 3.3
+on its own extraction: the worst slice pin pair reads 0.119 ns against 0.211 ns (run R35). Its flat
+timing, which times the slices' own paths under the top's trees, passes (runs R30 and R35). DRC and LVS of
+the ECO layouts passed in their whole sign-off runs (runs R30 and R35); the kit's extra DRC rules passed on
+the ECO tops of release 1.2 (run R27) and release 1.3 (run R32). None of these was run in R09 or R10.
 
 ============
 11 Estimates

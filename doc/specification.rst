@@ -701,11 +701,18 @@ Slices' registers of ``clk`` (pin + view)       2.312 ns        0.973 ns        
 Top less slices' registers                      -0.009 ns       +0.148 ns
 Top ``ring_clk`` registers less the slices'     +0.020 ns       +0.095 ns
 Slice-pin shift skew                            0.114 ns        0.067 ns        at most 0.211 ns
-Trunk wire, ``clk`` and ``ring_clk``            4,570 um and 7,936 um
-Switched capacitance of the trunks              757 fF (``clk``), 1,232 fF (``ring_clk``)
-Trunks' power at 1.2 V                          0.128 mW at 117.6 MHz (``clk``), 0.035 mW at 20 MHz
-Register trees of ``clk`` (estimate)            21.6 pF, 3.65 mW of switching
 ==============================================  ==============  ==============  ==========================
+
+The calculation also gives the trunks' wire and power:
+
+======================================  ==================================================================
+Figure                                  Calculated
+======================================  ==================================================================
+Trunk wire                              4,570 um (``clk``) and 7,936 um (``ring_clk``)
+Switched capacitance of the trunks      757 fF (``clk``), 1,232 fF (``ring_clk``)
+Trunks' power at 1.2 V                  0.128 mW at 117.6 MHz (``clk``), 0.035 mW at 20 MHz (``ring_clk``)
+Register trees of ``clk`` (estimate)    21.6 pF, 3.65 mW of switching
+======================================  ==================================================================
 
 The top's registers are set level with the slices' rather than skewed. Between them, run R30 read +1.336 ns of
 setup from the slices to the top's registers and +0.589 ns the other way with the top's registers 0.58 ns
@@ -1268,8 +1275,9 @@ check included, with setup +0.200 and +0.293 ns and hold +0.078 and +0.079 ns at
 The slice's swap added 362 inverters (773 in R22) and its downsizing gave back 7,697 um2 on 1,101 cells,
 so the ECO slice stands at 52.09% utilization, inside the window (53.24% in R22, run R25). On the top of
 release 1.3 (run R30) the ECO took out 5,136 banned cells, and the whole sign-off run of ``plj_top_eco``
-passed with setup +0.122 ns and hold +0.075 ns. The Leeway-PLJ Integration Notes, section 10, give the
-counts and slacks of each run.
+passed with setup +0.122 ns and hold +0.075 ns. On the top of release 1.4, with the clock trunks of
+section 5.4, its whole sign-off run passed with setup +0.346 ns and hold +0.121 ns (run R35). The
+Leeway-PLJ Integration Notes, section 10, give the counts and slacks of each run.
 
 ======================
 12 Verification status
@@ -1297,7 +1305,7 @@ Run                    Checks
 The cell counts of section 9 are synthesis figures. The outlines of section 7, the clock trees of
 section 8.4 and the ECO of section 11 are as built, and each measured figure names its run. The port budgets of
 section 8.1, the SRAM path budgets of section 8.3 and the throughput of section 9 are derived from the
-constraints, the SRAM timing models and the beat count. Run R30 is one ``make signoff`` from a clean
+constraints, the SRAM timing models and the beat count. Run R36 (release 1.4) is one ``make signoff`` from a clean
 checkout in which the whole sign-off runs of the slice, the top and both ECO levels passed, with DRC, LVS,
 static IR drop at the workload's activity, gatesim and mutants, and every project check passed. Six drawn
 mutants survive the bench there, each listed in section 3.6.

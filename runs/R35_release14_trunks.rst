@@ -37,7 +37,11 @@ Top less slices' registers (slow)               -0.009 ns       +0.040 ns
 Top less slices' registers (fast)               +0.148 ns       -0.024 ns
 Top registers of ``ring_clk`` (slow)                            2.242-2.263 ns
 Top registers of ``dma_clk`` (slow)                             2.066-2.265 ns
-Index SRAMs (slow)                                              1.756, 2.032 ns
+Top registers of ``clk`` (fast, early)          1.121 ns        0.798-0.858 ns
+Top registers of ``ring_clk`` (fast, early)                     0.821-0.840 ns
+Top registers of ``dma_clk`` (fast, early)                      0.787-0.857 ns
+Index SRAMs (slow)                                              1.756/2.032 ns
+Index SRAMs (fast, early)                                       0.639/0.756 ns
 Slice-pin shift skew, top (slow / fast)         0.114 / 0.067   0.094 / 0.036   at most 0.211   0.240 ns
 Slice-pin shift skew, ECO top                                   0.119 ns        at most 0.211
 ==============================================  ==============  ==============  ==============  ==============
@@ -47,16 +51,16 @@ The view's insertion is 1.401 ns at the slow corner and 0.556 ns at the fast one
 
 Clock buffers and wire of each tree, routed top (release 1.3's routed top in brackets, the same report):
 
-===========  ============================================================  ==============  ==============
-Tree         Cells                                                         Wire            Sinks
-===========  ============================================================  ==============  ==============
-``clk``      735 (622): 34 buf_16, 47 buf_8, 59 buf_4, 149 buf_2, 444         103,163 um      3,930
-             inverters, 2 clock gates                                      (107,241 um)
-``ring_clk`` 56 (50): 17 buf_16, 6 buf_8, 2 buf_4, 16 buf_2, 15 inverters  13,192 um       151
-                                                                           (17,954 um)
-``dma_clk``  112 (121)                                                     20,648 um       579
-                                                                           (20,705 um)
-===========  ============================================================  ==============  ==============
+============  =====================================================================  ==============  ========
+Tree          Cells                                                                  Wire            Sinks
+============  =====================================================================  ==============  ========
+``clk``       735 (622): 34 buf_16, 47 buf_8, 59 buf_4, 149 buf_2, 444 inverters,    103,163 um      3,930
+              2 clock gates                                                          (107,241 um)
+``ring_clk``  56 (50): 17 buf_16, 6 buf_8, 2 buf_4, 16 buf_2, 15 inverters           13,192 um       151
+                                                                                     (17,954 um)
+``dma_clk``   112 (121)                                                              20,648 um       579
+                                                                                     (20,705 um)
+============  =====================================================================  ==============  ========
 
 The trunks alone (``scripts/clock_picture.py``): ``clk`` 42 nets, 42 cells and 8,646 um of routed wire,
 ``ring_clk`` 28 nets, 28 cells and 9,263 um (the derivation's trunk wire: 4,570 um and 7,936 um, without

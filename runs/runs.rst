@@ -51,4 +51,7 @@ R31  17b4786  all four   release runs, views   +0.380 / +0.302   0.000     +0.02
 R32  17b4786  both tops  extra DRC rules       n/a               n/a       n/a              n/a         0, all rules  n/a
 R33  1989714  plj_top    trunk trials a-i      +0.417 (flow, i)  0.000     +0.121 (flow)    not read    0 (router)    see record
 R34  aba97b3  plj_top    trunk trials j-n      +0.381 (flow, n)  0.000     +0.119 (flow)    not read    0 (router)    656,571 um2
+R35  67692e9  plj_top    trunks, whole runs    +0.364 sign-off   0.000     +0.098 sign-off  7% >115%    0 (kit deck)  656,571 um2
+R36  61be748  all four   make signoff, PASS    +0.380 / +0.364   0.000     +0.020 / +0.098  0           0 (kit deck)  see record
+R37  61be748  all four   release runs, views   +0.380 / +0.364   0.000     +0.020 / +0.098  0           0, all rules  see R36
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========
