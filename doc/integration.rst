@@ -483,9 +483,9 @@ for each corner of each top, the slice Liberty and LEF that the top read. The vi
 committed. The target fails and writes no manifest when a view is missing or empty, or when a top's corner
 was made with slice views other than those handed off beside it.
 
-On the layouts of release 1.3 (run R30), ``make handoff`` collected 52 files for the four designs, and the
+On the layouts of release 1.4 (run R36), ``make handoff`` collected 52 files for the four designs, and the
 stand-alone constraints timed each design in both modes to the project's worst slack within 1 ps (run
-R31).
+R37), as they did on release 1.3's (runs R30 and R31).
 
 9.3 Corners
 -----------

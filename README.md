@@ -52,7 +52,7 @@ another run is named; the records are in `runs/`.
 | Cells, slice / top's own logic | about 16,000 / 14,000 (ceilings 32,000 / 28,000) | 16,288 / 24,121 synthesized | R36 |
 | Power, workload, typical corner | top not above R30's 112.79 mW | slice 16.98 mW, top 112.38 mW with its slices (sign-off, estimates) | R35 |
 | Mutants | the sign-off command's bars | slice 100% and 85% of the control draw, top 93.3% and 95%; six survivors listed under Known weaknesses | R36 |
-| DRC with the kit's extra rules, tops | clean | DRC_EXTRA_ROW | R37 |
+| DRC with the kit's extra rules, tops | clean | PASS at the top and the ECO top of release 1.4; three area markers inside slices' black boxes, left out by the command, are 0.145 um2 or more in the merged layouts (at least 0.144 um2) | R37 |
 | Late kit update, slice | no banned cell; every target at +10% wire capacitance | 0 banned (from 1,609); SIGNOFF PASS, setup +0.200 ns, hold +0.078 ns | R36 |
 | Late kit update, top | the same; setup at least +0.25 ns, hold at least +0.05 ns in both modes | 0 banned; SIGNOFF PASS, setup +0.346 ns, hold +0.121 ns in both modes; flat timing passes (hold +0.107 ns) | R35, R36 |
 
@@ -60,11 +60,11 @@ another run is named; the records are in `runs/`.
 
 Closed: the RTL at full size with its specification, protocol models and testbench; constraints for both
 modes; both levels routed to GDS and the late kit update taken as ECOs on both; whole sign-off runs of
-all four levels with every project check in one `make signoff` run (R30), with DRC, LVS, gatesim,
+all four levels with every project check in one `make signoff` run (R30 for release 1.3, R36 for release 1.4), with DRC, LVS, gatesim,
 equivalence, crossings, IR drop and timing passing at every level; the ECO slice inside its utilization
 window, by taking the swap's inversions at buffers, nearby inverters and shared inverters and by
 downsizing cells in place where setup allows (R25); the tops' DRC with the kit's extra rules on releases
-1.2 and 1.3 (R24, R27, R32); a top with a 132-row strip and one index SRAM under each end slice, derived, reviewed and
+1.2, 1.3 and 1.4 (R24, R27, R32, R37); a top with a 132-row strip and one index SRAM under each end slice, derived, reviewed and
 routed (R28) after a stacked arrangement missed at 148 rows (R29); designed clock trunks for the top's
 `clk` and `ring_clk`, derived and reviewed (specification, section 5.4; design review R5-1 to R5-7), tried
 in fourteen trials (R33, R34) and adopted as release 1.4 (R35, R36); the hand-off views of all four designs
@@ -78,10 +78,15 @@ in fourteen trials (R33, R34) and adopted as release 1.4 (R35, R36); the hand-of
 - Release 1.3's post-route repairs sized cells on the routed top without routing their nets again (seen in
   R34); from commit aba97b3 the nets of sized cells are routed again, at both trees. Release 1.3's own
   sign-off (R30) passed LVS and DRC on its GDS.
+- The sign-off command's equivalence item passes at the top and the ECO top with a note that it is not a
+  full proof: 1,463 of 17,353 compare points (the index SRAMs' data inputs among them) rest on 20,000
+  random cycles (R35, R36, R37). Earlier records do not say whether release 1.3's runs gave the same
+  note. The project's own equivalence checks cover the slice and the ECO slice only.
 - Release 1.4's trunks raise the top's static drop from 0.062% to 0.080% of the supply (limit 1.5%) and
   its cell area by 14,941 um2 (R35); the global router dropped the double-width rule on two delay-section
   nets behind the trunk (R35).
-Six drawn mutants survive the bench of runs R22 to R30 (the same six since R14). The sign-off command's mutant
+
+Six drawn mutants survive the bench of runs R22 to R36 (the same six since R14). The sign-off command's mutant
 bars pass at every level (85% of all drawn mutants and 70% of the control draw are needed; the levels
 catch 28 of 30 and 19 of 20 at the top, 30 of 30 and 17 of 20 at the slice). The specification's target
 is those bars, and a survivor is answered with a better test wherever a test can reach it; earlier
@@ -130,7 +135,9 @@ south edge (integration notes, section 2.2). Against release 1.3 (R30 against R3
 | Cell area, top | 641,630 um2 | 656,571 um2 |
 | Centre line at global route | 95% | 93% |
 
-RELEASE14_RUNS
+The sign-off command's release runs gave SIGNOFF PASS for all four configurations on these layouts, the
+hand-off views were collected from them, and the tops' DRC with the kit's extra rules passed (run R37).
+`make handoff`, after `make signoff`, collects the views into `build/handoff/`.
 
 ## Release 1.3
 
