@@ -20,7 +20,7 @@ extra DRC rules ran on the working tree's tops beside it (run R37). The last lin
    signoff: 20 passed, 0 failed
 
 The clone stood outside the folder that holds the locked limits, so the command's ``lock`` item had
-nothing to compare there ("there is no ../shared/lock"); ``signoff lock`` in the working tree at the same
+nothing to compare there (it found no lock folder beside the clone); ``signoff lock`` in the working tree at the same
 commit gave LOCK PASS, and the whole runs of R35 in the working tree passed the lock item. The record
 check passed at all four levels against the figures recorded in R35 (16 of 16 items each). The routed
 DEFs of the top and the ECO top have the same SHA-256 sums as R35's (``769a2d1a38b9bf52...`` and
