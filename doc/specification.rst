@@ -1154,9 +1154,12 @@ rest of ``plj_top``       922
 Total                  24,154
 =====================  ======
 
-=========================
-10 Power grid and IR drop
-=========================
+========
+10 Power
+========
+
+10.1 Power grid and IR drop
+---------------------------
 
 The slice grid uses the Metal1 rails and straps on Metal5 and TopMetal1, and its supply pins are on
 TopMetal1. The quarter-turned SRAMs have their Metal4 supply straps running east to west, and are reached from
@@ -1169,6 +1172,168 @@ the only top power layer over the slices.
 
 The static IR-drop limit of 3% per rail is shared equally, 1.5% to each level, because the drop of the top's
 grid and the drop inside a slice add. Static IR drop is computed with the activity of ``test=workload``.
+
+10.2 Budget at the workload
+---------------------------
+
+Power is judged by the sign-off power run at the typical corner, on the routed netlist with its extracted
+parasitics and the activity of ``test=workload`` (about 138 us of sustained updates at 8.5 ns). Release 1.4
+draws 112.38 mW at the top with its four slices, and each slice 16.98 mW (run R36). The budget below splits
+each level's own cells by kind. A register that loads takes a new value on at least 5% of the cycles of
+its clock, a register that holds is clocked on every cycle and takes a new value less often, and a
+register behind a gate is clocked only when its gate is enabled. The clock network is every cell whose
+output carries a clock, the gates included. At the top the slices count as blocks of 16.98 mW each.
+
+======================  ============  ============  ==========
+Kind                    Slice (mW)    Top (mW)      Share top
+======================  ============  ============  ==========
+Clock network           3.67          8.15          18.3%
+Registers that load     1.98          9.69          21.8%
+Registers that hold     7.29          15.81         35.5%
+Registers behind gate   1.01          0.02          0.1%
+Combinational           1.33          10.80         24.3%
+SRAMs                   1.70          0.01          0.0%
+Level's own cells       16.98         44.47         100%
+Four slices                           67.92
+Total                   16.98         112.38
+======================  ============  ============  ==========
+
+The units of each level draw as follows. The level's own cells are the clock network and the glue logic
+outside the units.
+
+=====================  ==========  =====  =====================  ==========  =====
+Slice unit             Power (mW)  Flops  Top unit               Power (mW)  Flops
+=====================  ==========  =====  =====================  ==========  =====
+Clock network, glue    5.17        59     Clock network, glue    19.00       55
+``u_open_table``       3.84        2,486  ``u_walker``           9.57        1,957
+``u_delta_buffer``     2.82        1,115  ``u_dma_pipe``         6.87        576
+``u_delta``            1.28        292    ``u_nv_port``          6.02        1,096
+``u_replay_out``       1.02        203    ``u_sequencer``        0.87        445
+``u_ingress``          1.00        170    ``u_regs``             0.82        164
+``u_regs``             0.79        160    ``u_index``            0.64        136
+``u_commit``           0.79        167    ``u_tracker``          0.40        89
+``u_ring_node``        0.26        132    ``u_ring_node``        0.25        132
+=====================  ==========  =====  =====================  ==========  =====
+
+A scan register (``sg13g2_sdfrbpq_1``) that is clocked and holds draws 4.94 to 5.02 uW at the workload,
+almost all of it in its clock pin. Behind a closed gate it draws 0.03 uW (the open table's ``id_q``, 352
+registers, 0.010 mW). A gate (``sg13g2_slgcp_1``) draws 1.82 uW on average (57 gates, 0.104 mW). The
+slice's clock network draws 0.77 uW for each of its 4,788 clock pins. A register moved behind a gate is
+taken to save half of that share, 0.38 uW, since the leaf nets under a closed gate stop and the tree above
+it still runs.
+
+10.3 Load rates
+---------------
+
+The load rate of a register is the fraction of its clock's cycles on which its output changes in
+``test=workload``. A load of the value already held is not seen, so the rate is a lower bound, and a
+group's rate is that of its busiest bit. The table lists each group of 100 uW or more at either level, as
+``scripts/power_budget.py`` prints it from the sign-off run's power and activity files (run R36).
+
+===========  ===============================================  =====  ==========  =========
+Level        Register group                                   Flops  Load rate   Power (mW)
+===========  ===============================================  =====  ==========  =========
+Slice        ``u_open_table`` wait matrix ``cell_q``          462    0.0001      2.302
+Slice        ``u_delta.delta_data``                           128    0.181       0.855
+Slice        ``u_regs.counter``                               160    0.0007      0.790
+Slice        ``u_ingress.port_data``                          128    0.181       0.783
+Slice        ``u_replay_out.port_data``                       128    0           0.643
+Slice        ``u_open_table`` entry ``count_q``               88     0.0003      0.429
+Slice        ``u_commit.seq_req_desc``                        56     0.0006      0.273
+Slice        ``u_delta_buffer`` stream ``out_q`` (gated)      256    0.090       0.242
+Slice        ``u_delta.old_data`` (gated)                     128    0.135       0.225
+Slice        ``u_delta_buffer`` SRAM ``pin_q`` (gated)        256    0.294       0.208
+Slice        ``u_delta.crc_state``                            32     0.090       0.173
+Slice        ``u_commit.raid_gnt_tag``                        32     0.0014      0.160
+Slice        ``u_ring_node.core_data``                        32     0.0004      0.156
+Slice        ``u_replay_out.head_stripe``                     30     0           0.151
+Slice        ``u_commit.seq_req_crc``                         32     0.0006      0.130
+Slice        ``u_open_table`` entry state, eight vectors      176    0.0004      0.848
+Top          ``u_dma_pipe.u_stage1.q``, ``u_stage2.q``        576    0.410       6.873
+Top          ``u_walker.pending_q``                           512    0.0001      2.527
+Top          ``u_walker.retired_q``                           512    0.0001      2.515
+Top          ``u_nv_port.delta_data_q``                       256    0.181       1.423
+Top          ``u_nv_port.nv_wdata``                           128    0.359       1.304
+Top          ``u_regs.count_q``                               160    0           0.799
+Top          ``u_nv_port.read_beat_data``                     128    0           0.640
+Top          ``u_index.read_code_q``                          128    0.0055      0.604
+Top          ``u_walker.notice_index_q``                      72     0.0014      0.361
+Top          ``u_nv_port.header_watermark_q``                 64     0.0013      0.315
+Top          ``u_walker``, 23 further 16 to 56-bit registers  744    0.0027      3.63
+===========  ===============================================  =====  ==========  =========
+
+The datapath registers that load on every beat (``delta_data``, the two ``port_data`` of the ingress and
+the NV port, ``nv_wdata``, the DMA stages) work for their power and stay as they are. The SRAMs are
+enabled only on the cycles that access them (``A_MEN`` high on 19% and 16% of the cycles of the two delta
+buffers), so no SRAM change is planned.
+
+10.4 Clock gating plan
+----------------------
+
+Registers that hold are moved behind a gate of the clock-gate wrapper, whose latch takes the enable while
+the clock is low and whose scan enable opens it in shift. A gate costs its own 1.82 uW and 30.8 um2, and
+the tree builder gives it a tree level of its own, so a gate serves a group of at least 16 registers with
+one enable. Where the enable is also the register's only load condition, the register's hold path goes,
+and it loads on every edge of its gated clock. The groups are listed below with their expected saving,
+which is the registers' 4.94 to 5.02 uW less 0.03 uW, plus 0.38 uW each from the clock network, less the
+gates.
+
+=====  ==========================================  =====  =====  ==============================================  =========
+Item   Group                                       Flops  Gates  Enable                                          Saving
+=====  ==========================================  =====  =====  ==============================================  =========
+P1     Slice wait matrix, one gate a row           462    22     the row's allocation write, or any marker free  2.42 mW
+P2     Slice event counters, one gate a counter    160    5      the counter's event, below saturation           0.84 mW
+P3     Slice replay port register                  128    1      a beat accepted at ``rp_in``                    0.69 mW
+P4     Slice replay entry fields ``head_*``        66     1      a replay head beat in the port register         0.35 mW
+P5     Top walker ``retired_q`` and ``pending_q``  1,024  16     a set or a marker free in its 32 entries        5.37 mW
+P6     Top event counters, one gate a counter      160    5      the counter's event, below saturation           0.85 mW
+=====  ==========================================  =====  =====  ==============================================  =========
+
+A marker free clears one column in every row, so P1's rows keep their hold and clear logic, and each
+gate opens for its own allocation and for every free. P5's gate opens for both vectors of its 32
+entries at once, which keeps the gates to 16. The remaining groups stay ungated for the reasons below.
+
+- The open table's entry state (``count_q`` and the eight vectors, 264 registers, 1.28 mW) is set and
+  cleared by six different events an entry, so a gate would serve 12 registers.
+- ``u_commit``'s request and grant registers (0.79 mW) and the top's ``read_beat_data`` (0.64 mW) drive or
+  take the level's ports, whose budgets of section 8.1 are read at those registers' clock pins. The
+  index SRAMs' read registers (``read_code_q``, 0.60 mW) take the early SRAM clock of section 8.3.
+- The walker's 23 further registers (3.63 mW) are each loaded in their own walker states, mostly during
+  replay, so each would need a gate of its own for 16 to 56 registers.
+
+Those groups are the next candidates if a later workload asks for more. The expected figures follow.
+
+==================  ==============  ================  ===========
+View                Release 1.4     Expected          Target
+==================  ==============  ================  ===========
+Slice               16.98 mW        12.68 mW          13.6 mW
+ECO slice           17.18 mW        12.88 mW          13.9 mW
+Top with slices     112.38 mW       88.97 mW          95.0 mW
+ECO top             114.37 mW       90.95 mW          97.0 mW
+==================  ==============  ================  ===========
+
+The ECO levels are expected to save what the frozen levels save, since the ECO changes neither registers
+nor gates.
+
+The slice gains 29 gates (894 um2). P2 and P4 lose their hold paths, estimated at one two-input gate a
+counter bit (7.3 um2, since the enable merges into the increment) and one 2:1 multiplexer a ``head_*`` bit
+(18.1 um2), 2,358 um2 together. P1 keeps its logic, and P3 had no enable. Cell area is expected to fall by
+about 1,460 um2, so the slice's utilization falls from 52.49% to about 52.33%, inside its window of
+51.5% to 52.5%, and the outline of section 7.1 stands. The top gains 21 gates (648 um2) and loses P6's hold
+paths (1,161 um2), so its cell area falls by about 510 um2.
+
+The slice's registers behind gates take their clock one gate later than the free registers, and the tree
+builder balances gated against free branches only coarsely, so the slice's hold slack (+0.020 ns in
+release 1.4) and the input and output ports' registers are watched at the first layout. The enables end
+at the gates, which the tree reaches earlier than the registers. P1's enable passes the marker index
+compare of all 22 entries, and sign-off times it as a clock-gating check against that earlier edge. At the top the
+walker's 16 gates sit under the column taps of section 5.4, and the flow builds their trees as it does for
+the existing gates. The trunks to the slice clock pins and the shift matching are unchanged, but the
+top registers' arrivals (2.195 to 2.353 ns in release 1.4) must stay within 3.40 ns and balanced with the
+slices' registers, and the slices' insertion delay of their views can move with the new gates. Scan chains
+keep every register, so the chains keep their lengths. A mutant that holds a gate's enable high keeps a
+clock running and changes no value that the testbench can see, wherever the register keeps its own hold
+logic (P1, P5).
 
 ==================
 11 Late kit update
