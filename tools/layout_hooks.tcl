@@ -35,3 +35,17 @@ proc hook_repair_no_moves_no_replace {} {
 proc hook_repair_no_remap {} {
   return {-skip_remap}
 }
+
+# Option of read_liberty, read_spef, set_layer_rc and set_wire_rc that
+# loads one corner or scene
+proc hook_corner_load {corner} {
+  return [list -corner $corner]
+}
+
+# Option that limits a timing report or query to one corner or scene
+# (report_checks, report_clock_skew, find_timing_paths, worst_slack,
+# total_negative_slack). OpenROAD's current release spells it -scenes, and
+# -scene for the two slack queries.
+proc hook_corner_report {corner} {
+  return [list -corner $corner]
+}
