@@ -17,8 +17,11 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 # One layout stage: $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
-# Equivalence of a netlist against the RTL: $(call equivalence,NETLIST,FOLDER,LOG)
-equivalence = tools/equivalence.sh $(1) $(2) > $(3) 2>&1
+# Equivalence of a netlist against the RTL: $(call equivalence,NETLIST,FOLDER,LOG);
+# equivalence_job is the command alone, for the tests that run it on bad inputs.
+# The environment names the design (see tools/equivalence.sh).
+equivalence_job = tools/equivalence.sh
+equivalence = $(equivalence_job) $(1) $(2) > $(3) 2>&1
 
 # Four-state simulation of a bench whose file list is given with -f
 sim_four_state = $(SIM_TOOL) sim --seed 1 --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
