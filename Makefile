@@ -92,13 +92,15 @@ floorplan-check-eco-top: $(BUILD)/plj_top_eco/final.odb
 	$(UPDATED_LEF_ENV) python3 scripts/check_floorplan.py top $(BUILD)/plj_top_eco/final.def \
 	  --lef-dir $(BUILD)/kit/ihp-sg13g2/lef --lef $(BUILD)/plj_slice_eco/views/plj_slice.lef
 
-# Each project check fails on its planted bad input
+# Each project check fails on its planted bad input; the top's equivalence
+# case needs the top's synthesized netlist
 test-checks:
 	scripts/test_check_floorplan.sh
 	SIM_CMD="$(sim_four_state)" scripts/test_xcheck.sh
 	tests/cases/kit_update_check.sh
 	tests/cases/handoff_missing/run.sh
 	$(MAKE) --no-print-directory slice-check-bad
+	$(MAKE) --no-print-directory top-equivalence-bad
 
 # Protocol models (outside CI)
 model:

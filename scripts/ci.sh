@@ -46,17 +46,20 @@ step slice_floorplan   python3 scripts/check_floorplan.py slice build/plj_slice/
 step slice_early       signoff run signoff/plj_slice.toml --early build/plj_slice/scan_stitch.def --out build/signoff/ci_slice_early
 
 # -----------------------------------------------------------------------------
-# Top synthesis and early sign-off on its netlist
+# Top synthesis, its equivalence with the RTL and early sign-off on its netlist
 # -----------------------------------------------------------------------------
 # The top is synthesized around the placed slice's views, not the routed one's
-step top_synth   make slice-abstract top-synth SLICE_VIEW_DIR=build/plj_slice/abstract
-step top_early   signoff run signoff/plj_top.toml --early build/plj_top/synth/plj_top.v -D slice_views=build/plj_slice/abstract --out build/signoff/ci_top_early
+top_views=SLICE_VIEW_DIR=build/plj_slice/abstract
+step top_synth       make slice-abstract top-synth $top_views
+step top_equivalence make top-equivalence $top_views
+step top_early       signoff run signoff/plj_top.toml --early build/plj_top/synth/plj_top.v -D slice_views=build/plj_slice/abstract --out build/signoff/ci_top_early
 
 # -----------------------------------------------------------------------------
 # Project checks and their failing cases
 # -----------------------------------------------------------------------------
+# The failing cases include the top's equivalence, on the same netlist
 step xcheck      make xcheck
-step test_checks make test-checks
+step test_checks make test-checks $top_views
 
 echo
 if [ $failed -ne 0 ]; then

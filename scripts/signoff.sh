@@ -83,6 +83,8 @@ step scan_top          make scan-flush-top
 step flat_slice        make flat-timing
 step flat_top          make flat-timing-top
 step flat_top_eco      make flat-timing-eco-top
+step equivalence_slice make slice-equivalence
+step equivalence_top   make top-equivalence
 step xcheck            make xcheck
 step bad_inputs        make test-checks test-scan-flat test-handoff
 

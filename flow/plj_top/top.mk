@@ -69,7 +69,7 @@ TOP_ENV := RESULTS=$(T) NETLIST=$(T)/synth/plj_top.v \
   $(TOP_FLOORPLAN_ENV)
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-route top-gds top-report top-check slice-abstract \
-        top-early
+        top-early top-equivalence top-equivalence-bad
 
 # The detailed router runs on more threads than the other stages
 TOP_ROUTE_THREADS ?= 8
@@ -253,6 +253,31 @@ top-check: $(T)/scan_stitch.odb
 
 top-early: $(T)/scan_stitch.odb
 	signoff run signoff/plj_top.toml --early $(T)/scan_stitch.def
+
+# Equivalence of the synthesized top with its RTL. The SRAMs and the slices
+# are black boxes, compared at their pins; all three clocks are listed, scan
+# shift is held off and the scan outputs are left out. The check runs again
+# on every call, after synthesis if the RTL, the constraints or the views
+# changed. Any undecided compare point, an overrun of the budget or any
+# exit other than 0 fails it.
+TOP_EQUIV_DIR      ?= $(T)/equivalence
+TOP_EQUIV_BUDGET_S ?= 300
+TOP_EQUIV_ENV = TOP=plj_top RTL_FILES="$(TOP_RTL)" STAGES=$(T)/synth/stages \
+  MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS_SLOW)" CLOCKS="clk dma_clk ring_clk" THREADS=$(THREADS) \
+  EQUIV_BUDGET_S=$(TOP_EQUIV_BUDGET_S)
+
+top-equivalence: $(T)/synth/plj_top.v $(TOP_RTL)
+	@echo "== plj_top equivalence"
+	@mkdir -p $(T)/logs
+	@$(TOP_EQUIV_ENV) $(call equivalence,$(T)/synth/plj_top.v,$(TOP_EQUIV_DIR),$(T)/logs/equivalence.log); \
+	status=$$?; tail -n 3 $(T)/logs/equivalence.log; exit $$status
+
+# The same check fails on the netlist with one gate changed, and on a budget
+# too short for the proof
+top-equivalence-bad: $(T)/synth/plj_top.v $(TOP_RTL)
+	@echo "== plj_top equivalence on bad inputs"
+	@$(TOP_EQUIV_ENV) EQUIV_CMD="$(equivalence_job)" NETLIST=$(T)/synth/plj_top.v \
+	  EQUIV_BAD_BUILD=$(BUILD)/checks/equivalence_bad tests/cases/equivalence_bad/run.sh
 
 # -----------------------------------------------------------------------------
 # Late kit update
