@@ -19,7 +19,7 @@ read_constraints
 read_corner_spefs $parasitics
 add_shift_mode
 foreach {scene corner} {shift_slow slow shift_fast fast} {
-  read_spef -corner $scene $parasitics/$corner.spef
+  read_spef {*}[hook_corner_load $scene] $parasitics/$corner.spef
 }
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]

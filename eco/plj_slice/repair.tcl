@@ -19,7 +19,7 @@ read_corner_spefs $parasitics
 # the two clock pins that the slice keeps against the top's skew budget
 add_shift_mode
 foreach {scene corner} {shift_slow slow shift_fast fast} {
-  read_spef -corner $scene $parasitics/$corner.spef
+  read_spef {*}[hook_corner_load $scene] $parasitics/$corner.spef
 }
 set block [ord::get_db_block]
 

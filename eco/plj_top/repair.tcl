@@ -16,7 +16,7 @@ read_corner_spefs $parasitics
 read_constraints
 add_shift_mode
 foreach {scene corner} {slow slow fast fast shift_slow slow shift_fast fast} {
-  read_spef -corner $scene $parasitics/$corner.spef
+  read_spef {*}[hook_corner_load $scene] $parasitics/$corner.spef
 }
 set block [ord::get_db_block]
 

@@ -69,7 +69,7 @@ proc report_banned {label} {
 # -----------------------------------------------------------------------------
 proc read_corner_spefs {folder} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $folder/$corner.spef
+    read_spef {*}[hook_corner_load $corner] $folder/$corner.spef
   }
 }
 
@@ -91,7 +91,7 @@ proc read_signoff_mode {mode folder} {
 # Reports
 # -----------------------------------------------------------------------------
 proc violating_ends {side corner} {
-  set paths [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
+  set paths [find_timing_paths -path_delay $side {*}[hook_corner_report $corner] -slack_max 0 \
     -group_path_count 100000 -endpoint_path_count 1]
   llength $paths
 }
@@ -102,16 +102,17 @@ proc report_mode {folder label} {
   set lines [list [format "%s: standard cells %.0f um2, %.1f%% of core less macros" $label $cells $percent]]
   foreach corner {slow fast} {
     foreach {side name} {max setup min hold} {
-      set worst [worst_slack -$side -corner $corner]
-      set total [total_negative_slack -$side -corner $corner]
+      set worst [worst_slack -$side {*}[hook_corner_report $corner]]
+      set total [total_negative_slack -$side {*}[hook_corner_report $corner]]
       set ends [violating_ends $side $corner]
       lappend lines [format "%s: %-5s %-4s WNS %7.3f ns  TNS %8.3f ns  %5d ends" \
         $label $name $corner $worst $total $ends]
-      report_checks -path_delay $side -corner $corner -group_path_count 10 \
+      report_checks -path_delay $side {*}[hook_corner_report $corner] -group_path_count 10 \
         -fields {slew capacitance fanout} -digits 3 > $folder/${label}_${name}_$corner.rpt
     }
   }
-  set worst [find_timing_paths -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1]
+  set worst [find_timing_paths -path_delay max {*}[hook_corner_report slow] -group_path_count 10 \
+    -endpoint_path_count 1]
   foreach line [path_table $worst] {
     lappend lines "$label:   $line"
   }

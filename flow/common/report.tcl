@@ -42,16 +42,16 @@ proc report_placed {folder stage} {
   file mkdir $folder
 
   # Setup at the slow corner
-  set worst [worst_slack -max -corner slow]
-  set total [total_negative_slack -max -corner slow]
-  report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} \
+  set worst [worst_slack -max {*}[hook_corner_report slow]]
+  set total [total_negative_slack -max {*}[hook_corner_report slow]]
+  report_checks -path_delay max {*}[hook_corner_report slow] -group_path_count 10 -fields {slew capacitance fanout} \
     -digits 3 > $folder/${stage}_setup.rpt
-  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 \
-    -sort_by_slack]
+  set paths [find_timing_paths -path_delay max {*}[hook_corner_report slow] -group_path_count 30 \
+    -endpoint_path_count 1 -sort_by_slack]
   set table [lrange [lsort -real -index 0 [path_table $paths]] 0 29]
 
   # Hold at the fast corner, before the clock tree: a first look only
-  set hold [worst_slack -min -corner fast]
+  set hold [worst_slack -min {*}[hook_corner_report fast]]
 
   lassign [utilization] cells free percent
 

@@ -16,10 +16,10 @@ source $::env(LAYOUT_HOOKS)
 # -----------------------------------------------------------------------------
 define_corners slow fast
 foreach lib [concat $::env(STD_LIB_SLOW) $::env(MACRO_LIBS_SLOW)] {
-  read_liberty -corner slow $lib
+  read_liberty {*}[hook_corner_load slow] $lib
 }
 foreach lib [concat $::env(STD_LIB_FAST) $::env(MACRO_LIBS_FAST)] {
-  read_liberty -corner fast $lib
+  read_liberty {*}[hook_corner_load fast] $lib
 }
 
 set_dont_use $::env(LAYOUT_DONT_USE)

@@ -21,6 +21,6 @@ if {$mode eq "func"} {
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
   global_route -allow_congestion -congestion_report_file $results/reports/place_congestion.rpt
   estimate_parasitics -global_routing
-  set worst [worst_slack -max -corner slow]
+  set worst [worst_slack -max {*}[hook_corner_report slow]]
   puts [format "place_func: setup WNS %.3f ns at the slow corner with global-route parasitics" $worst]
 }

@@ -49,7 +49,7 @@ route_settings
 global_route -allow_congestion
 estimate_parasitics -global_routing
 puts [format "place: setup WNS %.3f ns at the slow corner on global routes, before their repair" \
-  [worst_slack -max -corner slow]]
+  [worst_slack -max {*}[hook_corner_report slow]]]
 repair_timing -setup -setup_margin 0.3
 detailed_placement
 check_placement -verbose

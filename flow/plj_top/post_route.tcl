@@ -22,7 +22,7 @@ read_routed_parasitics clock_balance
 read_constraints
 add_shift_mode
 foreach {scene corner} {shift_slow slow shift_fast fast} {
-  read_spef -corner $scene $results/clock_balance_$corner.spef
+  read_spef {*}[hook_corner_load $scene] $results/clock_balance_$corner.spef
 }
 
 set srams {}

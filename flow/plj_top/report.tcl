@@ -29,9 +29,9 @@ foreach {segment from to} [list \
     ports_to_stage_one    [get_ports dma_in_*] $stage_one \
     stage_one_to_stage_two $stage_one          $stage_two \
     stage_two_to_ports    $stage_two           [get_ports dma_out_*]] {
-  set path [lindex [find_timing_paths -path_delay max -corner slow -from $from -to $to] 0]
+  set path [lindex [find_timing_paths -path_delay max {*}[hook_corner_report slow] -from $from -to $to] 0]
   puts [format "place_func: pass-through %-24s slack %.3f ns" $segment [sta::time_sta_ui [$path slack]]]
-  report_checks -path_delay max -corner slow -from $from -to $to -fields {slew capacitance fanout} \
+  report_checks -path_delay max {*}[hook_corner_report slow] -from $from -to $to -fields {slew capacitance fanout} \
     -digits 3 > $results/reports/place_pass_$segment.rpt
 }
 
@@ -42,4 +42,4 @@ route_settings
 global_route -allow_congestion -congestion_report_file $results/reports/place_congestion.rpt
 estimate_parasitics -global_routing
 puts [format "place_func: setup WNS %.3f ns at the slow corner with global-route parasitics" \
-  [worst_slack -max -corner slow]]
+  [worst_slack -max {*}[hook_corner_report slow]]]

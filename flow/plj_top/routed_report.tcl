@@ -34,7 +34,7 @@ foreach corner {slow fast} scale {1.12 0.88} {
 
 read_constraints
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/final_$corner.spef
+  read_spef {*}[hook_corner_load $corner] $results/final_$corner.spef
 }
 
 # -----------------------------------------------------------------------------
@@ -53,17 +53,17 @@ if {[info exists ::env(TOP_CLOCK)] && $::env(TOP_CLOCK) eq "trunk"} {
   report_trunk_match "of the routed top"
 }
 report_placed $results/reports final
-report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew capacitance fanout} \
+report_checks -path_delay min {*}[hook_corner_report fast] -group_path_count 10 -fields {slew capacitance fanout} \
   -digits 3 > $results/reports/final_hold.rpt
-report_clock_skew -corner slow > $results/reports/final_skew.rpt
-report_clock_skew -corner fast -hold >> $results/reports/final_skew.rpt
+report_clock_skew {*}[hook_corner_report slow] > $results/reports/final_skew.rpt
+report_clock_skew {*}[hook_corner_report fast] -hold >> $results/reports/final_skew.rpt
 
 # -----------------------------------------------------------------------------
 # Slice clock pins in shift mode
 # -----------------------------------------------------------------------------
 add_shift_mode
 foreach {scene corner} {shift_slow slow shift_fast fast} {
-  read_spef -corner $scene $results/final_$corner.spef
+  read_spef {*}[hook_corner_load $scene] $results/final_$corner.spef
 }
 check_slice_skew $::env(SLICE_SHIFT_SKEW)
 

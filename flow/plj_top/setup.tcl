@@ -74,10 +74,10 @@ proc corner_wire_values {} {
   foreach corner {slow fast} scale {1.3 0.88} {
     foreach line $lines {
       if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
-        set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $scale}] -corner $corner
+        set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $scale}] {*}[hook_corner_load $corner]
         incr found
       } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
-        set_wire_rc $kind -resistance $res -capacitance [expr {$cap * $scale}] -corner $corner
+        set_wire_rc $kind -resistance $res -capacitance [expr {$cap * $scale}] {*}[hook_corner_load $corner]
         incr found
       }
     }
@@ -109,7 +109,7 @@ proc read_routed_parasitics {name} {
     puts -nonewline $channel [string replace $text $at [expr {$at + [string length $unit] - 1}] \
       "*C_UNIT $scale PF"]
     close $channel
-    read_spef -corner $corner $::results/${name}_$corner.spef
+    read_spef {*}[hook_corner_load $corner] $::results/${name}_$corner.spef
   }
 }
 
