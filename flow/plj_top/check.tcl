@@ -17,11 +17,7 @@ proc check_top_macros {} {
   set core  [$block getCoreArea]
   set found 0
   set boxes {}
-  # The stacked floorplan turns the upper SRAM to face the lower one
   set sram_turns MX
-  if {[info exists ::env(TOP_FLOORPLAN)] && $::env(TOP_FLOORPLAN) eq "stack"} {
-    set sram_turns {MX R0}
-  }
   foreach {master count orientation} [list $::slice_cell 4 R0 $::index_sram 2 $sram_turns] {
     set insts [lsearch -all -inline -exact -index 0 \
       [lmap inst [$block getInsts] { list [[$inst getMaster] getName] $inst }] $master]

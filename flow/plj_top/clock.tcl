@@ -74,34 +74,6 @@ proc raise_pass_through {parasitics} {
   return $added
 }
 
-# In scan shift one test clock drives all three clock ports. The slices'
-# core and ring registers meet in their ring nodes, where no hold repair of
-# the top reaches, so the two trees must reach the slice pins together: the
-# earlier one gets buffers at its root. The pass-through's tree is brought
-# up to the core registers' latency, and the top's own paths between the
-# trees are left to hold repair.
-proc balance_shift_trees {parasitics} {
-  set step 0.05
-  set added {}
-  for {set round 0} {$round < 40} {incr round} {
-    set ring [slice_pin_latency ring_clk]
-    set core [slice_pin_latency clk]
-    if {$ring < $core - $step} {
-      delay_clock_root ring_clk $parasitics
-      dict incr added ring_clk
-    } elseif {$core < $ring - $step} {
-      delay_clock_root clk $parasitics
-      dict incr added clk
-    } else {
-      break
-    }
-  }
-  dict incr added dma_clk [raise_pass_through $parasitics]
-  puts [format "clock: slice pins at %.3f ns on clk and %.3f ns on ring_clk, registers at %.3f ns on clk and %.3f ns on dma_clk; root buffers added: %s" \
-    [slice_pin_latency clk] [slice_pin_latency ring_clk] [mean_register_latency clk] \
-    [mean_register_latency dma_clk] [expr {[dict size $added] ? $added : "none"}]]
-}
-
 # Skew between the two clock pins of every slice in shift mode, late
 # arrival at one against early arrival at the other, at both corners. The
 # slices are closed against the budget, so a pin pair beyond it fails.

@@ -13,11 +13,8 @@ source $::env(RC_SETTINGS)
 slice_gates_on_every_layer
 set block [ord::get_db_block]
 
-# The trees were balanced on the placement estimate, which reads the ring
-# tree's long wires up to 0.4 ns off the extraction in either direction.
-# The slices are closed against 0.3 ns between their two clock pins in
-# shift mode, late against early, so the extracted trees are balanced
-# again here by buffers at the earlier tree's root.
+# The trunks' columns and gates are brought level with the slices'
+# registers once more on the extraction
 read_routed_parasitics detail_route
 read_constraints
 
@@ -38,33 +35,13 @@ route_settings
 global_route -start_incremental
 
 # The designed trunks reach the slice pins matched by construction and take
-# no buffer at a root: their stage only reports.
-set clock_variant [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "trunk"}]
-set step  0.04
+# no buffer at a root
 set added {}
-set rounds [expr {$clock_variant eq "stock" ? 30 : 0}]
-if {$clock_variant ne "stock"} {
-  source flow/plj_top/clock_trunk.tcl
-  report_trunk_match "of the routed top before trimming"
-}
-for {set round 0} {$round < $rounds} {incr round} {
-  set ring [slice_pin_latency ring_clk]
-  set core [slice_pin_latency clk]
-  if {$ring < $core - $step} {
-    delay_clock_root ring_clk {}
-    dict incr added ring_clk
-  } elseif {$core < $ring - $step} {
-    delay_clock_root clk {}
-    dict incr added clk
-  } else {
-    break
-  }
-}
-if {$clock_variant ne "stock"} {
-  dict set added clk_columns [trim_delay_sections clk]
-  dict set added ring_clk_columns [trim_delay_sections ring_clk]
-  dict set added clk_gates [trim_clock_gates clk]
-}
+source flow/plj_top/clock_trunk.tcl
+report_trunk_match "of the routed top before trimming"
+dict set added clk_columns [trim_delay_sections clk]
+dict set added ring_clk_columns [trim_delay_sections ring_clk]
+dict set added clk_gates [trim_clock_gates clk]
 puts [format "clock_balance: slice pins at %.3f ns on clk and %.3f ns on ring_clk; root buffers added: %s" \
   [slice_pin_latency clk] [slice_pin_latency ring_clk] [expr {[dict size $added] ? $added : "none"}]]
 

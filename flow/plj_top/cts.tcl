@@ -44,29 +44,18 @@ foreach inst $srams {
 # Liberty's fanout limit of 8 binds the tree as well. The slice views carry
 # their own insertion delay, about 1.3 ns at the slow corner.
 #
-# stock: the tree builder builds every tree from its port and reaches the
-# slices' clock pins that much earlier than the registers; the trees are
-# then balanced for scan shift by buffers at their roots.
-#
-# trunk: the designed trunks of the specification, section 5.4, carry clk
-# and ring_clk to the slice pins and to one tap a column, and the tree
-# builder builds the register trees under the taps and the pass-through's
-# tree from its port. No buffer is added at the root of clk or ring_clk.
-set clock_variant [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "trunk"}]
-if {$clock_variant eq "trunk"} {
-  source flow/plj_top/clock_trunk.tcl
-  set spine_y [trunk_spine_y]
-  set taps [concat [build_trunk clk clk $spine_y] [build_trunk ring_clk ring_clk $spine_y]]
-  lappend taps [[$block findBTerm dma_clk] getNet]
-  set tree_nets [concat $taps [gated_nets $taps]]
-  detailed_placement
-  clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
-    -sink_clustering_size 8 {*}[hook_tree_bounds 0.15 0.15]
-} elseif {$clock_variant eq "stock"} {
-  clock_tree_synthesis -sink_clustering_size 8 {*}[hook_tree_bounds 0.15 0.15]
-} else {
-  error "cts: unknown TOP_CLOCK $clock_variant"
-}
+# The designed trunks of the specification, section 5.4, carry clk and
+# ring_clk to the slice pins and to one tap a column, and the tree builder
+# builds the register trees under the taps and the pass-through's tree from
+# its port. No buffer is added at the root of clk or ring_clk.
+source flow/plj_top/clock_trunk.tcl
+set spine_y [trunk_spine_y]
+set taps [concat [build_trunk clk clk $spine_y] [build_trunk ring_clk ring_clk $spine_y]]
+lappend taps [[$block findBTerm dma_clk] getNet]
+set tree_nets [concat $taps [gated_nets $taps]]
+detailed_placement
+clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
+  -sink_clustering_size 8 {*}[hook_tree_bounds 0.15 0.15]
 
 set small 0
 foreach net [unbuffered_clock_nets] {
@@ -80,28 +69,21 @@ estimate_parasitics -placement
 
 # The delay sections are sized on the wire values of the repairs below,
 # whose capacitance the strip's routed wires reach at the slow corner
-if {$clock_variant eq "trunk"} {
-  corner_wire_values
-  estimate_parasitics -placement
-  size_delay_sections clk
-  size_delay_sections ring_clk
-  join_clock_gates clk
-  join_clock_gates ring_clk
-  join_clock_gates dma_clk
-  puts "cts: [raise_pass_through -placement] buffers at the root of dma_clk for the shift-mode port budgets"
-}
+corner_wire_values
+estimate_parasitics -placement
+size_delay_sections clk
+size_delay_sections ring_clk
+join_clock_gates clk
+join_clock_gates ring_clk
+join_clock_gates dma_clk
+puts "cts: [raise_pass_through -placement] buffers at the root of dma_clk for the shift-mode port budgets"
 
 # -----------------------------------------------------------------------------
 # Test clock latencies
 # -----------------------------------------------------------------------------
-# In scan shift one test clock drives all three trees. The stock trees are
-# balanced here on the placement estimate and again on the global routes.
-# The trunks reach the slice pins matched by construction.
-if {$clock_variant eq "stock"} {
-  balance_shift_trees -placement
-} else {
-  report_trunk_match "after the tree"
-}
+# In scan shift one test clock drives all three trees. The trunks reach
+# the slice pins matched by construction.
+report_trunk_match "after the tree"
 
 # -----------------------------------------------------------------------------
 # Early SRAM clock
@@ -110,24 +92,19 @@ if {$clock_variant eq "stock"} {
 # from a buffer over its clock pin. The read path gains that time and the
 # inputs, whose hold times reach 1.05 ns at the slow corner, need less hold
 # repair.
-set sram_lead 0.5
-
+#
 # Under the trunks the columns' trees grow by about 0.2 ns more than an
 # SRAM's own buffer from this estimate to the extraction, so the SRAMs are
 # aimed 0.3 ns ahead here to stand 0.5 ns ahead once routed (run R33).
-if {$clock_variant eq "trunk"} {
-  set sram_lead 0.3
-}
-set tree_nets [expr {$clock_variant eq "trunk" ? [column_tree_nets clk] : [upright_tree_nets clk]}]
+set sram_lead 0.3
+set tree_nets [column_tree_nets clk]
 foreach inst $srams side {low high} {
   set target [expr {[sram_neighbour_latency $inst] - $sram_lead}]
   attach_early_clock [list [$inst findITerm A_CLK]] sram_clock_$side $target $tree_nets
 }
 
 # The trunks are held from here on: the SRAM clocks above may join them
-if {$clock_variant eq "trunk"} {
-  protect_trunks
-}
+protect_trunks
 
 # -----------------------------------------------------------------------------
 # Port budgets after the tree

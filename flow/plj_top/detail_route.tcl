@@ -20,19 +20,6 @@ detailed_route {*}$route_options
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
-# The middle segment of the pass-through leaves dont_touch here, because
-# the antenna repair gives such nets bridges alone and has been seen to
-# leave one over the limit. No timing repair follows to buffer them.
-set middle 0
-foreach net [get_nets -quiet -of_objects [get_pins -quiet pass_middle_buf_*/X]] {
-  unset_dont_touch $net
-  incr middle
-}
-set split_floorplan [expr {[info exists ::env(TOP_FLOORPLAN)] && $::env(TOP_FLOORPLAN) eq "split"}]
-if {$middle != 288 && !$split_floorplan} {
-  error "detail_route: $middle middle-segment nets, not 288"
-}
-
 set round 0
 while {[set antennas [check_antennas]] && $round < 4} {
   puts "detail_route: round $round, $antennas antenna violations"

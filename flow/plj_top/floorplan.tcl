@@ -68,7 +68,6 @@ set row_height  3.78
 set channel     20.0
 set edge_margin $channel
 set north_band  [on_grid 20.0 $row_height]
-set sram_gap    60.0
 set sram_halo   10.0
 set pin_halo    15.0
 
@@ -106,17 +105,10 @@ set area_height  [expr {($row_area - $band_area + $sram_keepout) / $die_width}]
 set east_west_wires   2100
 set tracks_per_micron [expr {(1.0 - 0.2) / $track_pitch_y + (1.0 - 0.15) / $track_pitch_y}]
 set wire_height       [expr {$sram_height + $pin_halo + $east_west_wires / $tracks_per_micron}]
-set strip_height      [on_grid [expr {max($area_height, $wire_height)}] $row_height]
 
-# The candidates of section 7.6 of the specification take their strip
-# height in rows. The stack holds both SRAMs at the east end, pins facing
-# each other across a channel; the split puts one SRAM under each end slice.
-set floorplan [expr {[info exists ::env(TOP_FLOORPLAN)] ? $::env(TOP_FLOORPLAN) : "split"}]
-if {$floorplan in {stack split}} {
-  set strip_height [expr {$::env(TOP_STRIP_ROWS) * $row_height}]
-} elseif {$floorplan ne "pair"} {
-  error "floorplan: unknown floorplan $floorplan"
-}
+# The split floorplan of section 7.3 of the specification takes its strip
+# height in rows and puts one SRAM under each end slice
+set strip_height [expr {$::env(TOP_STRIP_ROWS) * $row_height}]
 set die_height   [on_grid [expr {$strip_height + $slice_height + $north_band}] $row_height]
 
 puts [format "floorplan: cells %.0f um2 with scan, %.0f um2 of rows at %.0f%%, a strip of %.0f um" \
@@ -148,47 +140,16 @@ foreach entry $slices {
 # Index SRAMs
 # =============================================================================
 
-# Mirrored so their pins face north, side by side at the die centre with a
-# gap through which the clock, reset and tokens enter
+# Mirrored so their pins face north, one under each end slice
 set die_centre  [expr {$die_width / 2.0}]
 set stage_width 200.0
-if {$floorplan eq "pair"} {
-  set sram_west  [on_grid [expr {$die_centre - $sram_gap / 2.0 - $sram_width}] $site_width]
-  set sram_east  [on_grid [expr {$die_centre + $sram_gap / 2.0}] $site_width]
-  foreach entry $srams x [list $sram_west $sram_east] {
-    place_macro -macro_name [lindex $entry 0] -location [list $x 0] -orientation MX -exact
-    [lindex $entry 1] setPlacementStatus FIRM
-  }
-  set sram_west_end [expr {$sram_west + $sram_width}]
-  set sram_east_end [expr {$sram_east + $sram_width}]
-} elseif {$floorplan eq "split"} {
-  set sram_west [expr {$edge_margin}]
-  set sram_east [expr {floor(($die_width - $edge_margin - $sram_width) / $site_width) * $site_width}]
-  foreach entry $srams x [list $sram_west $sram_east] {
-    place_macro -macro_name [lindex $entry 0] -location [list $x 0] -orientation MX -exact
-    [lindex $entry 1] setPlacementStatus FIRM
-  }
-  set sram_west_end [expr {$sram_west + $sram_width}]
-  set sram_east_end [expr {$sram_east + $sram_width}]
-} else {
-  # Stack: the lower SRAM faces north, the upper one south, both against
-  # the east margin less the second pass-through bank
-  set channel_rows  [expr {$::env(TOP_SRAM_CHANNEL_ROWS)}]
-  set stack_east    [expr {$die_width - $edge_margin - $stage_width - $sram_halo}]
-  set sram_west     [expr {floor(($stack_east - $sram_width) / $site_width) * $site_width}]
-  set sram_east     $sram_west
-  set upper_y       [on_grid [expr {$sram_height + $channel_rows * $row_height}] $row_height]
-  place_macro -macro_name [lindex $srams 0 0] -location [list $sram_west 0] -orientation MX -exact
-  place_macro -macro_name [lindex $srams 1 0] -location [list $sram_west $upper_y] -orientation R0 -exact
-  foreach entry $srams {
-    [lindex $entry 1] setPlacementStatus FIRM
-  }
-  set sram_west_end [expr {$sram_west + $sram_width}]
-  set sram_east_end $sram_west_end
-  set stack_top     [expr {$upper_y + $sram_height}]
-  puts [format "floorplan: SRAM stack at x %.2f to %.2f um, channel %.2f um, top at %.2f um" \
-    $sram_west $sram_west_end [expr {$upper_y - $sram_height}] $stack_top]
+set sram_west [expr {$edge_margin}]
+set sram_east [expr {floor(($die_width - $edge_margin - $sram_width) / $site_width) * $site_width}]
+foreach entry $srams x [list $sram_west $sram_east] {
+  place_macro -macro_name [lindex $entry 0] -location [list $x 0] -orientation MX -exact
+  [lindex $entry 1] setPlacementStatus FIRM
 }
+set sram_west_end [expr {$sram_west + $sram_width}]
 
 # =============================================================================
 # Rows and keep-outs
@@ -197,24 +158,6 @@ if {$floorplan eq "pair"} {
 # Rows stop short of the slices, and the narrow pieces left in the margins
 # and channels beside them are dropped, as no strap reaches their rails
 cut_rows -halo_width_x 2 -halo_width_y 6 -row_min_width 30
-
-# No rows in the gap between the SRAMs. The clock, reset and token pins come
-# up through it on Metal2 and Metal4, and the supply vias of rails there
-# would take most of those tracks.
-if {$floorplan eq "pair"} {
-  set gap_left  [expr {round($sram_west_end * $dbu)}]
-  set gap_right [expr {round($sram_east * $dbu)}]
-  set gap_top   [expr {round(($sram_height + $pin_halo) * $dbu)}]
-  set gap_rows  0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] > $gap_left && [$box xMin] < $gap_right && [$box yMax] <= $gap_top} {
-      odb::dbRow_destroy $row
-      incr gap_rows
-    }
-  }
-  puts "floorplan: $gap_rows rows taken out of the SRAM gap"
-}
 
 # No rows along the die's south and north edges. The rail on the edge
 # itself gets no via stack, since the stack would reach past the die, and
@@ -230,19 +173,10 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $edge_rows rows taken off the die's south and north edges"
 
-# Keep-out around the index SRAMs, deeper on the pin side. In the stack the
-# channel keeps only a few microns at each pin edge, for pin access.
-if {$floorplan in {pair split}} {
-  foreach x [list $sram_west $sram_east] {
-    create_blockage -region [list [expr {$x - $sram_halo}] 0 \
-                                  [expr {$x + $sram_width + $sram_halo}] [expr {$sram_height + $pin_halo}]]
-  }
-} else {
-  set channel_halo 5.0
-  create_blockage -region [list [expr {$sram_west - $sram_halo}] 0 \
-                                [expr {$sram_west_end + $sram_halo}] [expr {$sram_height + $channel_halo}]]
-  create_blockage -region [list [expr {$sram_west - $sram_halo}] [expr {$upper_y - $channel_halo}] \
-                                [expr {$sram_west_end + $sram_halo}] [expr {$stack_top + $sram_halo}]]
+# Keep-out around the index SRAMs, deeper on the pin side
+foreach x [list $sram_west $sram_east] {
+  create_blockage -region [list [expr {$x - $sram_halo}] 0 \
+                                [expr {$x + $sram_width + $sram_halo}] [expr {$sram_height + $pin_halo}]]
 }
 
 # =============================================================================
@@ -283,29 +217,17 @@ set nv_read  [port_bits $block {nv_rdata nv_rvalid nv_rready nv_rlast nv_rresp n
 set nv_write [port_bits $block {nv_bvalid nv_bready nv_bresp nv_bid nv_awvalid nv_awready nv_awaddr
                                 nv_awlen nv_awsize nv_awburst nv_awcache nv_awprot nv_awid
                                 nv_wvalid nv_wready nv_wlast nv_wstrb nv_wdata}]
-set nv_start $edge_margin
-if {$floorplan eq "pair"} {
-  set nv_end [expr {$sram_west - $sram_halo - 5}]
-} elseif {$floorplan eq "split"} {
-  set nv_start [expr {$sram_west_end + $sram_halo + 5}]
-  set nv_end   [expr {$die_centre - 300}]
-} else {
-  set nv_end [expr {$die_centre - 5}]
-}
+set nv_start [expr {$sram_west_end + $sram_halo + 5}]
+set nv_end   [expr {$die_centre - 300}]
 set nv_split [expr {$nv_start + ($nv_end - $nv_start) * [llength $nv_read] /
                     double([llength $nv_read] + [llength $nv_write])}]
 place_edge_pins south Metal2 $nv_read  $nv_start $nv_split $pin_order
 place_edge_pins south Metal2 $nv_write $nv_split $nv_end $pin_order
 
 # Pass-through low on the west and east edges, level with its register
-# banks, every other bit on Metal5. In the split floorplan the banks stand
-# over the end SRAMs.
-set bank_bottom 0.0
-set bank_top    $low_band
-if {$floorplan eq "split"} {
-  set bank_bottom $low_band
-  set bank_top    [expr {2 * $low_band}]
-}
+# banks over the end SRAMs, every other bit on Metal5
+set bank_bottom $low_band
+set bank_top    [expr {2 * $low_band}]
 foreach side {west east} bus {dma_in dma_out} {
   set even {}
   set odd  {}
@@ -329,36 +251,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Clock, reset and tokens through the gap, scan east of the SRAMs, the
+# Tokens, clock and reset near the die centre, scan east of them, the
 # pass-through's clock and reset and the ring on the west edge above the bus
-if {$floorplan eq "pair"} {
-  set_io_pin_constraint -pin_names [get_ports {clk rst_n cpl_*}] \
-    -region bottom:[expr {$sram_west_end + 5}]-[expr {$sram_east - 5}]
-  set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
-    -region bottom:[expr {$sram_east_end + $sram_halo}]-[expr {$die_width - $edge_margin}]
-} elseif {$floorplan eq "split"} {
-  # Tokens, clock and reset near the die centre, scan east of them
-  set_io_pin_constraint -pin_names [get_ports {clk rst_n cpl_*}] \
-    -region bottom:[expr {$die_centre - 295}]-[expr {$die_centre + 295}]
-  set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
-    -region bottom:[expr {$die_centre + 300}]-[expr {$sram_east - $sram_halo - 5}]
-} else {
-  # Tokens, clock and reset within 400 um west of the first bank, beside the
-  # tracker and the index port at the channel's mouth; scan between those
-  # and the die centre
-  set bank_west [expr {$sram_west - $sram_halo - $stage_width}]
-  set_io_pin_constraint -pin_names [get_ports {clk rst_n cpl_*}] \
-    -region bottom:[expr {$bank_west - 400}]-[expr {$bank_west - 5}]
-  set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
-    -region bottom:[expr {$die_centre + 5}]-[expr {$bank_west - 405}]
-}
+set_io_pin_constraint -pin_names [get_ports {clk rst_n cpl_*}] \
+  -region bottom:[expr {$die_centre - 295}]-[expr {$die_centre + 295}]
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
+  -region bottom:[expr {$die_centre + 300}]-[expr {$sram_east - $sram_halo - 5}]
 # With the designed clock trunks of section 5.4, ring_clk stands on the
 # south edge beside clk instead, where its trunk mirrors clk's
-set clock_variant [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "trunk"}]
-set west_ports [get_ports {dma_clk dma_rst_n ring_*}]
-if {$clock_variant eq "trunk"} {
-  set west_ports [get_ports {dma_clk dma_rst_n ring_rst_n ring_in_* ring_out_*}]
-}
+set west_ports [get_ports {dma_clk dma_rst_n ring_rst_n ring_in_* ring_out_*}]
 set_io_pin_constraint -pin_names $west_ports \
   -region left:[expr {$bank_top + 10}]-[expr {$strip_height - 5}]
 
@@ -369,48 +270,46 @@ place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoid
 # trunk's root as clk's stands from its own, on the nearest free Metal2
 # track of the south edge. The pin placer has put it on the west edge
 # first, with the others of its constraint.
-if {$clock_variant eq "trunk"} {
-  source flow/plj_slice/clock.tcl
-  source flow/plj_top/clock_trunk.tcl
-  set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set clk_x   [expr {([$clk_box xMin] + [$clk_box xMax]) / 2.0 / $dbu}]
-  set taken {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getName] eq "ring_clk"} continue
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      if {[$box yMin] == 0} {
-        lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      }
+source flow/plj_slice/clock.tcl
+source flow/plj_top/clock_trunk.tcl
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clk_x   [expr {([$clk_box xMin] + [$clk_box xMax]) / 2.0 / $dbu}]
+set taken {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] eq "ring_clk"} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMin] == 0} {
+      lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     }
   }
-  # Within 10 um of either place, at least 2 um from any other pin
-  set found ""
-  foreach aim [ring_port_x $clk_x] {
-    set aim [expr {round($aim / $track_pitch_x) * $track_pitch_x}]
-    for {set step 0} {$step * $track_pitch_x <= 10.0 && $found eq ""} {incr step} {
-      foreach x [list [expr {$aim + $step * $track_pitch_x}] [expr {$aim - $step * $track_pitch_x}]] {
-        set clear 1
-        foreach other $taken {
-          if {abs($other - $x) < 2.0} {
-            set clear 0
-          }
-        }
-        if {$clear} {
-          set found $x
-          break
-        }
-      }
-    }
-    if {$found ne ""} break
-  }
-  if {$found eq ""} {
-    error "floorplan: no free south track for ring_clk near [ring_port_x $clk_x] um"
-  }
-  place_pin -pin_name ring_clk -layer Metal2 -location [list $found 0.5] -pin_size {0.3 1.0} -placed_status
-  puts [format "floorplan: ring_clk on the south edge at x %.2f um (places %s um, clk at %.2f um)" $found \
-    [join [lmap x [ring_port_x $clk_x] {format %.2f $x}] " or "] $clk_x]
 }
+# Within 10 um of either place, at least 2 um from any other pin
+set found ""
+foreach aim [ring_port_x $clk_x] {
+  set aim [expr {round($aim / $track_pitch_x) * $track_pitch_x}]
+  for {set step 0} {$step * $track_pitch_x <= 10.0 && $found eq ""} {incr step} {
+    foreach x [list [expr {$aim + $step * $track_pitch_x}] [expr {$aim - $step * $track_pitch_x}]] {
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $x) < 2.0} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set found $x
+        break
+      }
+    }
+  }
+  if {$found ne ""} break
+}
+if {$found eq ""} {
+  error "floorplan: no free south track for ring_clk near [ring_port_x $clk_x] um"
+}
+place_pin -pin_name ring_clk -layer Metal2 -location [list $found 0.5] -pin_size {0.3 1.0} -placed_status
+puts [format "floorplan: ring_clk on the south edge at x %.2f um (places %s um, clk at %.2f um)" $found \
+  [join [lmap x [ring_port_x $clk_x] {format %.2f $x}] " or "] $clk_x]
 
 # The grid generator keeps its vias clear of fixed pins only, and the
 # bottom rail's vias at the die edge would otherwise short a pin
@@ -424,10 +323,9 @@ foreach bterm [$block getBTerms] {
 # Pass-through stages
 # =============================================================================
 
-# The two register banks of the pass-through stand just west of the first
-# SRAM and just east of the second, no higher than the SRAMs. The middle
-# segment then runs straight over them on Metal5 in a full cycle and leaves
-# the band above to the rest. Each end segment has what the port delays leave.
+# The two register banks of the pass-through stand over the end SRAMs, and
+# the middle segment between them has a full cycle. Each end segment has
+# what the port delays leave.
 proc registers_from {net direction depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -466,17 +364,11 @@ if {[llength $stage_one] != 288 || [llength $stage_two] != 288} {
   error "floorplan: pass-through stages of [llength $stage_one] and [llength $stage_two] registers, not 288"
 }
 
-if {$floorplan eq "split"} {
-  # Each bank over the inner end of its SRAM, so that the pass-through's
-  # reset reaches the second bank no farther than in the released top
-  set regions [list \
-    pass_stage_one $stage_one [expr {$sram_west_end - $stage_width}] $sram_west_end \
-    pass_stage_two $stage_two $sram_east [expr {$sram_east + $stage_width}]]
-} else {
-  set regions [list \
-    pass_stage_one $stage_one [expr {$sram_west - $sram_halo - $stage_width}] [expr {$sram_west - $sram_halo}] \
-    pass_stage_two $stage_two [expr {$sram_east_end + $sram_halo}] [expr {$sram_east_end + $sram_halo + $stage_width}]]
-}
+# Each bank over the inner end of its SRAM, so that the pass-through's
+# reset reaches the second bank no farther than in the released top
+set regions [list \
+  pass_stage_one $stage_one [expr {$sram_west_end - $stage_width}] $sram_west_end \
+  pass_stage_two $stage_two $sram_east [expr {$sram_east + $stage_width}]]
 foreach {name members left right} $regions {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bank_bottom * $dbu)}] \
@@ -488,11 +380,9 @@ foreach {name members left right} $regions {
   puts [format "floorplan: %s of %d registers at x %.0f to %.0f um" $name [llength $members] $left $right]
 }
 
-# One strong buffer a bit in the first bank drives the middle segment
-# straight over the SRAMs. From the scan swap on, the repairs keep off these
-# nets, which they would otherwise buffer through the band above, where the
-# rows are. Buffers and nets take different names, because a written
-# netlist that gives a cell and a wire one name cannot be read back.
+# One strong buffer a bit in the first bank drives the middle segment.
+# Buffers and nets take different names, because a written netlist that
+# gives a cell and a wire one name cannot be read back.
 set stage_one_group [$block findGroup pass_stage_one]
 set middle 0
 foreach inst $stage_one {

@@ -28,12 +28,10 @@ global_route -start_incremental
 # registers on the global routes, which read the builder's trees far closer
 # to the extraction than the placement estimate, so that repair sees the
 # final clock. The routed top tops them up again.
-if {[info exists ::env(TOP_CLOCK)] && $::env(TOP_CLOCK) eq "trunk"} {
-  source flow/plj_slice/clock.tcl
-  source flow/plj_top/clock_trunk.tcl
-  estimate_parasitics -global_routing
-  puts "global_route: [trim_delay_sections clk] cells into the clk columns, [trim_delay_sections ring_clk] into the ring_clk columns, [trim_clock_gates clk] ahead of the clock gates"
-}
+source flow/plj_slice/clock.tcl
+source flow/plj_top/clock_trunk.tcl
+estimate_parasitics -global_routing
+puts "global_route: [trim_delay_sections clk] cells into the clk columns, [trim_delay_sections ring_clk] into the ring_clk columns, [trim_clock_gates clk] ahead of the clock gates"
 
 corner_wire_values
 estimate_parasitics -global_routing
@@ -42,11 +40,7 @@ estimate_parasitics -global_routing
 # the trunks the strip's long nets came out with slews of 1 to 2 ns at the
 # slow corner, up to 1.8 ns a stage (run R33), so their repair keeps slews
 # under 1 ns there (60% of the 2.5 ns limit in hand).
-if {[info exists ::env(TOP_CLOCK)] && $::env(TOP_CLOCK) eq "trunk"} {
-  repair_design -slew_margin 60
-} else {
-  repair_design
-}
+repair_design -slew_margin 60
 repair_timing -setup -setup_margin 0.35
 
 set sram_clock_pins {}

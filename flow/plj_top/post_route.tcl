@@ -47,20 +47,17 @@ set sram_clock_pins [lmap inst $srams { get_pins [$inst getName]/A_CLK }]
 # The candidate floorplans route with more detours than their global
 # routes showed, so slew and load are repaired again on the extraction,
 # with room for the kit update's 10% and the ECO's reroutes
-if {[info exists ::env(TOP_CLOCK)] && $::env(TOP_CLOCK) eq "trunk"} {
-  repair_design -slew_margin 60 -cap_margin 20 -match_cell_footprint
-  # The read port's nets from the walker to the slices route longer than
-  # their global routes (runs R33 h and R34 l, m): setup is repaired on the
-  # extraction to 0.40 ns, the top's +0.302 ns of release 1.3 with room for
-  # the routes of the new nets. Only sizing within a footprint and buffers:
-  # no pin swaps, clones, buffer removal or clock tree changes, and no cell
-  # moves, so that every other route stands.
-  repair_timing -setup -setup_margin 0.40 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -skip_last_gasp {*}[hook_repair_no_moves]
-  puts [format "post_route: after setup repair, setup WNS %.3f ns" [worst_slack -max]]
-} elseif {[info exists ::env(TOP_FLOORPLAN)] && $::env(TOP_FLOORPLAN) ne "pair"} {
-  repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
-}
+repair_design -slew_margin 60 -cap_margin 20 -match_cell_footprint
+
+# The read port's nets from the walker to the slices route longer than
+# their global routes (runs R33 h and R34 l, m): setup is repaired on the
+# extraction to 0.40 ns, the top's +0.302 ns of release 1.3 with room for
+# the routes of the new nets. Only sizing within a footprint and buffers:
+# no pin swaps, clones, buffer removal or clock tree changes, and no cell
+# moves, so that every other route stands.
+repair_timing -setup -setup_margin 0.40 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -skip_last_gasp {*}[hook_repair_no_moves]
+puts [format "post_route: after setup repair, setup WNS %.3f ns" [worst_slack -max]]
 set_clock_uncertainty -hold 0.10 $sram_clock_pins
 repair_timing -hold -hold_margin 0.05 {*}[hook_repair_no_moves]
 unset_clock_uncertainty -hold $sram_clock_pins

@@ -48,10 +48,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 report_top_latencies $srams "of the routed top"
 report_clock_networks $results/reports/clock_cells.txt
-if {[info exists ::env(TOP_CLOCK)] && $::env(TOP_CLOCK) eq "trunk"} {
-  source flow/plj_top/clock_trunk.tcl
-  report_trunk_match "of the routed top"
-}
+source flow/plj_top/clock_trunk.tcl
+report_trunk_match "of the routed top"
 report_placed $results/reports final
 report_checks -path_delay min {*}[hook_corner_report fast] -group_path_count 10 -fields {slew capacitance fanout} \
   -digits 3 > $results/reports/final_hold.rpt

@@ -22,17 +22,11 @@ foreach {group name} $members {
   [$block findGroup $group] addInst [$block findInst $name]
 }
 
-# The pass-through's middle segment is left as the floorplan drew it. In
-# the split floorplan it crosses the units' rows, not an SRAM, and repair
-# may buffer it there.
-set buffered_middle [expr {[info exists ::env(TOP_FLOORPLAN)] && $::env(TOP_FLOORPLAN) eq "split"}]
+# The pass-through's middle segment crosses the units' rows, not an SRAM,
+# and repair may buffer it there
 set middle 0
 foreach inst [$block getInsts] {
   if {[string match pass_middle_buf_* [$inst getName]]} {
-    if {!$buffered_middle} {
-      $inst setDoNotTouch 1
-      [[$inst findITerm X] getNet] setDoNotTouch 1
-    }
     incr middle
   }
 }

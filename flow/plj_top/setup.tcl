@@ -21,18 +21,6 @@ proc route_settings {} {
   set_global_routing_layer_adjustment Metal2 0.3
   set_global_routing_layer_adjustment Metal3 0.2
   set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-
-  # The pass-through's middle segment keeps to Metal4 and Metal5, so that it
-  # crosses the SRAMs on Metal5 and leaves Metal3 above them to the rest
-  # In the split floorplan repair buffers the middle segment like any net
-  if {[info exists ::env(TOP_FLOORPLAN)] && $::env(TOP_FLOORPLAN) eq "split"} {
-    return
-  }
-  set nets [get_nets -of_objects [get_pins pass_middle_buf_*/X]]
-  if {[llength $nets] != 288} {
-    error "route_settings: [llength $nets] middle-segment nets of the pass-through, not 288"
-  }
-  hook_route_on_layers Metal4-Metal5 $nets
 }
 
 # -----------------------------------------------------------------------------

@@ -2,43 +2,10 @@
 # top.mk : slice abstract and top stages from synthesis to GDS
 # =============================================================================
 
-# The floorplan of the specification, section 7.3 (split, 132 rows), or
-# another of section 7.6 in a build folder of its own: the SRAM pair at the
-# die centre of release 1.2 and earlier (pair), or the stacked SRAMs (stack)
-TOP_FLOORPLAN ?= split
-ifeq ($(TOP_FLOORPLAN),split)
-TOP_STRIP_ROWS ?= 132
-ifeq ($(TOP_STRIP_ROWS),132)
+# The split floorplan of the specification, section 7.3, with a strip of
+# 132 rows, and the designed clock trunks of section 5.4
 T := $(BUILD)/plj_top
-else
-T := $(BUILD)/plj_top_split$(TOP_STRIP_ROWS)
-endif
-TOP_FLOORPLAN_ENV := TOP_FLOORPLAN=split TOP_STRIP_ROWS=$(TOP_STRIP_ROWS)
-else ifeq ($(TOP_FLOORPLAN),pair)
-T := $(BUILD)/plj_top_pair
-TOP_FLOORPLAN_ENV := TOP_FLOORPLAN=pair
-else ifeq ($(TOP_FLOORPLAN),stack)
-TOP_STRIP_ROWS        ?= 148
-TOP_SRAM_CHANNEL_ROWS ?= 21
-T := $(BUILD)/plj_top_stack$(TOP_STRIP_ROWS)
-TOP_FLOORPLAN_ENV := TOP_FLOORPLAN=stack TOP_STRIP_ROWS=$(TOP_STRIP_ROWS) TOP_SRAM_CHANNEL_ROWS=$(TOP_SRAM_CHANNEL_ROWS)
-else
-$(error unknown TOP_FLOORPLAN $(TOP_FLOORPLAN))
-endif
-
-# Clock distribution: the designed trunks of the specification, section 5.4
-# (trunk, release 1.4), or the tree builder's trees of release 1.3 (stock)
-# in a build folder of their own
-TOP_CLOCK ?= trunk
-ifeq ($(TOP_CLOCK),trunk)
-TOP_CLOCK_ENV := TOP_CLOCK=trunk
-else ifeq ($(TOP_CLOCK),stock)
-T := $(T)_stock
-TOP_CLOCK_ENV := TOP_CLOCK=stock
-else
-$(error unknown TOP_CLOCK $(TOP_CLOCK))
-endif
-TOP_FLOORPLAN_ENV += $(TOP_CLOCK_ENV)
+TOP_STRIP_ENV := TOP_STRIP_ROWS=132
 A := $(BUILD)/plj_slice/abstract
 
 # The top is built on the routed slice's views, which carry its clock tree.
@@ -66,7 +33,7 @@ TOP_ENV := RESULTS=$(T) NETLIST=$(T)/synth/plj_top.v \
   SDC_FUNC=constraints/plj_top_func.sdc SDC_SHIFT=constraints/plj_top_shift.sdc \
   MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS_SLOW)" \
   MACRO_LIBS_FAST="$(TOP_MACRO_LIBS_FAST)" THREADS=$(THREADS) LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
-  $(TOP_FLOORPLAN_ENV)
+  $(TOP_STRIP_ENV)
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-route top-gds top-report top-check slice-abstract \
         top-early top-equivalence top-equivalence-bad
@@ -136,24 +103,23 @@ $(T)/stamps/synth.sum: $(TOP_RTL) $(TOP_VIEWS) FORCE
 # Layout stages
 # -----------------------------------------------------------------------------
 $(eval $(call layout_stage,$(T),plj_top,floorplan,$(T)/synth/plj_top.v,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS) \
-  flow/plj_slice/clock.tcl flow/plj_top/clock_trunk.tcl $(addprefix set:,$(TOP_FLOORPLAN_ENV))))
+  flow/plj_slice/clock.tcl flow/plj_top/clock_trunk.tcl $(addprefix set:,$(TOP_STRIP_ENV))))
 $(eval $(call layout_stage,$(T),plj_top,scan_swap,$(T)/floorplan.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,$(T),plj_top,pdn,$(T)/scan_swap.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,$(T),plj_top,global_place,$(T)/pdn.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,$(T),plj_top,scan_stitch,$(T)/global_place.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,$(T),plj_top,place,$(T)/scan_stitch.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,$(T),plj_top,cts,$(T)/place.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS) \
-  flow/plj_slice/clock.tcl flow/plj_top/clock.tcl flow/plj_top/clock_trunk.tcl $(addprefix set:,$(TOP_CLOCK_ENV))))
+  flow/plj_slice/clock.tcl flow/plj_top/clock.tcl flow/plj_top/clock_trunk.tcl))
 $(eval $(call layout_stage,$(T),plj_top,global_route,$(T)/cts.odb,$(TOP_ENV),$(TOP_SDC) $(TOP_VIEWS) \
-  flow/plj_slice/clock.tcl flow/plj_top/clock_trunk.tcl $(addprefix set:,$(TOP_CLOCK_ENV))))
+  flow/plj_slice/clock.tcl flow/plj_top/clock_trunk.tcl))
 $(eval $(call layout_stage,$(T),plj_top,detail_route,$(T)/global_route.odb,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS),\
   $(TOP_SDC) $(TOP_VIEWS) flow/plj_slice/route.tcl))
 $(eval $(call layout_stage,$(T),plj_top,clock_balance,$(T)/detail_route.odb,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS),\
   $(TOP_SDC) $(TOP_VIEWS) $(RCX_RULES) flow/plj_slice/route.tcl flow/plj_slice/clock.tcl flow/plj_top/clock.tcl \
-  flow/plj_top/clock_trunk.tcl $(addprefix set:,$(TOP_CLOCK_ENV))))
+  flow/plj_top/clock_trunk.tcl))
 $(eval $(call layout_stage,$(T),plj_top,post_route,$(T)/clock_balance.odb,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS),\
-  $(TOP_SDC) $(TOP_VIEWS) $(RCX_RULES) flow/plj_slice/route.tcl flow/plj_slice/clock.tcl flow/plj_top/clock.tcl \
-  $(addprefix set:,$(TOP_CLOCK_ENV))))
+  $(TOP_SDC) $(TOP_VIEWS) $(RCX_RULES) flow/plj_slice/route.tcl flow/plj_slice/clock.tcl flow/plj_top/clock.tcl))
 
 # Fill, checks and the final database, which sign-off reads. The antenna
 # rules are checked once more by the open tool that sign-off runs, on the
@@ -215,11 +181,7 @@ top-report: $(T)/place.odb
 # Routed timing at both corners from one extraction, and the skew between
 # the slices' clock pins in shift mode, against which they are closed
 # The slices are closed against 0.3 ns; the trunks are designed to 0.211 ns
-ifeq ($(TOP_CLOCK),trunk)
 SLICE_SHIFT_SKEW ?= 0.211
-else
-SLICE_SHIFT_SKEW ?= 0.30
-endif
 
 .PHONY: top-routed-report
 top-routed-report: $(T)/final.odb
