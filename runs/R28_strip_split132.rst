@@ -10,7 +10,10 @@ Arrangement D of the datasheet, section 7.6: one index SRAM on the south edge un
 other under slice 3, pins north, each pass-through bank over the inner end of its SRAM, a strip of 132 rows
 (498.96 um) and a die of 3,498.72 x 2,048.76 um (7,168,038 um2, 10.7% less than 8,027,670). It was built in
 the working tree with ``make TOP_FLOORPLAN=split`` in ``build/plj_top_split132``, its ECO in
-``build/plj_top_split132_eco``, in four rounds; each fix went into the next round.
+``build/plj_top_split132_eco``, in four rounds; each fix went into the next round. Commit cca6d77 is the
+last whose make files select the top's floorplan by ``TOP_FLOORPLAN`` (this arrangement at any
+``TOP_STRIP_ROWS``, and release 1.2's SRAM pair), and later commits build only the 132-row split, in
+``build/plj_top``.
 
 ******
 Rounds

@@ -11,7 +11,8 @@ edge: both index SRAMs at the east end, the lower one facing north and the upper
 channel of 80.82 um (21 rows), the first pass-through bank west of the stack and the second east of it,
 148 rows (a strip of 559.44 um, a die of 3,498.72 x 2,109.24 um, 7,379,640 um2). It was built in the
 working tree with ``make TOP_FLOORPLAN=stack TOP_STRIP_ROWS=148`` in ``build/plj_top_stack148`` and
-judged at global route, side by side with R28. It was not routed further.
+judged at global route, side by side with R28. It was not routed further. Commit cca6d77 is the last whose
+make files still select this arrangement (``make TOP_FLOORPLAN=stack``).
 
 ******
 Result

@@ -7,7 +7,9 @@ R30 make signoff of release 1.3 (split 132-row top) from a clean checkout
 ##########################################################################
 
 A fresh clone of commit 17b4786, in which the split floorplan of run R28 is the top's default, with an
-empty build folder, ran ``make signoff THREADS=4`` from 01:59 to 02:49 (49 minutes 57 seconds).
+empty build folder, ran ``make signoff THREADS=4`` from 01:59 to 02:49 (49 minutes 57 seconds). Commit
+cca6d77 is the last whose make files still select release 1.3's clock trees (``make TOP_CLOCK=stock``, in
+``build/plj_top_stock``).
 
 .. code-block:: text
 
