@@ -327,3 +327,63 @@ their flow reports as well as the derivation. Cases R5-1 to R5-7 are listed belo
 The last column of each table names the bench run, protocol model, flow run or check that covers the
 case. Bench runs are ``test=`` names of the testbench, the models are those of the datasheet, section 3.7,
 and R01 to R37 are the run records in ``runs/``.
+
+==========================
+6 Review of the power plan
+==========================
+
+The power chapter of the datasheet, sections 10.2 to 10.4, was worked through by a reviewer who had no
+part in it, with the customer's requirements and the chapter, before any RTL change for it. The reviewer
+recomputed the budget, the load rates, the savings, the areas and the utilization from the sign-off run of
+release 1.4 (R36), its routed netlist and the RTL, and did not time the new enables or trees. Cases R6-1
+to R6-8 are listed below, and the chapter was revised for each before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - The plan gated the slice's replay port register. Its input ``rp_in_data[77]`` to ``port_data[77]`` is the slice's worst hold path at the fast corner (+0.020 ns, with a hold buffer already on it, and the next four paths are its neighbours), and one gate stage takes 0.077 ns at that corner.
+     - moderate
+     - The port register stays ungated, for the same reason as the other port registers (section 10.4).
+     - slice hold at the fast corner, sign-off timing of release 1.5
+   * - R6-2
+     - The index read register ``read_code_q`` was left ungated as if it took the early SRAM clock; the routed top clocks it at 2.12 to 2.26 ns with the ordinary registers, and only the SRAM clock pins are early.
+     - minor
+     - Gated as P7 on its one load condition.
+     - top power and timing, sign-off of release 1.5
+   * - R6-3
+     - The walker's registers were left ungated as one register a state, but ``record_desc_q``, ``record_seq_q`` and ``record_session_q`` load in one statement (120 registers), and so do three more groups (80, 64 and 64 registers).
+     - minor
+     - Gated as P8 to P11; the 13 registers that load alone stay ungated.
+     - top power, sign-off of release 1.5
+   * - R6-4
+     - ``match_q`` was counted with the entry state that six events set and clear, but it is one 22-bit register loaded only in the compare and allocate stages; the entry state is 10 registers an entry, not 12.
+     - minor
+     - ``match_q`` gated as P4, and the counts corrected.
+     - section 10.4
+   * - R6-5
+     - The clock share of a register, 0.77 uW, averaged in the 2,891 pins behind the existing gates, whose trees draw 0.116 mW; the free leaves draw 1.12 uW a pin, so each saving was about 0.74 uW a register too low.
+     - minor
+     - The shares are taken from the free leaves and the gated trees of each level (1.08 uW at the slice, 1.01 uW at the top), printed by ``scripts/power_budget.py`` from the routed netlist.
+     - section 10.2
+   * - R6-6
+     - P1's enable went through the 22 index compares of the marker free, which read the gated index registers, into 22 clock-gating checks.
+     - minor
+     - The rows keep their clear logic, so the registered marker done alone opens the gates.
+     - gating checks in sign-off timing, release 1.5
+   * - R6-7
+     - The load-rate table gave 0.294 for the delta buffer's ``pin_q``; the script prints 0.050 for the same run.
+     - minor
+     - Reprinted from the script.
+     - section 10.3
+   * - R6-8
+     - The targets column gave no source and no check.
+     - minor
+     - The targets are release 1.5's, stated in section 10.4, and each level's sign-off configuration holds its target as a goal on the power figure.
+     - the goals check of sign-off, release 1.5

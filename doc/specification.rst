@@ -1218,9 +1218,12 @@ Clock network, glue    5.17        59     Clock network, glue    19.00       55
 A scan register (``sg13g2_sdfrbpq_1``) that is clocked and holds draws 4.94 to 5.02 uW at the workload,
 almost all of it in its clock pin. Behind a closed gate it draws 0.03 uW (the open table's ``id_q``, 352
 registers, 0.010 mW). A gate (``sg13g2_slgcp_1``) draws 1.82 uW on average (57 gates, 0.104 mW). The
-slice's clock network draws 0.77 uW for each of its 4,788 clock pins. A register moved behind a gate is
-taken to save half of that share, 0.38 uW, since the leaf nets under a closed gate stop and the tree above
-it still runs.
+leaf cells of the slice's free-running trees, whose every load is a register's clock pin, draw 2.12 mW
+for 1,893 pins (1.12 uW a pin), and the trees behind the slice's gates draw 0.116 mW for 2,891 pins
+(0.04 uW a pin). At the top the free leaves draw 1.05 uW a pin (4.59 mW for 4,384 pins). A register
+moved behind a gate is taken to save the difference, 1.08 uW at the slice and 1.01 uW at the top, since
+the tree above the gate still runs. ``scripts/power_budget.py`` prints these shares from the routed
+netlist.
 
 10.3 Load rates
 ---------------
@@ -1242,7 +1245,7 @@ Slice        ``u_open_table`` entry ``count_q``               88     0.0003     
 Slice        ``u_commit.seq_req_desc``                        56     0.0006      0.273
 Slice        ``u_delta_buffer`` stream ``out_q`` (gated)      256    0.090       0.242
 Slice        ``u_delta.old_data`` (gated)                     128    0.135       0.225
-Slice        ``u_delta_buffer`` SRAM ``pin_q`` (gated)        256    0.294       0.208
+Slice        ``u_delta_buffer`` SRAM ``pin_q`` (gated)        256    0.050       0.208
 Slice        ``u_delta.crc_state``                            32     0.090       0.173
 Slice        ``u_commit.raid_gnt_tag``                        32     0.0014      0.160
 Slice        ``u_ring_node.core_data``                        32     0.0004      0.156
@@ -1275,61 +1278,79 @@ the clock is low and whose scan enable opens it in shift. A gate costs its own 1
 the tree builder gives it a tree level of its own, so a gate serves a group of at least 16 registers with
 one enable. Where the enable is also the register's only load condition, the register's hold path goes,
 and it loads on every edge of its gated clock. The groups are listed below with their expected saving,
-which is the registers' 4.94 to 5.02 uW less 0.03 uW, plus 0.38 uW each from the clock network, less the
-gates.
+which is the registers' own power less 0.03 uW each, plus the clock share of section 10.2 for each, less
+the gates.
 
-=====  ==========================================  =====  =====  ==============================================  =========
-Item   Group                                       Flops  Gates  Enable                                          Saving
-=====  ==========================================  =====  =====  ==============================================  =========
-P1     Slice wait matrix, one gate a row           462    22     the row's allocation write, or any marker free  2.42 mW
-P2     Slice event counters, one gate a counter    160    5      the counter's event, below saturation           0.84 mW
-P3     Slice replay port register                  128    1      a beat accepted at ``rp_in``                    0.69 mW
-P4     Slice replay entry fields ``head_*``        66     1      a replay head beat in the port register         0.35 mW
-P5     Top walker ``retired_q`` and ``pending_q``  1,024  16     a set or a marker free in its 32 entries        5.37 mW
-P6     Top event counters, one gate a counter      160    5      the counter's event, below saturation           0.85 mW
-=====  ==========================================  =====  =====  ==============================================  =========
+=====  ==============================================  =====  =====  ================================================  =======
+Item   Group                                           Flops  Gates  Enable                                            Saving
+=====  ==============================================  =====  =====  ================================================  =======
+P1     Slice wait matrix, one gate a row               462    22     the row's allocation write, or a marker done      2.75 mW
+P2     Slice event counters, one gate a counter        160    5      the counter's event, below saturation             0.95 mW
+P3     Slice replay entry fields ``head_*``            66     1      a replay head beat in the port register           0.40 mW
+P4     Slice open table ``match_q``                    22     1      the compare or the allocate stage valid           0.13 mW
+P5     Top walker ``retired_q`` and ``pending_q``      1,024  16     a set or a marker free in its 32 entries          6.02 mW
+P6     Top event counters, one gate a counter          160    5      the counter's event, below saturation             0.95 mW
+P7     Top index read register ``read_code_q``         128    1      an index read issued on the cycle before          0.73 mW
+P8     Top walker record header, beat 0 fields         120    1      beat 0 of a replayed record's header              0.72 mW
+P9     Top walker record header, beat 1 fields         80     1      beat 1 of a replayed record's header              0.48 mW
+P10    Top walker marker ``seq`` and ``session``       64     1      the marker's index entry read                     0.38 mW
+P11    Top walker tail record ``addr`` and ``seq``     64     1      a replay tail request, or the tail's index read   0.37 mW
+=====  ==============================================  =====  =====  ================================================  =======
 
-A marker free clears one column in every row, so P1's rows keep their hold and clear logic, and each
-gate opens for its own allocation and for every free. P5's gate opens for both vectors of its 32
-entries at once, which keeps the gates to 16. The remaining groups stay ungated for the reasons below.
+A marker free clears one column in every row, so P1's rows keep their hold and clear logic, and each gate
+opens for its own allocation and for every registered marker done, whose index compare then need not
+reach the gates. P5's gate opens for both vectors of its 32 entries at once, which keeps the gates to 16.
+P8 to P11 are the walker's registers that load together in one state: ``record_desc_q``,
+``record_seq_q`` and ``record_session_q`` (P8), ``record_watermark_q``, ``record_crc_q`` and
+``record_id_q`` (P9), ``marker_seq_q`` and ``marker_session_q`` (P10), ``tail_addr_q`` and
+``tail_seq_q`` (P11). The remaining groups stay ungated for the reasons below.
 
-- The open table's entry state (``count_q`` and the eight vectors, 264 registers, 1.28 mW) is set and
-  cleared by six different events an entry, so a gate would serve 12 registers.
-- ``u_commit``'s request and grant registers (0.79 mW) and the top's ``read_beat_data`` (0.64 mW) drive or
-  take the level's ports, whose budgets of section 8.1 are read at those registers' clock pins. The
-  index SRAMs' read registers (``read_code_q``, 0.60 mW) take the early SRAM clock of section 8.3.
-- The walker's 23 further registers (3.63 mW) are each loaded in their own walker states, mostly during
-  replay, so each would need a gate of its own for 16 to 56 registers.
+- The slice's replay port register (``port_data``, 128 registers, 0.69 mW) takes the ``rp_in_data``
+  inputs, whose hold at the fast corner is the slice's worst path (+0.020 ns in release 1.4). A gate
+  there would add about 0.08 ns to the register's clock unless the tree builder took it back exactly.
+  ``u_commit``'s request and grant registers (0.79 mW) and the top's ``read_beat_data`` (0.64 mW) drive or
+  take the level's ports in the same way, with their budgets of section 8.1 read at those registers.
+- The open table's entry state (``count_q`` and the six flags ``valid_q``, ``acked_q``, ``durable_q``,
+  ``retiring_q``, ``granted_q`` and ``replay_q``, 10 registers an entry, 1.06 mW) is set and cleared by
+  different events, so a gate would serve 10 registers of one entry. ``pick_q`` (22 registers, 0.11 mW)
+  takes the pick vector on every cycle, so its gate would open for each pick and for the cycle after it,
+  which clears the vector. It stays with the entry state.
+- The walker's 13 other 32-bit registers (``session``, ``ptr_q``, ``expect_q``, ``crc_q``,
+  ``scan_ptr_q``, ``scan_expect_q``, ``skip_ptr_q``, ``last_session_q``, ``bad_session_q``,
+  ``corrupt_seq``, ``group_any_q``, ``tail_crc_q`` and ``marker_crc_q``, 2.01 mW together) each load in
+  states of their own, so each would need a gate for one register.
 
-Those groups are the next candidates if a later workload asks for more. The expected figures follow.
+Those groups are the next candidates if a later workload asks for more. The targets of release 1.5 are
+20% below release 1.4 at the slice and 15% below it at the top with its slices, with the ECO levels held
+to the figures below. The sign-off configuration of each level states its target as a goal on the power
+figure, so sign-off checks it. The expected figures follow.
 
 ==================  ==============  ================  ===========
 View                Release 1.4     Expected          Target
 ==================  ==============  ================  ===========
-Slice               16.98 mW        12.68 mW          13.6 mW
-ECO slice           17.18 mW        12.88 mW          13.9 mW
-Top with slices     112.38 mW       88.97 mW          95.0 mW
-ECO top             114.37 mW       90.95 mW          97.0 mW
+Slice               16.98 mW        12.75 mW          13.6 mW
+ECO slice           17.18 mW        12.95 mW          13.9 mW
+Top with slices     112.38 mW       85.84 mW          95.0 mW
+ECO top             114.37 mW       87.84 mW          97.0 mW
 ==================  ==============  ================  ===========
 
 The ECO levels are expected to save what the frozen levels save, since the ECO changes neither registers
 nor gates.
 
-The slice gains 29 gates (894 um2). P2 and P4 lose their hold paths, estimated at one two-input gate a
-counter bit (7.3 um2, since the enable merges into the increment) and one 2:1 multiplexer a ``head_*`` bit
-(18.1 um2), 2,358 um2 together. P1 keeps its logic, and P3 had no enable. Cell area is expected to fall by
-about 1,460 um2, so the slice's utilization falls from 52.49% to about 52.33%, inside its window of
-51.5% to 52.5%, and the outline of section 7.1 stands. The top gains 21 gates (648 um2) and loses P6's hold
-paths (1,161 um2), so its cell area falls by about 510 um2.
+The slice gains 29 gates (894 um2). P2, P3 and P4 lose their hold paths, estimated at one two-input gate
+a counter or ``match_q`` bit (7.3 um2, since the enable merges into the next-state logic) and one 2:1
+multiplexer a ``head_*`` bit (18.1 um2), 2,519 um2 together. P1 keeps its logic. Cell area is expected
+to fall by about 1,630 um2, so the slice's utilization falls from 52.49% to about 52.31%, inside its
+window of 51.5% to 52.5%, and the outline of section 7.1 stands. The top gains 26 gates (802 um2) and
+loses the hold paths of P6 to P11 (about 9,400 um2), so its cell area falls by about 8,600 um2.
 
 The slice's registers behind gates take their clock one gate later than the free registers, and the tree
-builder balances gated against free branches only coarsely, so the slice's hold slack (+0.020 ns in
-release 1.4) and the input and output ports' registers are watched at the first layout. The enables end
-at the gates, which the tree reaches earlier than the registers. P1's enable passes the marker index
-compare of all 22 entries, and sign-off times it as a clock-gating check against that earlier edge. At the top the
-walker's 16 gates sit under the column taps of section 5.4, and the flow builds their trees as it does for
-the existing gates. The trunks to the slice clock pins and the shift matching are unchanged, but the
-top registers' arrivals (2.195 to 2.353 ns in release 1.4) must stay within 3.40 ns and balanced with the
+builder balances gated against free branches only coarsely, so the slice's hold slack and its port
+registers are watched at the first layout. The enables end at the gates, which the tree reaches earlier
+than the registers, and sign-off times them as clock-gating checks against that earlier edge. At the top
+the new gates sit under the column taps of section 5.4, and the flow builds their trees as it does for the
+existing gates. The trunks to the slice clock pins and the shift matching are unchanged, but the top
+registers' arrivals (2.195 to 2.353 ns in release 1.4) must stay within 3.40 ns and balanced with the
 slices' registers, and the slices' insertion delay of their views can move with the new gates. Scan chains
 keep every register, so the chains keep their lengths. A mutant that holds a gate's enable high keeps a
 clock running and changes no value that the testbench can see, wherever the register keeps its own hold

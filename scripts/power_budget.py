@@ -5,13 +5,17 @@
 """Reads one sign-off run's power and activity files and prints the budget
 of its level as reStructuredText tables.
 
-Usage: power_budget.py RUN_FOLDER [--groups N] [--hold-rate R]
+Usage: power_budget.py RUN_FOLDER [--groups N] [--hold-rate R] [--netlist FINAL.v]
 
 A register's load rate is the toggle rate of its Q pin per clock cycle of
 its own clock. A register whose clock pin sees fewer edges than any clock
 is counted as gated from the fastest clock. A load of the value already held does not toggle Q, so the
 rate is a lower bound of the fraction of cycles on which the register is
 written. A group's rate is that of its busiest bit.
+
+With the routed netlist, the clock network's power is also split into the
+leaf cells of the free-running trees, whose every load is a register's
+clock pin, and the cells behind gates, each per register clock pin.
 """
 
 import argparse
@@ -83,6 +87,73 @@ def read_instances(path):
     return rows
 
 
+def read_netlist(path):
+    statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*?)\);", re.S | re.M)
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+    with open(path) as handle:
+        text = handle.read()
+    instances = {}
+    for match in statement.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: net.strip().lstrip("\\") for pin, net in connection.findall(body)}
+        instances[name.strip().lstrip("\\")] = (cell, pins)
+    if not instances:
+        raise ReadError(f"{path}: no instance")
+    return instances
+
+
+OUTPUTS = ("X", "Y", "GCLK", "Q")
+CLOCK_INPUTS = ("A", "CLK")
+REGISTER_CLOCKS = ("CLK", "GATE_N", "GATE")
+
+
+def clock_shares(netlist, clock_cells, sequential, power):
+    """Power per register clock pin of the free leaves and of the gated trees."""
+    loads = defaultdict(list)
+    driver = {}
+    for name, (cell, pins) in netlist.items():
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                driver[net] = name
+            else:
+                loads[net].append((name, pin))
+
+    def is_gate(name):
+        return "lgcp" in netlist[name][0]
+
+    gated = {}
+
+    def behind_gate(name):
+        if name in gated:
+            return gated[name]
+        gated[name] = False
+        cell, pins = netlist[name]
+        source = next((pins[p] for p in CLOCK_INPUTS if p in pins), None)
+        upstream = driver.get(source)
+        result = upstream is not None and upstream in clock_cells and upstream in netlist and \
+            (is_gate(upstream) or behind_gate(upstream))
+        gated[name] = result
+        return result
+
+    free_mw = free_pins = gated_mw = gated_pins = 0.0
+    for name in clock_cells:
+        if name not in netlist or is_gate(name):
+            continue
+        cell, pins = netlist[name]
+        output = next((pins[p] for p in OUTPUTS if p in pins), None)
+        sinks = loads.get(output, [])
+        registers = [1 for load, pin in sinks if load in sequential and pin in REGISTER_CLOCKS]
+        if behind_gate(name):
+            gated_mw += power.get(name, 0.0)
+            gated_pins += len(registers)
+        elif sinks and len(registers) == len(sinks):
+            free_mw += power.get(name, 0.0)
+            free_pins += len(registers)
+    return free_mw, free_pins, gated_mw, gated_pins
+
+
 def group_name(instance):
     name = re.sub(r"\$_.*$", "", instance)
     return re.sub(r"\[\d+\]", "[]", name)
@@ -108,6 +179,7 @@ def main():
     parser.add_argument("run")
     parser.add_argument("--groups", type=int, default=30)
     parser.add_argument("--hold-rate", type=float, default=0.05)
+    parser.add_argument("--netlist")
     args = parser.parse_args()
     run = Path(args.run)
 
@@ -132,8 +204,10 @@ def main():
     groups = defaultdict(lambda: {"flops": 0, "mw": 0.0, "rate": 0.0, "clocked": 0.0,
                                   "clock": "", "kind": ""})
     missing = 0
+    power = {}
     for instance, cell, watts in instances:
         mw = watts * 1e3
+        power[instance] = mw
         if cell == "plj_slice":
             kind = "slices"
         elif cell.startswith("RM_IHPSG13"):
@@ -197,6 +271,22 @@ def main():
         rows.append([name, group["clock"], group["flops"], f"{group['clocked']:.3f}",
                      f"{group['rate']:.4f}", f"{group['mw']:.3f}"])
     print(table(["Register group", "Clock", "Flops", "Clocked", "Load rate", "mW"], rows))
+
+    if args.netlist:
+        try:
+            netlist = read_netlist(args.netlist)
+        except (OSError, ReadError) as error:
+            print(f"power_budget: {error}", file=sys.stderr)
+            return 1
+        free_mw, free_pins, gated_mw, gated_pins = clock_shares(netlist, clock_cells, sequential, power)
+        if not free_pins:
+            print("power_budget: no free leaf of a clock tree found", file=sys.stderr)
+            return 1
+        print()
+        rows = [["free leaves", f"{free_mw:.3f}", int(free_pins), f"{1e3 * free_mw / free_pins:.2f}"]]
+        if gated_pins:
+            rows.append(["behind gates", f"{gated_mw:.3f}", int(gated_pins), f"{1e3 * gated_mw / gated_pins:.2f}"])
+        print(table(["Clock cells", "mW", "Register pins", "uW a pin"], rows))
     return 0
 
 

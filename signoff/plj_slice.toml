@@ -149,3 +149,12 @@ reason = "a scan chain ends on a ring-clock flop; the scan output carries data o
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the ring clock tree to the core clock tree"
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+
+# Power at the workload (specification, section 10.4): 20% below release 1.4's 16.98 mW
+[[goal]]
+figure = "power_mw"
+max    = 13.6

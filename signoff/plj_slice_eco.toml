@@ -190,3 +190,12 @@ reason = "a scan chain ends on a ring-clock flop; the scan output carries data o
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the ring clock tree to the core clock tree"
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+
+# Power at the workload (specification, section 10.4): the ECO slice's target of release 1.5 (release 1.4: 17.18 mW)
+[[goal]]
+figure = "power_mw"
+max    = 13.9

@@ -159,3 +159,8 @@ extra_rules = false
 [[goal]]
 figure = "die_area_um2"
 max    = 7170000
+
+# Power at the workload (specification, section 10.4): the top with its slices, 15% below release 1.4's 112.38 mW
+[[goal]]
+figure = "power_mw"
+max    = 95.0

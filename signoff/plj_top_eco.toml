@@ -195,3 +195,8 @@ extra_rules = false
 [[goal]]
 figure = "die_area_um2"
 max    = 7170000
+
+# Power at the workload (specification, section 10.4): the ECO top's target of release 1.5 (release 1.4: 114.37 mW)
+[[goal]]
+figure = "power_mw"
+max    = 97.0
