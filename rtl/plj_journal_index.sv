@@ -5,6 +5,7 @@
 module plj_journal_index (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Tracker read, never stalled
   input  logic         track_read_valid,
@@ -117,10 +118,17 @@ module plj_journal_index (
   end
 
   // The macro output is valid for the whole cycle after the read, so it is captured at the pins.
-  always_ff @(posedge clk) begin
-    if (track_issued_q || walk_issued_q) begin
-      read_code_q <= read_code;
-    end
+  logic read_clk;
+
+  plj_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (track_issued_q || walk_issued_q),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_code_q <= read_code;
   end
 
   // Decode

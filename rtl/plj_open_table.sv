@@ -246,16 +246,32 @@ module plj_open_table #(
     if (!rst_n) begin
       compare_valid  <= 1'b0;
       allocate_valid <= 1'b0;
-      match_q        <= '0;
     end else begin
       compare_valid <= new_valid;
       if (compare_valid) begin
         allocate_valid <= 1'b1;
-        match_q        <= overlap & ~free_vector;
       end else if (allocate_valid) begin
         allocate_valid <= ~alloc_fire;
-        match_q        <= row_data;
       end
+    end
+  end
+
+  logic match_clk;
+
+  plj_clock_gate u_match_gate (
+    .clk     (clk),
+    .enable  (compare_valid | allocate_valid),
+    .scan_en (scan_en),
+    .gclk    (match_clk)
+  );
+
+  always_ff @(posedge match_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_q <= '0;
+    end else if (compare_valid) begin
+      match_q <= overlap & ~free_vector;
+    end else begin
+      match_q <= row_data;
     end
   end
 
@@ -336,14 +352,25 @@ module plj_open_table #(
 
   // Row r holds the older overlapping entries that entry r waits for. The
   // diagonal is never stored.
+  // A marker free clears its column in every row, so each row's gate opens
+  // for its own allocation and for every marker done.
   for (genvar row = 0; row < ENTRIES; row++) begin : g_row
+    logic row_clk;
+
+    plj_clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (alloc_write[row] | marker_done),
+      .scan_en (scan_en),
+      .gclk    (row_clk)
+    );
+
     for (genvar column = 0; column < ENTRIES; column++) begin : g_column
       if (row == column) begin : g_diagonal
         assign wait_q[row][column] = 1'b0;
       end else begin : g_cell
         logic cell_q;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge row_clk or negedge rst_n) begin
           if (!rst_n) begin
             cell_q <= 1'b0;
           end else if (alloc_write[row]) begin

@@ -5,6 +5,7 @@
 module plj_replay_out (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic [1:0]                 slice_id,
 
   // Replay beats from the walker
@@ -107,14 +108,21 @@ module plj_replay_out (
 
   assign range_end = port_data[plj_pkg::DESC_OFFSET_LO +: 8] + port_data[plj_pkg::DESC_LEN_LO +: 8];
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      head_stripe   <= port_data[31:2];
-      head_first    <= port_data[plj_pkg::DESC_OFFSET_LO +: 8];
-      head_last     <= range_end;
-      head_children <= port_data[plj_pkg::DESC_CHILDREN_LO +: 4];
-      head_id       <= port_data[plj_pkg::DESC_ID_LO +: 16];
-    end
+  logic head_clk;
+
+  plj_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (alloc_valid),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_stripe   <= port_data[31:2];
+    head_first    <= port_data[plj_pkg::DESC_OFFSET_LO +: 8];
+    head_last     <= range_end;
+    head_children <= port_data[plj_pkg::DESC_CHILDREN_LO +: 4];
+    head_id       <= port_data[plj_pkg::DESC_ID_LO +: 16];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -298,6 +298,7 @@ module plj_slice (
   plj_replay_out u_replay_out (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .slice_id           (slice_id),
     .rp_in_valid        (rp_in_valid),
     .rp_in_ready        (rp_in_ready),
@@ -505,6 +506,7 @@ module plj_slice (
   plj_slice_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .slice_id        (slice_id),
     .reg_valid       (reg_valid),
     .reg_addr        (reg_addr),

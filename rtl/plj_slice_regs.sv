@@ -5,6 +5,7 @@
 module plj_slice_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  slice_id,
 
   input  logic        reg_valid,
@@ -31,10 +32,19 @@ module plj_slice_regs (
   assign event_pulse = {presented_event, grant_event, journaled_event, dropped_event, reject_event};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic counter_clk;
+
+    plj_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (event_pulse[index] & (counter[index] != 32'hFFFF_FFFF)),
+      .scan_en (scan_en),
+      .gclk    (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[index] <= '0;
-      end else if (event_pulse[index] & (counter[index] != 32'hFFFF_FFFF)) begin
+      end else begin
         counter[index] <= counter[index] + 32'd1;
       end
     end

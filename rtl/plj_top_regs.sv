@@ -5,6 +5,7 @@
 module plj_top_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Ring node access
   input  logic        reg_valid,
@@ -69,10 +70,19 @@ module plj_top_regs (
   assign events = {count_corrupt, count_replayed, count_retry, count_corrected, count_uncorrectable};
 
   for (genvar counter = 0; counter < 5; counter++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic counter_clk;
+
+    plj_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (events[counter] && (count_q[counter] != 32'hFFFF_FFFF)),
+      .scan_en (scan_en),
+      .gclk    (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         count_q[counter] <= 32'd0;
-      end else if (events[counter] && (count_q[counter] != 32'hFFFF_FFFF)) begin
+      end else begin
         count_q[counter] <= count_q[counter] + 32'd1;
       end
     end

@@ -5,6 +5,7 @@
 module plj_walker (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Retire notices and marker completions
   input  logic [3:0]   cpl_retire_valid,
@@ -192,14 +193,35 @@ module plj_walker (
   assign set_vector    = {511'd0, set_valid} << set_index;
   assign marker_vector = {511'd0, marker_clear} << marker_index_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      retired_q <= '0;
-      pending_q <= '0;
-    end else begin
-      retired_q <= retired_q ^ marker_vector;
-      pending_q <= (pending_q | set_vector) & ~marker_vector;
+  // One gate for each 32 entries of both vectors, opened by a set or a
+  // marker in its entries
+  for (genvar word = 0; word < 16; word++) begin : g_vector
+    logic        word_enable;
+    logic        word_clk;
+    logic [31:0] retired_word;
+    logic [31:0] pending_word;
+
+    assign word_enable = (set_valid && (set_index[8:5] == word)) || (marker_clear && (marker_index_q[8:5] == word));
+
+    plj_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (word_enable),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        retired_word <= '0;
+        pending_word <= '0;
+      end else begin
+        retired_word <= retired_word ^ marker_vector[32*word +: 32];
+        pending_word <= (pending_word | set_vector[32*word +: 32]) & ~marker_vector[32*word +: 32];
+      end
     end
+
+    assign retired_q[32*word +: 32] = retired_word;
+    assign pending_q[32*word +: 32] = pending_word;
   end
 
   // ===========================================================================
@@ -355,13 +377,34 @@ module plj_walker (
   assign marker_addr         = NV_MARKER_BASE + {18'd0, marker_seq_q[9:0], 4'd0};
   assign marker_data         = {marker_crc_q, marker_session_q, marker_seq_q, MARKER_MAGIC};
 
+  // Marker fields, loaded from the entry's index read
+  logic marker_load;
+  logic marker_clk;
+
+  assign marker_load = (marker_state_q == MARKER_DATA) && marker_data_valid && !index_uncorrectable;
+
+  plj_clock_gate u_marker_gate (
+    .clk     (clk),
+    .enable  (marker_load),
+    .scan_en (scan_en),
+    .gclk    (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_seq_q     <= 32'd0;
+      marker_session_q <= 32'd0;
+    end else begin
+      marker_seq_q     <= index_seq;
+      marker_session_q <= index_session;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_state_q   <= MARKER_IDLE;
       group_q          <= 5'd0;
       marker_index_q   <= 9'd0;
-      marker_seq_q     <= 32'd0;
-      marker_session_q <= 32'd0;
       marker_crc_q     <= 32'd0;
       marker_retries_q <= 2'd0;
       marker_fatal_q   <= 1'b0;
@@ -395,8 +438,6 @@ module plj_walker (
             marker_fatal_q <= 1'b1;
             marker_state_q <= MARKER_IDLE;
           end else if (marker_data_valid) begin
-            marker_seq_q     <= index_seq;
-            marker_session_q <= index_session;
             marker_state_q   <= MARKER_BUILD;
           end
         end
@@ -465,6 +506,34 @@ module plj_walker (
   assign replay_tail_done    = (tail_state_q == TAIL_WAIT) && tail_for_replay_q && tail_resp_valid &&
                                tail_resp_ok;
 
+  // Tail record fields, from replay or from the tail entry's index read
+  logic tail_load_replay;
+  logic tail_load_index;
+  logic tail_clk;
+
+  assign tail_load_replay = (tail_state_q == TAIL_IDLE) && replay_tail_request;
+  assign tail_load_index  = (tail_state_q == TAIL_DATA) && tail_data_valid;
+
+  plj_clock_gate u_tail_gate (
+    .clk     (clk),
+    .enable  (tail_load_replay || tail_load_index),
+    .scan_en (scan_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_addr_q <= 32'd0;
+      tail_seq_q  <= 32'd0;
+    end else if (tail_load_replay) begin
+      tail_addr_q <= replay_tail_addr;
+      tail_seq_q  <= replay_tail_seq;
+    end else begin
+      tail_addr_q <= {6'd0, index_address, 4'd0};
+      tail_seq_q  <= index_seq;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_state_q      <= TAIL_IDLE;
@@ -473,8 +542,6 @@ module plj_walker (
       written_tail_q    <= 10'd0;
       released_tail     <= 10'd0;
       tail_for_replay_q <= 1'b0;
-      tail_addr_q       <= 32'd0;
-      tail_seq_q        <= 32'd0;
       tail_crc_q        <= 32'd0;
       tail_retries_q    <= 2'd0;
       tail_fatal_q      <= 1'b0;
@@ -488,8 +555,6 @@ module plj_walker (
           tail_retries_q <= 2'd0;
           if (replay_tail_request) begin
             tail_for_replay_q <= 1'b1;
-            tail_addr_q       <= replay_tail_addr;
-            tail_seq_q        <= replay_tail_seq;
             tail_state_q      <= TAIL_BUILD;
           end else if (tail_moved && !(replay_busy && (tail == head))) begin
             tail_for_replay_q <= 1'b0;
@@ -518,8 +583,6 @@ module plj_walker (
         end
         TAIL_DATA: begin
           if (tail_data_valid) begin
-            tail_addr_q  <= {6'd0, index_address, 4'd0};
-            tail_seq_q   <= index_seq;
             tail_state_q <= TAIL_BUILD;
           end
         end
@@ -680,6 +743,53 @@ module plj_walker (
   assign head_load_addr = ptr_q;
   assign head_load_seq  = expect_q;
 
+  // Record header fields, one gate for each header beat
+  logic header_load_0;
+  logic header_load_1;
+  logic header_clk_0;
+  logic header_clk_1;
+
+  assign header_load_0 = (replay_state_q == REPLAY_HEADER_BEAT0) && read_beat_valid;
+  assign header_load_1 = (replay_state_q == REPLAY_HEADER_BEAT1) && read_beat_valid;
+
+  plj_clock_gate u_header_gate_0 (
+    .clk     (clk),
+    .enable  (header_load_0),
+    .scan_en (scan_en),
+    .gclk    (header_clk_0)
+  );
+
+  plj_clock_gate u_header_gate_1 (
+    .clk     (clk),
+    .enable  (header_load_1),
+    .scan_en (scan_en),
+    .gclk    (header_clk_1)
+  );
+
+  always_ff @(posedge header_clk_0 or negedge rst_n) begin
+    if (!rst_n) begin
+      record_desc_q    <= 56'd0;
+      record_seq_q     <= 32'd0;
+      record_session_q <= 32'd0;
+    end else begin
+      record_desc_q    <= read_beat_data[55:0];
+      record_seq_q     <= read_beat_data[95:64];
+      record_session_q <= read_beat_data[127:96];
+    end
+  end
+
+  always_ff @(posedge header_clk_1 or negedge rst_n) begin
+    if (!rst_n) begin
+      record_watermark_q <= 32'd0;
+      record_crc_q       <= 32'd0;
+      record_id_q        <= 16'd0;
+    end else begin
+      record_watermark_q <= read_beat_data[31:0];
+      record_crc_q       <= read_beat_data[63:32];
+      record_id_q        <= read_beat_data[79:64];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_state_q     <= REPLAY_NEED;
@@ -692,12 +802,6 @@ module plj_walker (
       skip_ptr_q         <= NV_RING_BASE;
       bad_session_q      <= 32'd0;
       scanning_q         <= 1'b0;
-      record_desc_q      <= 56'd0;
-      record_seq_q       <= 32'd0;
-      record_session_q   <= 32'd0;
-      record_watermark_q <= 32'd0;
-      record_crc_q       <= 32'd0;
-      record_id_q        <= 16'd0;
       header_ok_q        <= 1'b0;
       marker_ok_q        <= 1'b0;
       read_failed_q      <= 1'b0;
@@ -777,18 +881,12 @@ module plj_walker (
         end
         REPLAY_HEADER_BEAT0: begin
           if (read_beat_valid) begin
-            record_desc_q    <= read_beat_data[55:0];
-            record_seq_q     <= read_beat_data[95:64];
-            record_session_q <= read_beat_data[127:96];
             crc_q            <= beat_crc;
             replay_state_q   <= REPLAY_HEADER_BEAT1;
           end
         end
         REPLAY_HEADER_BEAT1: begin
           if (read_beat_valid) begin
-            record_watermark_q <= read_beat_data[31:0];
-            record_crc_q       <= read_beat_data[63:32];
-            record_id_q        <= read_beat_data[79:64];
             header_ok_q        <= (crc_result == read_beat_data[127:96]);
             replay_state_q     <= REPLAY_HEADER_CHECK;
           end
