@@ -36,6 +36,11 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
 
+# The repairs leave far more setup slack than the release needs, in cells
+# sized up and buffers. Down to 0.35 ns it goes back into power and area,
+# which holds the slice's utilization in its window (run R38).
+repair_timing -recover_power 100 -setup_margin 0.35
+
 set sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
