@@ -127,6 +127,24 @@ foreach inst [$block getInsts] {
 set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]
 
+# Limits that the swap already broke at the raised capacitance are the
+# repair stage's (repair_design); this stage answers only for new ones
+proc limit_pins {file} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  lsort -unique $pins
+}
+set limits_before [limit_pins $results/reports/downsize_limits_before.rpt]
+puts "downsize: [llength $limits_before] pins over a limit before downsizing, left to the repair stage"
+
 route_settings
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $setup_margin {*}[hook_repair_no_remap] -skip_pin_swap \
@@ -213,7 +231,24 @@ for {set round 0} {$round < 200} {incr round} {
   }
 }
 
-# A pin over a limit sends a downsized driver of its net back
+# A pin over a limit sends a downsized driver of its net back. Where that
+# driver is held, its own input slew is to blame, so the downsized drivers
+# of its inputs go back instead.
+proc changed_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return {}
+  }
+  set found {}
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ne "NULL"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 proc limit_drivers {} {
   set drivers {}
   set file $::results/reports/downsize_limits.rpt
@@ -223,14 +258,23 @@ proc limit_drivers {} {
   close $channel
   foreach line [split $text "\n"] {
     if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
-      if {$inst ne "NULL" && [dict get $::masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    # Bus and generate names hold brackets, which the pin query would read
+    # as a pattern
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+      error "downsize: no pin $name"
+    }
+    foreach inst [changed_driver $pin] {
+      if {[dict get $::masters [$inst getName]] ne [[$inst getMaster] getName]} {
         lappend drivers $inst
+        continue
+      }
+      foreach input [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        foreach before [changed_driver $input] {
+          if {[dict get $::masters [$before getName]] ne [[$before getMaster] getName]} {
+            lappend drivers $before
+          }
+        }
       }
     }
   }
@@ -265,10 +309,12 @@ foreach inst $changed {
     }
   }
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/downsize_limits.rpt
-set channel [open $results/reports/downsize_limits.rpt r]
-set limits [regexp -all -line {\(VIOLATED\)} [read $channel]]
-close $channel
+set limits 0
+foreach name [limit_pins $results/reports/downsize_limits.rpt] {
+  if {$name ni $limits_before} {
+    incr limits
+  }
+}
 
 set channel [open $results/reports/downsize.rpt w]
 set smaller 0
@@ -287,7 +333,7 @@ set lines [list \
   [format "downsize: setup WNS %.3f ns before, %.3f ns after (margin %.2f ns)" \
      $setup_before [worst_slack -max] $setup_margin] \
   [format "downsize: hold WNS %.3f ns before, %.3f ns after" $hold_before [worst_slack -min]] \
-  [format "downsize: %d slew, capacitance or fanout violations" $limits]]
+  [format "downsize: %d new slew, capacitance or fanout violations" $limits]]
 foreach line $lines {
   puts $line
   puts $channel $line
