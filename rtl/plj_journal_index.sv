@@ -118,18 +118,39 @@ module plj_journal_index (
   end
 
   // The macro output is valid for the whole cycle after the read, so it is captured at the pins.
-  logic read_clk;
+  // The two macros stand at opposite ends of the top, so each half has a gate of its own.
+  logic read_enable;
+  logic read_clk_low;
+  logic read_clk_high;
 
-  plj_clock_gate u_read_gate (
+  assign read_enable = track_issued_q || walk_issued_q;
+
+  plj_clock_gate u_read_gate_low (
     .clk     (clk),
-    .enable  (track_issued_q || walk_issued_q),
+    .enable  (read_enable),
     .scan_en (scan_en),
-    .gclk    (read_clk)
+    .gclk    (read_clk_low)
   );
 
-  always_ff @(posedge read_clk) begin
-    read_code_q <= read_code;
+  plj_clock_gate u_read_gate_high (
+    .clk     (clk),
+    .enable  (read_enable),
+    .scan_en (scan_en),
+    .gclk    (read_clk_high)
+  );
+
+  logic [63:0] read_code_low_q;
+  logic [63:0] read_code_high_q;
+
+  always_ff @(posedge read_clk_low) begin
+    read_code_low_q <= read_code[63:0];
   end
+
+  always_ff @(posedge read_clk_high) begin
+    read_code_high_q <= read_code[127:64];
+  end
+
+  assign read_code_q = {read_code_high_q, read_code_low_q};
 
   // Decode
   plj_secded_dec u_decode (
