@@ -230,6 +230,28 @@ proc build_trunk {port leaf_pin spine_y} {
   return $taps
 }
 
+# Clock gates at the centre of the registers that they drive
+proc place_gates_at_registers {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} continue
+    $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    incr moved
+  }
+  puts "clock_trunk: $moved clock gates moved to the centre of their registers"
+}
+
 # Nets behind clock gates that the taps reach: the tree builder builds a
 # tree behind a gate only if the gate's output net is listed too
 proc gated_nets {taps} {
