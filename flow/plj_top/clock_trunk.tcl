@@ -423,6 +423,22 @@ proc registers_behind {net} {
 # pin moves earlier by the difference, onto a buffer of its own.
 proc join_clock_gates {port} {
   set tree  [column_tree_nets $port]
+
+  # The column heads and delay sections are chains of small cells, and a
+  # gate's buffer hung on them with its long wire slowed a whole column by
+  # over 1 ns (run R38); gates join the taps and the trees below them.
+  set strong {}
+  foreach net $tree {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {[regexp "^${port}_trunk_(column|delay)" $driver]} continue
+    lappend strong $net
+  }
+  set tree $strong
   set gates {}
   foreach net $tree {
     foreach iterm [$net getITerms] {
