@@ -118,39 +118,29 @@ module plj_journal_index (
   end
 
   // The macro output is valid for the whole cycle after the read, so it is captured at the pins.
-  // The two macros stand at opposite ends of the top, so each half has a gate of its own.
+  // Eight registers a gate keep each gate beside its macro's pins, in the place of a leaf of its
+  // column's tree.
   logic read_enable;
-  logic read_clk_low;
-  logic read_clk_high;
 
   assign read_enable = track_issued_q || walk_issued_q;
 
-  plj_clock_gate u_read_gate_low (
-    .clk     (clk),
-    .enable  (read_enable),
-    .scan_en (scan_en),
-    .gclk    (read_clk_low)
-  );
+  for (genvar part = 0; part < 16; part++) begin : g_read
+    logic       part_clk;
+    logic [7:0] part_q;
 
-  plj_clock_gate u_read_gate_high (
-    .clk     (clk),
-    .enable  (read_enable),
-    .scan_en (scan_en),
-    .gclk    (read_clk_high)
-  );
+    plj_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (read_enable),
+      .scan_en (scan_en),
+      .gclk    (part_clk)
+    );
 
-  logic [63:0] read_code_low_q;
-  logic [63:0] read_code_high_q;
+    always_ff @(posedge part_clk) begin
+      part_q <= read_code[8*part +: 8];
+    end
 
-  always_ff @(posedge read_clk_low) begin
-    read_code_low_q <= read_code[63:0];
+    assign read_code_q[8*part +: 8] = part_q;
   end
-
-  always_ff @(posedge read_clk_high) begin
-    read_code_high_q <= read_code[127:64];
-  end
-
-  assign read_code_q = {read_code_high_q, read_code_low_q};
 
   // Decode
   plj_secded_dec u_decode (

@@ -193,35 +193,36 @@ module plj_walker (
   assign set_vector    = {511'd0, set_valid} << set_index;
   assign marker_vector = {511'd0, marker_clear} << marker_index_q;
 
-  // One gate for each 32 entries of both vectors, opened by a set or a
-  // marker in its entries
-  for (genvar word = 0; word < 16; word++) begin : g_vector
-    logic        word_enable;
-    logic        word_clk;
-    logic [31:0] retired_word;
-    logic [31:0] pending_word;
+  // One gate for each four entries of both vectors, opened by a set or a
+  // marker in its entries. Eight registers a gate keep the gate in the place
+  // of a leaf of its column's tree.
+  for (genvar part = 0; part < 128; part++) begin : g_vector
+    logic       part_enable;
+    logic       part_clk;
+    logic [3:0] retired_part;
+    logic [3:0] pending_part;
 
-    assign word_enable = (set_valid && (set_index[8:5] == word)) || (marker_clear && (marker_index_q[8:5] == word));
+    assign part_enable = (set_valid && (set_index[8:2] == part)) || (marker_clear && (marker_index_q[8:2] == part));
 
     plj_clock_gate u_gate (
       .clk     (clk),
-      .enable  (word_enable),
+      .enable  (part_enable),
       .scan_en (scan_en),
-      .gclk    (word_clk)
+      .gclk    (part_clk)
     );
 
-    always_ff @(posedge word_clk or negedge rst_n) begin
+    always_ff @(posedge part_clk or negedge rst_n) begin
       if (!rst_n) begin
-        retired_word <= '0;
-        pending_word <= '0;
+        retired_part <= '0;
+        pending_part <= '0;
       end else begin
-        retired_word <= retired_word ^ marker_vector[32*word +: 32];
-        pending_word <= (pending_word | set_vector[32*word +: 32]) & ~marker_vector[32*word +: 32];
+        retired_part <= retired_part ^ marker_vector[4*part +: 4];
+        pending_part <= (pending_part | set_vector[4*part +: 4]) & ~marker_vector[4*part +: 4];
       end
     end
 
-    assign retired_q[32*word +: 32] = retired_word;
-    assign pending_q[32*word +: 32] = pending_word;
+    assign retired_q[4*part +: 4] = retired_part;
+    assign pending_q[4*part +: 4] = pending_part;
   end
 
   // ===========================================================================
@@ -379,25 +380,35 @@ module plj_walker (
 
   // Marker fields, loaded from the entry's index read
   logic marker_load;
-  logic marker_clk;
 
   assign marker_load = (marker_state_q == MARKER_DATA) && marker_data_valid && !index_uncorrectable;
 
-  plj_clock_gate u_marker_gate (
-    .clk     (clk),
-    .enable  (marker_load),
-    .scan_en (scan_en),
-    .gclk    (marker_clk)
-  );
+  logic [63:0] marker_load_data;
+  logic [63:0] marker_fields;
 
-  always_ff @(posedge marker_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      marker_seq_q     <= 32'd0;
-      marker_session_q <= 32'd0;
-    end else begin
-      marker_seq_q     <= index_seq;
-      marker_session_q <= index_session;
+  assign marker_load_data                 = {index_session, index_seq};
+  assign {marker_session_q, marker_seq_q} = marker_fields;
+
+  for (genvar part = 0; part < 8; part++) begin : g_marker
+    logic       part_clk;
+    logic [7:0] part_q;
+
+    plj_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (marker_load),
+      .scan_en (scan_en),
+      .gclk    (part_clk)
+    );
+
+    always_ff @(posedge part_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        part_q <= 8'd0;
+      end else begin
+        part_q <= marker_load_data[8*part +: 8];
+      end
     end
+
+    assign marker_fields[8*part +: 8] = part_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -507,31 +518,36 @@ module plj_walker (
                                tail_resp_ok;
 
   // Tail record fields, from replay or from the tail entry's index read
-  logic tail_load_replay;
-  logic tail_load_index;
-  logic tail_clk;
+  logic        tail_load_replay;
+  logic        tail_load_index;
+  logic [63:0] tail_load_data;
+  logic [63:0] tail_fields;
 
-  assign tail_load_replay = (tail_state_q == TAIL_IDLE) && replay_tail_request;
-  assign tail_load_index  = (tail_state_q == TAIL_DATA) && tail_data_valid;
+  assign tail_load_replay          = (tail_state_q == TAIL_IDLE) && replay_tail_request;
+  assign tail_load_index           = (tail_state_q == TAIL_DATA) && tail_data_valid;
+  assign tail_load_data            = tail_load_replay ? {replay_tail_seq, replay_tail_addr} : {index_seq, 6'd0, index_address, 4'd0};
+  assign {tail_seq_q, tail_addr_q} = tail_fields;
 
-  plj_clock_gate u_tail_gate (
-    .clk     (clk),
-    .enable  (tail_load_replay || tail_load_index),
-    .scan_en (scan_en),
-    .gclk    (tail_clk)
-  );
+  for (genvar part = 0; part < 8; part++) begin : g_tail
+    logic       part_clk;
+    logic [7:0] part_q;
 
-  always_ff @(posedge tail_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tail_addr_q <= 32'd0;
-      tail_seq_q  <= 32'd0;
-    end else if (tail_load_replay) begin
-      tail_addr_q <= replay_tail_addr;
-      tail_seq_q  <= replay_tail_seq;
-    end else begin
-      tail_addr_q <= {6'd0, index_address, 4'd0};
-      tail_seq_q  <= index_seq;
+    plj_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (tail_load_replay || tail_load_index),
+      .scan_en (scan_en),
+      .gclk    (part_clk)
+    );
+
+    always_ff @(posedge part_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        part_q <= 8'd0;
+      end else begin
+        part_q <= tail_load_data[8*part +: 8];
+      end
     end
+
+    assign tail_fields[8*part +: 8] = part_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -743,51 +759,63 @@ module plj_walker (
   assign head_load_addr = ptr_q;
   assign head_load_seq  = expect_q;
 
-  // Record header fields, one gate for each header beat
-  logic header_load_0;
-  logic header_load_1;
-  logic header_clk_0;
-  logic header_clk_1;
+  // Record header fields, loaded by header beat, eight registers a gate
+  logic         header_load_0;
+  logic         header_load_1;
+  logic [119:0] header_fields_0;
+  logic [79:0]  header_fields_1;
+  logic [119:0] header_data_0;
 
   assign header_load_0 = (replay_state_q == REPLAY_HEADER_BEAT0) && read_beat_valid;
   assign header_load_1 = (replay_state_q == REPLAY_HEADER_BEAT1) && read_beat_valid;
 
-  plj_clock_gate u_header_gate_0 (
-    .clk     (clk),
-    .enable  (header_load_0),
-    .scan_en (scan_en),
-    .gclk    (header_clk_0)
-  );
+  assign header_data_0 = {read_beat_data[127:64], read_beat_data[55:0]};
 
-  plj_clock_gate u_header_gate_1 (
-    .clk     (clk),
-    .enable  (header_load_1),
-    .scan_en (scan_en),
-    .gclk    (header_clk_1)
-  );
+  assign {record_session_q, record_seq_q, record_desc_q}  = header_fields_0;
+  assign {record_id_q, record_crc_q, record_watermark_q} = header_fields_1;
 
-  always_ff @(posedge header_clk_0 or negedge rst_n) begin
-    if (!rst_n) begin
-      record_desc_q    <= 56'd0;
-      record_seq_q     <= 32'd0;
-      record_session_q <= 32'd0;
-    end else begin
-      record_desc_q    <= read_beat_data[55:0];
-      record_seq_q     <= read_beat_data[95:64];
-      record_session_q <= read_beat_data[127:96];
+  for (genvar part = 0; part < 15; part++) begin : g_header_0
+    logic       part_clk;
+    logic [7:0] part_q;
+
+    plj_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (header_load_0),
+      .scan_en (scan_en),
+      .gclk    (part_clk)
+    );
+
+    always_ff @(posedge part_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        part_q <= 8'd0;
+      end else begin
+        part_q <= header_data_0[8*part +: 8];
+      end
     end
+
+    assign header_fields_0[8*part +: 8] = part_q;
   end
 
-  always_ff @(posedge header_clk_1 or negedge rst_n) begin
-    if (!rst_n) begin
-      record_watermark_q <= 32'd0;
-      record_crc_q       <= 32'd0;
-      record_id_q        <= 16'd0;
-    end else begin
-      record_watermark_q <= read_beat_data[31:0];
-      record_crc_q       <= read_beat_data[63:32];
-      record_id_q        <= read_beat_data[79:64];
+  for (genvar part = 0; part < 10; part++) begin : g_header_1
+    logic       part_clk;
+    logic [7:0] part_q;
+
+    plj_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (header_load_1),
+      .scan_en (scan_en),
+      .gclk    (part_clk)
+    );
+
+    always_ff @(posedge part_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        part_q <= 8'd0;
+      end else begin
+        part_q <= read_beat_data[8*part +: 8];
+      end
     end
+
+    assign header_fields_1[8*part +: 8] = part_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

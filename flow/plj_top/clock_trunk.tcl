@@ -230,6 +230,21 @@ proc build_trunk {port leaf_pin spine_y} {
   return $taps
 }
 
+# The late arrival that a port's registers aim at: the slices' registers
+# of that clock, less GROWTH for the wires still to come; none for a clock
+# that the slices do not take
+proc slice_register_aim {port growth} {
+  if {$port ni {clk ring_clk}} {
+    return ""
+  }
+  set leaf_pin $port
+  set pins {}
+  foreach inst [trunk_slices] {
+    lappend pins [lindex [corner_arrival [get_pins [$inst getName]/$leaf_pin] slow] 1]
+  }
+  expr {[mean $pins] + [slice_view_insertion $leaf_pin slow] - $growth}
+}
+
 # Clock gates at the centre of the registers that they drive
 proc place_gates_at_registers {} {
   set moved 0
@@ -467,6 +482,14 @@ proc join_clock_gates {port} {
     }
   }
   set level [mean $free]
+
+  # Under trunks the gates aim where the columns aim, at the slices'
+  # registers less the growth to the routed wires, which the routed trim
+  # completes; the mean of the free registers read 0.3 ns later (run R38)
+  set aim [slice_register_aim $port $::trunk_route_growth]
+  if {$aim ne ""} {
+    set level $aim
+  }
   set index 0
   foreach inst $gates {
     set clock  [$inst findITerm CLK]
@@ -475,7 +498,20 @@ proc join_clock_gates {port} {
     set pin    [late_arrival [pin_name $clock]]
     set target [expr {$pin - ($late - $level)}]
     $clock disconnect
-    attach_early_clock [list $clock] ${port}_gate_clock_$index $target $tree
+
+    # The nets beside a gate are leaves, too late for it, and the nearest
+    # candidates win; only nets early enough for the gate's buffer are
+    # offered, unless fewer than eight are
+    set early {}
+    foreach net $tree {
+      if {[lindex [tree_net_driver $net] 1] <= $target - 0.15} {
+        lappend early $net
+      }
+    }
+    if {[llength $early] < 8} {
+      set early $tree
+    }
+    attach_early_clock [list $clock] ${port}_gate_clock_$index $target $early
     set now [mean [lmap iterm $behind { late_arrival [pin_name $iterm] }]]
     puts [format "clock_trunk: gate %s with %d registers: at %.3f ns against %.3f ns for the ungated registers; clock pin moved from %.3f to %.3f ns" \
       [$inst getName] [llength $behind] $late $level $pin [late_arrival [pin_name $clock]]]
@@ -649,6 +685,10 @@ proc trim_clock_gates {port} {
     }
   }
   set level [mean $free]
+  set aim [slice_register_aim $port 0.0]
+  if {$aim ne ""} {
+    set level $aim
+  }
   set added 0
   foreach entry $buffers {
     lassign $entry buffer gate registers
