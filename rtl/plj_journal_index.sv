@@ -5,7 +5,6 @@
 module plj_journal_index (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   // Tracker read, never stalled
   input  logic         track_read_valid,
@@ -118,28 +117,10 @@ module plj_journal_index (
   end
 
   // The macro output is valid for the whole cycle after the read, so it is captured at the pins.
-  // Eight registers a gate keep each gate beside its macro's pins, in the place of a leaf of its
-  // column's tree.
-  logic read_enable;
-
-  assign read_enable = track_issued_q || walk_issued_q;
-
-  for (genvar part = 0; part < 16; part++) begin : g_read
-    logic       part_clk;
-    logic [7:0] part_q;
-
-    plj_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (read_enable),
-      .scan_en (scan_en),
-      .gclk    (part_clk)
-    );
-
-    always_ff @(posedge part_clk) begin
-      part_q <= read_code[8*part +: 8];
+  always_ff @(posedge clk) begin
+    if (track_issued_q || walk_issued_q) begin
+      read_code_q <= read_code;
     end
-
-    assign read_code_q[8*part +: 8] = part_q;
   end
 
   // Decode

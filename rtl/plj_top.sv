@@ -477,7 +477,6 @@ module plj_top (
   plj_journal_index u_index (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .scan_en            (scan_en),
     .track_read_valid   (track_read_valid),
     .track_read_index   (track_read_index),
     .write_valid        (index_write_valid),
@@ -753,7 +752,6 @@ module plj_top (
   plj_walker u_walker (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
-    .scan_en               (scan_en),
     .cpl_retire_valid      (cpl_retire_valid),
     .cpl_retire_index      (cpl_retire_index),
     .cpl_marker_done       (cpl_marker_done),

@@ -69,35 +69,22 @@ module plj_top_regs (
 
   assign events = {count_corrupt, count_replayed, count_retry, count_corrected, count_uncorrectable};
 
-  // Eight registers a gate keep each gate in the place of a leaf of its
-  // column's tree
   for (genvar counter = 0; counter < 5; counter++) begin : g_counter
-    logic        count_enable;
-    logic [31:0] count_next;
+    logic counter_clk;
 
-    assign count_enable = events[counter] && (count_q[counter] != 32'hFFFF_FFFF);
-    assign count_next   = count_q[counter] + 32'd1;
+    plj_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (events[counter] && (count_q[counter] != 32'hFFFF_FFFF)),
+      .scan_en (scan_en),
+      .gclk    (counter_clk)
+    );
 
-    for (genvar part = 0; part < 4; part++) begin : g_part
-      logic       part_clk;
-      logic [7:0] part_q;
-
-      plj_clock_gate u_gate (
-        .clk     (clk),
-        .enable  (count_enable),
-        .scan_en (scan_en),
-        .gclk    (part_clk)
-      );
-
-      always_ff @(posedge part_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          part_q <= 8'd0;
-        end else begin
-          part_q <= count_next[8*part +: 8];
-        end
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q[counter] <= 32'd0;
+      end else begin
+        count_q[counter] <= count_q[counter] + 32'd1;
       end
-
-      assign count_q[counter][8*part +: 8] = part_q;
     end
   end
 

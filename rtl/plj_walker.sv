@@ -5,7 +5,6 @@
 module plj_walker (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   // Retire notices and marker completions
   input  logic [3:0]   cpl_retire_valid,
@@ -193,36 +192,14 @@ module plj_walker (
   assign set_vector    = {511'd0, set_valid} << set_index;
   assign marker_vector = {511'd0, marker_clear} << marker_index_q;
 
-  // One gate for each four entries of both vectors, opened by a set or a
-  // marker in its entries. Eight registers a gate keep the gate in the place
-  // of a leaf of its column's tree.
-  for (genvar part = 0; part < 128; part++) begin : g_vector
-    logic       part_enable;
-    logic       part_clk;
-    logic [3:0] retired_part;
-    logic [3:0] pending_part;
-
-    assign part_enable = (set_valid && (set_index[8:2] == part)) || (marker_clear && (marker_index_q[8:2] == part));
-
-    plj_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (part_enable),
-      .scan_en (scan_en),
-      .gclk    (part_clk)
-    );
-
-    always_ff @(posedge part_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        retired_part <= '0;
-        pending_part <= '0;
-      end else begin
-        retired_part <= retired_part ^ marker_vector[4*part +: 4];
-        pending_part <= (pending_part | set_vector[4*part +: 4]) & ~marker_vector[4*part +: 4];
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retired_q <= '0;
+      pending_q <= '0;
+    end else begin
+      retired_q <= retired_q ^ marker_vector;
+      pending_q <= (pending_q | set_vector) & ~marker_vector;
     end
-
-    assign retired_q[4*part +: 4] = retired_part;
-    assign pending_q[4*part +: 4] = pending_part;
   end
 
   // ===========================================================================
@@ -378,44 +355,13 @@ module plj_walker (
   assign marker_addr         = NV_MARKER_BASE + {18'd0, marker_seq_q[9:0], 4'd0};
   assign marker_data         = {marker_crc_q, marker_session_q, marker_seq_q, MARKER_MAGIC};
 
-  // Marker fields, loaded from the entry's index read
-  logic marker_load;
-
-  assign marker_load = (marker_state_q == MARKER_DATA) && marker_data_valid && !index_uncorrectable;
-
-  logic [63:0] marker_load_data;
-  logic [63:0] marker_fields;
-
-  assign marker_load_data                 = {index_session, index_seq};
-  assign {marker_session_q, marker_seq_q} = marker_fields;
-
-  for (genvar part = 0; part < 8; part++) begin : g_marker
-    logic       part_clk;
-    logic [7:0] part_q;
-
-    plj_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (marker_load),
-      .scan_en (scan_en),
-      .gclk    (part_clk)
-    );
-
-    always_ff @(posedge part_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        part_q <= 8'd0;
-      end else begin
-        part_q <= marker_load_data[8*part +: 8];
-      end
-    end
-
-    assign marker_fields[8*part +: 8] = part_q;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_state_q   <= MARKER_IDLE;
       group_q          <= 5'd0;
       marker_index_q   <= 9'd0;
+      marker_seq_q     <= 32'd0;
+      marker_session_q <= 32'd0;
       marker_crc_q     <= 32'd0;
       marker_retries_q <= 2'd0;
       marker_fatal_q   <= 1'b0;
@@ -449,6 +395,8 @@ module plj_walker (
             marker_fatal_q <= 1'b1;
             marker_state_q <= MARKER_IDLE;
           end else if (marker_data_valid) begin
+            marker_seq_q     <= index_seq;
+            marker_session_q <= index_session;
             marker_state_q   <= MARKER_BUILD;
           end
         end
@@ -517,39 +465,6 @@ module plj_walker (
   assign replay_tail_done    = (tail_state_q == TAIL_WAIT) && tail_for_replay_q && tail_resp_valid &&
                                tail_resp_ok;
 
-  // Tail record fields, from replay or from the tail entry's index read
-  logic        tail_load_replay;
-  logic        tail_load_index;
-  logic [63:0] tail_load_data;
-  logic [63:0] tail_fields;
-
-  assign tail_load_replay          = (tail_state_q == TAIL_IDLE) && replay_tail_request;
-  assign tail_load_index           = (tail_state_q == TAIL_DATA) && tail_data_valid;
-  assign tail_load_data            = tail_load_replay ? {replay_tail_seq, replay_tail_addr} : {index_seq, 6'd0, index_address, 4'd0};
-  assign {tail_seq_q, tail_addr_q} = tail_fields;
-
-  for (genvar part = 0; part < 8; part++) begin : g_tail
-    logic       part_clk;
-    logic [7:0] part_q;
-
-    plj_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (tail_load_replay || tail_load_index),
-      .scan_en (scan_en),
-      .gclk    (part_clk)
-    );
-
-    always_ff @(posedge part_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        part_q <= 8'd0;
-      end else begin
-        part_q <= tail_load_data[8*part +: 8];
-      end
-    end
-
-    assign tail_fields[8*part +: 8] = part_q;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_state_q      <= TAIL_IDLE;
@@ -558,6 +473,8 @@ module plj_walker (
       written_tail_q    <= 10'd0;
       released_tail     <= 10'd0;
       tail_for_replay_q <= 1'b0;
+      tail_addr_q       <= 32'd0;
+      tail_seq_q        <= 32'd0;
       tail_crc_q        <= 32'd0;
       tail_retries_q    <= 2'd0;
       tail_fatal_q      <= 1'b0;
@@ -571,6 +488,8 @@ module plj_walker (
           tail_retries_q <= 2'd0;
           if (replay_tail_request) begin
             tail_for_replay_q <= 1'b1;
+            tail_addr_q       <= replay_tail_addr;
+            tail_seq_q        <= replay_tail_seq;
             tail_state_q      <= TAIL_BUILD;
           end else if (tail_moved && !(replay_busy && (tail == head))) begin
             tail_for_replay_q <= 1'b0;
@@ -599,6 +518,8 @@ module plj_walker (
         end
         TAIL_DATA: begin
           if (tail_data_valid) begin
+            tail_addr_q  <= {6'd0, index_address, 4'd0};
+            tail_seq_q   <= index_seq;
             tail_state_q <= TAIL_BUILD;
           end
         end
@@ -759,65 +680,6 @@ module plj_walker (
   assign head_load_addr = ptr_q;
   assign head_load_seq  = expect_q;
 
-  // Record header fields, loaded by header beat, eight registers a gate
-  logic         header_load_0;
-  logic         header_load_1;
-  logic [119:0] header_fields_0;
-  logic [79:0]  header_fields_1;
-  logic [119:0] header_data_0;
-
-  assign header_load_0 = (replay_state_q == REPLAY_HEADER_BEAT0) && read_beat_valid;
-  assign header_load_1 = (replay_state_q == REPLAY_HEADER_BEAT1) && read_beat_valid;
-
-  assign header_data_0 = {read_beat_data[127:64], read_beat_data[55:0]};
-
-  assign {record_session_q, record_seq_q, record_desc_q}  = header_fields_0;
-  assign {record_id_q, record_crc_q, record_watermark_q} = header_fields_1;
-
-  for (genvar part = 0; part < 15; part++) begin : g_header_0
-    logic       part_clk;
-    logic [7:0] part_q;
-
-    plj_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (header_load_0),
-      .scan_en (scan_en),
-      .gclk    (part_clk)
-    );
-
-    always_ff @(posedge part_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        part_q <= 8'd0;
-      end else begin
-        part_q <= header_data_0[8*part +: 8];
-      end
-    end
-
-    assign header_fields_0[8*part +: 8] = part_q;
-  end
-
-  for (genvar part = 0; part < 10; part++) begin : g_header_1
-    logic       part_clk;
-    logic [7:0] part_q;
-
-    plj_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (header_load_1),
-      .scan_en (scan_en),
-      .gclk    (part_clk)
-    );
-
-    always_ff @(posedge part_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        part_q <= 8'd0;
-      end else begin
-        part_q <= read_beat_data[8*part +: 8];
-      end
-    end
-
-    assign header_fields_1[8*part +: 8] = part_q;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_state_q     <= REPLAY_NEED;
@@ -830,6 +692,12 @@ module plj_walker (
       skip_ptr_q         <= NV_RING_BASE;
       bad_session_q      <= 32'd0;
       scanning_q         <= 1'b0;
+      record_desc_q      <= 56'd0;
+      record_seq_q       <= 32'd0;
+      record_session_q   <= 32'd0;
+      record_watermark_q <= 32'd0;
+      record_crc_q       <= 32'd0;
+      record_id_q        <= 16'd0;
       header_ok_q        <= 1'b0;
       marker_ok_q        <= 1'b0;
       read_failed_q      <= 1'b0;
@@ -909,12 +777,18 @@ module plj_walker (
         end
         REPLAY_HEADER_BEAT0: begin
           if (read_beat_valid) begin
+            record_desc_q    <= read_beat_data[55:0];
+            record_seq_q     <= read_beat_data[95:64];
+            record_session_q <= read_beat_data[127:96];
             crc_q            <= beat_crc;
             replay_state_q   <= REPLAY_HEADER_BEAT1;
           end
         end
         REPLAY_HEADER_BEAT1: begin
           if (read_beat_valid) begin
+            record_watermark_q <= read_beat_data[31:0];
+            record_crc_q       <= read_beat_data[63:32];
+            record_id_q        <= read_beat_data[79:64];
             header_ok_q        <= (crc_result == read_beat_data[127:96]);
             replay_state_q     <= REPLAY_HEADER_CHECK;
           end

@@ -230,43 +230,6 @@ proc build_trunk {port leaf_pin spine_y} {
   return $taps
 }
 
-# The late arrival that a port's registers aim at: the slices' registers
-# of that clock, less GROWTH for the wires still to come; none for a clock
-# that the slices do not take
-proc slice_register_aim {port growth} {
-  if {$port ni {clk ring_clk}} {
-    return ""
-  }
-  set leaf_pin $port
-  set pins {}
-  foreach inst [trunk_slices] {
-    lappend pins [lindex [corner_arrival [get_pins [$inst getName]/$leaf_pin] slow] 1]
-  }
-  expr {[mean $pins] + [slice_view_insertion $leaf_pin slow] - $growth}
-}
-
-# Clock gates at the centre of the registers that they drive
-proc place_gates_at_registers {} {
-  set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {![llength $xs]} continue
-    $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
-    incr moved
-  }
-  puts "clock_trunk: $moved clock gates moved to the centre of their registers"
-}
-
 # Nets behind clock gates that the taps reach: the tree builder builds a
 # tree behind a gate only if the gate's output net is listed too
 proc gated_nets {taps} {
@@ -438,22 +401,6 @@ proc registers_behind {net} {
 # pin moves earlier by the difference, onto a buffer of its own.
 proc join_clock_gates {port} {
   set tree  [column_tree_nets $port]
-
-  # The column heads and delay sections are chains of small cells, and a
-  # gate's buffer hung on them with its long wire slowed a whole column by
-  # over 1 ns (run R38); gates join the taps and the trees below them.
-  set strong {}
-  foreach net $tree {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getName]
-      }
-    }
-    if {[regexp "^${port}_trunk_(column|delay)" $driver]} continue
-    lappend strong $net
-  }
-  set tree $strong
   set gates {}
   foreach net $tree {
     foreach iterm [$net getITerms] {
@@ -482,14 +429,6 @@ proc join_clock_gates {port} {
     }
   }
   set level [mean $free]
-
-  # Under trunks the gates aim where the columns aim, at the slices'
-  # registers less the growth to the routed wires, which the routed trim
-  # completes; the mean of the free registers read 0.3 ns later (run R38)
-  set aim [slice_register_aim $port $::trunk_route_growth]
-  if {$aim ne ""} {
-    set level $aim
-  }
   set index 0
   foreach inst $gates {
     set clock  [$inst findITerm CLK]
@@ -498,20 +437,7 @@ proc join_clock_gates {port} {
     set pin    [late_arrival [pin_name $clock]]
     set target [expr {$pin - ($late - $level)}]
     $clock disconnect
-
-    # The nets beside a gate are leaves, too late for it, and the nearest
-    # candidates win; only nets early enough for the gate's buffer are
-    # offered, unless fewer than eight are
-    set early {}
-    foreach net $tree {
-      if {[lindex [tree_net_driver $net] 1] <= $target - 0.15} {
-        lappend early $net
-      }
-    }
-    if {[llength $early] < 8} {
-      set early $tree
-    }
-    attach_early_clock [list $clock] ${port}_gate_clock_$index $target $early
+    attach_early_clock [list $clock] ${port}_gate_clock_$index $target $tree
     set now [mean [lmap iterm $behind { late_arrival [pin_name $iterm] }]]
     puts [format "clock_trunk: gate %s with %d registers: at %.3f ns against %.3f ns for the ungated registers; clock pin moved from %.3f to %.3f ns" \
       [$inst getName] [llength $behind] $late $level $pin [late_arrival [pin_name $clock]]]
@@ -685,10 +611,6 @@ proc trim_clock_gates {port} {
     }
   }
   set level [mean $free]
-  set aim [slice_register_aim $port 0.0]
-  if {$aim ne ""} {
-    set level $aim
-  }
   set added 0
   foreach entry $buffers {
     lassign $entry buffer gate registers

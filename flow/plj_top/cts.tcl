@@ -49,13 +49,6 @@ foreach inst $srams {
 # builds the register trees under the taps and the pass-through's tree from
 # its port. No buffer is added at the root of clk or ring_clk.
 source flow/plj_top/clock_trunk.tcl
-
-# A gate is placed beside the logic of its enable, which can lie hundreds
-# of microns from its registers; its tree then reached them up to 1.3 ns
-# after its clock pin, later than any tap could make up (run R38). Each gate
-# moves to the centre of its registers, and is legalized with the trunks.
-place_gates_at_registers
-
 set spine_y [trunk_spine_y]
 set taps [concat [build_trunk clk clk $spine_y] [build_trunk ring_clk ring_clk $spine_y]]
 lappend taps [[$block findBTerm dma_clk] getNet]
