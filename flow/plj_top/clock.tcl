@@ -152,3 +152,28 @@ proc report_clock_networks {cells_file} {
   }
   close $channel
 }
+
+# Clock nets over LIMIT loads: the loads from the LIMIT-th on take a
+# buffer of their own
+proc split_wide_clock_nets {limit} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    set moved [lrange $loads [expr {$limit - 1}] end]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $moved { get_pins [pin_name $iterm] }] \
+      -buffer_name clock_split_$count -net_name clock_split_${count}_out
+    # The buffer and net take a number after the names given
+    [[lindex $moved 0] getNet] setSigType CLOCK
+    puts "cts: [$net getName] had [llength $loads] loads, [llength $moved] moved behind a buffer"
+    incr count
+  }
+  puts "cts: $count clock nets over $limit loads split"
+}
+

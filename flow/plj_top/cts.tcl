@@ -57,6 +57,10 @@ detailed_placement
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
   -sink_clustering_size 8 {*}[hook_tree_bounds 0.15 0.15]
 
+# The tree builder gave column 0's tap ten loads in run R38, over Liberty's
+# fanout limit of 8; the loads beyond seven move behind a buffer of their own
+split_wide_clock_nets 8
+
 set small 0
 foreach net [unbuffered_clock_nets] {
   insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name clock_small_$small -net_name clock_small_$small

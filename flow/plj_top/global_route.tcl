@@ -39,8 +39,10 @@ estimate_parasitics -global_routing
 # A setup margin of 0.35 ns is kept for the late kit update's ECO. Under
 # the trunks the strip's long nets came out with slews of 1 to 2 ns at the
 # slow corner, up to 1.8 ns a stage (run R33), so their repair keeps slews
-# under 1 ns there (60% of the 2.5 ns limit in hand).
-repair_design -slew_margin 60
+# under 1 ns there (60% of the 2.5 ns limit in hand). Loads keep the same
+# 20% as after routing, where only a cell's own footprint is free: a
+# repair buffer read 301.7 fF against 300 fF at sign-off (run R38).
+repair_design -slew_margin 60 -cap_margin 20
 repair_timing -setup -setup_margin 0.35
 
 set sram_clock_pins {}
