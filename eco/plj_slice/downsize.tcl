@@ -194,6 +194,21 @@ foreach inst [changed_cells] {
 }
 puts "downsize: $widened frozen cells that grew took their old size back, [llength $grown] added cells grew"
 
+# Power recovery also moves cells off sagging rails, whatever the options
+# say; a frozen cell that moved without a new size goes back (run R38)
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [added_by_eco $inst]} continue
+  lassign [dict get $places $name] x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "downsize: $moved frozen cells moved by power recovery put back"
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $grown $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
