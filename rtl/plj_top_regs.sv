@@ -69,12 +69,15 @@ module plj_top_regs (
 
   assign events = {count_corrupt, count_replayed, count_retry, count_corrected, count_uncorrectable};
 
+  // The gates also open during reset. A simulation that starts with the
+  // reset already low sees no reset edge, and a stopped clock would then
+  // leave a counter at its starting value.
   for (genvar counter = 0; counter < 5; counter++) begin : g_counter
     logic counter_clk;
 
     plj_clock_gate u_gate (
       .clk     (clk),
-      .enable  (events[counter] && (count_q[counter] != 32'hFFFF_FFFF)),
+      .enable  ((events[counter] && (count_q[counter] != 32'hFFFF_FFFF)) || !rst_n),
       .scan_en (scan_en),
       .gclk    (counter_clk)
     );
