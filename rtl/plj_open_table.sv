@@ -260,7 +260,7 @@ module plj_open_table #(
 
   plj_clock_gate u_match_gate (
     .clk     (clk),
-    .enable  (compare_valid | allocate_valid),
+    .enable  (compare_valid | allocate_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (match_clk)
   );
@@ -353,13 +353,15 @@ module plj_open_table #(
   // Row r holds the older overlapping entries that entry r waits for. The
   // diagonal is never stored.
   // A marker free clears its column in every row, so each row's gate opens
-  // for its own allocation and for every marker done.
+  // for its own allocation and for every marker done. The gates also open
+  // during reset: a simulation that starts with the reset already low sees
+  // no reset edge, and a stopped clock would leave the cells unreset.
   for (genvar row = 0; row < ENTRIES; row++) begin : g_row
     logic row_clk;
 
     plj_clock_gate u_row_gate (
       .clk     (clk),
-      .enable  (alloc_write[row] | marker_done),
+      .enable  (alloc_write[row] | marker_done | ~rst_n),
       .scan_en (scan_en),
       .gclk    (row_clk)
     );

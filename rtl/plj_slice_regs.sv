@@ -31,12 +31,14 @@ module plj_slice_regs (
 
   assign event_pulse = {presented_event, grant_event, journaled_event, dropped_event, reject_event};
 
+  // The gates also open during reset, so that a stopped clock cannot leave
+  // a counter unreset
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic counter_clk;
 
     plj_clock_gate u_gate (
       .clk     (clk),
-      .enable  (event_pulse[index] & (counter[index] != 32'hFFFF_FFFF)),
+      .enable  ((event_pulse[index] & (counter[index] != 32'hFFFF_FFFF)) | ~rst_n),
       .scan_en (scan_en),
       .gclk    (counter_clk)
     );
