@@ -37,9 +37,11 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
 
 # The repairs leave far more setup slack than the release needs, in cells
-# sized up and buffers. Down to 0.35 ns it goes back into power and area,
-# which holds the slice's utilization in its window (run R38).
-repair_timing -recover_power 100 -setup_margin 0.35
+# sized up and buffers. Down to 0.5 ns it goes back into power and area,
+# which holds the slice's utilization in its window. Down to 0.35 ns, two
+# netlists that differ by three gates gave back 4,700 and 6,500 um2, the
+# second below the window (run R38).
+repair_timing -recover_power 100 -setup_margin 0.5
 
 set sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
