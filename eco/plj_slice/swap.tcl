@@ -72,7 +72,12 @@ foreach inst [$block getInsts] {
     foreach pin {A X} {
       touch [[$inst findITerm $pin] getNet]
     }
+
+    # A mirrored cell keeps its origin on the far side, so the narrower
+    # buffer would move; its box goes back to the old corner (run R38)
+    set location [$inst getLocation]
     $inst swapMaster [$db findMaster sg13g2_buf_1]
+    $inst setLocation {*}$location
     incr delays
   }
 }
