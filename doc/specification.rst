@@ -1073,7 +1073,7 @@ the slice pins).
    * - Top ``dma_clk``
      - The tree builder's tree from its port, with buffers at the root that bring its registers (2.066 to 2.265 ns) up to those of ``clk`` for scan shift. 112 cells, 20,648 um.
      - R35
-   * - Top ``clk``, ``ring_clk``, ``dma_clk`` (release 1.3, ``TOP_CLOCK=stock``)
+   * - Top ``clk``, ``ring_clk``, ``dma_clk`` (release 1.3, built by commit cca6d77 and earlier)
      - The tree builder's trees, balanced for scan shift by buffers at the roots: 14 on ``clk``, 7 on ``ring_clk``, 22 on ``dma_clk``. Slice pins at 2.43 ns, the top's registers of ``clk`` at 4.353 to 4.472 ns, shift skew 0.240 ns.
      - R30
 
@@ -1356,6 +1356,41 @@ keep every register, so the chains keep their lengths. A mutant that holds a gat
 clock running and changes no value that the testbench can see, wherever the register keeps its own hold
 logic (P1, P5).
 
+10.5 Result
+-----------
+
+Release 1.5 adopts the slice's gates (P1 to P4) and the top's counter gates (P6). The top's counter gates
+also open while ``rst_n`` is asserted: in the netlist simulation from a random start whose reset
+synchronizer already read 0, the stopped counters never took their reset (run R38). The top's other items
+(P5, P7 to P11) were built in run R38 in four arrangements, and in each their registers came 0.3 to
+1.0 ns after the column's, because the trunks of section 5.4 offer a gate no clock early enough ahead of
+their delay sections. The top's registers of ``clk`` then reached up to 3.78 ns and 0.24 to 0.44 ns after
+the slices' registers on average, and the top lost up to 0.4 ns of setup, so those items were dropped.
+Giving gates an early branch of their own ahead of the delay sections would change the trunks, and is left
+for a later release. The slice's global-route stage gives setup slack above 0.35 ns back to power and area,
+without which the gated slice reached 52.79% utilization. The measured figures of the sign-off power run
+are given below (run R38), against the expected ones of section 10.4.
+
+==================  ==============  ================  ===========  ===========
+View                Release 1.4     Expected          Measured     Target
+==================  ==============  ================  ===========  ===========
+Slice               16.98 mW        12.75 mW          12.58 mW     13.6 mW
+ECO slice           17.18 mW        12.95 mW          12.76 mW     13.9 mW
+Top's own cells     44.47 mW        43.52 mW          43.45 mW
+Top with slices     112.38 mW       94.52 mW          93.78 mW     95.0 mW
+ECO top             114.37 mW       96.49 mW          95.88 mW     97.0 mW
+==================  ==============  ================  ===========  ===========
+
+The expected figures of the top are those of P1 to P4 and P6. At the slice the clock network fell from
+3.67 to 2.77 mW and the registers that hold from 7.29 to 3.76 mW. The slice's cell area fell by 1,290 um2
+to 473,032 um2 (52.34% utilization, inside its window), close to the 1,630 um2 estimated, and the ECO slice
+stands at 52.03%. The recovery step decides that figure: at a 0.35 ns margin two netlists three gates
+apart gave back 4,700 and 6,500 um2 (run R38). Setup at the slice reads +0.320 ns at sign-off, 0.010 ns
+below release 1.5's target of +0.330 ns, on the path from the input ``slice_id[1]`` to the ring node's
+output register, which sign-off reads 0.1 ns lower than the flow's routed report. At the top the
+counters' registers come 0.25 to 0.29 ns after the ungated registers, and the top's registers of ``clk``
+average 0.090 ns after the slices' registers (release 1.4: 0.040 ns).
+
 ==================
 11 Late kit update
 ==================
@@ -1495,3 +1530,11 @@ constraints, the SRAM timing models and the beat count. Run R36 (release 1.4) is
 checkout in which the whole sign-off runs of the slice, the top and both ECO levels passed, with DRC, LVS,
 static IR drop at the workload's activity, gatesim and mutants, and every project check passed. Six drawn
 mutants survive the bench there, each listed in section 3.6.
+
+The project's own equivalence checks prove the slice's stitched netlist and the top's synthesized netlist
+equal to the RTL, with the SRAMs and, at the top, the four slices as black boxes compared at their pins
+(``make slice-equivalence``, ``make top-equivalence``). The top's proof closes every compare point, the
+index SRAMs' data inputs among them, which the sign-off command's comparison leaves to random cycles. Both
+hold ``scan_en`` at 0 and leave out the scan outputs, so they judge neither scan mode, glitches nor clock
+crossings, and they pass only when the equivalence tool exits 0 with every point proved. ``make signoff``
+runs both.

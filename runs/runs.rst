@@ -54,4 +54,5 @@ R34  aba97b3  plj_top    trunk trials j-n      +0.381 (flow, n)  0.000     +0.11
 R35  67692e9  plj_top    trunks, whole runs    +0.364 sign-off   0.000     +0.098 sign-off  7% >115%    0 (kit deck)  656,571 um2
 R36  61be748  all four   make signoff, PASS    +0.380 / +0.364   0.000     +0.020 / +0.098  0           0 (kit deck)  see record
 R37  61be748  all four   release runs, views   +0.380 / +0.364   0.000     +0.020 / +0.098  0           0, all rules  see R36
+R38  f371143  all four   clock gates, trials   +0.320 / +0.428   0.000     +0.067 / +0.087  0           0 (kit deck)  473,032 um2
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

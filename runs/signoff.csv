@@ -1,57 +1,57 @@
 name,figure,value
 plj_slice,bench_update_cycles,259
-plj_slice,cell_area_um2,475369
+plj_slice,cell_area_um2,473032
 plj_slice,core_area_um2,1.27643e+06
 plj_slice,die_area_um2,1.29744e+06
-plj_slice,excepted_endpoints,334
+plj_slice,excepted_endpoints,336
 plj_slice,exceptions,14
-plj_slice,hold_slack_ns,0.020491
+plj_slice,hold_slack_ns,0.066991
 plj_slice,max_delays_ns,32.75
 plj_slice,period_ns,8.5
-plj_slice,power_mw,16.9772
-plj_slice,setup_slack_ns,0.380393
-plj_slice,synth_cells,16288
-plj_slice,timed_endpoints,24170
-plj_slice,wire_length_um,2.03505e+06
+plj_slice,power_mw,12.5842
+plj_slice,setup_slack_ns,0.319822
+plj_slice,synth_cells,16119
+plj_slice,timed_endpoints,24229
+plj_slice,wire_length_um,2.02548e+06
 plj_slice_eco,bench_update_cycles,259
-plj_slice_eco,cell_area_um2,470721
+plj_slice_eco,cell_area_um2,470200
 plj_slice_eco,core_area_um2,1.27643e+06
 plj_slice_eco,die_area_um2,1.29744e+06
-plj_slice_eco,excepted_endpoints,334
+plj_slice_eco,excepted_endpoints,336
 plj_slice_eco,exceptions,14
-plj_slice_eco,hold_slack_ns,0.07788
+plj_slice_eco,hold_slack_ns,0.093598
 plj_slice_eco,max_delays_ns,32.75
 plj_slice_eco,period_ns,8.5
-plj_slice_eco,power_mw,17.18
-plj_slice_eco,setup_slack_ns,0.200495
-plj_slice_eco,synth_cells,16288
-plj_slice_eco,timed_endpoints,24170
-plj_slice_eco,wire_length_um,2.04624e+06
+plj_slice_eco,power_mw,12.761
+plj_slice_eco,setup_slack_ns,0.154157
+plj_slice_eco,synth_cells,16119
+plj_slice_eco,timed_endpoints,24229
+plj_slice_eco,wire_length_um,2.03514e+06
 plj_top,bench_update_cycles,259
-plj_top,cell_area_um2,656571
+plj_top,cell_area_um2,630245
 plj_top,core_area_um2,7.14159e+06
 plj_top,die_area_um2,7.16804e+06
 plj_top,excepted_endpoints,272
 plj_top,exceptions,20
-plj_top,hold_slack_ns,0.097863
+plj_top,hold_slack_ns,0.087487
 plj_top,max_delays_ns,86.018
 plj_top,period_ns,8.5
-plj_top,power_mw,112.38
-plj_top,setup_slack_ns,0.363912
-plj_top,synth_cells,24121
-plj_top,timed_endpoints,31484
-plj_top,wire_length_um,6.534e+06
+plj_top,power_mw,93.7831
+plj_top,setup_slack_ns,0.42771
+plj_top,synth_cells,24109
+plj_top,timed_endpoints,31494
+plj_top,wire_length_um,6.4877e+06
 plj_top_eco,bench_update_cycles,259
-plj_top_eco,cell_area_um2,671486
+plj_top_eco,cell_area_um2,646434
 plj_top_eco,core_area_um2,7.14159e+06
 plj_top_eco,die_area_um2,7.16804e+06
-plj_top_eco,excepted_endpoints,276
+plj_top_eco,excepted_endpoints,272
 plj_top_eco,exceptions,20
-plj_top_eco,hold_slack_ns,0.120598
+plj_top_eco,hold_slack_ns,0.097006
 plj_top_eco,max_delays_ns,86.018
 plj_top_eco,period_ns,8.5
-plj_top_eco,power_mw,114.366
-plj_top_eco,setup_slack_ns,0.34635
-plj_top_eco,synth_cells,24121
-plj_top_eco,timed_endpoints,31486
-plj_top_eco,wire_length_um,6.49442e+06
+plj_top_eco,power_mw,95.8888
+plj_top_eco,setup_slack_ns,0.38767
+plj_top_eco,synth_cells,24109
+plj_top_eco,timed_endpoints,31494
+plj_top_eco,wire_length_um,6.44718e+06
