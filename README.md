@@ -87,22 +87,18 @@ behind the hooks of `tools/`, and one top design in the make files.
   its cell area by 14,941 um2 (R35); the global router dropped the double-width rule on two delay-section
   nets behind the trunk (R35).
 
-Six drawn mutants survive the bench of runs R22 to R36 (the same six since R14). The sign-off command's mutant
-bars pass at every level (85% of all drawn mutants and 70% of the control draw are needed; the levels
-catch 28 of 30 and 19 of 20 at the top, 30 of 30 and 17 of 20 at the slice). The specification's target
-is those bars, and a survivor is answered with a better test wherever a test can reach it; earlier
-survivors got new tests (commits 047dbbb and 09bfca6). These six are not open sign-off items. No bench run
-catches them, for the reasons given; top 104 and slice 99 were proved, the other four are reasoned from
-the RTL:
+The sign-off command draws its mutants from the RTL, so release 1.5's RTL gives a new draw. Its mutant
+bars pass (85% of all drawn mutants and 70% of the control draw are needed): the slice's bench catches 28
+of 30 and 17 of 20 (R38). The testbench is locked for release 1.5, so no survivor got a new test in it;
+each is listed with its reason. The top's draw is that of run R39.
 
 | Level, mutant | Module and line | Change | Why no bench run catches it |
 |---|---|---|---|
-| top 5 | `plj_replay_out`, line 120 | `entry_pending` stuck at 0 | The register holds a record's end pulse while the open table cannot take it. No input sequence at the top's ports brings that case about (specification, section 3.6), so the register stays 0 in every run. |
-| top 9 | `plj_top_regs`, line 75 | bit 28 of event counter 2 stuck at 0 in the saturation compare `count_q != 32'hFFFF_FFFF` | The counter then wraps instead of stopping at its maximum. That differs only after 2^32 - 1 events of one kind; the bench's rules allow no preload from inside the design, and no run reaches that count. |
-| top 104 | `plj_replay_out`, line 70 | `port_head` not reset | Equivalent: `port_head` is rewritten on every clock and read only together with `port_valid`, which is reset to 0, so its value before the first clock is never used. |
+| slice 11 | `plj_slice_regs`, line 41 | the saturation compare `counter[index] != 32'hFFFF_FFFF` stuck at 1 in a counter gate's enable | The counter then wraps instead of stopping at its maximum, which differs only after 2^32 - 1 events of one kind; no run reaches that count. |
+| slice 29 | `plj_open_table`, line 316 | bit 5 of entry 5's `last_q` inverted | A weakness of the bench: its runs never decide an overlap on slot 5 by bit 5 of the stored last byte (reasoned from the survival, not traced). A test with such ranges is the fix, for the next release of the bench. |
 | slice 97 | `plj_slice_commit`, line 80 | the load condition `~seq_req_valid & request_valid` of `seq_req_id` stuck at 1 | The identifier is then reloaded while a request waits. It reloads the same value: the grant identifier holds between grants, and no grant is made while a request waits, so `request_id` cannot change under a waiting request. |
 | slice 98 | `plj_open_table`, line 236 | `\|free_slots` stuck at 1 in `alloc_fire` | An allocation would fire with no free slot. None arrives then: the ingress asks for an allocation only after `accept_ok`, which requires a free slot, and nothing takes a slot between the two. |
-| slice 99 | `plj_open_table`, line 313 | the children count of entry 12 not reset | Equivalent: the count is written when the entry is allocated, before any read, and read only for a valid entry. The proof covered a 13-entry version of the table, not the full 22 entries. |
+| slice 99 | `plj_open_table`, line 329 | the children count of entry 12 not reset | Equivalent: the count is written when the entry is allocated, before any read, and read only for a valid entry. The proof of release 1.4 covered a 13-entry version of the table, not the full 22 entries. |
 
 The protocol's own limits (tokens without a child number, a four-bit epoch, an uncorrectable index read
 for a marker) are in the specification, section 3.6.
