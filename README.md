@@ -16,7 +16,7 @@ routed database.
 
 ![Clock trunks of the routed top](doc/images/plj_top_trunks.png)
 
-**Release 1.5 is not yet signed off as a whole.** In the working tree the whole sign-off runs of its slice and ECO slice gave SIGNOFF PASS, and its top and ECO top passed every group that they ran (run R38). One clean `make signoff` of release 1.5 is run R39; its result is recorded in `runs/` when it ends.
+**Release 1.5 is not yet signed off as a whole.** In the working tree the whole sign-off runs of its slice and ECO slice and the release run of its top gave SIGNOFF PASS, and its ECO top passed every group that it ran (run R38). One clean `make signoff` of release 1.5 is run R39; its result is recorded in `runs/` when it ends.
 
 Release 1.5 cuts the power at the workload with clock gates on the registers that hold (specification,
 section 10): the slice draws 12.58 mW instead of 16.98 mW, and the top with its slices 93.78 mW
@@ -30,7 +30,7 @@ flow figures unless another run is named; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice and the ECO slice (whole runs); the tops' bench, size, placement, routing, slack, constraints, exceptions, power, electrical and clocks groups pass | R38 |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice and the ECO slice (whole runs) and for the top (release run); the ECO top passed every group that it ran | R38 |
 | Power, workload, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.58 mW, ECO slice 12.76 mW, top 93.78 mW, ECO top 95.89 mW (sign-off, estimates; release 1.4: 16.98, 17.18, 112.38, 114.37 mW) | R38 |
 | Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level at most 0.05 ns below release 1.4 (slice +0.380, ECO slice +0.200, top +0.364, ECO top +0.346 ns) | slice +0.320 ns, ECO slice +0.154 ns, top +0.428 ns, ECO top +0.388 ns (sign-off) | R38 |
 | Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.067 ns, ECO slice +0.094 ns, top +0.087 ns, ECO top +0.097 ns (sign-off) | R38 |
@@ -44,8 +44,8 @@ flow figures unless another run is named; the records are in `runs/`.
 | Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R36 |
 | Top die area | 7,168,038 um2 (at most 7,170,000 um2) | 7,168,038 um2, 3,498.72 x 2,048.76 um | R38 |
 | Scan | four chains a slice, four at the top | slice 1196/1196/1196/1195; top 1162/1162/1162/1162 | R38 |
-| Static IR drop | 1.5% per level and rail | slice and ECO slice pass (sign-off); tops in R39 | R38 |
-| Mutants | the sign-off command's bars | slice 93.3% and 85% of the control draw (bars 85% and 70%); top in R39 | R38 |
+| Static IR drop | 1.5% per level and rail | slice 0.028%, ECO slice 0.028%, top 0.081% (sign-off) | R38 |
+| Mutants | the sign-off command's bars | slice 93.3% and 85% of the control draw, top 96.7% and 95% (bars 85% and 70%); survivors listed under Known weaknesses | R38 |
 | Equivalence of the synthesized top | every compare point proved | `make top-equivalence`: 3,440 of 3,440 compare points proved, 22 s | R38 |
 | DRC with the kit's extra rules, tops | clean | not run on release 1.5; release 1.4 passed (R37) | R37 |
 | Late kit update | no banned cell; every target at +10% wire capacitance | 0 banned at both ECO levels | R38 |
@@ -90,10 +90,12 @@ behind the hooks of `tools/`, and one top design in the make files.
 The sign-off command draws its mutants from the RTL, so release 1.5's RTL gives a new draw. Its mutant
 bars pass (85% of all drawn mutants and 70% of the control draw are needed): the slice's bench catches 28
 of 30 and 17 of 20 (R38). The testbench is locked for release 1.5, so no survivor got a new test in it;
-each is listed with its reason. The top's draw is that of run R39.
+each is listed with its reason. The top's bench catches 29 of 30 and 19 of 20 (R38).
 
 | Level, mutant | Module and line | Change | Why no bench run catches it |
 |---|---|---|---|
+| top 5 | `plj_replay_out`, line 128 | `entry_pending` stuck at 0 | As in release 1.4: the register holds a record's end pulse while the open table cannot take it, and no input sequence at the top's ports brings that case about (specification, section 3.6). |
+| top 103 | `plj_replay_out`, line 71 | `port_head` not reset | Equivalent, as release 1.4's top 104: `port_head` is rewritten on every clock and read only with `port_valid`, which is reset. |
 | slice 11 | `plj_slice_regs`, line 41 | the saturation compare `counter[index] != 32'hFFFF_FFFF` stuck at 1 in a counter gate's enable | The counter then wraps instead of stopping at its maximum, which differs only after 2^32 - 1 events of one kind; no run reaches that count. |
 | slice 29 | `plj_open_table`, line 316 | bit 5 of entry 5's `last_q` inverted | A weakness of the bench: its runs never decide an overlap on slot 5 by bit 5 of the stored last byte (reasoned from the survival, not traced). A test with such ranges is the fix, for the next release of the bench. |
 | slice 97 | `plj_slice_commit`, line 80 | the load condition `~seq_req_valid & request_valid` of `seq_req_id` stuck at 1 | The identifier is then reloaded while a request waits. It reloads the same value: the grant identifier holds between grants, and no grant is made while a request waits, so `request_id` cannot change under a waiting request. |
