@@ -16,7 +16,7 @@ routed database.
 
 ![Clock trunks of the routed top](doc/images/plj_top_trunks.png)
 
-**Release 1.5 is not yet signed off as a whole.** In the working tree the whole sign-off runs of its slice and ECO slice and the release run of its top gave SIGNOFF PASS, and its ECO top passed every group that it ran (run R38). One clean `make signoff` of release 1.5 is run R39; its result is recorded in `runs/` when it ends.
+**Release 1.5 is not yet signed off as a whole.** In the working tree the whole sign-off runs of its slice and ECO slice and the release run of its top gave SIGNOFF PASS, and its ECO top passed every group that it ran (run R38). One clean `make signoff` of release 1.5 (run R39, commit 246a3aa) rebuilt every layout with the same figures and gave SIGNOFF PASS for the slice and the ECO slice, the lock comparison included; its top runs and project checks had not ended when this was written.
 
 Release 1.5 cuts the power at the workload with clock gates on the registers that hold (specification,
 section 10): the slice draws 12.58 mW instead of 16.98 mW, and the top with its slices 93.78 mW
