@@ -161,7 +161,8 @@ The adopted layouts are those of commit f371143: the slice of commit d2acd28, th
 1.4's clock stage with the counters' gates and the two fixes of trial g), and both ECO levels built on
 them. The working tree's sign-off runs of these layouts gave the figures below. The slices' whole runs
 and the tops' runs of the groups that the record holds renewed the record (``--record``), and the top's
-release run (``--release``) then passed with 31 items, its DRC, LVS, gatesim and mutants among them.
+release run (``--release``) then passed with 31 items, its DRC, LVS, gatesim and mutants among them, and
+the ECO top's with 32.
 
 ====================  ===========  ==============  ==============  ===================
 Level                 Power (mW)   Setup (ns)      Hold (ns)       Verdict
@@ -169,7 +170,7 @@ Level                 Power (mW)   Setup (ns)      Hold (ns)       Verdict
 ``plj_slice``         12.584       +0.320          +0.067          SIGNOFF PASS
 ``plj_slice_eco``     12.761       +0.154          +0.094          SIGNOFF PASS
 ``plj_top``           93.783       +0.428          +0.087          SIGNOFF PASS
-``plj_top_eco``       95.889       +0.388          +0.097          partial
+``plj_top_eco``       95.889       +0.388          +0.097          SIGNOFF PASS
 ====================  ===========  ==============  ==============  ===================
 
 The slice's setup misses release 1.5's target of +0.330 ns by 0.010 ns (section 10.5 of the

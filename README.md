@@ -16,7 +16,7 @@ routed database.
 
 ![Clock trunks of the routed top](doc/images/plj_top_trunks.png)
 
-**Release 1.5 is not yet signed off as a whole.** In the working tree the whole sign-off runs of its slice and ECO slice and the release run of its top gave SIGNOFF PASS, and its ECO top passed every group that it ran (run R38). One clean `make signoff` of release 1.5 (run R39, commit 246a3aa) rebuilt every layout with the same figures and gave SIGNOFF PASS for the slice and the ECO slice, the lock comparison included; its top runs and project checks had not ended when this was written.
+**Release 1.5 is not yet signed off as a whole.** In the working tree the whole sign-off runs of its slice and ECO slice and the release runs of its top and ECO top gave SIGNOFF PASS (run R38). One clean `make signoff` of release 1.5 (run R39, commit 246a3aa) rebuilt every layout with the same figures and gave SIGNOFF PASS for the slice and the ECO slice, the lock comparison included; its top runs and project checks had not ended when this was written.
 
 Release 1.5 cuts the power at the workload with clock gates on the registers that hold (specification,
 section 10): the slice draws 12.58 mW instead of 16.98 mW, and the top with its slices 93.78 mW
@@ -30,7 +30,7 @@ flow figures unless another run is named; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice and the ECO slice (whole runs) and for the top (release run); the ECO top passed every group that it ran | R38 |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice and the ECO slice (whole runs) and for the top and the ECO top (release runs) | R38 |
 | Power, workload, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.58 mW, ECO slice 12.76 mW, top 93.78 mW, ECO top 95.89 mW (sign-off, estimates; release 1.4: 16.98, 17.18, 112.38, 114.37 mW) | R38 |
 | Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level at most 0.05 ns below release 1.4 (slice +0.380, ECO slice +0.200, top +0.364, ECO top +0.346 ns) | slice +0.320 ns, ECO slice +0.154 ns, top +0.428 ns, ECO top +0.388 ns (sign-off) | R38 |
 | Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.067 ns, ECO slice +0.094 ns, top +0.087 ns, ECO top +0.097 ns (sign-off) | R38 |
@@ -136,8 +136,8 @@ Against release 1.4 (sign-off figures):
 The slice's setup of +0.320 ns is 0.010 ns below the target of +0.330 ns (release 1.4 less
 0.05 ns); its worst path, from the input `slice_id[1]` to the ring node's output register, reads 0.1 ns
 lower at sign-off than in the flow's routed report, below the recovery step's 0.5 ns margin. That target
-is pending. The release runs (`--release`) and the tops' DRC with the kit's extra rules were not run on
-release 1.5. Run R38 records the trials and fixes that led here.
+is pending. The tops' release runs (`--release`) passed (R38); the slices had whole runs without `--release`, and
+the tops' DRC with the kit's extra rules and `make handoff` were not run on release 1.5. Run R38 records the trials and fixes that led here.
 
 ## Release 1.4
 
