@@ -16,7 +16,7 @@ routed database.
 
 ![Clock trunks of the routed top](doc/images/plj_top_trunks.png)
 
-**Release 1.5 is not yet signed off as a whole.** In the working tree the whole sign-off runs of its slice and ECO slice and the release runs of its top and ECO top gave SIGNOFF PASS (run R38). One clean `make signoff` of release 1.5 (run R39, commit 246a3aa) rebuilt every layout with the same figures and gave SIGNOFF PASS for the slice and the ECO slice, the lock comparison included; its top runs and project checks had not ended when this was written.
+**The design is signed off**, release 1.5. One `make signoff` run from a clean checkout (run R39, commit 246a3aa) gave SIGNOFF PASS for `plj_slice`, `plj_slice_eco`, `plj_top` and `plj_top_eco`, and all 22 of its steps passed. The slice's setup misses release 1.5's own target by 0.010 ns (pending, below).
 
 Release 1.5 cuts the power at the workload with clock gates on the registers that hold (specification,
 section 10): the slice draws 12.58 mW instead of 16.98 mW, and the top with its slices 93.78 mW
@@ -30,7 +30,7 @@ flow figures unless another run is named; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice and the ECO slice (whole runs) and for the top and the ECO top (release runs) | R38 |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice, ECO slice, top and ECO top, in one `make signoff`; the tops' release runs pass | R39, R38 |
 | Power, workload, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.58 mW, ECO slice 12.76 mW, top 93.78 mW, ECO top 95.89 mW (sign-off, estimates; release 1.4: 16.98, 17.18, 112.38, 114.37 mW) | R38 |
 | Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level at most 0.05 ns below release 1.4 (slice +0.380, ECO slice +0.200, top +0.364, ECO top +0.346 ns) | slice +0.320 ns, ECO slice +0.154 ns, top +0.428 ns, ECO top +0.388 ns (sign-off) | R38 |
 | Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.067 ns, ECO slice +0.094 ns, top +0.087 ns, ECO top +0.097 ns (sign-off) | R38 |
@@ -117,7 +117,7 @@ change needs a reason from a report, a review finding or a failing test, named i
 
 ## Release 1.5
 
-Release 1.5 is the layouts of run R39 (commit listed in its record), from a clean `make signoff`, which replace
+Release 1.5 is the layouts of run R39 (commit 246a3aa), from a clean `make signoff`, which replace
 release 1.4's (run R36, commit 61be748) at all four levels. The slice holds its wait matrix, event counters,
 replay entry fields and `match_q` behind 29 clock gates, and the top its event counters behind five
 (specification, section 10.4). Every gate in front of registers with an asynchronous reset also opens while
