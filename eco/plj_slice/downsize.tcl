@@ -30,9 +30,12 @@ foreach name [banned_masters] {
   }
 }
 
-# Setup slack kept in hand: the frozen flow's 0.05 ns, and as much again
-# for the routes of the changed nets and the hold buffers still to come.
-set setup_margin 0.10
+# Setup slack kept in hand: release 1.5's target for the ECO slice
+# (+0.150 ns, release 1.4's +0.200 ns less 0.05 ns), and 0.05 ns more for the routes
+# of the changed nets and the hold buffers still to come. At 0.10 ns the
+# stage took the paths from slice_id to the ring node's output registers
+# down to +0.115 ns, and the routed ECO slice read +0.098 ns (run R40).
+set setup_margin 0.20
 
 proc cell_area {inst} {
   set master [$inst getMaster]
