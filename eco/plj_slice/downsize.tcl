@@ -225,13 +225,16 @@ foreach inst $locked {
 }
 
 # Setup below the margin, or a slew, load or fanout limit broken, sends the
-# downsized cells on the worst path or at the broken net back to their
-# size, until both hold.
+# downsized cells on the paths below the margin or at the broken net back
+# to their size, until both hold. Every path below the margin counts, one
+# for each endpoint: the swap can leave the worst path below the margin
+# with no downsized cell on it, and checking that path alone let the stage
+# take others below the margin (run R40).
 set restored 0
 for {set round 0} {$round < 200} {incr round} {
   set back {}
-  if {[worst_slack -max] < $setup_margin} {
-    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $setup_margin] {
     foreach point [$path points] {
       set pin [$point pin]
       if {[$pin is_top_level_port]} continue
