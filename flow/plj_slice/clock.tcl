@@ -187,17 +187,16 @@ proc attach_early_clock {iterms name target tree_nets} {
   $buffer setPlacementStatus PLACED
   set input [$buffer findITerm A]
 
-  # Candidates: the nets with room within the least reach that offers
-  # eight, or all the nets with room that the caller gives
+  # Candidates
   set candidates {}
   foreach reach {60 120 240 480 10000} {
-    set candidates {}
     foreach net $tree_nets {
       if {[net_loads $net] < 8 && [distance_to_net $net $location] <= $reach * $dbu} {
         lappend candidates [list $net {*}[tree_net_driver $net]]
       }
     }
     if {[llength $candidates] >= 8} break
+    set candidates {}
   }
   if {![llength $candidates]} {
     error "clock: no tree net near $name"

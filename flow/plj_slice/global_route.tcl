@@ -34,24 +34,13 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 
 repair_design -slew_margin 15 -cap_margin 15
-
-# Sign-off reads the paths from clk to ring_clk about 0.1 ns below the
-# routed report: the port budget's reference register is clocked 0.06 ns
-# later on sign-off's extraction, and the input port's wire adds 0.05 ns
-# (run R38, slice_id[1] to u_ring_node.ring_out_data[13]: +0.425 ns in the
-# routed report, +0.320 ns at sign-off). The timing repairs here bound these
-# paths 0.2 ns below the constraints' 8.5 ns; the bound is set back before
-# the stage's report, and the next stage reads the constraints again (run
-# R40).
-set_max_delay 8.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 repair_timing -setup -setup_margin 0.05
 
-# The repairs can leave far more setup slack than the release needs, in
-# cells sized up and buffers. Down to 0.5 ns it goes back into power and
-# area, which holds the slice's utilization in its window. Down to 0.35 ns,
-# two netlists that differ by three gates gave back 4,700 and 6,500 um2, the
-# second below the window (run R38). The step is taken back when it saves no
-# area or costs slack, as in release 1.5's first slice (runs R38, R39).
+# The repairs leave far more setup slack than the release needs, in cells
+# sized up and buffers. Down to 0.5 ns it goes back into power and area,
+# which holds the slice's utilization in its window. Down to 0.35 ns, two
+# netlists that differ by three gates gave back 4,700 and 6,500 um2, the
+# second below the window (run R38).
 repair_timing -recover_power 100 -setup_margin 0.5
 
 set sram_clock_pins {}
@@ -63,8 +52,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_clock_uncertainty -hold 0.10 $sram_clock_pins
 repair_timing -hold -hold_margin 0.05
 unset_clock_uncertainty -hold $sram_clock_pins
-
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 detailed_placement
 check_placement

@@ -157,55 +157,23 @@ proc report_clock_networks {cells_file} {
 # buffer of their own
 proc split_wide_clock_nets {limit} {
   set count 0
-  set split 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set loads [net_input_iterms $net]
-    if {[llength $loads] <= $limit} continue
-    incr split
-    set before [llength $loads]
-    # Loads in groups of at most $limit, neighbours together, each group
-    # behind a buffer of its own, level by level until the net keeps at most
-    # $limit loads. One buffer for all the loads beyond seven broke the
-    # fanout limit at 53 loads in run R40.
-    while {[llength $loads] > $limit} {
-      set sorted [lsort -command compare_iterm_places $loads]
-      for {set at 0} {$at < [llength $sorted]} {incr at $limit} {
-        set group [lrange $sorted $at [expr {$at + $limit - 1}]]
-        if {[llength $group] < 2} continue
-        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $group { get_pins [pin_name $iterm] }] \
-          -buffer_name clock_split_$count -net_name clock_split_${count}_out
-        # The buffer and net take a number after the names given
-        [[lindex $group 0] getNet] setSigType CLOCK
-        incr count
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
       }
-      set loads [net_input_iterms $net]
     }
-    puts "cts: [$net getName] had $before loads, now [llength $loads] behind $count split buffers in all"
+    if {[llength $loads] <= $limit} continue
+    set moved [lrange $loads [expr {$limit - 1}] end]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $moved { get_pins [pin_name $iterm] }] \
+      -buffer_name clock_split_$count -net_name clock_split_${count}_out
+    # The buffer and net take a number after the names given
+    [[lindex $moved 0] getNet] setSigType CLOCK
+    puts "cts: [$net getName] had [llength $loads] loads, [llength $moved] moved behind a buffer"
+    incr count
   }
-  puts "cts: $split clock nets over $limit loads split"
-}
-
-proc net_input_iterms {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# West to east in bands of 100 um, south to north within a band
-proc compare_iterm_places {a b} {
-  lassign [iterm_centre $a] ax ay
-  lassign [iterm_centre $b] bx by
-  set band [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set abx [expr {$ax / $band}]
-  set bbx [expr {$bx / $band}]
-  if {$abx != $bbx} {
-    return [expr {$abx < $bbx ? -1 : 1}]
-  }
-  return [expr {$ay < $by ? -1 : ($ay > $by ? 1 : 0)}]
+  puts "cts: $count clock nets over $limit loads split"
 }
 

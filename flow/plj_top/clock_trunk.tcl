@@ -401,7 +401,6 @@ proc registers_behind {net} {
 # pin moves earlier by the difference, onto a buffer of its own.
 proc join_clock_gates {port} {
   set tree  [column_tree_nets $port]
-  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
   set gates {}
   foreach net $tree {
     foreach iterm [$net getITerms] {
@@ -437,20 +436,8 @@ proc join_clock_gates {port} {
     set late   [mean [lmap iterm $behind { late_arrival [pin_name $iterm] }]]
     set pin    [late_arrival [pin_name $clock]]
     set target [expr {$pin - ($late - $level)}]
-    # Only the tree nets within 480 um of the gate, the chooser's widest
-    # reach short of the whole tree: a net further off takes a long wire
-    # onto a column whose delay section is already sized. In run R40 two
-    # counter gates at the west end took the driver nets of columns 1 and
-    # 3, 1,300 and 3,000 um away, and those columns came 0.5 to 0.9 ns late.
-    set location [iterm_centre $clock]
-    set near [lmap net $tree {
-      expr {[distance_to_net $net $location] <= 480 * $dbu ? $net : [continue]}
-    }]
-    if {![llength $near]} {
-      error "join_clock_gates: no tree net of $port within 480 um of [$inst getName]"
-    }
     $clock disconnect
-    attach_early_clock [list $clock] ${port}_gate_clock_$index $target $near
+    attach_early_clock [list $clock] ${port}_gate_clock_$index $target $tree
     set now [mean [lmap iterm $behind { late_arrival [pin_name $iterm] }]]
     puts [format "clock_trunk: gate %s with %d registers: at %.3f ns against %.3f ns for the ungated registers; clock pin moved from %.3f to %.3f ns" \
       [$inst getName] [llength $behind] $late $level $pin [late_arrival [pin_name $clock]]]

@@ -75,17 +75,11 @@ estimate_parasitics -placement
 # whose capacitance the strip's routed wires reach at the slow corner
 corner_wire_values
 estimate_parasitics -placement
-# The gates join first, so that the sections are sized with the gates'
-# buffers on their nets: joined after the sizing, the five counter gates'
-# buffers on column 0's section made that column 0.3 ns late on the routed
-# top, and no later stage takes delay out (run R40). The gates' registers
-# then come early on the estimate, and the routed top's trim brings them
-# level (trim_clock_gates).
+size_delay_sections clk
+size_delay_sections ring_clk
 join_clock_gates clk
 join_clock_gates ring_clk
 join_clock_gates dma_clk
-size_delay_sections clk
-size_delay_sections ring_clk
 puts "cts: [raise_pass_through -placement] buffers at the root of dma_clk for the shift-mode port budgets"
 
 # -----------------------------------------------------------------------------
