@@ -1367,8 +1367,9 @@ synchronizer already read 0, the stopped counters never took their reset (run R3
 their delay sections. The top's registers of ``clk`` then reached up to 3.78 ns and 0.24 to 0.44 ns after
 the slices' registers on average, and the top lost up to 0.4 ns of setup, so those items were dropped.
 Giving gates an early branch of their own ahead of the delay sections would change the trunks, and is left
-for a later release. The slice's global-route stage gives setup slack above 0.35 ns back to power and area,
-without which the gated slice reached 52.79% utilization. The measured figures of the sign-off power run
+for a later release. The slice's global-route stage offers setup slack above 0.5 ns back to power and area, since the
+first gated slice reached 52.79% utilization; on the adopted slice the step was taken back whole, as
+it saved no area, and the slice's area comes from the stage's setup repair (runs R38, R40). The measured figures of the sign-off power run
 are given below (run R38), against the expected ones of section 10.4.
 
 ==================  ==============  ================  ===========  ===========
@@ -1384,10 +1385,12 @@ ECO top             114.37 mW       96.49 mW          95.88 mW     97.0 mW
 The expected figures of the top are those of P1 to P4 and P6. At the slice the clock network fell from
 3.67 to 2.77 mW and the registers that hold from 7.29 to 3.76 mW. The slice's cell area fell by 1,290 um2
 to 473,032 um2 (52.34% utilization, inside its window), close to the 1,630 um2 estimated, and the ECO slice
-stands at 52.03%. The recovery step decides that figure: at a 0.35 ns margin two netlists three gates
-apart gave back 4,700 and 6,500 um2 (run R38). Setup at the slice reads +0.320 ns at sign-off, 0.010 ns
+stands at 52.03%. At a 0.35 ns recovery margin two netlists three gates apart gave back 4,700 and 6,500 um2
+(run R38). Setup at the slice reads +0.320 ns at sign-off, 0.010 ns
 below release 1.5's target of +0.330 ns, on the path from the input ``slice_id[1]`` to the ring node's
-output register, which sign-off reads 0.1 ns lower than the flow's routed report. At the top the
+output register, which sign-off reads 0.1 ns lower than the flow's routed report. Run R40 met that
+target (+0.360 ns) by bounding these paths 0.2 ns tighter in the global-route repairs, but the ECO top
+built on that slice missed its own target, and the change is not in release 1.5. At the top the
 counters' registers come 0.25 to 0.29 ns after the ungated registers, and the top's registers of ``clk``
 average 0.090 ns after the slices' registers (release 1.4: 0.040 ns).
 
