@@ -16,7 +16,7 @@ routed database.
 
 ![Clock trunks of the routed top](doc/images/plj_top_trunks.png)
 
-**The design is signed off**, release 1.5. One `make signoff` run from a clean checkout (run R39, commit 246a3aa) gave SIGNOFF PASS for `plj_slice`, `plj_slice_eco`, `plj_top` and `plj_top_eco`, and all 22 of its steps passed. The slice's setup misses release 1.5's own target by 0.010 ns (pending, below).
+**The design is signed off**, release 1.5. One `make signoff` run from a clean checkout (run R39, commit 246a3aa) gave SIGNOFF PASS for `plj_slice`, `plj_slice_eco`, `plj_top` and `plj_top_eco`, and all 22 of its steps passed; the release runs of all four designs passed (R38, R41), `make handoff` collected their views (R41) and both tops passed the kit's extra DRC rules (R41). The slice's setup misses release 1.5's own target by 0.010 ns (pending, below); an attempt that met it, run R40, cost the ECO top its own target and stays on branch `r40-attempt`.
 
 Release 1.5 cuts the power at the workload with clock gates on the registers that hold (specification,
 section 10): the slice draws 12.58 mW instead of 16.98 mW, and the top with its slices 93.78 mW
@@ -30,9 +30,9 @@ flow figures unless another run is named; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice, ECO slice, top and ECO top, in one `make signoff`; the tops' release runs pass | R39, R38 |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice, ECO slice, top and ECO top, in one `make signoff`; the release runs of all four pass | R39, R38, R41 |
 | Power, workload, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.58 mW, ECO slice 12.76 mW, top 93.78 mW, ECO top 95.89 mW (sign-off, estimates; release 1.4: 16.98, 17.18, 112.38, 114.37 mW) | R38 |
-| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level at most 0.05 ns below release 1.4 (slice +0.380, ECO slice +0.200, top +0.364, ECO top +0.346 ns) | slice +0.320 ns, ECO slice +0.154 ns, top +0.428 ns, ECO top +0.388 ns (sign-off) | R38 |
+| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level at most 0.05 ns below release 1.4 (slice +0.380, ECO slice +0.200, top +0.364, ECO top +0.346 ns) | slice +0.320 ns (pending: 0.010 ns below its target), ECO slice +0.154 ns, top +0.428 ns, ECO top +0.388 ns (sign-off) | R38, R41 |
 | Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.067 ns, ECO slice +0.094 ns, top +0.087 ns, ECO top +0.097 ns (sign-off) | R38 |
 | DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R38 |
 | Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off) | R38 |
@@ -47,7 +47,7 @@ flow figures unless another run is named; the records are in `runs/`.
 | Static IR drop | 1.5% per level and rail | slice 0.028%, ECO slice 0.028%, top 0.081% (sign-off) | R38 |
 | Mutants | the sign-off command's bars | slice 93.3% and 85% of the control draw, top 96.7% and 95% (bars 85% and 70%); survivors listed under Known weaknesses | R38 |
 | Equivalence of the synthesized top | every compare point proved | `make top-equivalence`: 3,440 of 3,440 compare points proved, 22 s | R38 |
-| DRC with the kit's extra rules, tops | clean | not run on release 1.5; release 1.4 passed (R37) | R37 |
+| DRC with the kit's extra rules, tops | clean | clean at the top and the ECO top; area markers only inside slices, whose whole shapes meet the rule (`scripts/check_metal_area.py`) | R41 |
 | Late kit update | no banned cell; every target at +10% wire capacitance | 0 banned at both ECO levels | R38 |
 
 ## Status
@@ -58,11 +58,11 @@ all four levels with every project check in one `make signoff` run (R30 for rele
 equivalence, crossings, IR drop and timing passing at every level; the ECO slice inside its utilization
 window, by taking the swap's inversions at buffers, nearby inverters and shared inverters and by
 downsizing cells in place where setup allows (R25); the tops' DRC with the kit's extra rules on releases
-1.2, 1.3 and 1.4 (R24, R27, R32, R37); a top with a 132-row strip and one index SRAM under each end slice, derived, reviewed and
+1.2, 1.3, 1.4 and 1.5 (R24, R27, R32, R37, R41); a top with a 132-row strip and one index SRAM under each end slice, derived, reviewed and
 routed (R28) after a stacked arrangement missed at 148 rows (R29); designed clock trunks for the top's
 `clk` and `ring_clk`, derived and reviewed (specification, section 5.4; design review R5-1 to R5-7), tried
 in fourteen trials (R33, R34) and adopted as release 1.4 (R35, R36); the hand-off views of all four designs
-(`make handoff`).
+(`make handoff`, R37 for release 1.4 and R41 for release 1.5).
 Release 1.5: a power budget by unit and a clock gating plan (specification, section 10; design review
 R6-1 to R6-8), the slice's gates and the top's counter gates built and signed off (R38, R39), the top's
 synthesized netlist proved equal to its RTL (`make top-equivalence`), the layout tool's corner options
@@ -76,13 +76,21 @@ behind the hooks of `tools/`, and one top design in the make files.
   clock ahead of their delay sections. The dropped items' expected saving, 8.7 mW (specification, section
   10.4), is not taken.
 - The top's registers of `clk` average 0.090 ns after the slices' registers (release 1.4: 0.040 ns), and the
-  sequencer's two gates of release 1.4 read later than in release 1.4 (R38; cause not found).
-- The slice's utilization rests on the recovery step of its global-route stage, which gave back 4,700 to
-  6,500 um2 for netlists three gates apart at a 0.35 ns margin (R38); at 0.5 ns it stands at 52.34%.
+  sequencer's two gates of release 1.4 read later than in release 1.4 (R38). Run R40 traced such lateness to
+  the gates' early clocks, which load the columns' heads and sections after the sections are sized, and
+  brought a rebuilt top to +0.045 ns on its branch; release 1.5's layouts were not rebuilt with it.
+- The slice's global-route stage offers setup slack above 0.5 ns back to power and area, but on the adopted
+  slice that step was taken back whole, as it saved no area (R38, R40): the slice's 52.34% comes from the
+  stage's setup repair. At a 0.35 ns margin the step gave back 4,700 to 6,500 um2 for netlists three gates
+  apart (R38).
+- Run R40 found four faults in release 1.5's flow, which its layouts do not show but a changed slice did.
+  They are mended on branch `r40-attempt`, which is not part of release 1.5: the ECO slice's downsizing
+  stage checks only the worst path below its margin (commit 53d950e), and keeps 0.10 ns, less than the
+  ECO slice's target (58f59e7); a top clock gate may take its early clock from any column's head, up to
+  3,000 um away (0d857fe); a clock net over eight loads has every load beyond seven put behind one buffer
+  (c0e3c04); and the top's delay sections are sized before the gates load them (f11b5f0).
 - The sign-off command's equivalence item at the top still rests compare points on random cycles; the
   project's `make top-equivalence` proves the synthesized top in full, not the routed one.
-- The tops' DRC with the kit's extra rules was not run on release 1.5's layouts (last clean: R37, release
-  1.4).
 - Release 1.4's trunks raise the top's static drop from 0.062% to 0.080% of the supply (limit 1.5%) and
   its cell area by 14,941 um2 (R35); the global router dropped the double-width rule on two delay-section
   nets behind the trunk (R35).
@@ -121,7 +129,7 @@ Release 1.5 is the layouts of run R39 (commit 246a3aa), from a clean `make signo
 release 1.4's (run R36, commit 61be748) at all four levels. The slice holds its wait matrix, event counters,
 replay entry fields and `match_q` behind 29 clock gates, and the top its event counters behind five
 (specification, section 10.4). Every gate in front of registers with an asynchronous reset also opens while
-`rst_n` is asserted. The slice's global-route stage gives setup slack above 0.5 ns back to power and area.
+`rst_n` is asserted. The slice's global-route stage offers setup slack above 0.5 ns back to power and area (on the adopted slice the step was taken back, as it saved no area).
 Against release 1.4 (sign-off figures):
 
 | Figure | Release 1.4 (R36) | Release 1.5 |
@@ -135,9 +143,12 @@ Against release 1.4 (sign-off figures):
 
 The slice's setup of +0.320 ns is 0.010 ns below the target of +0.330 ns (release 1.4 less
 0.05 ns); its worst path, from the input `slice_id[1]` to the ring node's output register, reads 0.1 ns
-lower at sign-off than in the flow's routed report, below the recovery step's 0.5 ns margin. That target
-is pending. The tops' release runs (`--release`) passed (R38); the slices had whole runs without `--release`, and
-the tops' DRC with the kit's extra rules and `make handoff` were not run on release 1.5. Run R38 records the trials and fixes that led here.
+lower at sign-off than in the flow's routed report. That target is pending. Three attempts have been made
+(R38, R40): a larger recovery margin, a larger setup repair margin at global route, and a bound 0.2 ns
+tighter on the clk-to-ring_clk paths for the global-route repairs. The last met the slice's target (+0.360
+ns at sign-off, 52.36% utilization), but the ECO top built on that slice read +0.267 ns in its own timing,
+below its target of +0.296 ns, and no clean `make signoff` of it could be run; it stays on branch
+`r40-attempt`. The tops' release runs (`--release`) passed (R38), and the slices' passed in the clean clone of R39 (R41), where `make handoff RUN=R41` collected the views of all four designs; the stand-alone SDC gave each design the project's worst slacks within 1 ps. Both tops passed the kit's extra DRC rules (R41); density was not checked. Run R38 records the trials and fixes that led here, run R40 the attempt on the slice's setup target and R41 the release runs.
 
 ## Release 1.4
 
