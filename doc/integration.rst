@@ -323,6 +323,8 @@ The buffer must also meet the following:
   watermark.
 - It decodes at least 0x0000_0000 to 0x004F_FFFF, and its content survives ``rst_n`` and power loss.
 - The addresses 0x0000_0010 to 0x0000_3FFF and 0x0000_8000 to 0x000F_FFFF are not used by the block.
+- At a power loss, a write beat without its response is persisted whole or not at all. The tail record is one
+  beat rewritten in place, and a torn one reads as a blank buffer and loses the journal.
 
 6.2 RAID engine
 ---------------
@@ -346,9 +348,11 @@ updates that are accepted but not yet granted (R2-1). For example, if update A w
 against stale data would give wrong parity when both records are replayed.
 
 After every core reset the ingress stays closed until the host starts a replay. The engine must then take
-every replayed record from its slice's ``raid_rp_*`` port, apply the delta to parity, perform the child
-writes with the tag given in beat 0, and return their tokens. It must finish a presented record without
-waiting for a later presentation. New updates are accepted once the status register shows the ingress open.
+every replayed record from its slice's ``raid_rp_*`` port, apply the delta to parity, perform the child writes
+with the tag given in beat 0, and return their tokens. It must finish a presented record without waiting for a
+later presentation. The engine must take replayed records without waiting for a grant, because a record that
+waits on ``raid_rp_*`` holds one of the slice's two record buffers. New updates are accepted once the status
+register shows the ingress open.
 
 6.3 Host
 --------

@@ -259,9 +259,11 @@ Bits        Field
 [127:96]    the new grant tag
 ==========  ===============================================
 
-A replayed record is presented only when its wait row is empty, as for a grant.
-Its slot is granted from the transfer of beat 0 on, and it retires through tokens like any granted record.
-The engine must finish the child writes of a presented record without waiting for a later presentation.
+A replayed record is presented only when its wait row is empty, as for a grant. Its slot is granted at the
+edge at which the open table picks it for presentation, whether or not beat 0 has been taken. When that is
+edge n, ``raid_rp_valid`` is first 1 for beat 0 in the cycle after edge n + 2. The record retires through
+tokens like any granted record. The engine must finish the child writes of a presented record without waiting
+for a later presentation.
 
 =========
 7 NV port
@@ -291,9 +293,9 @@ write has ID 0 and is non-bufferable. The number of writes outstanding is not sp
 may delay its responses.
 
 Reads are made only during replay, of the tail record, record headers, marker slots and delta beats, split at
-4 KiB boundaries. ``nv_rready`` is 1 at most every second cycle, so a read takes two cycles per beat. A read
-that gets an error response on any beat is read again whole. ``nv_bready`` and ``nv_rready`` can be held low,
-and the NV buffer must not depend on either being 1.
+4 KiB boundaries. ``nv_rready`` is 0 in the cycle after each beat taken, so a read takes at least two cycles
+per beat. A read that gets an error response on any beat is read again whole. ``nv_bready`` and ``nv_rready``
+can be held low, and the NV buffer must not depend on either being 1.
 
 While ``rst_n`` is asserted, ``nv_awvalid``, ``nv_wvalid``, ``nv_arvalid``, ``nv_bready`` and ``nv_rready``
 are 0. The NV buffer's AXI port must be reset by the same ``rst_n``.
@@ -386,8 +388,12 @@ Address  Name                Access  Contents
 
 After ``rst_n`` the status reads 0x10. Starting the replay clears bit 4 and sets bit 1. At the end of the
 journal bit 1 clears and bit 0 sets. A replay read error clears bit 1 and sets bit 3. A fatal write error, or
-an uncorrectable index read for a marker, sets bit 2 and clears bits 0 and 1. Bits 2 and 3 hold until
-``rst_n``. A flip of one bit by 0x0C gives a corrected entry and a flip of both an uncorrectable one.
+an uncorrectable index read for a marker, sets bit 2 and clears bit 0. During a replay only a final error of
+the new session's own tail record stops the replay at once and clears bit 1. Once that tail record is OKAY,
+such an error does not stop the walk. Every later record is still read and entered, and is presented once its
+wait row is empty. Bit 1 stays set until the end of the journal, so the status reads 0x06 and then 0x04. Bits
+2 and 3 hold until ``rst_n``. After a replay read error of the tail record, the session register's value is
+free. A flip of one bit by 0x0C gives a corrected entry and a flip of both an uncorrectable one.
 
 Each slice's registers (node i + 1) are listed below.
 
@@ -431,7 +437,9 @@ Choice of slot                  which free slot an update takes is free
 Token and index user            the token wins and keeps its 6-edge latency, the sequencer and the walker
                                 wait for a free cycle
 Grant and reject together       one waits a cycle, the order is free
-Token before its grant          dropped and counted, because the slot is not yet granted
+Token before its grant          dropped and counted when its sixth edge (section 5) comes before the edge
+                                at which ``raid_gnt_valid`` rises, or for a replayed record no later than
+                                the edge of its pick (section 6)
 Token for a reused slot         dropped and counted, no live slot changes
 Retire notices together         all are taken in the same cycle
 Several pending markers         written in any order, each broadcast to every slice when durable

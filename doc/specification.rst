@@ -133,7 +133,8 @@ An update goes through the following steps.
 2. The delta beats fill a buffer and the data CRC is accumulated.
 3. The slice requests the sequencer with its slot, descriptor, id and data CRC. The sequencer allocates an
    index entry, a sequence number (seq) and the NV address, writes the index entry, and returns the index,
-   generation and epoch, which the slice keeps as the entry's tag.
+   generation and epoch, which the slice keeps as the entry's tag. A slice's records take sequence numbers
+   in the order in which its descriptors were accepted.
 4. The top asks the slice for the record's delta beats and writes the record (section 4) as INCR bursts
    that are split at every 4 KiB boundary. Every write uses AXI ID 0 and AWCACHE 0000, which makes B responses
    return in issue order.
@@ -253,16 +254,28 @@ J14 (R2-6)
 3.3 Write errors
 ----------------
 
-A B response of SLVERR or DECERR marks the whole job failed. For a record, the top asks the slice to stream
-it again, and all its bursts are rewritten at the same addresses. The buffer stays held until the record is
-durable. Markers and tail records are rewritten the same way. The write-retry counter counts each rewrite.
+A B response of SLVERR or DECERR marks the whole job failed. For a record, the top asks the slice to stream it
+again, and all its bursts are rewritten at the same addresses. A rewrite carries the watermark at its own
+issue and the header CRC over it. Its other beats are those of the first attempt. The buffer stays held until
+the record is durable. Markers and tail records are rewritten the same way. The write-retry counter counts
+each rewrite.
 
 The error is final at the first error response of the last rewrite that RETRY_LIMIT allows, without waiting
 for the rest of that attempt's bursts. The top sets the fatal write error status bit, and the ingress of
-every slice closes within three cycles of that response. No record becomes durable after the failed one, and
-none of them is granted. Records that were durable before it are still granted in turn, and tokens are still
-checked. Only a core reset followed by a replay recovers. Granted records are safe, because each was durable
-before its grant.
+every slice closes within three cycles of that response, and the sequencer acknowledges no new record. What
+follows depends on the kind of job that failed:
+
+- Record. Neither it nor any later record becomes durable or is granted. Records that were durable before it
+  are still granted in turn, and markers and tail records are still written.
+- Marker. No marker is issued after it. Markers already issued to the NV port are still completed. Records
+  already acknowledged are still written and granted unless they wait on a retiring slot, which stays
+  retiring. Every entry that retires from then on has no marker, so it is replayed after the next core reset
+  (section 3.6).
+- Tail record. No further tail record is written and no index entry is released. Markers and records
+  already acknowledged are still written and granted.
+
+Tokens are still checked. Only a core reset followed by a replay recovers. Granted records are safe, because
+each was durable before its grant.
 
 An uncorrectable index read for a marker leaves the walker without the seq and session to write. The walker
 then sets the fatal write error status, closes the ingress in the same way and writes no marker. It still
@@ -286,7 +299,8 @@ state other than need-replay. Replay runs as follows.
 1. The walker reads the tail record. A tail record whose CRC fails (a blank NV buffer) reads as tail address
    NV_RING_BASE, tail seq 0 and session 0.
 2. The session is incremented and the epoch becomes its low four bits. The tail record is written with the
-   same tail and the new session, and replay waits for its OKAY (rule J13).
+   same tail and the new session, and replay waits for its OKAY (rule J13). A final error of this write
+   stops the replay.
 3. Starting at the tail address and the tail seq, each record is taken in turn.
 
    a. Beats 0 and 1 are read. The journal ends at this record if the header CRC fails, the seq is not the
@@ -314,7 +328,8 @@ state other than need-replay. Replay runs as follows.
 4. At the end of the journal the sequencer's head takes the address and seq at which the journal ended,
    the index tail starts at the first replayed entry, and the ingress opens at every slice. A tail-record
    write is forced at this point. It names the first replayed record, or repeats the replay's tail when
-   nothing was replayed.
+   nothing was replayed. A final error after the new session's tail record is OKAY does not stop the walk.
+   The ingress stays closed at its end.
 
 Replay reads take one beat every two cycles, which keeps the read buffer to one register. Replayed records
 are presented on the engine's replay port when their wait row is empty, the same rule as a grant, and
@@ -334,6 +349,9 @@ The design has the known weaknesses below.
   granted record is corrupted and no later header was issued, it is lost and the journal ends there.
 - An uncorrectable index read for a marker makes the error final (section 3.3). No marker is written for
   that record, so it may be replayed after the next power loss although it had retired.
+- After a marker's final error no marker is issued (section 3.3). Every entry that retires from then on,
+  and every entry whose marker was not yet issued, is replayed after the next core reset although it had
+  retired.
 - The path of ``plj_replay_out`` that holds a record's end pulse while the open table cannot take it
   (``entry_pending``) cannot be reached from the top's ports. The bench cannot exercise it, and a mutant on
   it survives.
