@@ -455,6 +455,8 @@ module plj_tb;
   bit          ring_finished = 1'b0;
   logic [47:0] ring_answer   = '0;
   bit          ring_answered = 1'b0;
+  realtime     ring_sent_at   = 0.0;
+  realtime     ring_answer_at = 0.0;
 
   function automatic logic [47:0] ring_packet(input bit write, input int node, input logic [7:0] addr,
                                               input logic [31:0] data);
@@ -491,14 +493,16 @@ module plj_tb;
       if (ring_limit > 0) ring_waiting = 1'b1;
       ring_in_valid <= 1'b1;
       ring_in_data  <= ring_request;
+      ring_sent_at   = $realtime;
       @(posedge ring_clk);
       ring_in_valid <= 1'b0;
       ring_in_data  <= '0;
       for (int i = 0; i < ring_limit && !ring_answered; i++) begin
         @(posedge ring_clk);
         if (ring_out_valid === 1'b1) begin
-          ring_answer   = ring_out_data;
-          ring_answered = 1'b1;
+          ring_answer    = ring_out_data;
+          ring_answered  = 1'b1;
+          ring_answer_at = $realtime;
         end
       end
       if (ring_limit > 0) begin
@@ -683,6 +687,34 @@ module plj_tb;
   endtask
 
   // ===========================================================================
+  // Retire marker latency
+  // ===========================================================================
+
+  localparam int MARKER_WAIT_LIMIT = 1000;
+
+  int marker_aw_cycles[int][$];
+
+  always @(posedge clk) begin
+    if (model != null && rst_n && nv_awvalid === 1'b1 && nv_awready === 1'b1 &&
+        nv_awaddr >= NV_MARKER_BASE && nv_awaddr < NV_MARKER_BASE + 32'(MARKER_SLOTS * 16)) begin
+      marker_aw_cycles[int'((nv_awaddr - NV_MARKER_BASE) >> 4)].push_back(model.cycle);
+    end
+  end
+
+  // Cycles from the last token of an entry to the first AW of its marker slot since, or -1
+  function automatic int marker_wait(input plj_entry entry);
+    int slot;
+    int issued[$];
+    slot = int'(entry.seq % MARKER_SLOTS);
+    if (!entry.retired || !marker_aw_cycles.exists(slot)) return -1;
+    issued = marker_aw_cycles[slot];
+    foreach (issued[i]) begin
+      if (issued[i] >= entry.retire_cycle) return issued[i] - entry.retire_cycle;
+    end
+    return -1;
+  endfunction
+
+  // ===========================================================================
   // Sustained workload
   // ===========================================================================
 
@@ -698,34 +730,38 @@ module plj_tb;
     end
   endtask
 
-  // The figure is the number of clk cycles between the first W beat of record 4 and that of the
-  // last record, divided by the records in between, with every record a 4 KiB update.
+  // The figure is the number of clk cycles between the first W beat of record 160 and that of the
+  // last record, divided by the records in between, with every record a 4 KiB update. Slots whose
+  // markers fall behind can fill every open table by record 160, so the span starts there to give the
+  // sustained rate and not that of the first records alone.
+  localparam int WORKLOAD_SETTLE = 160;
+
   task automatic test_workload();
     int  per_slice;
     int  first_seq;
     int  last_seq;
+    int  late;
+    int  longest;
+    real total_wait;
     real figure;
-    per_slice = 11;
+    per_slice = 80;
     set_fast_nv();
-    ctl.b_delay     = 4;
-    model.token_min = 30;
-    model.token_max = 600;
+    model.token_min = 1;
+    model.token_max = 3;
     power_up();
 
     for (int n = 0; n < per_slice; n++) begin
-      for (int s = 0; s < SLICES; s++) begin
-        void'(send(s, stripe_of(s, n % 6), n % 3, rng_range(1, 4), 0, 255));
-      end
+      for (int s = 0; s < SLICES; s++) void'(send(s, stripe_of(s, n), 0, 1, 0, 255));
     end
     background_ring = 1'b1;
     fork
       ring_reader();
     join_none
-    quiesce(60000);
+    quiesce(200000);
     background_ring = 1'b0;
     cycles(400);
 
-    first_seq = int'(model.first_new_seq) + 4;
+    first_seq = int'(model.first_new_seq) + WORKLOAD_SETTLE;
     last_seq  = int'(model.first_new_seq) + per_slice * SLICES - 1;
     if (model.first_w_of_seq.exists(32'(first_seq)) && model.first_w_of_seq.exists(32'(last_seq))) begin
       figure = real'(model.first_w_of_seq[32'(last_seq)] - model.first_w_of_seq[32'(first_seq)]) /
@@ -733,6 +769,25 @@ module plj_tb;
       $display("FIGURE update_cycles %0.1f", figure);
     end else begin
       model.fail("workload records missing, no figure");
+    end
+
+    // Retire marker latency
+    late       = 0;
+    longest    = 0;
+    total_wait = 0.0;
+    for (int k = 0; k < per_slice * SLICES; k++) begin
+      logic [31:0] seq;
+      int          wait_cycles;
+      seq         = model.first_new_seq + 32'(k);
+      wait_cycles = model.by_seq.exists(seq) ? marker_wait(model.by_seq[seq]) : -1;
+      if (wait_cycles < 0 || wait_cycles > MARKER_WAIT_LIMIT) late++;
+      if (wait_cycles > longest) longest = wait_cycles;
+      total_wait += real'(wait_cycles);
+    end
+    if (late != 0) begin
+      model.fail($sformatf("%0d of %0d retire markers issued later than %0d cycles after the last token %s", late,
+                           per_slice * SLICES, MARKER_WAIT_LIMIT,
+                           $sformatf("(mean %0.0f, longest %0d)", total_wait / real'(per_slice * SLICES), longest)));
     end
     check_registers();
   endtask
@@ -934,6 +989,70 @@ module plj_tb;
   // NV error responses
   // ===========================================================================
 
+  // Error responses to a one-beat record and, on the next cycle, to a retire marker or with tail set to
+  // a tail record. For the marker the record is picked first. For the tail record every response is
+  // held until the marker and then the record are queued, so that the marker's OKAY moves the index
+  // tail and the tail record is written behind the record.
+  task automatic paired_errors(input bit tail);
+    plj_entry    oldest;
+    plj_entry    record;
+    logic [31:0] record_addr;
+    logic [31:0] second_addr;
+    logic [31:0] retries_start;
+    logic [31:0] retries_end;
+    int          waited;
+    string       what;
+    ring_read(0, 8'h08, retries_start);
+    oldest = send_held(tail ? 2 : 0, stripe_of(tail ? 2 : 0, 12), 0, 1, 0, 0);
+    wait_granted(oldest, 5000);
+    second_addr = tail ? NV_TAIL_ADDR : marker_addr(oldest.seq);
+    what        = tail ? "a tail record" : "a retire marker";
+
+    // Marker written ahead of the record, its response held
+    if (tail) begin
+      ctl.hold_b = 1'b1;
+      model.release_held(oldest, 0);
+      waited = 0;
+      while (!oldest.marker_written && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!oldest.marker_written) model.fail($sformatf("no marker written for %s", oldest.name()));
+    end
+
+    // Record with an error, paired with the second job's error
+    record_addr = model.head_addr;
+    record      = send(tail ? 3 : 1, stripe_of(tail ? 3 : 1, 12), 0, 1, 0, 0);
+    ctl.add_error(1'b1, record_addr, 1, RESP_SLVERR);
+    ctl.add_error(1'b1, second_addr, 1, RESP_SLVERR);
+    ctl.pair_responses(record_addr, second_addr);
+    wait_journaled(record, 2000);
+    if (tail) begin
+      waited = 0;
+      while (!(record_addr inside {u_nv.b_addr_q}) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 2000) model.fail($sformatf("record at %08h not written behind the marker", record_addr));
+      ctl.hold_b = 1'b0;
+    end else begin
+      model.release_held(oldest, 0);
+    end
+    wait_rules_used(5000);
+    quiesce(10000);
+    if (ctl.pairing) begin
+      model.fail($sformatf("paired responses of %08h and %08h never sent", record_addr, second_addr));
+      ctl.pairing = 1'b0;
+    end
+
+    ring_read(0, 8'h08, retries_end);
+    if (retries_end - retries_start != 32'd2) begin
+      model.fail($sformatf("write_retries rose by %0d, not 2, over error responses to a record and %s on consecutive cycles",
+                           retries_end - retries_start, what));
+    end
+    check_registers();
+  endtask
+
   task automatic test_nv_errors();
     plj_entry first;
     plj_entry second;
@@ -1030,6 +1149,10 @@ module plj_tb;
     start_replay(1'b1);
     quiesce(20000);
     check_registers();
+
+    // Error responses on consecutive cycles, each counted as a rewrite
+    paired_errors(1'b0);
+    paired_errors(1'b1);
   endtask
 
   // ===========================================================================
@@ -1400,6 +1523,68 @@ module plj_tb;
   // Out-of-order retirement
   // ===========================================================================
 
+  // Marker of an entry that the index allocation has wrapped past. The entry holds index entry 480
+  // while one-beat updates on slices 1 to 3 wrap the allocations to low index entries, and its last
+  // token arrives only then. Its marker, and the grant of the update over its beats, must not wait for
+  // the stream to end.
+  localparam int WRAP_HELD_INDEX = 480;
+
+  task automatic retire_across_wrap();
+    plj_entry held;
+    plj_entry follower;
+    int       fill;
+    int       waited;
+    int       durable_cycle;
+    int       marker_cycles;
+    set_fast_nv();
+    model.token_min = 1;
+    model.token_max = 4;
+
+    fill = WRAP_HELD_INDEX - model.head_alloc();
+    for (int n = 0; n < fill; n++) void'(send(n % SLICES, stripe_of(n % SLICES, 1000 + n / SLICES), 0, 1, 0, 0));
+    quiesce(40000);
+
+    held = send_held(0, 32'd20, 0, 1, 7, 0);
+    wait_granted(held, 2000);
+    if (held.alloc != WRAP_HELD_INDEX) begin
+      model.fail($sformatf("held entry has index allocation %0d, expected %0d", held.alloc, WRAP_HELD_INDEX));
+    end
+    for (int n = 0; n < 420; n++) void'(send(1 + n % 3, stripe_of(1 + n % 3, 2000 + n / 3), 0, 1, 0, 0));
+    waited = 0;
+    while (model.head_alloc() < INDEX_ENTRIES + 16 && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.head_alloc() < INDEX_ENTRIES + 16) model.fail("index allocations did not wrap");
+
+    // Last token, then an update over the same beat
+    model.release_held(held, 0);
+    follower = send(0, 32'd20, 1, 1, 7, 0);
+    waited        = 0;
+    durable_cycle = -1;
+    while (!(held.retired && marker_wait(held) >= 0 && follower.granted) && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+      if (follower.durable && durable_cycle < 0) durable_cycle = model.cycle;
+    end
+    marker_cycles = marker_wait(held);
+    if (marker_cycles < 0) begin
+      model.fail($sformatf("marker of index entry %0d (seq %0d) not issued within %0d cycles of its last token",
+                           WRAP_HELD_INDEX, held.seq, waited));
+    end else if (marker_cycles > MARKER_WAIT_LIMIT) begin
+      model.fail($sformatf("marker of index entry %0d (seq %0d) issued %0d cycles after its last token, limit %0d",
+                           WRAP_HELD_INDEX, held.seq, marker_cycles, MARKER_WAIT_LIMIT));
+    end
+    if (!follower.granted || durable_cycle < 0) begin
+      model.fail($sformatf("update over the retired entry not granted within %0d cycles: %s", waited, follower.name()));
+    end else if (follower.grant_cycle - durable_cycle > MARKER_WAIT_LIMIT) begin
+      model.fail($sformatf("update over the retired entry granted %0d cycles after its record was durable, limit %0d",
+                           follower.grant_cycle - durable_cycle, MARKER_WAIT_LIMIT));
+    end
+    quiesce(40000);
+    check_registers();
+  endtask
+
   task automatic test_retire_order();
     plj_entry held[$];
     plj_entry oldest;
@@ -1441,6 +1626,7 @@ module plj_tb;
     model.release_held(oldest, 0);
     quiesce(5000);
     check_registers();
+    retire_across_wrap();
   endtask
 
   // ===========================================================================
@@ -1463,6 +1649,7 @@ module plj_tb;
 
   task automatic test_resets_other();
     logic [47:0] answer;
+    logic [47:0] expected;
     bit          answered;
     logic [31:0] value;
     model.token_min = 4;
@@ -1527,6 +1714,26 @@ module plj_tb;
       expect_reg(2, 8'h00, 32'h1);
     end
 
+    // Ring reset alone, then a read of the id sampled at each of ring edges 3 to 6 after release
+    if (!background_traffic) model.fail("traffic ended before the reads after a ring reset");
+    expected = {1'b1, 1'b0, 3'd0, 1'b0, 2'b00, 8'h00, TOP_ID};
+    for (int edge_count = 3; edge_count <= 6; edge_count++) begin
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      repeat (3) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      repeat (edge_count - 2) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_send(ring_packet(1'b0, 0, 8'h00, 32'h0), 100, answer, answered);
+      if (!answered) begin
+        model.fail($sformatf("read of the id sampled at ring edge %0d after a ring reset: no answer", edge_count));
+      end else if (answer !== expected) begin
+        model.fail($sformatf("read of the id sampled at ring edge %0d after a ring reset: answer %012h, expected %012h",
+                             edge_count, answer, expected));
+      end
+    end
+
     while (background_traffic) cycles(100);
     quiesce(40000);
     check_registers();
@@ -1565,6 +1772,89 @@ module plj_tb;
         model.fail($sformatf("node %0d register %02h reads %0d during traffic, expected %0d..%0d", node,
                              addr, value, low, high));
       end
+    end
+  endtask
+
+  // A read answered around a core reset carries the register's value, or the error bit with data 0.
+  function automatic bit reset_answer_ok(input logic [47:0] request, input logic [47:0] answer, input bit answered,
+                                         input logic [31:0] expected);
+    if (!answered) return 1'b0;
+    if (answer[47] !== 1'b1 || answer[46] !== request[46] || answer[45:43] !== request[45:43] ||
+        answer[41:40] !== 2'b00 || answer[39:32] !== request[39:32]) begin
+      return 1'b0;
+    end
+    if (answer[42] === 1'b1) return answer[31:0] === 32'h0;
+    return answer[42] === 1'b0 && answer[31:0] === expected;
+  endfunction
+
+  // The core reset is asserted alone at every step from the send of a read of register 0x00 to its
+  // normal answer, held for three clk cycles and released. The core stays in the need-replay state
+  // throughout, where constant registers still read normally.
+  task automatic sweep_core_reset(input int node, input logic [31:0] expected, input real step_ns);
+    logic [47:0] request;
+    logic [47:0] answer;
+    logic [47:0] first_bad;
+    bit          answered;
+    real         span_ns;
+    real         first_bad_ns;
+    int          steps;
+    int          bad;
+    request = ring_packet(1'b0, node, 8'h00, 32'h0);
+    ring_send(request, 100, answer, answered);
+    if (!reset_answer_ok(request, answer, answered, expected) || answer[42] !== 1'b0) begin
+      model.fail($sformatf("ring read of node %0d register 00 before the sweep: answer %012h", node, answer));
+    end
+    span_ns = ring_answer_at - ring_sent_at;
+    steps   = int'(span_ns / step_ns);
+    bad     = 0;
+
+    for (int step = 0; step <= steps; step++) begin
+      fork
+        ring_send(request, 100, answer, answered);
+        begin
+          wait (ring_in_valid === 1'b1);
+          #(step * step_ns);
+          reset_core_assert();
+          repeat (3) @(posedge clk);
+          reset_core_release();
+        end
+      join
+      if (!reset_answer_ok(request, answer, answered, expected)) begin
+        if (bad == 0) begin
+          first_bad    = answer;
+          first_bad_ns = step * step_ns;
+        end
+        bad++;
+      end
+      repeat (2) @(posedge ring_clk);
+    end
+    if (bad != 0) begin
+      model.fail($sformatf("core reset in a read of node %0d register 00: %0d of %0d moments answered %s", node, bad,
+                           steps + 1, $sformatf("neither %08h nor the error bit with data 0, first at +%0.1f ns with %012h",
+                                                expected, first_bad_ns, first_bad)));
+    end
+  endtask
+
+  // Status read sampled at the second ring edge after the core reset pin is released between clk
+  // edges, so in the first cycle after the core has left reset
+  task automatic read_after_core_reset();
+    logic [47:0] request;
+    logic [47:0] expected;
+    logic [47:0] answer;
+    bit          answered;
+    request  = ring_packet(1'b0, 0, 8'h02, 32'h0);
+    expected = {1'b1, request[46:32], 32'h0000_0010};
+    @(posedge ring_clk);
+    #(ring_period * 0.3);
+    reset_core_assert();
+    repeat (4) @(posedge ring_clk);
+    reset_core_release();
+    ring_send(request, 100, answer, answered);
+    if (!answered) begin
+      model.fail("status read sampled at the second ring edge after a core reset: no answer");
+    end else if (answer !== expected) begin
+      model.fail($sformatf("status read sampled at the second ring edge after a core reset: answer %012h, expected %012h",
+                           answer, expected));
     end
   endtask
 
@@ -1640,6 +1930,16 @@ module plj_tb;
       cycles(8);
       start_replay(1'b1);
     end
+    quiesce(5000);
+    check_registers();
+
+    // Core reset swept across a read of a constant register, finer on the top's node
+    sweep_core_reset(0, TOP_ID, 2.5);
+    for (int node = 2; node <= SLICES; node++) sweep_core_reset(node, 32'(node - 1), 7.5);
+
+    // Read in the first cycle after a core reset
+    read_after_core_reset();
+    start_replay(1'b1);
     quiesce(5000);
     check_registers();
   endtask

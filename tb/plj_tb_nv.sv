@@ -72,6 +72,8 @@ module plj_tb_nv (
   int           b_due_q[$];
   bit           b_hold_q[$];
 
+  bit           pair_open    = 0;
+
   logic [127:0] r_data_q[$];
   logic [1:0]   r_resp_q[$];
   bit           r_last_q[$];
@@ -113,6 +115,23 @@ module plj_tb_nv (
   endfunction
 
   // ===========================================================================
+  // Paired responses
+  // ===========================================================================
+
+  // The first response of a pair is held until the second burst is queued right behind it. Any other
+  // burst between them defeats the pairing, which the test must avoid.
+  function automatic bit pair_waits();
+    if (!ctl.pairing || pair_open || b_addr_q[0] != ctl.pair_first) return 0;
+    if (b_addr_q.size() == 1) return 1;
+    if (b_addr_q[1] != ctl.pair_second) begin
+      model.fail($sformatf("burst %08h queued between the paired responses of %08h and %08h", b_addr_q[1],
+                           ctl.pair_first, ctl.pair_second));
+      ctl.pairing = 0;
+    end
+    return 0;
+  endfunction
+
+  // ===========================================================================
   // Channels
   // ===========================================================================
 
@@ -135,6 +154,7 @@ module plj_tb_nv (
       r_last_q.delete();
       r_due_q.delete();
       burst_open  <= 0;
+      pair_open   = 0;
       nv_awready  <= 0;
       nv_wready   <= 0;
       nv_bvalid   <= 0;
@@ -211,10 +231,16 @@ module plj_tb_nv (
         void'(b_hold_q.pop_front());
       end
       if (!(nv_bvalid && !nv_bready)) begin
-        if (b_addr_q.size() != 0 && b_due_q[0] <= model.cycle && !b_hold_q[0] &&
-            !(ctl.hold_tail_b && b_addr_q[0] == NV_TAIL_ADDR)) begin
+        if (pair_open && b_addr_q.size() != 0 && b_addr_q[0] == ctl.pair_second) begin
           nv_bvalid <= 1;
           nv_bresp  <= b_resp_q[0];
+          pair_open   = 0;
+          ctl.pairing = 0;
+        end else if (b_addr_q.size() != 0 && b_due_q[0] <= model.cycle && !b_hold_q[0] && !ctl.hold_b &&
+                     !(ctl.hold_tail_b && b_addr_q[0] == NV_TAIL_ADDR) && !pair_waits()) begin
+          nv_bvalid <= 1;
+          nv_bresp  <= b_resp_q[0];
+          if (ctl.pairing && b_addr_q[0] == ctl.pair_first) pair_open = 1;
         end else begin
           nv_bvalid <= 0;
           nv_bresp  <= RESP_OKAY;

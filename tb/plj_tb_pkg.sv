@@ -43,6 +43,10 @@ package plj_tb_pkg;
     int            b_delay;
     int            r_delay;
     bit            hold_tail_b;
+    bit            hold_b;
+    bit            pairing;
+    logic [31:0]   pair_first;
+    logic [31:0]   pair_second;
     logic [31:0]   lose_low;
     logic [31:0]   lose_high;
     int            nv_pending;
@@ -65,6 +69,10 @@ package plj_tb_pkg;
       b_delay          = 3;
       r_delay          = 4;
       hold_tail_b      = 0;
+      hold_b           = 0;
+      pairing          = 0;
+      pair_first       = '0;
+      pair_second      = '0;
       lose_low         = '0;
       lose_high        = '0;
       nv_pending       = 0;
@@ -90,6 +98,14 @@ package plj_tb_pkg;
         end
       end
       return RESP_OKAY;
+    endfunction
+
+    // The response of the burst at first waits until the burst at second is queued behind it, and
+    // the two then follow on consecutive cycles.
+    function void pair_responses(logic [31:0] first, logic [31:0] second);
+      pairing     = 1;
+      pair_first  = first;
+      pair_second = second;
     endfunction
 
     // Bursts that start in [lose_low, lose_high) never land and never get a response.
