@@ -351,9 +351,14 @@ A packet is one cycle of ``ring_in_valid``. It passes from ``ring_in`` to the to
 top's return register to ``ring_out``, one ``ring_clk`` register stage per node. A node forwards a response,
 or a request for another node, unchanged. A request for the node is held while the access is made in the
 ``clk`` domain and is then forwarded as a response carrying the read value, or the written data for a write.
-If the node's core logic is in reset, or enters reset during the access, the response comes at once with
-error = 1 and data 0, and a write may or may not have taken effect. A request for node 5, 6 or 7 returns
-unchanged with response = 0.
+The node sees its core logic in reset two ``ring_clk`` edges after ``rst_n`` is asserted, and it counts the
+edges at which it holds a request while it sees the core in reset. If the core leaves reset before the count
+reaches seven, the access is made as usual. At seven the response leaves at the next edge with error = 1 and
+data 0. A request that arrives while the core is in reset is therefore answered at the eighth ``ring_clk``
+edge after it is taken, and one that is held when the core enters reset at the tenth edge after ``rst_n`` is
+asserted. An access that the core made before its reset is answered with its value. A write answered with
+error = 1 was not made. A ring reset alone leaves the core's state as seen by the node, so the first request
+after it is served as usual. A request for node 5, 6 or 7 returns unchanged with response = 0.
 
 The host must have at most one packet on the ring, and sends the next after the previous one has returned on
 ``ring_out``. Unknown addresses read 0, and writes to them or to read-only registers are ignored. The time an

@@ -146,10 +146,12 @@ An update goes through the following steps.
    to the retiring state, and the slice sends a retire notice with the index entry to the top. A retiring
    slot matches no further token, but it stays valid for the overlap compare and keeps its column in the
    wait matrix.
-8. The top sets the entry's marker-pending bit. The walker takes the lowest pending index, reads the
-   entry's seq and session from the index and writes its retire marker. On the marker's OKAY it clears the
-   pending bit, marks the entry retired, and broadcasts ``cpl_marker_done`` with the index entry to every
-   slice.
+8. The top sets the entry's marker-pending bit. The walker takes the first pending index at or after the
+   index tail, wrapping at the end of the index, so the oldest retired entry goes first. It reads the
+   entry's seq and session from the index, builds the retire marker and queues it, which clears the pending
+   bit. The queue holds four markers until their responses, so several are written while records stream.
+   On a marker's OKAY the walker marks the entry retired and broadcasts ``cpl_marker_done`` with the index
+   entry to every slice.
 9. The retiring slot whose index entry equals ``cpl_marker_index`` frees. Its valid bit and its column
    in every row clear on the same edge, and the slot can be allocated again.
 10. The walker advances the index tail, one entry per cycle, over entries whose marker is durable. It then
@@ -543,8 +545,9 @@ Clock         Ports              Period      Setup / hold      Mode    Logic
 No clock is divided or multiplexed in the block. The only crossings are between ``ring_clk`` and ``clk``
 inside each ring node. A packet addressed to a node is held stable while a request level crosses into ``clk``
 through a two-flop synchronizer, and an acknowledge level returns the same way (a four-phase handshake).
-Levels are used rather than toggles, so that a reset of either side alone leaves both lines low and no stale
-access is repeated. The data paths of these crossings are bounded by a maximum delay with clock latency
+Levels are used rather than toggles. A reset of either side clears only that side's own control. The held
+access, the answer, the acknowledge and both synchronizers take no reset, so the data that one side samples
+stays stable under a reset of the other, and no access is made twice. The data paths of these crossings are bounded by a maximum delay with clock latency
 ignored, and their hold is not checked. Clock groups are not used, because an asynchronous group removes
 these paths from analysis altogether (A Concise Tutorial on Static Timing Analysis (6): Clock Groups and
 Other Clock Properties, section 2.2.3). The pass-through has no crossing.

@@ -60,11 +60,13 @@ module plj_axi_master #(
   output logic [127:0]       intent_beat,
   input  logic [31:0]        intent_crc,
 
-  // Marker and tail jobs, held by the walker until their response
+  // Marker and tail jobs. A marker's beat is the walker's oldest without its W transfer, and the
+  // tail record is held by the walker until its response.
   input  logic               marker_valid,
   input  logic [31:0]        marker_addr,
   input  logic [127:0]       marker_data,
   output logic               marker_take,
+  output logic               marker_beat,
   output logic               marker_resp_valid,
   output logic               marker_resp_ok,
   input  logic               tail_valid,
@@ -491,6 +493,7 @@ module plj_axi_master #(
   assign context_pop    = burst_pop && burst_job_last_q[burst_read_q];
   assign header_pop     = context_pop && (beat_kind == KIND_RECORD);
   assign delta_pop      = beat_load && !beat_inline;
+  assign marker_beat    = beat_load && (beat_kind == KIND_MARKER);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

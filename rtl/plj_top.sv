@@ -566,6 +566,7 @@ module plj_top (
   logic [31:0]        marker_addr;
   logic [127:0]       marker_data;
   logic               marker_take;
+  logic               marker_beat;
   logic               marker_resp_valid;
   logic               marker_resp_ok;
   logic               tail_valid;
@@ -704,6 +705,7 @@ module plj_top (
     .marker_addr       (marker_addr),
     .marker_data       (marker_data),
     .marker_take       (marker_take),
+    .marker_beat       (marker_beat),
     .marker_resp_valid (marker_resp_valid),
     .marker_resp_ok    (marker_resp_ok),
     .tail_valid        (tail_valid),
@@ -779,6 +781,7 @@ module plj_top (
     .marker_addr           (marker_addr),
     .marker_data           (marker_data),
     .marker_take           (marker_take),
+    .marker_beat           (marker_beat),
     .marker_resp_valid     (marker_resp_valid),
     .marker_resp_ok        (marker_resp_ok),
     .tail_valid            (tail_valid),

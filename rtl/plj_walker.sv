@@ -40,6 +40,7 @@ module plj_walker (
   output logic [31:0]  marker_addr,
   output logic [127:0] marker_data,
   input  logic         marker_take,
+  input  logic         marker_beat,
   input  logic         marker_resp_valid,
   input  logic         marker_resp_ok,
   output logic         tail_valid,
@@ -180,25 +181,29 @@ module plj_walker (
 
   // An entry is retired with its marker durable when its retired bit differs from the generation bit
   // of its index. The bit flips once per generation on the marker's response, so the tail passes it
-  // without clearing it.
+  // without clearing it. The pending bit clears as the entry joins the marker queue.
   logic [511:0] retired_q;
   logic [511:0] pending_q;
   logic [511:0] set_vector;
-  logic [511:0] marker_vector;
+  logic [511:0] done_vector;
+  logic [511:0] pick_vector;
   logic         tail_advance;
-  logic         marker_clear;
+  logic         marker_done;
+  logic [8:0]   marker_done_index;
+  logic         marker_pick;
   logic [8:0]   marker_index_q;
 
-  assign set_vector    = {511'd0, set_valid} << set_index;
-  assign marker_vector = {511'd0, marker_clear} << marker_index_q;
+  assign set_vector  = {511'd0, set_valid} << set_index;
+  assign done_vector = {511'd0, marker_done} << marker_done_index;
+  assign pick_vector = {511'd0, marker_pick} << marker_index_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retired_q <= '0;
       pending_q <= '0;
     end else begin
-      retired_q <= retired_q ^ marker_vector;
-      pending_q <= (pending_q | set_vector) & ~marker_vector;
+      retired_q <= retired_q ^ done_vector;
+      pending_q <= (pending_q | set_vector) & ~pick_vector;
     end
   end
 
@@ -285,27 +290,51 @@ module plj_walker (
   // Marker writes
   // ===========================================================================
 
+  // Markers are built one at a time into a queue of two, and the queue keeps
+  // each one until its response, so that several wait on the NV port at once.
+  // A rewrite is queued again as a copy of the failed entry.
   typedef enum logic [2:0] {
     MARKER_IDLE,
     MARKER_GROUP,
     MARKER_READ,
     MARKER_DATA,
     MARKER_BUILD,
-    MARKER_ISSUE,
-    MARKER_WAIT
+    MARKER_LOST
   } marker_state_t;
+
+  localparam int QUEUE_DEPTH = 2;
+  localparam int SLOT_W      = $clog2(QUEUE_DEPTH);
 
   marker_state_t marker_state_q;
   logic [31:0]   group_any_q;
   logic [4:0]    group_q;
+  logic [31:0]   group_upper;
   logic          group_found;
   logic [4:0]    group_first;
   logic [15:0]   group_bits;
-  logic [3:0]    bit_first;
+  logic [15:0]   group_bits_upper;
   logic          bit_found;
-  logic [31:0]   marker_crc_q;
-  logic [1:0]    marker_retries_q;
+  logic [3:0]    bit_first;
   logic          marker_fatal_q;
+  logic          marker_stop_q;
+
+  logic [8:0]    queue_index_q   [QUEUE_DEPTH];
+  logic [31:0]   queue_seq_q     [QUEUE_DEPTH];
+  logic [31:0]   queue_session_q [QUEUE_DEPTH];
+  logic [31:0]   queue_crc_q     [QUEUE_DEPTH];
+  logic [1:0]    queue_retries_q [QUEUE_DEPTH];
+  logic [SLOT_W:0]   queue_write_q;
+  logic [SLOT_W:0]   queue_issue_q;
+  logic [SLOT_W:0]   queue_beat_q;
+  logic [SLOT_W:0]   queue_response_q;
+  logic [SLOT_W:0]   queue_used;
+  logic [SLOT_W-1:0] write_slot;
+  logic [SLOT_W-1:0] issue_slot;
+  logic [SLOT_W-1:0] beat_slot;
+  logic [SLOT_W-1:0] response_slot;
+  logic          marker_push;
+  logic          marker_rewrite;
+  logic          marker_final;
 
   // Lowest set bit by halving, to keep the depth logarithmic
   function automatic logic [3:0] first_of_16(input logic [15:0] bits);
@@ -341,19 +370,78 @@ module plj_walker (
     end
   end
 
-  assign group_found = (group_any_q != 32'd0);
-  assign group_first = first_of_32(group_any_q);
-  assign group_bits  = pending_q[16*group_q +: 16];
-  assign bit_found   = (group_bits != 16'd0);
-  assign bit_first   = first_of_16(group_bits);
+  // Both steps start at the tail and wrap, so that the oldest entry goes first
+  assign group_upper      = group_any_q & ~((32'd1 << tail[8:4]) - 32'd1);
+  assign group_found      = (group_any_q != 32'd0);
+  assign group_first      = first_of_32((group_upper != 32'd0) ? group_upper : group_any_q);
+  assign group_bits       = pending_q[16*group_q +: 16];
+  assign group_bits_upper = (group_q == tail[8:4]) ? (group_bits & (16'hFFFF << tail[3:0])) : group_bits;
+  assign bit_found        = (group_bits != 16'd0);
+  assign bit_first        = first_of_16((group_bits_upper != 16'd0) ? group_bits_upper : group_bits);
+
+  // Queue slots
+  assign queue_used    = queue_write_q - queue_response_q;
+  assign write_slot    = queue_write_q[SLOT_W-1:0];
+  assign issue_slot    = queue_issue_q[SLOT_W-1:0];
+  assign beat_slot     = queue_beat_q[SLOT_W-1:0];
+  assign response_slot = queue_response_q[SLOT_W-1:0];
+
+  assign marker_final   = marker_resp_valid && !marker_resp_ok &&
+                          ((queue_retries_q[response_slot] == 2'(RETRY_LIMIT)) || marker_stop_q);
+  assign marker_rewrite = marker_resp_valid && !marker_resp_ok && !marker_final;
+  assign marker_push    = marker_build && (queue_used != (SLOT_W + 1)'(QUEUE_DEPTH)) && !marker_rewrite;
 
   assign marker_read_request = (marker_state_q == MARKER_READ);
   assign marker_build        = (marker_state_q == MARKER_BUILD) && !replay_crc_use && !tail_build;
-  assign marker_clear        = ((marker_state_q == MARKER_WAIT) && marker_resp_valid && marker_resp_ok) ||
-                               ((marker_state_q == MARKER_DATA) && marker_data_valid && index_uncorrectable);
-  assign marker_valid        = (marker_state_q == MARKER_ISSUE);
-  assign marker_addr         = NV_MARKER_BASE + {18'd0, marker_seq_q[9:0], 4'd0};
-  assign marker_data         = {marker_crc_q, marker_session_q, marker_seq_q, MARKER_MAGIC};
+  assign marker_pick         = marker_push ||
+                               ((marker_state_q == MARKER_LOST) && !(marker_resp_valid && marker_resp_ok));
+  assign marker_done         = (marker_resp_valid && marker_resp_ok) || (marker_state_q == MARKER_LOST);
+  assign marker_done_index   = (marker_resp_valid && marker_resp_ok) ? queue_index_q[response_slot] :
+                                                                       marker_index_q;
+
+  // The address goes with the take, the beat with its W transfer, in queue order
+  assign marker_valid = (queue_issue_q != queue_write_q) && !marker_stop_q;
+  assign marker_addr  = NV_MARKER_BASE + {18'd0, queue_seq_q[issue_slot][9:0], 4'd0};
+  assign marker_data  = {queue_crc_q[beat_slot], queue_session_q[beat_slot], queue_seq_q[beat_slot],
+                         MARKER_MAGIC};
+
+  always_ff @(posedge clk) begin
+    if (marker_rewrite) begin
+      queue_index_q[write_slot]   <= queue_index_q[response_slot];
+      queue_seq_q[write_slot]     <= queue_seq_q[response_slot];
+      queue_session_q[write_slot] <= queue_session_q[response_slot];
+      queue_crc_q[write_slot]     <= queue_crc_q[response_slot];
+      queue_retries_q[write_slot] <= queue_retries_q[response_slot] + 2'd1;
+    end else if (marker_push) begin
+      queue_index_q[write_slot]   <= marker_index_q;
+      queue_seq_q[write_slot]     <= marker_seq_q;
+      queue_session_q[write_slot] <= marker_session_q;
+      queue_crc_q[write_slot]     <= crc_result;
+      queue_retries_q[write_slot] <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write_q    <= '0;
+      queue_issue_q    <= '0;
+      queue_beat_q     <= '0;
+      queue_response_q <= '0;
+    end else begin
+      if (marker_rewrite || marker_push) begin
+        queue_write_q <= queue_write_q + 1'b1;
+      end
+      if (marker_take) begin
+        queue_issue_q <= queue_issue_q + 1'b1;
+      end
+      if (marker_beat) begin
+        queue_beat_q <= queue_beat_q + 1'b1;
+      end
+      if (marker_resp_valid) begin
+        queue_response_q <= queue_response_q + 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -362,19 +450,25 @@ module plj_walker (
       marker_index_q   <= 9'd0;
       marker_seq_q     <= 32'd0;
       marker_session_q <= 32'd0;
-      marker_crc_q     <= 32'd0;
-      marker_retries_q <= 2'd0;
       marker_fatal_q   <= 1'b0;
+      marker_stop_q    <= 1'b0;
       cpl_marker_done  <= 1'b0;
       cpl_marker_index <= 9'd0;
     end else begin
-      cpl_marker_done <= marker_clear;
-      if (marker_clear) begin
-        cpl_marker_index <= marker_index_q;
+      cpl_marker_done <= marker_done;
+      if (marker_done) begin
+        cpl_marker_index <= marker_done_index;
       end
+
+      // After a final write error no marker is issued again
+      if (marker_final) begin
+        marker_fatal_q <= 1'b1;
+        marker_stop_q  <= 1'b1;
+      end
+
       case (marker_state_q)
         MARKER_IDLE: begin
-          if (group_found) begin
+          if (group_found && !marker_stop_q) begin
             group_q        <= group_first;
             marker_state_q <= MARKER_GROUP;
           end
@@ -392,8 +486,7 @@ module plj_walker (
         // A lost entry gives no seq for its marker, so the journal stops, and the slot is still released
         MARKER_DATA: begin
           if (marker_data_valid && index_uncorrectable) begin
-            marker_fatal_q <= 1'b1;
-            marker_state_q <= MARKER_IDLE;
+            marker_state_q <= MARKER_LOST;
           end else if (marker_data_valid) begin
             marker_seq_q     <= index_seq;
             marker_session_q <= index_session;
@@ -401,27 +494,15 @@ module plj_walker (
           end
         end
         MARKER_BUILD: begin
-          if (marker_build) begin
-            marker_crc_q     <= crc_result;
-            marker_retries_q <= 2'd0;
-            marker_state_q   <= MARKER_ISSUE;
+          if (marker_push) begin
+            marker_state_q <= MARKER_IDLE;
           end
         end
-        MARKER_ISSUE: begin
-          if (marker_take) begin
-            marker_state_q <= MARKER_WAIT;
-          end
-        end
+        // Released in a cycle without a marker response, which would take the same notice
         default: begin
-          if (marker_resp_valid) begin
-            if (marker_resp_ok) begin
-              marker_state_q <= MARKER_IDLE;
-            end else if (marker_retries_q == 2'(RETRY_LIMIT)) begin
-              marker_fatal_q <= 1'b1;
-            end else begin
-              marker_retries_q <= marker_retries_q + 2'd1;
-              marker_state_q   <= MARKER_ISSUE;
-            end
+          if (!(marker_resp_valid && marker_resp_ok)) begin
+            marker_fatal_q <= 1'b1;
+            marker_state_q <= MARKER_IDLE;
           end
         end
       endcase
@@ -935,9 +1016,15 @@ module plj_walker (
                        (replay_state_q != REPLAY_STOPPED);
   assign read_error  = read_error_q;
 
-  assign count_retry = ((marker_state_q == MARKER_WAIT) && marker_resp_valid && !marker_resp_ok &&
-                        (marker_retries_q != 2'(RETRY_LIMIT))) ||
-                       ((tail_state_q == TAIL_WAIT) && tail_resp_valid && !tail_resp_ok &&
-                        (tail_retries_q != 2'(RETRY_LIMIT)));
+  // Registered like the sequencer's, so that rewrites in cycles running count twice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_retry <= 1'b0;
+    end else begin
+      count_retry <= marker_rewrite ||
+                     ((tail_state_q == TAIL_WAIT) && tail_resp_valid && !tail_resp_ok &&
+                      (tail_retries_q != 2'(RETRY_LIMIT)));
+    end
+  end
 
 endmodule
