@@ -33,8 +33,8 @@ puts "detail_route: $antennas antenna violations left"
 # Last violations
 # -----------------------------------------------------------------------------
 # A knot at the SRAM pin edges can stay through any number of calls. Its
-# cells move a row and its nets are routed again; every other cell and wire
-# stays.
+# cells move a row, or away from the SRAM where they drive or take its pins,
+# and its nets are routed again; every other cell and wire stays.
 set round 0
 while {[set markers [drc_markers $results/reports/detail_route_drc.rpt]] && $round < 3} {
   global_route -start_incremental

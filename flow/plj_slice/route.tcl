@@ -38,18 +38,36 @@ proc marker_nets {report} {
 }
 
 # Moves the standard cells on the given nets one row down and legalizes
-# them with every other cell held in place. Returns the nets whose pins
+# them with every other cell held in place. A cell on a net to a macro pin
+# moves 10 um away from the macro instead, because a cell in front of the
+# pins blocks the access to its neighbours. Returns the nets whose pins
 # moved, whose wires are then removed.
 proc move_net_cells {nets} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+  set away [expr {10 * [$block getDbUnitsPerMicron]}]
+
   set moving {}
   foreach net $nets {
+    set macro NULL
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro [$iterm getInst]
+      }
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
-        dict set moving $inst 1
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      if {$macro eq "NULL"} {
+        dict set moving $inst [list 0 [expr {-$row_height}]]
+      } else {
+        set macro_box [$macro getBBox]
+        set middle [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+        lassign [$inst getLocation] x y
+        dict set moving $inst [list [expr {$x > $middle ? $away : -$away}] 0]
       }
     }
   }
@@ -60,9 +78,10 @@ proc move_net_cells {nets} {
       lappend held $inst
     }
   }
-  dict for {inst -} $moving {
+  dict for {inst step} $moving {
     lassign [$inst getLocation] x y
-    $inst setLocation $x [expr {$y - $row_height}]
+    lassign $step dx dy
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
   }
   detailed_placement
   foreach inst $held {
