@@ -154,6 +154,11 @@ reason = "lockup latch where a scan chain passes from the ring clock tree to the
 # Goals
 # -----------------------------------------------------------------------------
 
+# Power at the workload's first part, the mixed updates on which the targets
+# of the specification's section 10.4 were set
+[power]
+to_ns = "power_end_ns"
+
 # Power at the workload (specification, section 10.4): 20% below release 1.4's 16.98 mW
 [[goal]]
 figure = "power_mw"

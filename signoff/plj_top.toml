@@ -160,6 +160,11 @@ extra_rules = false
 figure = "die_area_um2"
 max    = 7170000
 
+# Power at the workload's first part, the mixed updates on which the targets
+# of the specification's section 10.4 were set
+[power]
+to_ns = "power_end_ns"
+
 # Power at the workload (specification, section 10.4): the top with its slices, 15% below release 1.4's 112.38 mW
 [[goal]]
 figure = "power_mw"

@@ -730,25 +730,54 @@ module plj_tb;
     end
   endtask
 
-  // The figure is the number of clk cycles between the first W beat of record 160 and that of the
-  // last record, divided by the records in between, with every record a 4 KiB update. Slots whose
-  // markers fall behind can fill every open table by record 160, so the span starts there to give the
-  // sustained rate and not that of the first records alone.
+  // The run has two parts. The first, mixed updates with slow tokens, gives the activity for the
+  // power figure, which ends at power_end_ns. The second sends 4 KiB updates with tokens 1 to 3 cycles
+  // after each grant. Its figure is the number of clk cycles between the first W beat of its record
+  // 160 and that of its last record, divided by the records in between. Slots whose markers fall
+  // behind can fill every open table by record 160, so the span starts there to give the sustained
+  // rate and not that of the first records alone.
   localparam int WORKLOAD_SETTLE = 160;
 
   task automatic test_workload();
-    int  per_slice;
-    int  first_seq;
-    int  last_seq;
-    int  late;
-    int  longest;
-    real total_wait;
-    real figure;
-    per_slice = 80;
+    int          per_slice;
+    int          first_seq;
+    int          last_seq;
+    int          late;
+    int          longest;
+    int          records;
+    real         total_wait;
+    real         figure;
+    logic [31:0] sustained_seq;
+
+    // Mixed updates with slow tokens, whose activity gives the power figure
+    per_slice = 11;
+    set_fast_nv();
+    ctl.b_delay     = 4;
+    model.token_min = 30;
+    model.token_max = 600;
+    power_up();
+
+    for (int n = 0; n < per_slice; n++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        void'(send(s, stripe_of(s, n % 6), n % 3, rng_range(1, 4), 0, 255));
+      end
+    end
+    background_ring = 1'b1;
+    fork
+      ring_reader();
+    join_none
+    quiesce(60000);
+    background_ring = 1'b0;
+    cycles(400);
+    check_registers();
+    $display("FIGURE power_end_ns %0.0f", $realtime);
+
+    // Sustained 4 KiB updates until the open tables are full of retiring slots
+    sustained_seq = model.first_new_seq + 32'(per_slice * SLICES);
+    per_slice     = 80;
     set_fast_nv();
     model.token_min = 1;
     model.token_max = 3;
-    power_up();
 
     for (int n = 0; n < per_slice; n++) begin
       for (int s = 0; s < SLICES; s++) void'(send(s, stripe_of(s, n), 0, 1, 0, 255));
@@ -761,8 +790,8 @@ module plj_tb;
     background_ring = 1'b0;
     cycles(400);
 
-    first_seq = int'(model.first_new_seq) + WORKLOAD_SETTLE;
-    last_seq  = int'(model.first_new_seq) + per_slice * SLICES - 1;
+    first_seq = int'(sustained_seq) + WORKLOAD_SETTLE;
+    last_seq  = int'(sustained_seq) + per_slice * SLICES - 1;
     if (model.first_w_of_seq.exists(32'(first_seq)) && model.first_w_of_seq.exists(32'(last_seq))) begin
       figure = real'(model.first_w_of_seq[32'(last_seq)] - model.first_w_of_seq[32'(first_seq)]) /
                real'(last_seq - first_seq);
@@ -771,11 +800,12 @@ module plj_tb;
       model.fail("workload records missing, no figure");
     end
 
-    // Retire marker latency
+    // Retire marker latency over both parts
+    records    = int'(sustained_seq - model.first_new_seq) + per_slice * SLICES;
     late       = 0;
     longest    = 0;
     total_wait = 0.0;
-    for (int k = 0; k < per_slice * SLICES; k++) begin
+    for (int k = 0; k < records; k++) begin
       logic [31:0] seq;
       int          wait_cycles;
       seq         = model.first_new_seq + 32'(k);
@@ -786,8 +816,8 @@ module plj_tb;
     end
     if (late != 0) begin
       model.fail($sformatf("%0d of %0d retire markers issued later than %0d cycles after the last token %s", late,
-                           per_slice * SLICES, MARKER_WAIT_LIMIT,
-                           $sformatf("(mean %0.0f, longest %0d)", total_wait / real'(per_slice * SLICES), longest)));
+                           records, MARKER_WAIT_LIMIT,
+                           $sformatf("(mean %0.0f, longest %0d)", total_wait / real'(records), longest)));
     end
     check_registers();
   endtask
