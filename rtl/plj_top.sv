@@ -754,6 +754,7 @@ module plj_top (
   plj_walker u_walker (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .cpl_retire_valid      (cpl_retire_valid),
     .cpl_retire_index      (cpl_retire_index),
     .cpl_marker_done       (cpl_marker_done),

@@ -5,6 +5,7 @@
 module plj_walker (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Retire notices and marker completions
   input  logic [3:0]   cpl_retire_valid,
@@ -405,19 +406,31 @@ module plj_walker (
   assign marker_data  = {queue_crc_q[beat_slot], queue_session_q[beat_slot], queue_seq_q[beat_slot],
                          MARKER_MAGIC};
 
-  always_ff @(posedge clk) begin
-    if (marker_rewrite) begin
-      queue_index_q[write_slot]   <= queue_index_q[response_slot];
-      queue_seq_q[write_slot]     <= queue_seq_q[response_slot];
-      queue_session_q[write_slot] <= queue_session_q[response_slot];
-      queue_crc_q[write_slot]     <= queue_crc_q[response_slot];
-      queue_retries_q[write_slot] <= queue_retries_q[response_slot] + 2'd1;
-    end else if (marker_push) begin
-      queue_index_q[write_slot]   <= marker_index_q;
-      queue_seq_q[write_slot]     <= marker_seq_q;
-      queue_session_q[write_slot] <= marker_session_q;
-      queue_crc_q[write_slot]     <= crc_result;
-      queue_retries_q[write_slot] <= 2'd0;
+  // Each slot loads only when it is written, behind a gate of its own
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+    logic slot_clock;
+
+    plj_clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((marker_rewrite || marker_push) && (write_slot == SLOT_W'(slot))),
+      .scan_en (scan_en),
+      .gclk    (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      if (marker_rewrite) begin
+        queue_index_q[slot]   <= queue_index_q[response_slot];
+        queue_seq_q[slot]     <= queue_seq_q[response_slot];
+        queue_session_q[slot] <= queue_session_q[response_slot];
+        queue_crc_q[slot]     <= queue_crc_q[response_slot];
+        queue_retries_q[slot] <= queue_retries_q[response_slot] + 2'd1;
+      end else begin
+        queue_index_q[slot]   <= marker_index_q;
+        queue_seq_q[slot]     <= marker_seq_q;
+        queue_session_q[slot] <= marker_session_q;
+        queue_crc_q[slot]     <= crc_result;
+        queue_retries_q[slot] <= 2'd0;
+      end
     end
   end
 
