@@ -36,12 +36,12 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
 
-# The repairs leave far more setup slack than the release needs, in cells
-# sized up and buffers. Down to 0.5 ns it goes back into power and area,
-# which holds the slice's utilization in its window. Down to 0.35 ns, two
-# netlists that differ by three gates gave back 4,700 and 6,500 um2, the
-# second below the window (run R38).
-repair_timing -recover_power 100 -setup_margin 0.5
+# The clock-tree stage's repair of the reset recovery paths leaves buffers
+# and cells sized up that the routed slice no longer needs. Recovery works
+# only above its margin, and the recovery paths from rst_n hold the stage
+# near 0.2 ns, so the margin stands below that: 0.15 ns gave back 7,600 um2
+# and the stage's setup rose from +0.20 to +0.24 ns (run R42).
+repair_timing -recover_power 100 -setup_margin 0.15
 
 set sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
