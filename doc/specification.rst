@@ -149,9 +149,9 @@ An update goes through the following steps.
 8. The top sets the entry's marker-pending bit. The walker takes the first pending index at or after the
    index tail, wrapping at the end of the index, so the oldest retired entry goes first. It reads the
    entry's seq and session from the index, builds the retire marker and queues it, which clears the pending
-   bit. The queue holds four markers until their responses, so several are written while records stream.
-   On a marker's OKAY the walker marks the entry retired and broadcasts ``cpl_marker_done`` with the index
-   entry to every slice.
+   bit. The queue holds two markers until their responses, so a marker does not wait for the response to
+   the one before it while records stream. On a marker's OKAY the walker marks the entry retired and
+   broadcasts ``cpl_marker_done`` with the index entry to every slice.
 9. The retiring slot whose index entry equals ``cpl_marker_index`` frees. Its valid bit and its column
    in every row clear on the same edge, and the slot can be allocated again.
 10. The walker advances the index tail, one entry per cycle, over entries whose marker is durable. It then
@@ -1128,7 +1128,10 @@ Total                           260    5 at most
 
 A record of 4,128 bytes always crosses one 4 KiB boundary and crosses two when it starts in the last 16
 bytes of a page. Allowing one idle W cycle for each burst gives at most 265 cycles per update, which is the
-goal. The measured figure is ``update_cycles``, which ``test=workload`` prints. Each slice's ingress takes
+goal. The measured figure is ``update_cycles``, which ``test=workload`` prints. It is taken in the run's
+sustained part, 80 updates a slice with tokens 1 to 3 cycles after each grant, from the part's record 160
+to its last (319), by which the open tables are full of retiring slots. A marker's AW must follow its
+slot's last token within 1,000 cycles, and the run prints the longest wait as ``marker_wait_cycles``. Each slice's ingress takes
 513 cycles per update (one descriptor and 512 data beats), so four slices offer one update about every 128
 cycles and do not limit the rate.
 
@@ -1198,7 +1201,8 @@ grid and the drop inside a slice add. Static IR drop is computed with the activi
 ---------------------------
 
 Power is judged by the sign-off power run at the typical corner, on the routed netlist with its extracted
-parasitics and the activity of ``test=workload`` (about 138 us of sustained updates at 8.5 ns). Release 1.4
+parasitics and the activity of the first part of ``test=workload``, 44 mixed updates that end at
+``power_end_ns`` (138 us at 8.5 ns). Release 1.4
 draws 112.38 mW at the top with its four slices, and each slice 16.98 mW (run R36). The budget below splits
 each level's own cells by kind. A register that loads takes a new value on at least 5% of the cycles of
 its clock, a register that holds is clocked on every cycle and takes a new value less often, and a
@@ -1336,10 +1340,14 @@ P8 to P11 are the walker's registers that load together in one state: ``record_d
   different events, so a gate would serve 10 registers of one entry. ``pick_q`` (22 registers, 0.11 mW)
   takes the pick vector on every cycle, so its gate would open for each pick and for the cycle after it,
   which clears the vector. It stays with the entry state.
-- The walker's 13 other 32-bit registers (``session``, ``ptr_q``, ``expect_q``, ``crc_q``,
+- The walker's 12 other 32-bit registers (``session``, ``ptr_q``, ``expect_q``, ``crc_q``,
   ``scan_ptr_q``, ``scan_expect_q``, ``skip_ptr_q``, ``last_session_q``, ``bad_session_q``,
-  ``corrupt_seq``, ``group_any_q``, ``tail_crc_q`` and ``marker_crc_q``, 2.01 mW together) each load in
+  ``corrupt_seq``, ``group_any_q`` and ``tail_crc_q``, 1.90 mW together in run R42) each load in
   states of their own, so each would need a gate for one register.
+
+The walker's marker queue (section 3.1, step 8) has a gate for each of its two slots (107 registers each),
+which opens only when a marker is queued or queued again, as the sequencer's entries have. Ungated, the
+slots drew 0.94 mW at the workload in the first layout of the queue (run R42).
 
 Those groups are the next candidates if a later workload asks for more. The targets of release 1.5 are
 20% below release 1.4 at the slice and 15% below it at the top with its slices, with the ECO levels held
@@ -1534,15 +1542,20 @@ below.
 =====================  ==========================================================================
 Run                    Checks
 =====================  ==========================================================================
-``test=workload``      sustained traffic on every slice, throughput figure, activity for power
+``test=workload``      mixed updates (activity for power), then a sustained 4 KiB stream that fills the
+                       open tables (throughput figure, marker wait)
 ``test=overlap``       overlapping updates, frees on every pipeline cycle (J1, J2, J4, J12)
-``test=nv_errors``     error responses on records, markers, tail records and replay reads (J5)
+``test=nv_errors``     error responses on records, markers, tail records and replay reads, two on
+                       cycles running (J5)
 ``test=tokens``        duplicate, stale, flipped and pre-reset tokens, index errors (J6, J13)
 ``test=reset_core``    ``rst_n`` in a burst and with B pending, then replay (J7, J13)
 ``test=power_loss``    power loss at every protocol step, double power loss (J3, J8, J10, J11)
-``test=retire_order``  out-of-order retirement, tail and markers (J9, J12)
-``test=resets_other``  ``dma_rst_n`` and ``ring_rst_n`` alone in traffic, first-cycle access
-``test=ring_traffic``  register access during traffic
+``test=retire_order``  out-of-order retirement, tail and markers, a marker across the index wrap (J9,
+                       J12)
+``test=resets_other``  ``dma_rst_n`` and ``ring_rst_n`` alone in traffic, first-cycle access, reads
+                       at ring edges 3 to 6 after a ring reset
+``test=ring_traffic``  register access during traffic, a core reset swept over a read, a read at the
+                       second ring edge after a core reset
 ``test=review_cases``  cases 1 to 7: the second review (J4, J10 to J14) and a model counterexample
 ``test=random``        random traffic, seeds 1 and 2
 =====================  ==========================================================================
