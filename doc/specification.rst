@@ -1126,14 +1126,14 @@ Tail record, at most            1      1
 Total                           260    5 at most
 ==============================  =====  ===========
 
-A record of 4,128 bytes always crosses one 4 KiB boundary and crosses two when it starts in the last 16
-bytes of a page. Allowing one idle W cycle for each burst gives at most 265 cycles per update, which is the
-goal. The measured figure is ``update_cycles``, which ``test=workload`` prints. It is taken in the run's
-sustained part, 80 updates a slice with tokens 1 to 3 cycles after each grant, from the part's record 160
-to its last (319), by which the open tables are full of retiring slots. A marker's AW must follow its
-slot's last token within 1,000 cycles, and the run prints the longest wait as ``marker_wait_cycles``. Each slice's ingress takes
-513 cycles per update (one descriptor and 512 data beats), so four slices offer one update about every 128
-cycles and do not limit the rate.
+A record of 4,128 bytes always crosses one 4 KiB boundary and crosses two when it starts in the last 16 bytes
+of a page. Allowing one idle W cycle for each burst gives at most 265 cycles per update, which is the goal.
+The measured figure is ``update_cycles``, which ``test=workload`` prints. It is taken in the run's sustained
+part, 80 updates a slice with tokens 1 to 3 cycles after each grant, from the part's record 160 to its last
+(319), by which the open tables are full of retiring slots. A marker's AW must follow its slot's last token
+within 1,000 cycles, which the run checks for every record of both parts. Each slice's ingress takes 513
+cycles per update (one descriptor and 512 data beats), so four slices offer one update about every 128 cycles
+and do not limit the rate.
 
 An open entry is held from its descriptor until its marker is durable. At the port's best rate of 260
 cycles per update, the 88 open entries of the four slices turn over in 88 x 260 x 8.5 ns = 194 us, which is
