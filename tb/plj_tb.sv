@@ -701,6 +701,24 @@ module plj_tb;
     end
   end
 
+  // Marker slots in AW order
+  int marker_aw_slots[$];
+
+  always @(posedge clk) begin
+    if (model != null && rst_n && nv_awvalid === 1'b1 && nv_awready === 1'b1 &&
+        nv_awaddr >= NV_MARKER_BASE && nv_awaddr < NV_MARKER_BASE + 32'(MARKER_SLOTS * 16)) begin
+      marker_aw_slots.push_back(int'((nv_awaddr - NV_MARKER_BASE) >> 4));
+    end
+  end
+
+  // Position of an entry's marker AW in marker_aw_slots at or after start, or -1
+  function automatic int marker_aw_position(input plj_entry entry, input int start);
+    for (int i = start; i < marker_aw_slots.size(); i++) begin
+      if (marker_aw_slots[i] == int'(entry.seq % MARKER_SLOTS)) return i;
+    end
+    return -1;
+  endfunction
+
   // Cycles from the last token of an entry to the first AW of its marker slot since, or -1
   function automatic int marker_wait(input plj_entry entry);
     int slot;
@@ -928,6 +946,27 @@ module plj_tb;
     quiesce(5000);
   endtask
 
+  // All slots of one slice at once. Each update must be granted with a tag of its own slot, and
+  // every slot must free once its marker is durable.
+  task automatic every_slot_round(input int slice);
+    plj_entry held[$];
+    bit       seen[OPEN_ENTRIES];
+    int       slot;
+    for (int k = 0; k < OPEN_ENTRIES; k++) held.push_back(send_held(slice, stripe_of(slice, 5000 + k), 0, 1, 0, 0));
+    foreach (held[k]) wait_granted(held[k], 5000);
+    foreach (held[k]) begin
+      slot = int'(held[k].tag[6:2]);
+      if (seen[slot]) model.fail($sformatf("slice %0d: slot %0d granted twice among open entries", slice, slot));
+      seen[slot] = 1'b1;
+    end
+    expect_reg(slice + 1, 8'h01, 32'(OPEN_ENTRIES));
+
+    foreach (held[k]) model.release_held(held[k], rng_range(0, 20));
+    foreach (held[k]) wait_done(held[k], 5000);
+    cycles(20);
+    expect_reg(slice + 1, 8'h01, 32'h0);
+  endtask
+
   task automatic test_overlap();
     plj_entry fillers[$];
     plj_entry first;
@@ -1012,6 +1051,10 @@ module plj_tb;
     // Replayed records one stripe bit apart, two rounds for the 30 compared bits
     replay_stripe_round(2, OPEN_ENTRIES);
     replay_stripe_round(OPEN_ENTRIES + 1, 31);
+    check_registers();
+
+    // Every slot of every slice
+    for (int s = 0; s < SLICES; s++) every_slot_round(s);
     check_registers();
   endtask
 
@@ -1615,6 +1658,103 @@ module plj_tb;
     check_registers();
   endtask
 
+  // Markers of entries that retire together across the index wrap. Sixteen entries, in allocation
+  // order, hold index entries 504 to 511 and 0 to 7. With every B response held, the three newest
+  // retire first: two markers fill the queue and the third waits for a place. The other thirteen then
+  // retire in random order and stay marker-pending until the responses return, so their markers must
+  // follow from the index tail (504) upward through the wrap.
+  localparam int WRAP_GROUP_FIRST = INDEX_ENTRIES - 8;
+  localparam int WRAP_GROUP_SIZE  = 16;
+  localparam int WRAP_GROUP_AHEAD = 3;
+
+  task automatic markers_across_wrap();
+    plj_entry group[$];
+    plj_entry pending[$];
+    int       order[$];
+    int       fill;
+    int       waited;
+    int       held_from;
+    int       released_at;
+    int       position;
+    int       previous;
+    int       retired;
+    set_fast_nv();
+    model.token_min = 1;
+    model.token_max = 4;
+
+    fill = (WRAP_GROUP_FIRST - model.head_alloc() % INDEX_ENTRIES + INDEX_ENTRIES) % INDEX_ENTRIES;
+    for (int n = 0; n < fill; n++) void'(send(n % SLICES, stripe_of(n % SLICES, 3000 + n / SLICES), 0, 1, 0, 0));
+    quiesce(40000);
+
+    for (int k = 0; k < WRAP_GROUP_SIZE; k++) begin
+      group.push_back(send_held(k % SLICES, stripe_of(k % SLICES, 3200 + k / SLICES), 0, 1, 0, 0));
+    end
+    foreach (group[k]) wait_granted(group[k], 3000);
+    group.sort(entry) with (entry.alloc);
+    if (group[0].alloc % INDEX_ENTRIES != WRAP_GROUP_FIRST) begin
+      model.fail($sformatf("first entry of the wrap group at index %0d, expected %0d", group[0].alloc % INDEX_ENTRIES,
+                           WRAP_GROUP_FIRST));
+    end
+
+    // Newest three first, into the marker queue
+    ctl.hold_b = 1'b1;
+    held_from  = marker_aw_slots.size();
+    for (int k = WRAP_GROUP_SIZE - 1; k >= WRAP_GROUP_SIZE - WRAP_GROUP_AHEAD; k--) model.release_held(group[k], 0);
+    waited = 0;
+    while (marker_aw_slots.size() - held_from < 2 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (marker_aw_slots.size() - held_from < 2) model.fail("marker queue not filled with B responses held");
+    cycles(40);
+
+    // The rest in random order, all pending together
+    for (int k = 0; k < WRAP_GROUP_SIZE - WRAP_GROUP_AHEAD; k++) begin
+      order.push_back(k);
+      pending.push_back(group[k]);
+    end
+    order.shuffle();
+    foreach (order[i]) begin
+      model.release_held(group[order[i]], 0);
+      cycles(rng_range(1, 6));
+    end
+    waited  = 0;
+    retired = 0;
+    while (retired < pending.size() && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+      retired = 0;
+      foreach (pending[k]) retired += pending[k].retired;
+    end
+    if (retired < pending.size()) model.fail($sformatf("%0d of %0d wrap group entries retired", retired,
+                                                       pending.size()));
+    cycles(40);
+    released_at = marker_aw_slots.size();
+    foreach (pending[k]) begin
+      if (marker_aw_position(pending[k], held_from) >= 0) begin
+        model.fail($sformatf("marker of %s issued while B responses were held", pending[k].name()));
+      end
+    end
+    ctl.hold_b = 1'b0;
+    foreach (group[k]) wait_done(group[k], 5000);
+
+    // Oldest first from the tail, across the wrap
+    previous = -1;
+    foreach (pending[k]) begin
+      position = marker_aw_position(pending[k], released_at);
+      if (position < 0) begin
+        model.fail($sformatf("no marker AW for %s", pending[k].name()));
+      end else if (position < previous) begin
+        model.fail($sformatf("marker of index entry %0d issued before that of index entry %0d, %s",
+                             pending[k].alloc % INDEX_ENTRIES, pending[k - 1].alloc % INDEX_ENTRIES,
+                             "expected oldest first from the index tail"));
+      end
+      previous = position;
+    end
+    quiesce(20000);
+    check_registers();
+  endtask
+
   task automatic test_retire_order();
     plj_entry held[$];
     plj_entry oldest;
@@ -1657,6 +1797,7 @@ module plj_tb;
     quiesce(5000);
     check_registers();
     retire_across_wrap();
+    markers_across_wrap();
   endtask
 
   // ===========================================================================
