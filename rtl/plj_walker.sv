@@ -794,17 +794,10 @@ module plj_walker (
   assign replay_tail_addr    = ptr_q;
   assign replay_tail_seq     = expect_q;
 
-  // Header fields load only from their beat, each beat's behind a gate that
-  // also opens in reset
-  logic header_beat0_clock;
+  // Beat 1's header fields load only from their beat, behind a gate that
+  // also opens in reset. Beat 0's fields start the replay's longest paths,
+  // so they stay on the free clock.
   logic header_beat1_clock;
-
-  plj_clock_gate u_beat0_gate (
-    .clk     (clk),
-    .enable  (((replay_state_q == REPLAY_HEADER_BEAT0) && read_beat_valid) || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (header_beat0_clock)
-  );
 
   plj_clock_gate u_beat1_gate (
     .clk     (clk),
@@ -812,18 +805,6 @@ module plj_walker (
     .scan_en (scan_en),
     .gclk    (header_beat1_clock)
   );
-
-  always_ff @(posedge header_beat0_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      record_desc_q    <= 56'd0;
-      record_seq_q     <= 32'd0;
-      record_session_q <= 32'd0;
-    end else begin
-      record_desc_q    <= read_beat_data[55:0];
-      record_seq_q     <= read_beat_data[95:64];
-      record_session_q <= read_beat_data[127:96];
-    end
-  end
 
   always_ff @(posedge header_beat1_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -858,6 +839,9 @@ module plj_walker (
       skip_ptr_q         <= NV_RING_BASE;
       bad_session_q      <= 32'd0;
       scanning_q         <= 1'b0;
+      record_desc_q      <= 56'd0;
+      record_seq_q       <= 32'd0;
+      record_session_q   <= 32'd0;
       header_ok_q        <= 1'b0;
       marker_ok_q        <= 1'b0;
       read_failed_q      <= 1'b0;
@@ -937,6 +921,9 @@ module plj_walker (
         end
         REPLAY_HEADER_BEAT0: begin
           if (read_beat_valid) begin
+            record_desc_q    <= read_beat_data[55:0];
+            record_seq_q     <= read_beat_data[95:64];
+            record_session_q <= read_beat_data[127:96];
             crc_q            <= beat_crc;
             replay_state_q   <= REPLAY_HEADER_BEAT1;
           end
