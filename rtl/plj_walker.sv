@@ -408,12 +408,7 @@ module plj_walker (
 
   // Each slot loads only when it is written, behind a gate of its own
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
-    logic        slot_clock;
-    logic [8:0]  index_q;
-    logic [31:0] seq_q;
-    logic [31:0] session_q;
-    logic [31:0] crc_q;
-    logic [1:0]  retries_q;
+    logic slot_clock;
 
     plj_clock_gate u_gate (
       .clk     (clk),
@@ -424,25 +419,19 @@ module plj_walker (
 
     always_ff @(posedge slot_clock) begin
       if (marker_rewrite) begin
-        index_q   <= queue_index_q[response_slot];
-        seq_q     <= queue_seq_q[response_slot];
-        session_q <= queue_session_q[response_slot];
-        crc_q     <= queue_crc_q[response_slot];
-        retries_q <= queue_retries_q[response_slot] + 2'd1;
+        queue_index_q[slot]   <= queue_index_q[response_slot];
+        queue_seq_q[slot]     <= queue_seq_q[response_slot];
+        queue_session_q[slot] <= queue_session_q[response_slot];
+        queue_crc_q[slot]     <= queue_crc_q[response_slot];
+        queue_retries_q[slot] <= queue_retries_q[response_slot] + 2'd1;
       end else begin
-        index_q   <= marker_index_q;
-        seq_q     <= marker_seq_q;
-        session_q <= marker_session_q;
-        crc_q     <= crc_result;
-        retries_q <= 2'd0;
+        queue_index_q[slot]   <= marker_index_q;
+        queue_seq_q[slot]     <= marker_seq_q;
+        queue_session_q[slot] <= marker_session_q;
+        queue_crc_q[slot]     <= crc_result;
+        queue_retries_q[slot] <= 2'd0;
       end
     end
-
-    assign queue_index_q[slot]   = index_q;
-    assign queue_seq_q[slot]     = seq_q;
-    assign queue_session_q[slot] = session_q;
-    assign queue_crc_q[slot]     = crc_q;
-    assign queue_retries_q[slot] = retries_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -472,6 +461,8 @@ module plj_walker (
       marker_state_q   <= MARKER_IDLE;
       group_q          <= 5'd0;
       marker_index_q   <= 9'd0;
+      marker_seq_q     <= 32'd0;
+      marker_session_q <= 32'd0;
       marker_fatal_q   <= 1'b0;
       marker_stop_q    <= 1'b0;
       cpl_marker_done  <= 1'b0;
@@ -510,6 +501,8 @@ module plj_walker (
           if (marker_data_valid && index_uncorrectable) begin
             marker_state_q <= MARKER_LOST;
           end else if (marker_data_valid) begin
+            marker_seq_q     <= index_seq;
+            marker_session_q <= index_session;
             marker_state_q   <= MARKER_BUILD;
           end
         end
@@ -526,28 +519,6 @@ module plj_walker (
           end
         end
       endcase
-    end
-  end
-
-  // The entry's seq and session load only from its index read, behind a gate.
-  // The gate also opens in reset, so that a start with the reset already low
-  // still clears them.
-  logic marker_entry_clock;
-
-  plj_clock_gate u_marker_gate (
-    .clk     (clk),
-    .enable  (((marker_state_q == MARKER_DATA) && marker_data_valid && !index_uncorrectable) || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (marker_entry_clock)
-  );
-
-  always_ff @(posedge marker_entry_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      marker_seq_q     <= 32'd0;
-      marker_session_q <= 32'd0;
-    end else begin
-      marker_seq_q     <= index_seq;
-      marker_session_q <= index_session;
     end
   end
 
@@ -794,30 +765,6 @@ module plj_walker (
   assign replay_tail_addr    = ptr_q;
   assign replay_tail_seq     = expect_q;
 
-  // Beat 1's header fields load only from their beat, behind a gate that
-  // also opens in reset. Beat 0's fields start the replay's longest paths,
-  // so they stay on the free clock.
-  logic header_beat1_clock;
-
-  plj_clock_gate u_beat1_gate (
-    .clk     (clk),
-    .enable  (((replay_state_q == REPLAY_HEADER_BEAT1) && read_beat_valid) || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (header_beat1_clock)
-  );
-
-  always_ff @(posedge header_beat1_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      record_watermark_q <= 32'd0;
-      record_crc_q       <= 32'd0;
-      record_id_q        <= 16'd0;
-    end else begin
-      record_watermark_q <= read_beat_data[31:0];
-      record_crc_q       <= read_beat_data[63:32];
-      record_id_q        <= read_beat_data[79:64];
-    end
-  end
-
   assign replay_record_valid   = (replay_state_q == REPLAY_ACK);
   assign replay_record_address = ptr_q[25:4];
   assign replay_record_seq     = record_seq_q;
@@ -842,6 +789,9 @@ module plj_walker (
       record_desc_q      <= 56'd0;
       record_seq_q       <= 32'd0;
       record_session_q   <= 32'd0;
+      record_watermark_q <= 32'd0;
+      record_crc_q       <= 32'd0;
+      record_id_q        <= 16'd0;
       header_ok_q        <= 1'b0;
       marker_ok_q        <= 1'b0;
       read_failed_q      <= 1'b0;
@@ -930,6 +880,9 @@ module plj_walker (
         end
         REPLAY_HEADER_BEAT1: begin
           if (read_beat_valid) begin
+            record_watermark_q <= read_beat_data[31:0];
+            record_crc_q       <= read_beat_data[63:32];
+            record_id_q        <= read_beat_data[79:64];
             header_ok_q        <= (crc_result == read_beat_data[127:96]);
             replay_state_q     <= REPLAY_HEADER_CHECK;
           end
