@@ -58,4 +58,5 @@ R38  f371143  all four   clock gates, trials   +0.320 / +0.428   0.000     +0.06
 R39  246a3aa  all four   make signoff, PASS    +0.320 / +0.428   0.000     +0.067 / +0.087  0           0 (kit deck)  see R38
 R40  f11b5f0  all four   slice setup, branch   +0.360 / +0.323   0.000     +0.053 / +0.079  0           0 (router)    473,159 um2
 R41  246a3aa  all four   release runs, views   +0.320 / +0.428   0.000     +0.067 / +0.087  0           0, all rules  see R39
+R42  08b6049  all four   mended RTL, layouts   +0.367 / +0.601   0.000     +0.091 / +0.103  0           0 (router)    467,518 um2
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

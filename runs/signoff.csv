@@ -1,32 +1,34 @@
 name,figure,value
-plj_slice,bench_update_cycles,259
-plj_slice,cell_area_um2,473032
+plj_slice,bench_power_end_ns,138240
+plj_slice,bench_update_cycles,259.5
+plj_slice,cell_area_um2,467518
 plj_slice,core_area_um2,1.27643e+06
 plj_slice,die_area_um2,1.29744e+06
-plj_slice,excepted_endpoints,336
+plj_slice,excepted_endpoints,222
 plj_slice,exceptions,14
-plj_slice,hold_slack_ns,0.066991
+plj_slice,hold_slack_ns,0.083287
 plj_slice,max_delays_ns,32.75
 plj_slice,period_ns,8.5
-plj_slice,power_mw,12.5842
-plj_slice,setup_slack_ns,0.319822
-plj_slice,synth_cells,16119
-plj_slice,timed_endpoints,24229
-plj_slice,wire_length_um,2.02548e+06
-plj_slice_eco,bench_update_cycles,259
-plj_slice_eco,cell_area_um2,470200
+plj_slice,power_mw,12.6949
+plj_slice,setup_slack_ns,0.538297
+plj_slice,synth_cells,16114
+plj_slice,timed_endpoints,24098
+plj_slice,wire_length_um,2.08078e+06
+plj_slice_eco,bench_power_end_ns,138240
+plj_slice_eco,bench_update_cycles,259.5
+plj_slice_eco,cell_area_um2,470733
 plj_slice_eco,core_area_um2,1.27643e+06
 plj_slice_eco,die_area_um2,1.29744e+06
-plj_slice_eco,excepted_endpoints,336
+plj_slice_eco,excepted_endpoints,222
 plj_slice_eco,exceptions,14
-plj_slice_eco,hold_slack_ns,0.093598
+plj_slice_eco,hold_slack_ns,0.098888
 plj_slice_eco,max_delays_ns,32.75
 plj_slice_eco,period_ns,8.5
-plj_slice_eco,power_mw,12.761
-plj_slice_eco,setup_slack_ns,0.154157
-plj_slice_eco,synth_cells,16119
-plj_slice_eco,timed_endpoints,24229
-plj_slice_eco,wire_length_um,2.03514e+06
+plj_slice_eco,power_mw,12.9124
+plj_slice_eco,setup_slack_ns,0.344911
+plj_slice_eco,synth_cells,16114
+plj_slice_eco,timed_endpoints,24098
+plj_slice_eco,wire_length_um,2.08893e+06
 plj_top,bench_update_cycles,259
 plj_top,cell_area_um2,630245
 plj_top,core_area_um2,7.14159e+06
