@@ -29,31 +29,33 @@ plj_slice_eco,setup_slack_ns,0.344911
 plj_slice_eco,synth_cells,16114
 plj_slice_eco,timed_endpoints,24098
 plj_slice_eco,wire_length_um,2.08893e+06
-plj_top,bench_update_cycles,259
-plj_top,cell_area_um2,630245
+plj_top,bench_power_end_ns,138240
+plj_top,bench_update_cycles,259.5
+plj_top,cell_area_um2,674699
 plj_top,core_area_um2,7.14159e+06
 plj_top,die_area_um2,7.16804e+06
-plj_top,excepted_endpoints,272
+plj_top,excepted_endpoints,274
 plj_top,exceptions,20
-plj_top,hold_slack_ns,0.087487
+plj_top,hold_slack_ns,0.095569
 plj_top,max_delays_ns,86.018
 plj_top,period_ns,8.5
-plj_top,power_mw,93.7831
-plj_top,setup_slack_ns,0.42771
-plj_top,synth_cells,24109
-plj_top,timed_endpoints,31494
-plj_top,wire_length_um,6.4877e+06
-plj_top_eco,bench_update_cycles,259
-plj_top_eco,cell_area_um2,646434
+plj_top,power_mw,95.1427
+plj_top,setup_slack_ns,0.479497
+plj_top,synth_cells,25232
+plj_top,timed_endpoints,32069
+plj_top,wire_length_um,6.60084e+06
+plj_top_eco,bench_power_end_ns,138240
+plj_top_eco,bench_update_cycles,259.5
+plj_top_eco,cell_area_um2,699642
 plj_top_eco,core_area_um2,7.14159e+06
 plj_top_eco,die_area_um2,7.16804e+06
-plj_top_eco,excepted_endpoints,272
+plj_top_eco,excepted_endpoints,276
 plj_top_eco,exceptions,20
-plj_top_eco,hold_slack_ns,0.097006
+plj_top_eco,hold_slack_ns,0.114184
 plj_top_eco,max_delays_ns,86.018
 plj_top_eco,period_ns,8.5
-plj_top_eco,power_mw,95.8888
-plj_top_eco,setup_slack_ns,0.38767
-plj_top_eco,synth_cells,24109
-plj_top_eco,timed_endpoints,31494
-plj_top_eco,wire_length_um,6.44718e+06
+plj_top_eco,power_mw,97.6096
+plj_top_eco,setup_slack_ns,0.276712
+plj_top_eco,synth_cells,25232
+plj_top_eco,timed_endpoints,32070
+plj_top_eco,wire_length_um,6.61039e+06
