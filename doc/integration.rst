@@ -389,18 +389,18 @@ The slice's Liberty views carry no power data, so the top's analysis draws no sl
 top's grid, and the drop inside each slice is left to the slice's own share. The top's figures are
 therefore estimates that cover its own cells.
 
-The power of each view at the typical corner with the activity of ``test=workload`` is given below, as
-the sign-off power run measures it (release 1.5, run R38). A top's figure adds each slice's figure from its
-own run to the top's own cells. These are estimates, from activity without cell delays and at the typical
-corner alone.
+The power of each view at the typical corner with the activity of the first part of ``test=workload`` is
+given below, as the sign-off power run measures it (release 1.6, run R42). A top's figure adds each slice's
+figure from its own run to the top's own cells. These are estimates, from activity without cell delays and
+at the typical corner alone. The tops stand above their targets of 95.0 and 97.0 mW, which are pending.
 
 ==================  ============  ============  ============
 View                Own cells     With slices   Release 1.4
 ==================  ============  ============  ============
-``plj_slice``       12.58 mW                    16.98 mW
-``plj_slice`` ECO   12.76 mW                    17.18 mW
-``plj_top``         43.45 mW      93.78 mW      112.38 mW
-``plj_top`` ECO     44.84 mW      95.88 mW      114.37 mW
+``plj_slice``       12.69 mW                    16.98 mW
+``plj_slice`` ECO   12.91 mW                    17.18 mW
+``plj_top``         44.36 mW      95.14 mW      112.38 mW
+``plj_top`` ECO     45.96 mW      97.61 mW      114.37 mW
 ==================  ============  ============  ============
 
 ======

@@ -1388,40 +1388,32 @@ logic (P1, P5).
 10.5 Result
 -----------
 
-Release 1.5 adopts the slice's gates (P1 to P4) and the top's counter gates (P6). The top's counter gates
-also open while ``rst_n`` is asserted: in the netlist simulation from a random start whose reset
-synchronizer already read 0, the stopped counters never took their reset (run R38). The top's other items
-(P5, P7 to P11) were built in run R38 in four arrangements, and in each their registers came 0.3 to
-1.0 ns after the column's, because the trunks of section 5.4 offer a gate no clock early enough ahead of
-their delay sections. The top's registers of ``clk`` then reached up to 3.78 ns and 0.24 to 0.44 ns after
-the slices' registers on average, and the top lost up to 0.4 ns of setup, so those items were dropped.
-Giving gates an early branch of their own ahead of the delay sections would change the trunks, and is left
-for a later release. The slice's global-route stage offers setup slack above 0.5 ns back to power and area, since the
-first gated slice reached 52.79% utilization; on the adopted slice the step was taken back whole, as
-it saved no area, and the slice's area comes from the stage's setup repair (runs R38, R40). The measured figures of the sign-off power run
-are given below (run R38), against the expected ones of section 10.4.
+The slice holds its wait matrix, event counters, replay entry fields and ``match_q`` behind gates (P1 to
+P4), and the top its event counters (P6) and the two slots of the walker's marker queue. Every gate in
+front of registers with an asynchronous reset also opens while ``rst_n`` is asserted: in the netlist
+simulation from a random start whose reset synchronizer already read 0, stopped counters never took their
+reset (run R38). The top's other items were built in run R38 in four arrangements and in run R42 twice
+more. In R42 the record header's beats 0 and 1 with the marker's seq and session (P8 to P10) left the
+routed top at -0.117 ns, after the gate of beat 0 had set the replay's longest paths later, and beat 1
+with the marker entry (P9, P10) stopped the top's global route on congestion, so both were dropped. The
+slice's global-route stage recovers power down to 0.15 ns of setup, below the stage's worst slack (run
+R42). The measured figures of the sign-off power run are given below (run R42), against the expected ones
+of section 10.4.
 
 ==================  ==============  ================  ===========  ===========
 View                Release 1.4     Expected          Measured     Target
 ==================  ==============  ================  ===========  ===========
-Slice               16.98 mW        12.75 mW          12.58 mW     13.6 mW
-ECO slice           17.18 mW        12.95 mW          12.76 mW     13.9 mW
-Top's own cells     44.47 mW        43.52 mW          43.45 mW
-Top with slices     112.38 mW       94.52 mW          93.78 mW     95.0 mW
-ECO top             114.37 mW       96.49 mW          95.88 mW     97.0 mW
+Slice               16.98 mW        12.75 mW          12.69 mW     13.6 mW
+ECO slice           17.18 mW        12.95 mW          12.91 mW     13.9 mW
+Top's own cells     44.47 mW        43.52 mW          44.36 mW
+Top with slices     112.38 mW       94.52 mW          95.14 mW     95.0 mW
+ECO top             114.37 mW       96.49 mW          97.61 mW     97.0 mW
 ==================  ==============  ================  ===========  ===========
 
-The expected figures of the top are those of P1 to P4 and P6. At the slice the clock network fell from
-3.67 to 2.77 mW and the registers that hold from 7.29 to 3.76 mW. The slice's cell area fell by 1,290 um2
-to 473,032 um2 (52.34% utilization, inside its window), close to the 1,630 um2 estimated, and the ECO slice
-stands at 52.03%. At a 0.35 ns recovery margin two netlists three gates apart gave back 4,700 and 6,500 um2
-(run R38). Setup at the slice reads +0.320 ns at sign-off, 0.010 ns
-below release 1.5's target of +0.330 ns, on the path from the input ``slice_id[1]`` to the ring node's
-output register, which sign-off reads 0.1 ns lower than the flow's routed report. Run R40 met that
-target (+0.360 ns) by bounding these paths 0.2 ns tighter in the global-route repairs, but the ECO top
-built on that slice missed its own target, and the change is not in release 1.5. At the top the
-counters' registers come 0.25 to 0.29 ns after the ungated registers, and the top's registers of ``clk``
-average 0.090 ns after the slices' registers (release 1.4: 0.040 ns).
+The top with its slices stands 0.14 mW above its target and the ECO top 0.61 mW above its own, and both
+targets are pending. Against release 1.5 the top's own cells draw 0.91 mW more (43.45 mW) and each slice
+0.11 mW more (12.58 mW); the walker, with its marker queue, draws 9.60 mW of the top's own cells. The
+expected figures of the top are those of P1 to P4 and P6.
 
 ==================
 11 Late kit update
