@@ -447,7 +447,8 @@ Token before its grant          dropped and counted when its sixth edge (section
                                 the edge of its pick (section 6)
 Token for a reused slot         dropped and counted, no live slot changes
 Retire notices together         all are taken in the same cycle
-Several pending markers         written in any order, each broadcast to every slice when durable
+Several pending markers         written oldest first from the index tail (Datasheet, section 3.1), each
+                                broadcast to every slice when durable
 Write jobs due together         tail record first, then marker, then record
 B error on record N             later records are written but none becomes durable until the rewrite of N
                                 returns OKAY
