@@ -319,11 +319,11 @@ module plj_walker (
   logic          marker_fatal_q;
   logic          marker_stop_q;
 
-  logic [QUEUE_DEPTH-1:0][8:0]  queue_index_q;
-  logic [QUEUE_DEPTH-1:0][31:0] queue_seq_q;
-  logic [QUEUE_DEPTH-1:0][31:0] queue_session_q;
-  logic [QUEUE_DEPTH-1:0][31:0] queue_crc_q;
-  logic [QUEUE_DEPTH-1:0][1:0]  queue_retries_q;
+  logic [8:0]    queue_index_q   [QUEUE_DEPTH];
+  logic [31:0]   queue_seq_q     [QUEUE_DEPTH];
+  logic [31:0]   queue_session_q [QUEUE_DEPTH];
+  logic [31:0]   queue_crc_q     [QUEUE_DEPTH];
+  logic [1:0]    queue_retries_q [QUEUE_DEPTH];
   logic [SLOT_W:0]   queue_write_q;
   logic [SLOT_W:0]   queue_issue_q;
   logic [SLOT_W:0]   queue_beat_q;
