@@ -625,7 +625,8 @@ The slack of each ECO at the raised capacitance is given below. The R09 and R10 
 the R30 and R35 figures are the ECO flow's own timing on the sign-off extraction. The whole sign-off runs
 of run R30 read setup +0.200 ns and hold +0.078 ns for the slice, and setup +0.122 ns and hold +0.075 ns for
 the top of release 1.3, over both modes; those of run R35 read setup +0.346 ns and hold +0.121 ns for the
-top of release 1.4.
+top of release 1.4. Those of run R43 read setup +0.345 ns and hold +0.099 ns for the ECO slice, and setup
++0.277 ns and hold +0.114 ns for the ECO top of release 1.6.
 
 =======================================  ==========  ==========  ==========  ==========  ==========
 Figure                                   Slice R09   Slice R30   Top R10     Top R30     Top R35

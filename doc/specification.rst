@@ -1555,10 +1555,12 @@ Run                    Checks
 The cell counts of section 9 are synthesis figures. The outlines of section 7, the clock trees of
 section 8.4 and the ECO of section 11 are as built, and each measured figure names its run. The port budgets of
 section 8.1, the SRAM path budgets of section 8.3 and the throughput of section 9 are derived from the
-constraints, the SRAM timing models and the beat count. Run R36 (release 1.4) is one ``make signoff`` from a clean
-checkout in which the whole sign-off runs of the slice, the top and both ECO levels passed, with DRC, LVS,
-static IR drop at the workload's activity, gatesim and mutants, and every project check passed. Six drawn
-mutants survive the bench there, each listed in section 3.6.
+constraints, the SRAM timing models and the beat count. Run R43 (release 1.6) is one ``make signoff``
+from a clean checkout in which the whole sign-off runs of the slice and the ECO slice passed, with DRC,
+LVS, static IR drop at the workload's activity, gatesim and mutants, and every project check passed. The
+tops passed every check there but their power goals, which are pending, and the rtl check, which the
+sign-off command cannot run on the walker's marker queue (run R44). The surviving mutants are listed in the
+README with their reasons.
 
 The project's own equivalence checks prove the slice's stitched netlist and the top's synthesized netlist
 equal to the RTL, with the SRAMs and, at the top, the four slices as black boxes compared at their pins

@@ -59,4 +59,6 @@ R39  246a3aa  all four   make signoff, PASS    +0.320 / +0.428   0.000     +0.06
 R40  f11b5f0  all four   slice setup, branch   +0.360 / +0.323   0.000     +0.053 / +0.079  0           0 (router)    473,159 um2
 R41  246a3aa  all four   release runs, views   +0.320 / +0.428   0.000     +0.067 / +0.087  0           0, all rules  see R39
 R42  08b6049  all four   mended RTL, layouts   +0.367 / +0.601   0.000     +0.091 / +0.103  0           0 (router)    467,518 um2
+R43  4c39f48  all four   make signoff, 20/22   +0.538 / +0.479   0.000     +0.083 / +0.096  0           0 (kit deck)  see R42
+R44  cb297c8  plj_top    packed queue fields   +0.292 (flow)     0.000     -0.183 sign-off  0           0 (kit deck)  683,350 um2
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========
