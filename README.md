@@ -9,20 +9,23 @@ identical hardened slices, `plj_slice`, and 18 SRAMs.
 
 ![Routed top level](doc/images/plj_top.png)
 
-The picture shows the routed top of release 1.5 (run R38): the four slices in a row, the strip along the
+The picture shows the routed top of release 1.6 (run R43, made by `make pictures`): the four slices in a row, the strip along the
 south edge with one index SRAM under each end slice. The second shows the designed clock trunks over the
 strip, `clk` in red and `ring_clk` in blue (specification, section 5.4). `make pictures` makes both from the
 routed database.
 
 ![Clock trunks of the routed top](doc/images/plj_top_trunks.png)
 
-**The design is signed off**, release 1.5. One `make signoff` run from a clean checkout (run R39, commit 246a3aa) gave SIGNOFF PASS for `plj_slice`, `plj_slice_eco`, `plj_top` and `plj_top_eco`, and all 22 of its steps passed; the release runs of all four designs passed (R38, R41), `make handoff` collected their views (R41) and both tops passed the kit's extra DRC rules (R41). The slice's setup misses release 1.5's own target by 0.010 ns (pending, below); an attempt that met it, run R40, cost the ECO top its own target and stays on branch `r40-attempt`.
+**Release 1.6 is not signed off.** One `make signoff` run from a clean checkout (run R43, commit 4c39f48) gave SIGNOFF PASS for `plj_slice` and `plj_slice_eco`, and every project check passed. The tops failed only the sign-off command's rtl check, which the command cannot run on the walker's marker queue (a fault of the command, pending with the project's equivalence proof in its place), beside their power goals, which miss by 0.14 mW and 0.61 mW and are pending. Run again on the same layouts with those rows on the pending list, the tops' whole runs read SIGNOFF OPEN, with 29 and 30 checks passed and only the rtl check and the power goals open (run R44). A packed form of the queue that the command can read changed the top's layout, which then missed hold (R44), and is not in the release.
 
-Release 1.5 cuts the power at the workload with clock gates on the registers that hold (specification,
-section 10): the slice draws 12.58 mW instead of 16.98 mW, and the top with its slices 93.78 mW
-instead of 112.38 mW. It keeps release 1.4's outlines, pins, SRAM placement and trunks. Release 1.4 is run
-R36, commit 61be748. `signoff/pending` is empty. The figures below are R38's sign-off and
-flow figures unless another run is named; the records are in `runs/`.
+Release 1.6 mends six faults of release 1.5's RTL and is laid out again at all four levels (run R42):
+the ring node's answers around a core or ring reset, a write-retry count that missed one of two rewrites
+on cycles running, and retire markers that starved after the journal index wrapped or fell behind the
+records. The walker now takes the oldest retired entry first and keeps two markers in a gated queue, so
+the sustained 4 KiB stream with full open tables runs at 259.5 NV-port cycles per update and every marker
+goes out within 1,000 cycles of its slot's last token. The interface, datasheet and integration notes
+were corrected to the RTL as well. Release 1.5 is run R39, commit 246a3aa. The figures below are run
+R42's sign-off and flow figures unless another run is named; the records are in `runs/`.
 
 ## Targets and results
 
@@ -30,25 +33,26 @@ flow figures unless another run is named; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS for the slice, ECO slice, top and ECO top, in one `make signoff`; the release runs of all four pass | R39, R38, R41 |
-| Power, workload, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.58 mW, ECO slice 12.76 mW, top 93.78 mW, ECO top 95.89 mW (sign-off, estimates; release 1.4: 16.98, 17.18, 112.38, 114.37 mW) | R38 |
-| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level at most 0.05 ns below release 1.4 (slice +0.380, ECO slice +0.200, top +0.364, ECO top +0.346 ns) | slice +0.320 ns (pending: 0.010 ns below its target), ECO slice +0.154 ns, top +0.428 ns, ECO top +0.388 ns (sign-off) | R38, R41 |
-| Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.067 ns, ECO slice +0.094 ns, top +0.087 ns, ECO top +0.097 ns (sign-off) | R38 |
-| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R38 |
-| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off) | R38 |
-| Top clock arrivals, slow corner | slice `clk` pins at most 1.70 ns; top registers of `clk` at most 3.40 ns, balanced with the slices' | slice pins 0.85 to 0.87 ns; top registers 2.044 to 2.665 ns, 0.090 ns after the slices' registers (routed report; release 1.4: 0.040 ns) | R38 |
-| Shift skew at the slice pins | at most 0.211 ns at both corners, no root balance buffers | top 0.114 ns (routed report); no buffer at the roots of `clk` and `ring_clk` | R38 |
-| Throughput | at most 265 NV-port cycles per 4 KiB update | 259 (`bench_update_cycles`) | R38 |
-| Slice utilization | 52% | 52.34% (floorplan check, window 51.5% to 52.5%) | R38 |
-| ECO slice utilization | 52% at the raised capacitance | 52.03% (floorplan check) | R38 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice and ECO slice PASS in one `make signoff`; top and ECO top SIGNOFF OPEN, with the rtl check (a fault of the command) and the power goals pending | R43, R44 |
+| Power, workload's first part, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.69 mW, ECO slice 12.91 mW, top 95.14 mW (pending, 0.14 mW over), ECO top 97.61 mW (pending, 0.61 mW over) (sign-off, estimates; release 1.4: 16.98, 17.18, 112.38, 114.37 mW) | R42 |
+| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level at most 0.05 ns below release 1.4 (slice +0.330, ECO slice +0.150, top +0.314, ECO top +0.296 ns) | slice +0.538 ns, ECO slice +0.345 ns, top +0.479 ns, ECO top +0.277 ns (sign-off; the ECO top 0.019 ns below its target) | R42 |
+| Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.083 ns, ECO slice +0.099 ns, top +0.096 ns, ECO top +0.114 ns (sign-off) | R42 |
+| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R42 |
+| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off) | R42 |
+| Top clock arrivals, slow corner | slice `clk` pins at most 1.70 ns; top registers of `clk` at most 3.40 ns, balanced with the slices' | slice pins 0.876 ns on average; top registers 2.529 to 3.077 ns, 0.154 ns after the slices' registers (routed report; release 1.5: 0.090 ns) | R42 |
+| Shift skew at the slice pins | at most 0.211 ns at both corners, no root balance buffers | top 0.116 ns, ECO top 0.141 ns (routed reports) | R42 |
+| Throughput | at most 265 NV-port cycles per 4 KiB update, sustained with the open tables full | 259.5 (`bench_update_cycles`, records 160 to 319 of the workload's sustained part) | R42 |
+| Retire marker wait | a few microseconds from a slot's last token (1,000 cycles in the bench) | every marker of the workload within 1,000 cycles | R42 |
+| Slice utilization | 52% | 51.73% (floorplan check, window 51.5% to 52.5%) | R42 |
+| ECO slice utilization | 52% at the raised capacitance | 52.09% (floorplan check) | R42 |
 | Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R36 |
-| Top die area | 7,168,038 um2 (at most 7,170,000 um2) | 7,168,038 um2, 3,498.72 x 2,048.76 um | R38 |
-| Scan | four chains a slice, four at the top | slice 1196/1196/1196/1195; top 1162/1162/1162/1162 | R38 |
-| Static IR drop | 1.5% per level and rail | slice 0.028%, ECO slice 0.028%, top 0.081% (sign-off) | R38 |
-| Mutants | the sign-off command's bars | slice 93.3% and 85% of the control draw, top 96.7% and 95% (bars 85% and 70%); survivors listed under Known weaknesses | R38 |
-| Equivalence of the synthesized top | every compare point proved | `make top-equivalence`: 3,440 of 3,440 compare points proved, 22 s | R38 |
-| DRC with the kit's extra rules, tops | clean | clean at the top and the ECO top; area markers only inside slices, whose whole shapes meet the rule (`scripts/check_metal_area.py`) | R41 |
-| Late kit update | no banned cell; every target at +10% wire capacitance | 0 banned at both ECO levels | R38 |
+| Top die area | 7,168,038 um2 (at most 7,170,000 um2) | 7,168,038 um2, 3,498.72 x 2,048.76 um | R42 |
+| Scan | four chains a slice, four at the top | slice 1198/1197/1197/1197; top 1211/1211/1211/1210 | R42 |
+| Static IR drop | 1.5% per level and rail | slice 0.028%, ECO slice 0.029%, top 0.062%, ECO top 0.059% (sign-off) | R42, R43 |
+| Mutants | the sign-off command's bars | slice 93.3% and 80% of the control draw, top 90% and 95% (bars 85% and 70%); survivors listed under Known weaknesses | R42, R43 |
+| Equivalence of the synthesized top | every compare point proved | `make top-equivalence`: 3,446 of 3,446 compare points proved; it stands in for the sign-off command's rtl check at the tops | R43 |
+| DRC with the kit's extra rules, tops | clean | not run on release 1.6; clean on release 1.5 (R41) | R41 |
+| Late kit update | no banned cell; every target at +10% wire capacitance | 0 banned at both ECO levels; the ECO top's setup target and power target missed | R42 |
 
 ## Status
 
@@ -67,48 +71,64 @@ Release 1.5: a power budget by unit and a clock gating plan (specification, sect
 R6-1 to R6-8), the slice's gates and the top's counter gates built and signed off (R38, R39), the top's
 synthesized netlist proved equal to its RTL (`make top-equivalence`), the layout tool's corner options
 behind the hooks of `tools/`, and one top design in the make files.
+Release 1.6: the ring node, the write-retry count and the walker's retire markers mended, each fault with
+a testbench check that failed on release 1.5's RTL, the workload run extended to the sustained state with
+the open tables full, the interface, datasheet and integration notes corrected to the RTL, and all four
+levels laid out again (R42) and run through one clean `make signoff` (R43).
 
 ## Known weaknesses
 
-- The top keeps only the counters' clock gates. Four arrangements of gates for the walker, the index read
-  register and the record fields (R38 a to e) left the gated registers 0.24 to 0.44 ns after the slices'
-  registers on average and cost the top up to 0.4 ns of setup, since the trunks offer a gate no early
-  clock ahead of their delay sections. The dropped items' expected saving, 8.7 mW (specification, section
-  10.4), is not taken.
-- The top's registers of `clk` average 0.090 ns after the slices' registers (release 1.4: 0.040 ns), and the
-  sequencer's two gates of release 1.4 read later than in release 1.4 (R38). Run R40 traced such lateness to
-  the gates' early clocks, which load the columns' heads and sections after the sections are sized, and
-  brought a rebuilt top to +0.045 ns on its branch; release 1.5's layouts were not rebuilt with it.
-- The slice's global-route stage offers setup slack above 0.5 ns back to power and area, but on the adopted
-  slice that step was taken back whole, as it saved no area (R38, R40): the slice's 52.34% comes from the
-  stage's setup repair. At a 0.35 ns margin the step gave back 4,700 to 6,500 um2 for netlists three gates
-  apart (R38).
-- Run R40 found four faults in release 1.5's flow, which its layouts do not show but a changed slice did.
-  They are mended on branch `r40-attempt`, which is not part of release 1.5: the ECO slice's downsizing
-  stage checks only the worst path below its margin (commit 53d950e), and keeps 0.10 ns, less than the
-  ECO slice's target (58f59e7); a top clock gate may take its early clock from any column's head, up to
-  3,000 um away (0d857fe); a clock net over eight loads has every load beyond seven put behind one buffer
-  (c0e3c04); and the top's delay sections are sized before the gates load them (f11b5f0).
+- The tops miss their power targets (pending): 95.14 mW with the slices against 95.0 mW, and 97.61 mW at
+  the ECO top against 97.0 mW (R42). The mended walker's marker queue sits behind its own gates; two more
+  gate sets, on the record header and the marker entry, were built and failed at layout (beat 0 behind a
+  gate set the replay's longest paths late and left the routed top at -0.117 ns; beats 1 and the marker
+  entry stopped global route on congestion). Three attempts are recorded in R42.
+- The sign-off command's rtl check does not run at the tops (pending, `tool:`): its RTL reading makes the
+  walker's marker queue, unpacked arrays that two gated clocks write, into a memory cell it cannot model.
+  `make top-equivalence` (RTL to synthesized netlist, every compare point) and the command's equiv check
+  (synthesized to final netlist) stand in. As packed arrays (commit cb297c8) the fields pass the rtl check, but the top
+  laid out with them missed hold by 0.183 ns into the queue's gated slots (R44); that layout is left to
+  close in a later release.
+- The ECO top's setup reads +0.277 ns at sign-off, 0.019 ns below its target of +0.296 ns (release 1.4
+  less 0.05 ns), and the top's registers of `clk` come 0.154 ns after the slices' registers (release 1.5:
+  0.090 ns). Neither is a sign-off limit. Run R40 traced such lateness to the top gates' early clocks and
+  mended four faults of the flow on branch `r40-attempt`, which release 1.6 does not take: the ECO slice's
+  downsizing checks only the worst path below its margin (commit 53d950e) and keeps 0.10 ns (58f59e7); a
+  top clock gate may take its early clock from any column's head (0d857fe); a clock net over eight loads
+  has every load beyond seven behind one buffer (c0e3c04); the top's delay sections are sized before the
+  gates load them (f11b5f0).
+- The power figures are taken over the workload run's first part, the mixed updates on which the targets
+  were set. Over the whole run, whose sustained part keeps every slice busy, a trial top of four ungated
+  queue slots drew 47.18 mW in its own cells and a slice 14.84 mW (R42); the released design was not
+  measured there.
+- A ring node answers an access that waits on a core in reset only after the core has been seen in reset
+  for seven `ring_clk` edges (Interface, section 9), and its withdrawal window assumes `clk` at least twice
+  as fast as `ring_clk`. A core reset asserted right at a register access's clock edge is an asynchronous
+  event in the core's own domain and is not analysed further.
 - The sign-off command's equivalence item at the top still rests compare points on random cycles; the
   project's `make top-equivalence` proves the synthesized top in full, not the routed one.
 - Release 1.4's trunks raise the top's static drop from 0.062% to 0.080% of the supply (limit 1.5%) and
   its cell area by 14,941 um2 (R35); the global router dropped the double-width rule on two delay-section
   nets behind the trunk (R35).
+- The tops' DRC with the kit's extra rules and `make handoff` were not run on release 1.6's layouts.
 
-The sign-off command draws its mutants from the RTL, so release 1.5's RTL gives a new draw. Its mutant
-bars pass (85% of all drawn mutants and 70% of the control draw are needed): the slice's bench catches 28
-of 30 and 17 of 20 (R38). The testbench is locked for release 1.5, so no survivor got a new test in it;
-each is listed with its reason. The top's bench catches 29 of 30 and 19 of 20 (R38).
+The sign-off command draws its mutants from the RTL, so release 1.6's RTL gives a new draw. Its bars pass
+at both levels (85% of all drawn mutants and 70% of the control draw are needed). The survivors are listed
+below with their reasons; the tests added for release 1.6's survivors came with commit b6ab33d
+(`test_retire_order`, `test_overlap`).
 
 | Level, mutant | Module and line | Change | Why no bench run catches it |
 |---|---|---|---|
-| top 5 | `plj_replay_out`, line 128 | `entry_pending` stuck at 0 | As in release 1.4: the register holds a record's end pulse while the open table cannot take it, and no input sequence at the top's ports brings that case about (specification, section 3.6). |
-| top 103 | `plj_replay_out`, line 71 | `port_head` not reset | Equivalent, as release 1.4's top 104: `port_head` is rewritten on every clock and read only with `port_valid`, which is reset. |
+| top 5 | `plj_replay_out`, line 128 | `entry_pending` stuck at 0 | The register holds a record's end pulse while the open table cannot take it, and no input sequence at the top's ports brings that case about (specification, section 3.6). |
+| top 7 | `plj_ring_node`, line 71 | `withdrawn` stuck at 0 in slice 0's node | The mutant only answers later a read that the core served as it left reset; slice 0's registers are read-only, so a made write cannot be told from one not made, and the interface gives no access time. |
+| top 17 | `plj_top_regs`, line 80 | the term `!rst_n` stuck at 0 in counter 3's gate enable | The term lets a counter take its reset on a clock edge when a simulation starts with the reset already low; every bench run asserts `rst_n` from 1, whose edge clears the counter either way. |
+| top 104 | `plj_replay_out`, line 71 | `port_head` not reset (control draw) | Equivalent: `port_head` is rewritten on every clock and read only with `port_valid`, which is reset. |
 | slice 11 | `plj_slice_regs`, line 41 | the saturation compare `counter[index] != 32'hFFFF_FFFF` stuck at 1 in a counter gate's enable | The counter then wraps instead of stopping at its maximum, which differs only after 2^32 - 1 events of one kind; no run reaches that count. |
-| slice 29 | `plj_open_table`, line 316 | bit 5 of entry 5's `last_q` inverted | A weakness of the bench: its runs never decide an overlap on slot 5 by bit 5 of the stored last byte (reasoned from the survival, not traced). A test with such ranges is the fix, for the next release of the bench. |
-| slice 97 | `plj_slice_commit`, line 80 | the load condition `~seq_req_valid & request_valid` of `seq_req_id` stuck at 1 | The identifier is then reloaded while a request waits. It reloads the same value: the grant identifier holds between grants, and no grant is made while a request waits, so `request_id` cannot change under a waiting request. |
-| slice 98 | `plj_open_table`, line 236 | `\|free_slots` stuck at 1 in `alloc_fire` | An allocation would fire with no free slot. None arrives then: the ingress asks for an allocation only after `accept_ok`, which requires a free slot, and nothing takes a slot between the two. |
-| slice 99 | `plj_open_table`, line 329 | the children count of entry 12 not reset | Equivalent: the count is written when the entry is allocated, before any read, and read only for a valid entry. The proof of release 1.4 covered a 13-entry version of the table, not the full 22 entries. |
+| slice 29 | `plj_open_table`, line 316 | bit 5 of entry 5's `last_q` inverted | A weakness of the bench: its runs never decide an overlap on slot 5 by bit 5 of the stored last byte (reasoned from the survival, not traced). |
+| slice 95 | `plj_delta_buffer`, line 243 | the present match of buffer 1 stuck at 0 (control draw) | A weakness of the bench: no run presents a replayed record from the slice's second record buffer while the first is free (reasoned from the survival, not traced). |
+| slice 97 | `plj_slice_commit`, line 80 | the load condition `~seq_req_valid & request_valid` of `seq_req_id` stuck at 1 (control draw) | The identifier is then reloaded while a request waits, with the same value: no grant is made while a request waits. |
+| slice 98 | `plj_open_table`, line 236 | `\|free_slots` stuck at 1 in `alloc_fire` (control draw) | The ingress asks for an allocation only after `accept_ok`, which requires a free slot, and nothing takes a slot between the two. |
+| slice 99 | `plj_open_table`, line 329 | the children count of entry 12 not reset (control draw) | Equivalent: the count is written when the entry is allocated, before any read, and read only for a valid entry. |
 
 The protocol's own limits (tokens without a child number, a four-bit epoch, an uncorrectable index read
 for a marker) are in the specification, section 3.6.
@@ -122,6 +142,31 @@ RTL freeze is declared at commit 829f9b7. The outlines frozen with it are the sl
 849.6 x 1,527.12 um (core 840 x 1,519.56 um) and the top's die of 3,498.72 x 2,294.46 um; the top's
 outline becomes 3,498.72 x 2,048.76 um with release 1.3, with the RTL unchanged. A later RTL
 change needs a reason from a report, a review finding or a failing test, named in its commit.
+
+## Release 1.6
+
+Release 1.6 is the layouts of run R42 (commit de83f8e), rebuilt in the clean `make signoff` of run R43, which replace
+release 1.5's (run R39, commit 246a3aa) at all four levels. Its RTL mends release 1.5's ring node, retry
+count and retire markers; its flow moves a cell at an SRAM's pins away from the SRAM to clear the last
+router violations, and lets the slice's global-route stage recover power down to 0.15 ns of setup. The
+workload run now has two parts: the mixed updates on which the power targets were set, which give the
+power figure, and a sustained 4 KiB stream that fills the open tables and gives the throughput figure.
+Against release 1.5 (sign-off figures):
+
+| Figure | Release 1.5 (R39) | Release 1.6 (R42) |
+|---|---|---|
+| Throughput, cycles per 4 KiB update | 259 (11 updates a slice, tables never full) | 259.5 (sustained, tables full) |
+| Power, slice / ECO slice | 12.58 / 12.76 mW | 12.69 / 12.91 mW |
+| Power, top / ECO top with slices | 93.78 / 95.89 mW | 95.14 / 97.61 mW |
+| Setup, slice / ECO slice / top / ECO top | +0.320 / +0.154 / +0.428 / +0.388 ns | +0.538 / +0.345 / +0.479 / +0.277 ns |
+| Hold, slice / ECO slice / top / ECO top | +0.067 / +0.094 / +0.087 / +0.097 ns | +0.083 / +0.099 / +0.096 / +0.114 ns |
+| Utilization, slice / ECO slice | 52.34% / 52.03% | 51.73% / 52.09% |
+| Top synthesis | 24,109 cells | 25,232 cells (ceiling 28,000) |
+
+The ECO scripts in `eco/` are the late kit update and run on release 1.6's layouts unchanged; no ECO or
+metal-only patch of an earlier layout is left that the new layout does not need. The release runs
+(`--release`), `make handoff` and the tops' DRC with the kit's extra rules were not run on release 1.6.
+Run R42 records the layouts and the trials behind them, run R43 the clean `make signoff` and run R44 the tops' rtl check.
 
 ## Release 1.5
 
