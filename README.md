@@ -35,7 +35,7 @@ R42's sign-off and flow figures unless another run is named; the records are in 
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS at every level | slice and ECO slice PASS in one `make signoff`; top and ECO top SIGNOFF OPEN, with the rtl check (a fault of the command) and the power goals pending | R43, R44 |
 | Power, workload's first part, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.69 mW, ECO slice 12.91 mW, top 95.14 mW (pending, 0.14 mW over), ECO top 97.61 mW (pending, 0.61 mW over) (sign-off, estimates; release 1.4: 16.98, 17.18, 112.38, 114.37 mW) | R42 |
-| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level at most 0.05 ns below release 1.4 (slice +0.330, ECO slice +0.150, top +0.314, ECO top +0.296 ns) | slice +0.538 ns, ECO slice +0.345 ns, top +0.479 ns, ECO top +0.277 ns (sign-off; the ECO top 0.019 ns below its target) | R42 |
+| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level within 0.05 ns of release 1.4, that is at least slice +0.330, ECO slice +0.150, top +0.314, ECO top +0.296 ns | slice +0.538 ns, ECO slice +0.345 ns, top +0.479 ns, ECO top +0.277 ns (sign-off; the ECO top 0.019 ns below its target) | R42 |
 | Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.083 ns, ECO slice +0.099 ns, top +0.096 ns, ECO top +0.114 ns (sign-off) | R42 |
 | DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R42 |
 | Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off) | R42 |
@@ -188,7 +188,7 @@ Against release 1.4 (sign-off figures):
 
 The slice's setup of +0.320 ns is 0.010 ns below the target of +0.330 ns (release 1.4 less
 0.05 ns); its worst path, from the input `slice_id[1]` to the ring node's output register, reads 0.1 ns
-lower at sign-off than in the flow's routed report. That target is pending. Three attempts have been made
+lower at sign-off than in the flow's routed report. Release 1.6 meets that target (+0.538 ns, R42). Three attempts have been made
 (R38, R40): a larger recovery margin, a larger setup repair margin at global route, and a bound 0.2 ns
 tighter on the clk-to-ring_clk paths for the global-route repairs. The last met the slice's target (+0.360
 ns at sign-off, 52.36% utilization), but the ECO top built on that slice read +0.267 ns in its own timing,
