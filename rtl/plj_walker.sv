@@ -198,14 +198,49 @@ module plj_walker (
   assign done_vector = {511'd0, marker_done} << marker_done_index;
   assign pick_vector = {511'd0, marker_pick} << marker_index_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      retired_q <= '0;
-      pending_q <= '0;
-    end else begin
-      retired_q <= retired_q ^ done_vector;
-      pending_q <= (pending_q | set_vector) & ~pick_vector;
+  // A cycle sets and picks at most one pending bit each and flips at most one retired bit, so each
+  // quarter of a vector (128 entries) loads only in a cycle that changes one of its bits, behind a
+  // gate of its own. The gates also open while rst_n is asserted, as every gate in front of
+  // registers with an asynchronous reset does.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_vector
+    logic         pending_clock;
+    logic         retired_clock;
+    logic [127:0] pending_bits_q;
+    logic [127:0] retired_bits_q;
+
+    plj_clock_gate u_pending_gate (
+      .clk     (clk),
+      .enable  ((set_valid && (set_index[8:7] == 2'(quarter))) ||
+                (marker_pick && (marker_index_q[8:7] == 2'(quarter))) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (pending_clock)
+    );
+
+    plj_clock_gate u_retired_gate (
+      .clk     (clk),
+      .enable  ((marker_done && (marker_done_index[8:7] == 2'(quarter))) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (retired_clock)
+    );
+
+    always_ff @(posedge pending_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_bits_q <= '0;
+      end else begin
+        pending_bits_q <= (pending_bits_q | set_vector[128*quarter +: 128]) & ~pick_vector[128*quarter +: 128];
+      end
     end
+
+    always_ff @(posedge retired_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        retired_bits_q <= '0;
+      end else begin
+        retired_bits_q <= retired_bits_q ^ done_vector[128*quarter +: 128];
+      end
+    end
+
+    assign pending_q[128*quarter +: 128] = pending_bits_q;
+    assign retired_q[128*quarter +: 128] = retired_bits_q;
   end
 
   // ===========================================================================
@@ -319,11 +354,11 @@ module plj_walker (
   logic          marker_fatal_q;
   logic          marker_stop_q;
 
-  logic [8:0]    queue_index_q   [QUEUE_DEPTH];
-  logic [31:0]   queue_seq_q     [QUEUE_DEPTH];
-  logic [31:0]   queue_session_q [QUEUE_DEPTH];
-  logic [31:0]   queue_crc_q     [QUEUE_DEPTH];
-  logic [1:0]    queue_retries_q [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][8:0]  queue_index_q;
+  logic [QUEUE_DEPTH-1:0][31:0] queue_seq_q;
+  logic [QUEUE_DEPTH-1:0][31:0] queue_session_q;
+  logic [QUEUE_DEPTH-1:0][31:0] queue_crc_q;
+  logic [QUEUE_DEPTH-1:0][1:0]  queue_retries_q;
   logic [SLOT_W:0]   queue_write_q;
   logic [SLOT_W:0]   queue_issue_q;
   logic [SLOT_W:0]   queue_beat_q;
