@@ -153,8 +153,8 @@ proc report_clock_networks {cells_file} {
   close $channel
 }
 
-# Clock nets over LIMIT loads: the loads from the LIMIT-th on take a
-# buffer of their own
+# Clock nets over LIMIT loads: the last loads move behind buffers of their
+# own, at most LIMIT a buffer, until the net has LIMIT loads or fewer
 proc split_wide_clock_nets {limit} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -165,15 +165,19 @@ proc split_wide_clock_nets {limit} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] <= $limit} continue
-    set moved [lrange $loads [expr {$limit - 1}] end]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $moved { get_pins [pin_name $iterm] }] \
-      -buffer_name clock_split_$count -net_name clock_split_${count}_out
-    # The buffer and net take a number after the names given
-    [[lindex $moved 0] getNet] setSigType CLOCK
-    puts "cts: [$net getName] had [llength $loads] loads, [llength $moved] moved behind a buffer"
-    incr count
+    set total [llength $loads]
+    while {[llength $loads] > $limit} {
+      set size  [expr {min($limit, [llength $loads] - $limit + 1)}]
+      set moved [lrange $loads end-[expr {$size - 1}] end]
+      set loads [lrange $loads 0 end-$size]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $moved { get_pins [pin_name $iterm] }] \
+        -buffer_name clock_split_$count -net_name clock_split_${count}_out
+      # The buffer and net take a number after the names given
+      [[lindex $moved 0] getNet] setSigType CLOCK
+      set loads [linsert $loads 0 buffer]
+      puts "cts: [$net getName] had $total loads, [llength $moved] moved behind a buffer"
+      incr count
+    }
   }
-  puts "cts: $count clock nets over $limit loads split"
+  puts "cts: $count buffers split clock nets over $limit loads"
 }
-

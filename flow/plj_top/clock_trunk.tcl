@@ -394,11 +394,52 @@ proc registers_behind {net} {
   return $found
 }
 
-# The tree builder does not balance a gated tree against the rest of its
-# column, so a gate's registers come out a gate and a tree later. Each gate
-# on a port's trees takes its clock instead from the tree net that brings
-# its registers level with the ungated registers of that clock: its clock
-# pin moves earlier by the difference, onto a buffer of its own.
+# The eight tree nets with room under the fanout limit, within 800 um of a
+# location (1,600 um if fewer than eight lie there), whose drivers' arrival
+# plus 0.3 ns for the gate's buffer and wires comes nearest the target.
+# 800 um takes in the delay section and tree of a gate's own column
+# wherever the gate stands in the strip. attach_early_clock chooses among
+# them: offered every net, it takes the nearest eight, which in a full
+# column are late leaf nets.
+proc nets_near_gate {tree location target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach reach {800 1600} {
+    set scored {}
+    foreach net $tree {
+      if {[net_loads $net] < 8 && [distance_to_net $net $location] <= $reach * $dbu} {
+        set arrival [lindex [tree_net_driver $net] 1]
+        lappend scored [list [expr {abs($arrival + 0.3 - $target)}] $net]
+      }
+    }
+    if {[llength $scored] >= 8} {
+      return [lmap entry [lrange [lsort -real -index 0 $scored] 0 7] { lindex $entry 1 }]
+    }
+  }
+  error "clock_trunk: [llength $scored] tree nets with room within 1600 um of a clock gate, fewer than 8"
+}
+
+# Puts a buffer on the site of the driver of its input net; the next
+# legalization finds it a free site nearby
+proc move_beside_driver {buffer} {
+  set driver ""
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "clock_trunk: no driver on the input net of [$buffer getName]"
+  }
+  set box [$driver getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
+# Routed gated trees came out 0 to 0.4 ns after the ungated registers in run
+# R43, and trim_clock_gates can only delay a gate, so each gate aims its
+# registers this much before the ungated ones.
+set ::gate_early_aim 0.1
 proc join_clock_gates {port} {
   set tree  [column_tree_nets $port]
   set gates {}
@@ -435,9 +476,23 @@ proc join_clock_gates {port} {
     set behind [registers_behind [[$inst findITerm GCLK] getNet]]
     set late   [mean [lmap iterm $behind { late_arrival [pin_name $iterm] }]]
     set pin    [late_arrival [pin_name $clock]]
-    set target [expr {$pin - ($late - $level)}]
+    set target [expr {$pin - ($late - $level) - $::gate_early_aim}]
+    # Only tree nets near the gate are offered: a net from across the
+    # die gives the gate a long clock wire, whose delay the extraction
+    # here read at a third of sign-off's (2.3 mm from column 0 to a gate
+    # of the walker, run R44's packed-field top, 0.49 ns against 0.16 ns
+    # at the fast corner).
+    set near [nets_near_gate $tree [iterm_centre $clock] $target]
     $clock disconnect
-    attach_early_clock [list $clock] ${port}_gate_clock_$index $target $tree
+    set buffer [attach_early_clock [list $clock] ${port}_gate_clock_$index $target $near]
+    # The buffer stands beside the driver of the net that it joins, so that
+    # its wire to the gate loads the buffer and not the column's delay
+    # section: with the buffers at their gates, the sections drove those
+    # wires, and the routed columns came out 0.05 to 1.2 ns late (this
+    # release's first trials of the walker's vector gates). The gate's
+    # registers then come earlier than aimed, and the routed top's
+    # trim_clock_gates brings them level.
+    move_beside_driver $buffer
     set now [mean [lmap iterm $behind { late_arrival [pin_name $iterm] }]]
     puts [format "clock_trunk: gate %s with %d registers: at %.3f ns against %.3f ns for the ungated registers; clock pin moved from %.3f to %.3f ns" \
       [$inst getName] [llength $behind] $late $level $pin [late_arrival [pin_name $clock]]]
