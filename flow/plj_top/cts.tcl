@@ -97,10 +97,12 @@ report_trunk_match "after the tree"
 # inputs, whose hold times reach 1.05 ns at the slow corner, need less hold
 # repair.
 #
-# Under the trunks the columns' trees grow by about 0.2 ns more than an
-# SRAM's own buffer from this estimate to the extraction, so the SRAMs are
-# aimed 0.3 ns ahead here to stand 0.5 ns ahead once routed (run R33).
-set sram_lead 0.3
+# Under the trunks the columns' trees grow by about 0.1 to 0.2 ns more
+# than an SRAM's own buffer from this estimate to the extraction, so the
+# SRAMs are aimed 0.4 ns ahead here to stand about 0.5 ns ahead once routed
+# (aimed 0.3 ns ahead, they stood 0.35 and 0.43 ns ahead in the first top
+# with the walker's vector gates, run R45, against 0.5 in run R33).
+set sram_lead 0.4
 set tree_nets [column_tree_nets clk]
 foreach inst $srams side {low high} {
   set target [expr {[sram_neighbour_latency $inst] - $sram_lead}]

@@ -43,6 +43,49 @@ foreach inst [$block getInsts] {
 route_settings
 global_route -start_incremental
 
+# A few nets come out of the router with long detours: in this release's
+# top with the walker's vector gates, a 681 um connection ran over and
+# round the slices with 831 fF of wire, and its path missed the top's setup
+# target at sign-off (+0.108 ns). A signal net whose extracted wire
+# capacitance is over 300 fF and over three times what its pins' half
+# perimeter needs at 0.2 fF a um (plus 100 fF) loses its wires here and is
+# routed again with the repairs' nets.
+proc rip_up_detours {} {
+  set corner [sta::find_corner slow]
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set half [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set timed [get_nets -quiet [$net getName]]
+    if {$timed eq ""} continue
+    set cap [expr {[$timed wire_capacitance $corner max] * 1e15}]
+    if {$cap > 300 && $cap > 3 * 0.2 * $half + 100} {
+      puts [format "post_route: %s, %.0f um of pins, %.0f fF of wire: routed again" [$net getName] $half $cap]
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+puts "post_route: [rip_up_detours] detoured nets to route again"
+
 set sram_clock_pins [lmap inst $srams { get_pins [$inst getName]/A_CLK }]
 # The candidate floorplans route with more detours than their global
 # routes showed, so slew and load are repaired again on the extraction,
