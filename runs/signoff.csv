@@ -31,19 +31,19 @@ plj_slice_eco,timed_endpoints,24098
 plj_slice_eco,wire_length_um,2.08893e+06
 plj_top,bench_power_end_ns,138240
 plj_top,bench_update_cycles,259.5
-plj_top,cell_area_um2,674699
+plj_top,cell_area_um2,654329
 plj_top,core_area_um2,7.14159e+06
 plj_top,die_area_um2,7.16804e+06
-plj_top,excepted_endpoints,274
+plj_top,excepted_endpoints,278
 plj_top,exceptions,20
-plj_top,hold_slack_ns,0.095569
+plj_top,hold_slack_ns,0.05165
 plj_top,max_delays_ns,86.018
 plj_top,period_ns,8.5
-plj_top,power_mw,95.1427
-plj_top,setup_slack_ns,0.479497
-plj_top,synth_cells,25232
-plj_top,timed_endpoints,32069
-plj_top,wire_length_um,6.60084e+06
+plj_top,power_mw,88.4209
+plj_top,setup_slack_ns,0.334906
+plj_top,synth_cells,25348
+plj_top,timed_endpoints,32087
+plj_top,wire_length_um,6.62826e+06
 plj_top_eco,bench_power_end_ns,138240
 plj_top_eco,bench_update_cycles,259.5
 plj_top_eco,cell_area_um2,699642
