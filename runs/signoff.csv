@@ -46,16 +46,16 @@ plj_top,timed_endpoints,32087
 plj_top,wire_length_um,6.62826e+06
 plj_top_eco,bench_power_end_ns,138240
 plj_top_eco,bench_update_cycles,259.5
-plj_top_eco,cell_area_um2,699642
+plj_top_eco,cell_area_um2,666213
 plj_top_eco,core_area_um2,7.14159e+06
 plj_top_eco,die_area_um2,7.16804e+06
-plj_top_eco,excepted_endpoints,276
+plj_top_eco,excepted_endpoints,280
 plj_top_eco,exceptions,20
-plj_top_eco,hold_slack_ns,0.114184
+plj_top_eco,hold_slack_ns,0.055914
 plj_top_eco,max_delays_ns,86.018
 plj_top_eco,period_ns,8.5
-plj_top_eco,power_mw,97.6096
-plj_top_eco,setup_slack_ns,0.276712
-plj_top_eco,synth_cells,25232
-plj_top_eco,timed_endpoints,32070
-plj_top_eco,wire_length_um,6.61039e+06
+plj_top_eco,power_mw,90.73
+plj_top_eco,setup_slack_ns,0.303692
+plj_top_eco,synth_cells,25348
+plj_top_eco,timed_endpoints,32088
+plj_top_eco,wire_length_um,6.61721e+06
