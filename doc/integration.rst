@@ -390,17 +390,18 @@ top's grid, and the drop inside each slice is left to the slice's own share. The
 therefore estimates that cover its own cells.
 
 The power of each view at the typical corner with the activity of the first part of ``test=workload`` is
-given below, as the sign-off power run measures it (release 1.6, run R42). A top's figure adds each slice's
-figure from its own run to the top's own cells. These are estimates, from activity without cell delays and
-at the typical corner alone. The tops stand above their targets of 95.0 and 97.0 mW, which are pending.
+given below, as the sign-off power run measures it (release 1.6; slices run R42, tops run R45). A top's
+figure adds each slice's figure from its own run to the top's own cells. These are estimates, from activity
+without cell delays and at the typical corner alone. Every view is below its target (13.6, 13.9, 95.0 and
+97.0 mW).
 
 ==================  ============  ============  ============
 View                Own cells     With slices   Release 1.4
 ==================  ============  ============  ============
 ``plj_slice``       12.69 mW                    16.98 mW
 ``plj_slice`` ECO   12.91 mW                    17.18 mW
-``plj_top``         44.36 mW      95.14 mW      112.38 mW
-``plj_top`` ECO     45.96 mW      97.61 mW      114.37 mW
+``plj_top``         37.64 mW      88.42 mW      112.38 mW
+``plj_top`` ECO     39.08 mW      90.73 mW      114.37 mW
 ==================  ============  ============  ============
 
 ======
@@ -625,8 +626,8 @@ The slack of each ECO at the raised capacitance is given below. The R09 and R10 
 the R30 and R35 figures are the ECO flow's own timing on the sign-off extraction. The whole sign-off runs
 of run R30 read setup +0.200 ns and hold +0.078 ns for the slice, and setup +0.122 ns and hold +0.075 ns for
 the top of release 1.3, over both modes; those of run R35 read setup +0.346 ns and hold +0.121 ns for the
-top of release 1.4. Those of run R43 read setup +0.345 ns and hold +0.099 ns for the ECO slice, and setup
-+0.277 ns and hold +0.114 ns for the ECO top of release 1.6.
+top of release 1.4. Those of run R43 read setup +0.345 ns and hold +0.099 ns for the ECO slice, and those
+of run R45 setup +0.304 ns and hold +0.056 ns for the ECO top of release 1.6.
 
 =======================================  ==========  ==========  ==========  ==========  ==========
 Figure                                   Slice R09   Slice R30   Top R10     Top R30     Top R35

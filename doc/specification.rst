@@ -666,10 +666,14 @@ each column takes further cells at the head of its section, ahead of everything 
 is level with the slices' registers within half a cell. The calculation below takes three cells for the
 fullest ``clk`` column (1,314 registers, a four-level tree) and six for the ring node's.
 
-A clock gate's registers come a gate and a tree after the column, so each gate takes its clock from the
-column's tree net that brings its registers level with the ungated ones, and on the routed top it takes
-further cells ahead of its clock buffer if its registers still come out early. The index SRAMs take theirs
-0.5 ns before their neighbours, as before, from a column's nets. The port, root, branch and leaf nets take
+A clock gate's registers come a gate and a tree after the column, so each gate takes its clock from a
+column's tree net that brings its registers 0.1 ns before the ungated ones, and on the routed top it takes
+further cells ahead of its clock buffer if its registers still come out early. The gate is offered the
+eight tree nets with room under the fanout limit, within 800 um of it, whose arrival best fits that aim,
+and its clock buffer stands beside the driver of the net that it joins, so that the buffer, and not the
+delay section, drives the wire to the gate. The index SRAMs take theirs
+0.5 ns before their neighbours, as before, from a column's nets, aimed 0.4 ns ahead on the placement
+estimate. The port, root, branch and leaf nets take
 no other load, and no buffer is added at the root of ``clk`` or ``ring_clk``.
 
 The pass-through's tree is the builder's and needs about 1.2 ns at the slow corner, against about 2.2 ns for
@@ -1086,8 +1090,11 @@ the slice pins).
      - The designed trunk of section 5.4: port buffer, root, two branches and four ``sg13g2_buf_4`` leaves on Metal4 and Metal5, with column drivers, delay sections and taps feeding the tree builder's column trees. The slice ``clk`` pins are reached at 0.834 to 0.844 ns (0.300 to 0.302 ns early at the fast corner), the top's registers at 2.195 to 2.353 ns (mean 2.279 ns), 0.040 ns after the slices' registers (pin plus the view's 1.401 ns). 735 cells and 103,163 um of routed wire, against 622 cells and 107,241 um in release 1.3. No buffer at the root.
      - R35
    * - Top index SRAMs
-     - Clocked from a column's nets, aimed 0.3 ns ahead of their neighbours on the placement estimate: 1.756 and 2.032 ns at the slow corner on the routed top.
-     - R35
+     - Clocked from a column's nets, aimed 0.4 ns ahead of their neighbours on the placement estimate: 2.125 and 2.157 ns at the slow corner on the routed top, against a mean of 2.589 ns for the registers of ``clk``.
+     - R45
+   * - Top clock gates
+     - Each gate's clock buffer beside the driver of the column net that it joins, aimed 0.1 ns before the ungated registers and trimmed on the routed top: 17 gates, whose registers come from 0.05 ns before to 0.13 ns after the ungated ones.
+     - R45
    * - Top ``ring_clk`` (release 1.4)
      - The second trunk, the same stages as ``clk``'s with ``sg13g2_buf_16`` leaves up the channels west of each slice, from the port on the south edge. The slice pins are reached at 0.819 to 0.848 ns (0.296 to 0.306 ns early at the fast corner), the ring registers at 2.242 to 2.263 ns. The slice-pin shift skew is at most 0.094 ns (0.119 ns at the ECO top) against 0.211 ns. 56 cells, 13,192 um. No buffer at the root.
      - R35
@@ -1313,7 +1320,7 @@ P1     Slice wait matrix, one gate a row               462    22     the row's a
 P2     Slice event counters, one gate a counter        160    5      the counter's event, below saturation             0.95 mW
 P3     Slice replay entry fields ``head_*``            66     1      a replay head beat in the port register           0.40 mW
 P4     Slice open table ``match_q``                    22     1      the compare or the allocate stage valid           0.13 mW
-P5     Top walker ``retired_q`` and ``pending_q``      1,024  16     a set or a marker free in its 32 entries          6.02 mW
+P5     Top walker ``retired_q`` and ``pending_q``      1,024  8      a set, pick or flip in the vector's quarter       6.02 mW
 P6     Top event counters, one gate a counter          160    5      the counter's event, below saturation             0.95 mW
 P7     Top index read register ``read_code_q``         128    1      an index read issued on the cycle before          0.73 mW
 P8     Top walker record header, beat 0 fields         120    1      beat 0 of a replayed record's header              0.72 mW
@@ -1323,11 +1330,12 @@ P11    Top walker tail record ``addr`` and ``seq``     64     1      a replay ta
 =====  ==============================================  =====  =====  ================================================  =======
 
 A marker free clears one column in every row, so P1's rows keep their hold and clear logic, and each gate
-opens for its own allocation and for every registered marker done, whose index compare then need not
-reach the gates. P5's gate opens for both vectors of its 32 entries at once, which keeps the gates to 16.
-P8 to P11 are the walker's registers that load together in one state: ``record_desc_q``,
-``record_seq_q`` and ``record_session_q`` (P8), ``record_watermark_q``, ``record_crc_q`` and
-``record_id_q`` (P9), ``marker_seq_q`` and ``marker_session_q`` (P10), ``tail_addr_q`` and
+opens for its own allocation and for every registered marker done, whose index compare then need not reach
+the gates. P5 has a gate for each quarter (128 entries) of each vector: the placer keeps each vector's
+registers beside its own logic, 800 um apart in the first trial of run R45, so one gate for both would
+spread its tree over both places. P8 to P11 are the walker's registers that load together in one state:
+``record_desc_q``, ``record_seq_q`` and ``record_session_q`` (P8), ``record_watermark_q``, ``record_crc_q``
+and ``record_id_q`` (P9), ``marker_seq_q`` and ``marker_session_q`` (P10), ``tail_addr_q`` and
 ``tail_seq_q`` (P11). The remaining groups stay ungated for the reasons below.
 
 - The slice's replay port register (``port_data``, 128 registers, 0.69 mW) takes the ``rp_in_data``
@@ -1389,31 +1397,33 @@ logic (P1, P5).
 -----------
 
 The slice holds its wait matrix, event counters, replay entry fields and ``match_q`` behind gates (P1 to
-P4), and the top its event counters (P6) and the two slots of the walker's marker queue. Every gate in
-front of registers with an asynchronous reset also opens while ``rst_n`` is asserted: in the netlist
-simulation from a random start whose reset synchronizer already read 0, stopped counters never took their
-reset (run R38). The top's other items were built in run R38 in four arrangements and in run R42 twice
-more. In R42 the record header's beats 0 and 1 with the marker's seq and session (P8 to P10) left the
-routed top at -0.117 ns, after the gate of beat 0 had set the replay's longest paths later, and beat 1
-with the marker entry (P9, P10) stopped the top's global route on congestion, so both were dropped. The
-slice's global-route stage recovers power down to 0.15 ns of setup, below the stage's worst slack (run
-R42). The measured figures of the sign-off power run are given below (run R42), against the expected ones
-of section 10.4.
+P4). The top holds its event counters (P6), the two slots of the walker's marker queue and the walker's
+retired and marker-pending vectors (P5) behind gates, P5 with a gate for each quarter of each vector
+(eight gates). Every gate in front of registers with an asynchronous reset also opens while ``rst_n`` is
+asserted: in the netlist simulation from a random start whose reset synchronizer already read 0, stopped
+counters never took their reset (run R38). P5 and P7 to P11 were built in run R38 in four arrangements
+that missed the top's clock targets, and P8 to P10 in run R42 twice more. In R42 the record header's beats 0 and 1 with the marker's seq and session
+(P8 to P10) left the routed top at -0.117 ns, after the gate of beat 0 had set the replay's longest paths
+later, and beat 1 with the marker entry (P9, P10) stopped the top's global route on congestion, so both
+were dropped. P5 was built in run R45, once each gate's clock buffer stood beside the tree net that it
+joins (section 5.4); the routed top's registers of ``clk`` then lie at 2.483 to 2.785 ns, 0.048 ns after
+the slices' registers. The slice's global-route stage recovers power down to 0.15 ns of setup, below the
+stage's worst slack (run R42). The measured figures of the sign-off power runs are given below (slices:
+run R42; tops: run R45), against the expected ones of section 10.4.
 
 ==================  ==============  ================  ===========  ===========
 View                Release 1.4     Expected          Measured     Target
 ==================  ==============  ================  ===========  ===========
 Slice               16.98 mW        12.75 mW          12.69 mW     13.6 mW
 ECO slice           17.18 mW        12.95 mW          12.91 mW     13.9 mW
-Top's own cells     44.47 mW        43.52 mW          44.36 mW
-Top with slices     112.38 mW       94.52 mW          95.14 mW     95.0 mW
-ECO top             114.37 mW       96.49 mW          97.61 mW     97.0 mW
+Top's own cells     44.47 mW        38.34 mW          37.64 mW
+Top with slices     112.38 mW       89.12 mW          88.42 mW     95.0 mW
+ECO top             114.37 mW       91.59 mW          90.73 mW     97.0 mW
 ==================  ==============  ================  ===========  ===========
 
-The top with its slices stands 0.14 mW above its target and the ECO top 0.61 mW above its own, and both
-targets are pending. Against release 1.5 the top's own cells draw 0.91 mW more (43.45 mW) and each slice
-0.11 mW more (12.58 mW); the walker, with its marker queue, draws 9.60 mW of the top's own cells. The
-expected figures of the top are those of P1 to P4 and P6.
+Every level meets its target. The expected figures of the top are release 1.6's first layout (run R42:
+44.36, 95.14 and 97.61 mW) less P5's expected saving of 6.02 mW. The walker draws 4.51 mW of the top's
+37.64 mW (9.60 mW in run R43); the ECO top's own cells draw 39.08 mW.
 
 ==================
 11 Late kit update
@@ -1555,12 +1565,9 @@ Run                    Checks
 The cell counts of section 9 are synthesis figures. The outlines of section 7, the clock trees of
 section 8.4 and the ECO of section 11 are as built, and each measured figure names its run. The port budgets of
 section 8.1, the SRAM path budgets of section 8.3 and the throughput of section 9 are derived from the
-constraints, the SRAM timing models and the beat count. Run R43 (release 1.6) is one ``make signoff``
-from a clean checkout in which the whole sign-off runs of the slice and the ECO slice passed, with DRC,
-LVS, static IR drop at the workload's activity, gatesim and mutants, and every project check passed. The
-tops passed every check there but their power goals, which are pending, and the rtl check, which the
-sign-off command cannot run on the walker's marker queue (run R44). The surviving mutants are listed in the
-README with their reasons.
+constraints, the SRAM timing models and the beat count. Run R46 (release 1.6) is one ``make signoff``
+from a clean checkout; its verdicts and project checks are recorded with it and in the README. The
+surviving mutants are listed in the README with their reasons.
 
 The project's own equivalence checks prove the slice's stitched netlist and the top's synthesized netlist
 equal to the RTL, with the SRAMs and, at the top, the four slices as black boxes compared at their pins
