@@ -9,23 +9,27 @@ identical hardened slices, `plj_slice`, and 18 SRAMs.
 
 ![Routed top level](doc/images/plj_top.png)
 
-The picture shows the routed top of release 1.6 (run R43, made by `make pictures`): the four slices in a row, the strip along the
+The picture shows the routed top of release 1.6 (run R45, whose DEF the clean run R46 rebuilt byte for byte; made by `make pictures`): the four slices in a row, the strip along the
 south edge with one index SRAM under each end slice. The second shows the designed clock trunks over the
 strip, `clk` in red and `ring_clk` in blue (specification, section 5.4). `make pictures` makes both from the
 routed database.
 
 ![Clock trunks of the routed top](doc/images/plj_top_trunks.png)
 
-**Release 1.6 is not signed off.** One `make signoff` run from a clean checkout (run R43, commit 4c39f48) gave SIGNOFF PASS for `plj_slice` and `plj_slice_eco`, and every project check passed. The tops failed only the sign-off command's rtl check, which the command cannot run on the walker's marker queue (a fault of the command, pending with the project's equivalence proof in its place), beside their power goals, which miss by 0.14 mW and 0.61 mW and are pending. Run again on the same layouts with those rows on the pending list, the tops' whole runs read SIGNOFF OPEN, with 29 and 30 checks passed and only the rtl check and the power goals open (run R44). A packed form of the queue that the command can read changed the top's layout, which then missed hold (R44), and is not in the release.
+**Release 1.6 is signed off.** One `make signoff` run from a clean checkout (run R46, commit b99517e)
+gave SIGNOFF PASS for `plj_slice`, `plj_slice_eco`, `plj_top` and `plj_top_eco`, and every project check
+passed. The pending list is empty.
 
-Release 1.6 mends six faults of release 1.5's RTL and is laid out again at all four levels (run R42):
-the ring node's answers around a core or ring reset, a write-retry count that missed one of two rewrites
-on cycles running, and retire markers that starved after the journal index wrapped or fell behind the
-records. The walker now takes the oldest retired entry first and keeps two markers in a gated queue, so
+Release 1.6 mends six faults of release 1.5's RTL and is laid out again at all four levels (runs R42 and
+R45): the ring node's answers around a core or ring reset, a write-retry count that missed one of two
+rewrites on cycles running, and retire markers that starved after the journal index wrapped or fell behind
+the records. The walker now takes the oldest retired entry first and keeps two markers in a gated queue, so
 the sustained 4 KiB stream with full open tables runs at 259.5 NV-port cycles per update and every marker
-goes out within 1,000 cycles of its slot's last token. The interface, datasheet and integration notes
-were corrected to the RTL as well. Release 1.5 is run R39, commit 246a3aa. The figures below are run
-R42's sign-off and flow figures unless another run is named; the records are in `runs/`.
+goes out within 1,000 cycles of its slot's last token. The walker's retired and marker-pending vectors sit
+behind eight clock gates, which brought both tops below their power targets (R45). The interface,
+datasheet and integration notes were corrected to the RTL as well. Release 1.5 is run R39, commit 246a3aa.
+The figures below are sign-off figures of runs R42 (slices) and R45 (tops) unless another run is named;
+the records are in `runs/`.
 
 ## Targets and results
 
@@ -33,26 +37,26 @@ R42's sign-off and flow figures unless another run is named; the records are in 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | slice and ECO slice PASS in one `make signoff`; top and ECO top SIGNOFF OPEN, with the rtl check (a fault of the command) and the power goals pending | R43, R44 |
-| Power, workload's first part, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.69 mW, ECO slice 12.91 mW, top 95.14 mW (pending, 0.14 mW over), ECO top 97.61 mW (pending, 0.61 mW over) (sign-off, estimates; release 1.4: 16.98, 17.18, 112.38, 114.37 mW) | R42 |
-| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level within 0.05 ns of release 1.4, that is at least slice +0.330, ECO slice +0.150, top +0.314, ECO top +0.296 ns | slice +0.538 ns, ECO slice +0.345 ns, top +0.479 ns, ECO top +0.277 ns (sign-off; the ECO top 0.019 ns below its target) | R42 |
-| Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.083 ns, ECO slice +0.099 ns, top +0.096 ns, ECO top +0.114 ns (sign-off) | R42 |
-| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R42 |
-| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off) | R42 |
-| Top clock arrivals, slow corner | slice `clk` pins at most 1.70 ns; top registers of `clk` at most 3.40 ns, balanced with the slices' | slice pins 0.876 ns on average; top registers 2.529 to 3.077 ns, 0.154 ns after the slices' registers (routed report; release 1.5: 0.090 ns) | R42 |
-| Shift skew at the slice pins | at most 0.211 ns at both corners, no root balance buffers | top 0.116 ns, ECO top 0.141 ns (routed reports) | R42 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS for all four in one clean `make signoff`; every project check passed | R46 |
+| Power, workload's first part, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.69 mW, ECO slice 12.91 mW, top 88.42 mW, ECO top 90.73 mW (sign-off, estimates; release 1.4: 16.98, 17.18, 112.38, 114.37 mW) | R42, R45 |
+| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level within 0.05 ns of release 1.4, that is at least slice +0.330, ECO slice +0.150, top +0.314, ECO top +0.296 ns | slice +0.538 ns, ECO slice +0.345 ns, top +0.335 ns, ECO top +0.304 ns (sign-off) | R42, R45 |
+| Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.083 ns, ECO slice +0.099 ns, top +0.052 ns, ECO top +0.056 ns (sign-off; both tops bind in scan shift at a DMA input port) | R42, R45 |
+| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R45 |
+| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off) | R42, R45 |
+| Top clock arrivals, slow corner | slice `clk` pins at most 1.70 ns; top registers of `clk` at most 3.40 ns, balanced with the slices' | slice pins 0.865 ns on average; top registers 2.483 to 2.785 ns, 0.048 ns after the slices' registers (routed report; release 1.5: 0.090 ns) | R45 |
+| Shift skew at the slice pins | at most 0.211 ns at both corners, no root balance buffers | top 0.120 ns, ECO top 0.116 ns (routed reports) | R45 |
 | Throughput | at most 265 NV-port cycles per 4 KiB update, sustained with the open tables full | 259.5 (`bench_update_cycles`, records 160 to 319 of the workload's sustained part) | R42 |
 | Retire marker wait | a few microseconds from a slot's last token (1,000 cycles in the bench) | every marker of the workload within 1,000 cycles | R42 |
 | Slice utilization | 52% | 51.73% (floorplan check, window 51.5% to 52.5%) | R42 |
 | ECO slice utilization | 52% at the raised capacitance | 52.09% (floorplan check) | R42 |
 | Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R36 |
-| Top die area | 7,168,038 um2 (at most 7,170,000 um2) | 7,168,038 um2, 3,498.72 x 2,048.76 um | R42 |
-| Scan | four chains a slice, four at the top | slice 1198/1197/1197/1197; top 1211/1211/1211/1210 | R42 |
-| Static IR drop | 1.5% per level and rail | slice 0.028%, ECO slice 0.029%, top 0.062%, ECO top 0.059% (sign-off) | R42, R43 |
-| Mutants | the sign-off command's bars | slice 93.3% and 80% of the control draw, top 90% and 95% (bars 85% and 70%); survivors listed under Known weaknesses | R42, R43 |
-| Equivalence of the synthesized top | every compare point proved | `make top-equivalence`: 3,446 of 3,446 compare points proved; it stands in for the sign-off command's rtl check at the tops | R43 |
+| Top die area | 7,168,038 um2 (at most 7,170,000 um2) | 7,168,038 um2, 3,498.72 x 2,048.76 um | R45 |
+| Scan | four chains a slice, four at the top | slice 1198/1197/1197/1197; top 1211/1211/1211/1210 | R42, R45 |
+| Static IR drop | 1.5% per level and rail | slice 0.028%, ECO slice 0.029%, top 0.065%, ECO top 0.072% (sign-off) | R42, R45 |
+| Mutants | the sign-off command's bars | slice 93.3% and 80% of the control draw, top 93.3% and 95% (bars 85% and 70%); survivors listed under Known weaknesses | R42, R45 |
+| Equivalence of the synthesized top | every compare point proved | `make top-equivalence`: 3,470 of 3,470 compare points proved; the sign-off command's rtl check passes at both tops | R45 |
 | DRC with the kit's extra rules, tops | clean | not run on release 1.6; clean on release 1.5 (R41) | R41 |
-| Late kit update | no banned cell; every target at +10% wire capacitance | 0 banned at both ECO levels; the ECO top's setup target and power target missed | R42 |
+| Late kit update | no banned cell; every target at +10% wire capacitance | 0 banned at both ECO levels; every target met | R42, R45 |
 
 ## Status
 
@@ -74,29 +78,22 @@ behind the hooks of `tools/`, and one top design in the make files.
 Release 1.6: the ring node, the write-retry count and the walker's retire markers mended, each fault with
 a testbench check that failed on release 1.5's RTL, the workload run extended to the sustained state with
 the open tables full, the interface, datasheet and integration notes corrected to the RTL, and all four
-levels laid out again (R42) and run through one clean `make signoff` (R43).
+levels laid out again (R42); the walker's retired and marker-pending vectors behind clock gates and the
+tops laid out again with them (R45), and all four levels run through one clean `make signoff` (R46).
 
 ## Known weaknesses
 
-- The tops miss their power targets (pending): 95.14 mW with the slices against 95.0 mW, and 97.61 mW at
-  the ECO top against 97.0 mW (R42). The mended walker's marker queue sits behind its own gates; two more
-  gate sets, on the record header and the marker entry, were built and failed at layout (beat 0 behind a
-  gate set the replay's longest paths late and left the routed top at -0.117 ns; beats 1 and the marker
-  entry stopped global route on congestion). Three attempts are recorded in R42.
-- The sign-off command's rtl check does not run at the tops (pending, `tool:`): its RTL reading makes the
-  walker's marker queue, unpacked arrays that two gated clocks write, into a memory cell it cannot model.
-  `make top-equivalence` (RTL to synthesized netlist, every compare point) and the command's equiv check
-  (synthesized to final netlist) stand in. As packed arrays (commit cb297c8) the fields pass the rtl check, but the top
-  laid out with them missed hold by 0.183 ns into the queue's gated slots (R44); that layout is left to
-  close in a later release.
-- The ECO top's setup reads +0.277 ns at sign-off, 0.019 ns below its target of +0.296 ns (release 1.4
-  less 0.05 ns), and the top's registers of `clk` come 0.154 ns after the slices' registers (release 1.5:
-  0.090 ns). Neither is a sign-off limit. Run R40 traced such lateness to the top gates' early clocks and
-  mended four faults of the flow on branch `r40-attempt`, which release 1.6 does not take: the ECO slice's
+- Both tops hold only 0.002 and 0.006 ns above their hold target of +0.05 ns (+0.052 and +0.056 ns at
+  sign-off, R45), in scan shift at a DMA input port into the pass-through's first stage; in functional mode
+  the top holds +0.099 ns. Release 1.6's first layout held +0.096 ns (R43).
+- The top's routed repair takes the wires off nets that the router ran far around (extracted wire over
+  300 fF and over three times what the pins' half perimeter needs) and routes them again (R45). It does not
+  check that the new route is shorter; the sign-off slack is the check.
+- Run R40's branch `r40-attempt` holds four flow changes that release 1.6 does not take: the ECO slice's
   downsizing checks only the worst path below its margin (commit 53d950e) and keeps 0.10 ns (58f59e7); a
-  top clock gate may take its early clock from any column's head (0d857fe); a clock net over eight loads
-  has every load beyond seven behind one buffer (c0e3c04); the top's delay sections are sized before the
-  gates load them (f11b5f0).
+  top clock gate may take its early clock from any column's head (0d857fe); the top's delay sections are
+  sized before the gates load them (f11b5f0). Release 1.6 splits a wide clock net into buffers of at most
+  eight loads (R45), which the branch's commit c0e3c04 did with one buffer.
 - The power figures are taken over the workload run's first part, the mixed updates on which the targets
   were set. Over the whole run, whose sustained part keeps every slice busy, a trial top of four ungated
   queue slots drew 47.18 mW in its own cells and a slice 14.84 mW (R42); the released design was not
@@ -110,18 +107,19 @@ levels laid out again (R42) and run through one clean `make signoff` (R43).
 - Release 1.4's trunks raise the top's static drop from 0.062% to 0.080% of the supply (limit 1.5%) and
   its cell area by 14,941 um2 (R35); the global router dropped the double-width rule on two delay-section
   nets behind the trunk (R35).
-- The tops' DRC with the kit's extra rules and `make handoff` were not run on release 1.6's layouts.
+- The tops' DRC with the kit's extra rules, the release runs (`--release`) and `make handoff` were not run
+  on release 1.6's layouts.
 
 The sign-off command draws its mutants from the RTL, so release 1.6's RTL gives a new draw. Its bars pass
 at both levels (85% of all drawn mutants and 70% of the control draw are needed). The survivors are listed
 below with their reasons; the tests added for release 1.6's survivors came with commit b6ab33d
-(`test_retire_order`, `test_overlap`).
+(`test_retire_order`, `test_overlap`). The top's draw is that of release 1.6's RTL with the vector gates
+(R45).
 
 | Level, mutant | Module and line | Change | Why no bench run catches it |
 |---|---|---|---|
 | top 5 | `plj_replay_out`, line 128 | `entry_pending` stuck at 0 | The register holds a record's end pulse while the open table cannot take it, and no input sequence at the top's ports brings that case about (specification, section 3.6). |
 | top 7 | `plj_ring_node`, line 71 | `withdrawn` stuck at 0 in slice 0's node | The mutant only answers later a read that the core served as it left reset; slice 0's registers are read-only, so a made write cannot be told from one not made, and the interface gives no access time. |
-| top 17 | `plj_top_regs`, line 80 | the term `!rst_n` stuck at 0 in counter 3's gate enable | The term lets a counter take its reset on a clock edge when a simulation starts with the reset already low; every bench run asserts `rst_n` from 1, whose edge clears the counter either way. |
 | top 104 | `plj_replay_out`, line 71 | `port_head` not reset (control draw) | Equivalent: `port_head` is rewritten on every clock and read only with `port_valid`, which is reset. |
 | slice 11 | `plj_slice_regs`, line 41 | the saturation compare `counter[index] != 32'hFFFF_FFFF` stuck at 1 in a counter gate's enable | The counter then wraps instead of stopping at its maximum, which differs only after 2^32 - 1 events of one kind; no run reaches that count. |
 | slice 29 | `plj_open_table`, line 316 | bit 5 of entry 5's `last_q` inverted | A weakness of the bench: its runs never decide an overlap on slot 5 by bit 5 of the stored last byte (reasoned from the survival, not traced). |
@@ -145,28 +143,32 @@ change needs a reason from a report, a review finding or a failing test, named i
 
 ## Release 1.6
 
-Release 1.6 is the layouts of run R42 (commit de83f8e), rebuilt in the clean `make signoff` of run R43, which replace
-release 1.5's (run R39, commit 246a3aa) at all four levels. Its RTL mends release 1.5's ring node, retry
-count and retire markers; its flow moves a cell at an SRAM's pins away from the SRAM to clear the last
-router violations, and lets the slice's global-route stage recover power down to 0.15 ns of setup. The
-workload run now has two parts: the mixed updates on which the power targets were set, which give the
-power figure, and a sustained 4 KiB stream that fills the open tables and gives the throughput figure.
-Against release 1.5 (sign-off figures):
+Release 1.6 is the slices of run R42 (commit de83f8e) and the tops of run R45 (commit 76842a3), rebuilt
+in the clean `make signoff` of run R46, which replace release 1.5's (run R39, commit 246a3aa) at all four
+levels. Its RTL mends release 1.5's ring node, retry count and retire markers, and puts the walker's
+retired and marker-pending vectors behind eight clock gates; its flow moves a cell at an SRAM's pins away
+from the SRAM to clear the last router violations, lets the slice's global-route stage recover power down
+to 0.15 ns of setup, joins the top's clock gates to near tree nets through buffers beside the nets'
+drivers, and routes detoured nets of the routed top again. The workload run now has two parts: the mixed
+updates on which the power targets were set, which give the power figure, and a sustained 4 KiB stream
+that fills the open tables and gives the throughput figure. Against release 1.5 (sign-off figures):
 
-| Figure | Release 1.5 (R39) | Release 1.6 (R42) |
+| Figure | Release 1.5 (R39) | Release 1.6 (R42, R45) |
 |---|---|---|
 | Throughput, cycles per 4 KiB update | 259 (11 updates a slice, tables never full) | 259.5 (sustained, tables full) |
 | Power, slice / ECO slice | 12.58 / 12.76 mW | 12.69 / 12.91 mW |
-| Power, top / ECO top with slices | 93.78 / 95.89 mW | 95.14 / 97.61 mW |
-| Setup, slice / ECO slice / top / ECO top | +0.320 / +0.154 / +0.428 / +0.388 ns | +0.538 / +0.345 / +0.479 / +0.277 ns |
-| Hold, slice / ECO slice / top / ECO top | +0.067 / +0.094 / +0.087 / +0.097 ns | +0.083 / +0.099 / +0.096 / +0.114 ns |
+| Power, top / ECO top with slices | 93.78 / 95.89 mW | 88.42 / 90.73 mW |
+| Setup, slice / ECO slice / top / ECO top | +0.320 / +0.154 / +0.428 / +0.388 ns | +0.538 / +0.345 / +0.335 / +0.304 ns |
+| Hold, slice / ECO slice / top / ECO top | +0.067 / +0.094 / +0.087 / +0.097 ns | +0.083 / +0.099 / +0.052 / +0.056 ns |
 | Utilization, slice / ECO slice | 52.34% / 52.03% | 51.73% / 52.09% |
-| Top synthesis | 24,109 cells | 25,232 cells (ceiling 28,000) |
+| Top synthesis | 24,109 cells | 25,348 cells (ceiling 28,000) |
 
 The ECO scripts in `eco/` are the late kit update and run on release 1.6's layouts unchanged; no ECO or
 metal-only patch of an earlier layout is left that the new layout does not need. The release runs
 (`--release`), `make handoff` and the tops' DRC with the kit's extra rules were not run on release 1.6.
-Run R42 records the layouts and the trials behind them, run R43 the clean `make signoff` and run R44 the tops' rtl check.
+Run R42 records the slices' layouts and the trials behind them, run R43 the first clean `make signoff`,
+run R44 the tops' rtl check on the unpacked queue fields, run R45 the vector gates and the tops' layouts,
+and run R46 the clean `make signoff` of the release.
 
 ## Release 1.5
 
