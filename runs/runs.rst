@@ -64,4 +64,5 @@ R44  cb297c8  plj_top    packed queue fields   +0.292 (flow)     0.000     -0.18
 R44  d12a5aa  both tops  whole runs, OPEN      +0.479 / +0.277   0.000     +0.096 / +0.114  0           0 (kit deck)  see R42
 R45  76842a3  both tops  vector gates, trials  +0.335 / +0.304   0.000     +0.052 / +0.056  0           0 (kit deck)  654,329 um2
 R46  b99517e  all four   make signoff, PASS    +0.538 / +0.335   0.000     +0.083 / +0.052  0           0 (kit deck)  see R45
+R47  b99517e  all four   release runs, views   +0.538 / +0.335   0.000     +0.083 / +0.052  0           0, all rules  see R45
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

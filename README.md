@@ -55,7 +55,7 @@ the records are in `runs/`.
 | Static IR drop | 1.5% per level and rail | slice 0.028%, ECO slice 0.029%, top 0.065%, ECO top 0.072% (sign-off) | R42, R45 |
 | Mutants | the sign-off command's bars | slice 93.3% and 80% of the control draw, top 93.3% and 95% (bars 85% and 70%); survivors listed under Known weaknesses | R42, R45 |
 | Equivalence of the synthesized top | every compare point proved | `make top-equivalence`: 3,470 of 3,470 compare points proved; the sign-off command's rtl check passes at both tops | R45 |
-| DRC with the kit's extra rules, tops | clean | not run on release 1.6; clean on release 1.5 (R41) | R41 |
+| DRC with the kit's extra rules, tops | clean | clean at the top and the ECO top (density not checked) | R47 |
 | Late kit update | no banned cell; every target at +10% wire capacitance | 0 banned at both ECO levels; every target met | R42, R45 |
 
 ## Status
@@ -66,11 +66,11 @@ all four levels with every project check in one `make signoff` run (R30 for rele
 equivalence, crossings, IR drop and timing passing at every level; the ECO slice inside its utilization
 window, by taking the swap's inversions at buffers, nearby inverters and shared inverters and by
 downsizing cells in place where setup allows (R25); the tops' DRC with the kit's extra rules on releases
-1.2, 1.3, 1.4 and 1.5 (R24, R27, R32, R37, R41); a top with a 132-row strip and one index SRAM under each end slice, derived, reviewed and
+1.2, 1.3, 1.4, 1.5 and 1.6 (R24, R27, R32, R37, R41, R47); a top with a 132-row strip and one index SRAM under each end slice, derived, reviewed and
 routed (R28) after a stacked arrangement missed at 148 rows (R29); designed clock trunks for the top's
 `clk` and `ring_clk`, derived and reviewed (specification, section 5.4; design review R5-1 to R5-7), tried
 in fourteen trials (R33, R34) and adopted as release 1.4 (R35, R36); the hand-off views of all four designs
-(`make handoff`, R37 for release 1.4 and R41 for release 1.5).
+(`make handoff`, R37 for release 1.4, R41 for release 1.5 and R47 for release 1.6).
 Release 1.5: a power budget by unit and a clock gating plan (specification, section 10; design review
 R6-1 to R6-8), the slice's gates and the top's counter gates built and signed off (R38, R39), the top's
 synthesized netlist proved equal to its RTL (`make top-equivalence`), the layout tool's corner options
@@ -107,8 +107,6 @@ tops laid out again with them (R45), and all four levels run through one clean `
 - Release 1.4's trunks raise the top's static drop from 0.062% to 0.080% of the supply (limit 1.5%) and
   its cell area by 14,941 um2 (R35); the global router dropped the double-width rule on two delay-section
   nets behind the trunk (R35).
-- The tops' DRC with the kit's extra rules, the release runs (`--release`) and `make handoff` were not run
-  on release 1.6's layouts.
 
 The sign-off command draws its mutants from the RTL, so release 1.6's RTL gives a new draw. Its bars pass
 at both levels (85% of all drawn mutants and 70% of the control draw are needed). The survivors are listed
@@ -165,10 +163,11 @@ that fills the open tables and gives the throughput figure. Against release 1.5 
 
 The ECO scripts in `eco/` are the late kit update and run on release 1.6's layouts unchanged; no ECO or
 metal-only patch of an earlier layout is left that the new layout does not need. The release runs
-(`--release`), `make handoff` and the tops' DRC with the kit's extra rules were not run on release 1.6.
-Run R42 records the slices' layouts and the trials behind them, run R43 the first clean `make signoff`,
+(`--release`) gave SIGNOFF PASS at all four levels, `make handoff RUN=R46` collected the views of all four
+designs, and both tops passed the kit's extra DRC rules (R47; density was not checked). Run R42 records the slices' layouts and the trials behind them, run R43 the first clean `make signoff`,
 run R44 the tops' rtl check on the unpacked queue fields, run R45 the vector gates and the tops' layouts,
-and run R46 the clean `make signoff` of the release.
+run R46 the clean `make signoff` of the release and run R47 its release runs, hand-off views and extra
+DRC.
 
 ## Release 1.5
 
