@@ -274,8 +274,9 @@ section 1. Every burst is INCR, at most 256 beats long, and never crosses a 4 Ki
 follow the order of their AW transfers. Any response other than OKAY is an error.
 
 The writes are jobs of three kinds. The W beats of a job are sent together, never interleaved with another
-job's, and in the order of the AW transfers. The AW transfers of up to four jobs can be issued ahead of their
-W beats.
+job's, and in the order of the AW transfers. Up to five jobs, three of them records at most, can have their AW
+transfers issued ahead of their W beats: four picked jobs and the one whose last W beat waits for
+``nv_wready``.
 
 ===========  ==================================================  ===========================
 Job          Address and length                                  Data
@@ -353,12 +354,14 @@ or a request for another node, unchanged. A request for the node is held while t
 ``clk`` domain and is then forwarded as a response carrying the read value, or the written data for a write.
 The node sees its core logic in reset two ``ring_clk`` edges after ``rst_n`` is asserted, and it counts the
 edges at which it holds a request while it sees the core in reset. If the core leaves reset before the count
-reaches seven, the access is made as usual. At seven the response leaves at the next edge with error = 1 and
-data 0. A request that arrives while the core is in reset is therefore answered at the eighth ``ring_clk``
-edge after it is taken, and one that is held when the core enters reset at the tenth edge after ``rst_n`` is
-asserted. An access that the core made before its reset is answered with its value. A write answered with
-error = 1 was not made. A ring reset alone leaves the core's state as seen by the node, so the first request
-after it is served as usual. A request for node 5, 6 or 7 returns unchanged with response = 0.
+reaches seven, the access is made as usual. An access that the core makes as it leaves reset may be made a
+second time before it is answered. No register changes on the second access. At seven the response leaves at
+the next edge with error = 1 and data 0. A request that arrives while the core is in reset is therefore
+answered at the eighth ``ring_clk`` edge after it is taken, and one that is held when the core enters reset at
+the tenth edge after ``rst_n`` is asserted. An access that the core made before its reset is answered with its
+value. A write answered with error = 1 was not made. A ring reset alone leaves the core's state as seen by the
+node, so the first request after it is served as usual. A request for node 5, 6 or 7 returns unchanged with
+response = 0.
 
 The host must have at most one packet on the ring, and sends the next after the previous one has returned on
 ``ring_out``. Unknown addresses read 0, and writes to them or to read-only registers are ignored. The time an

@@ -172,12 +172,12 @@ entry without clearing its bit, and the bit reads as "retired and marker durable
 An index entry is released to the sequencer only after the tail has passed it, so it is unique among the
 live slots of all slices, and a marker-done frees at most one slot.
 
-The write jobs are records, markers and tail records, and a record is split into bursts at 4 KiB
-boundaries. The W beats of one job are never interleaved with another's. The next job is picked in this
-order: tail record, then markers, then records, with rewrites ahead of new records. The order is decided
-when a job is picked, and up to four picked jobs (two records at most) wait for their W beats, so the W
-channel does not idle between jobs. At most one tail-record write is outstanding. A tail that advances
-meanwhile is written after it.
+The write jobs are records, markers and tail records, and a record is split into bursts at 4 KiB boundaries.
+The W beats of one job are never interleaved with another's. The next job is picked in this order: tail
+record, then markers, then records, with rewrites ahead of new records. The order is decided when a job is
+picked, and up to five jobs (three records at most) can be ahead of their W beats, four picked jobs and the
+one whose last W beat waits for ``nv_wready``, so the W channel does not idle between jobs. At most one
+tail-record write is outstanding. A tail that advances meanwhile is written after it.
 
 3.2 Rules
 ---------
@@ -272,7 +272,7 @@ follows depends on the kind of job that failed:
 - Marker. No marker is issued after it. Markers already issued to the NV port are still completed. Records
   already acknowledged are still written and granted unless they wait on a retiring slot, which stays
   retiring. Every entry that retires from then on has no marker, so it is replayed after the next core reset
-  (section 3.6).
+  (section 3.6). Tail records are still written.
 - Tail record. No further tail record is written and no index entry is released. Markers and records
   already acknowledged are still written and granted.
 
@@ -547,10 +547,12 @@ inside each ring node. A packet addressed to a node is held stable while a reque
 through a two-flop synchronizer, and an acknowledge level returns the same way (a four-phase handshake).
 Levels are used rather than toggles. A reset of either side clears only that side's own control. The held
 access, the answer, the acknowledge and both synchronizers take no reset, so the data that one side samples
-stays stable under a reset of the other, and no access is made twice. The data paths of these crossings are bounded by a maximum delay with clock latency
-ignored, and their hold is not checked. Clock groups are not used, because an asynchronous group removes
-these paths from analysis altogether (A Concise Tutorial on Static Timing Analysis (6): Clock Groups and
-Other Clock Properties, section 2.2.3). The pass-through has no crossing.
+stays stable under a reset of the other. An access that the core makes as it leaves reset may be made a second
+time before it is answered, and no register changes on the second access (Leeway-PLJ Interface, section 9).
+The data paths of these crossings are bounded by a maximum delay with clock latency ignored, and their hold is
+not checked. Clock groups are not used, because an asynchronous group removes these paths from analysis
+altogether (A Concise Tutorial on Static Timing Analysis (6): Clock Groups and Other Clock Properties, section
+2.2.3). The pass-through has no crossing.
 
 5.2 Resets
 ----------
