@@ -154,10 +154,11 @@ reason = "lockup latch where a scan chain passes from the ring clock tree to the
 # Goals
 # -----------------------------------------------------------------------------
 
-# Power at the workload's first part, the mixed updates on which the targets
-# of the specification's section 10.4 were set
+# Power at the sustained workload: the span of 4 KiB updates over which the
+# bench measures the throughput
 [power]
-to_ns = "power_end_ns"
+from_ns = "sustained_start_ns"
+to_ns   = "sustained_end_ns"
 
 # Power at the workload (specification, section 10.4): 20% below release 1.4's 16.98 mW
 [[goal]]

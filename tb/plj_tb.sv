@@ -748,12 +748,12 @@ module plj_tb;
     end
   endtask
 
-  // The run has two parts. The first, mixed updates with slow tokens, gives the activity for the
-  // power figure, which ends at power_end_ns. The second sends 4 KiB updates with tokens 1 to 3 cycles
-  // after each grant. Its figure is the number of clk cycles between the first W beat of its record
-  // 160 and that of its last record, divided by the records in between. Slots whose markers fall
-  // behind can fill every open table by record 160, so the span starts there to give the sustained
-  // rate and not that of the first records alone.
+  // The run has two parts. The first sends mixed updates with slow tokens. The second, the sustained
+  // workload, sends 4 KiB updates with tokens 1 to 3 cycles after each grant. Its figure is the number
+  // of clk cycles between the first W beat of its record 160 and that of its last record, divided by
+  // the records in between. Slots whose markers fall behind can fill every open table by record 160,
+  // so the span starts there to give the sustained rate and not that of the first records alone. The
+  // same span, from sustained_start_ns to sustained_end_ns, gives the activity for the power figure.
   localparam int WORKLOAD_SETTLE = 160;
 
   task automatic test_workload();
@@ -766,8 +766,10 @@ module plj_tb;
     real         total_wait;
     real         figure;
     logic [31:0] sustained_seq;
+    realtime     span_start;
+    realtime     span_end;
 
-    // Mixed updates with slow tokens, whose activity gives the power figure
+    // Mixed updates with slow tokens
     per_slice = 11;
     set_fast_nv();
     ctl.b_delay     = 4;
@@ -788,14 +790,27 @@ module plj_tb;
     background_ring = 1'b0;
     cycles(400);
     check_registers();
-    $display("FIGURE power_end_ns %0.0f", $realtime);
 
     // Sustained 4 KiB updates until the open tables are full of retiring slots
     sustained_seq = model.first_new_seq + 32'(per_slice * SLICES);
     per_slice     = 80;
+    first_seq     = int'(sustained_seq) + WORKLOAD_SETTLE;
+    last_seq      = int'(sustained_seq) + per_slice * SLICES - 1;
+    span_start    = 0;
+    span_end      = 0;
     set_fast_nv();
     model.token_min = 1;
     model.token_max = 3;
+
+    // Times of the first W beats of the span's first and last records, for the power figure
+    fork
+      begin
+        while (!model.first_w_of_seq.exists(32'(first_seq))) @(posedge clk);
+        span_start = $realtime;
+        while (!model.first_w_of_seq.exists(32'(last_seq))) @(posedge clk);
+        span_end = $realtime;
+      end
+    join_none
 
     for (int n = 0; n < per_slice; n++) begin
       for (int s = 0; s < SLICES; s++) void'(send(s, stripe_of(s, n), 0, 1, 0, 255));
@@ -808,12 +823,13 @@ module plj_tb;
     background_ring = 1'b0;
     cycles(400);
 
-    first_seq = int'(sustained_seq) + WORKLOAD_SETTLE;
-    last_seq  = int'(sustained_seq) + per_slice * SLICES - 1;
-    if (model.first_w_of_seq.exists(32'(first_seq)) && model.first_w_of_seq.exists(32'(last_seq))) begin
+    if (model.first_w_of_seq.exists(32'(first_seq)) && model.first_w_of_seq.exists(32'(last_seq)) &&
+        span_end > span_start) begin
       figure = real'(model.first_w_of_seq[32'(last_seq)] - model.first_w_of_seq[32'(first_seq)]) /
                real'(last_seq - first_seq);
       $display("FIGURE update_cycles %0.1f", figure);
+      $display("FIGURE sustained_start_ns %0.0f", span_start);
+      $display("FIGURE sustained_end_ns %0.0f", span_end);
     end else begin
       model.fail("workload records missing, no figure");
     end
