@@ -39,7 +39,18 @@ module plj_delta (
     old_data <= beat_data;
   end
 
-  always_ff @(posedge clk) begin
+  // The delta is read only while delta_valid is 1, so it loads only on a new
+  // beat, behind a gate.
+  logic delta_clk;
+
+  plj_clock_gate u_delta_gate (
+    .clk     (clk),
+    .enable  (beat_valid & beat_new),
+    .scan_en (scan_en),
+    .gclk    (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
     delta_data <= old_data ^ beat_data;
   end
 

@@ -5,6 +5,7 @@
 module plj_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   slice_id,
   input  logic         open,
 
@@ -50,9 +51,19 @@ module plj_ingress (
   assign accept      = raid_in_valid & raid_in_ready;
   assign expect_desc = ~length_pending & (accept_left == '0);
 
-  // Every accepted beat is consumed on the next edge, so the data register
-  // needs no enable.
-  always_ff @(posedge clk) begin
+  // Every accepted beat is consumed on the next edge, and the register is
+  // read only in the cycle after an accept, so it loads only on an accept,
+  // behind a gate.
+  logic data_clk;
+
+  plj_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     port_data <= raid_in_data;
   end
 

@@ -64,7 +64,18 @@ module plj_replay_out (
 
   assign accept = rp_in_valid & rp_in_ready;
 
-  always_ff @(posedge clk) begin
+  // The data register is read only in the cycle after an accept, so it loads
+  // only on an accept, behind a gate.
+  logic data_clk;
+
+  plj_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     port_data <= rp_in_data;
   end
 

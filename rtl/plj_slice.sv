@@ -252,6 +252,7 @@ module plj_slice (
   plj_ingress u_ingress (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .slice_id        (slice_id),
     .open            (open_q),
     .raid_in_valid   (raid_in_valid),
