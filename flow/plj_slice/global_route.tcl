@@ -38,10 +38,11 @@ repair_timing -setup -setup_margin 0.05
 
 # The clock-tree stage's repair of the reset recovery paths leaves buffers
 # and cells sized up that the routed slice no longer needs. Recovery works
-# only above its margin, and the recovery paths from rst_n hold the stage
-# near 0.2 ns, so the margin stands below that: 0.15 ns gave back 7,600 um2
-# and the stage's setup rose from +0.20 to +0.24 ns (run R42).
-repair_timing -recover_power 100 -setup_margin 0.15
+# only above its margin. At 0.15 ns it gave back 7,600 um2 (run R42), and
+# with the port registers of release 1.7 behind gates the routed slice then
+# fell to 51.44% utilization, below its window of 51.5% to 52.5%, with its
+# power 1.35 mW under the target; 0.25 ns keeps more of the repair.
+repair_timing -recover_power 100 -setup_margin 0.25
 
 set sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
