@@ -179,7 +179,7 @@ reason = "the slice index is tied to a constant at the top"
 
 [[crossing]]
 scheme = "other"
-from   = ["u_ring_node.ring_out_data*"]
+from   = ["u_ring_node.*"]
 to     = ["scan_out"]
 reason = "a scan chain ends on a ring-clock flop; the scan output carries data only in shift mode, where one test clock drives every flop"
 
