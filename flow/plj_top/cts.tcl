@@ -99,10 +99,16 @@ report_trunk_match "after the tree"
 #
 # Under the trunks the columns' trees grow by about 0.1 to 0.2 ns more
 # than an SRAM's own buffer from this estimate to the extraction, so the
-# SRAMs are aimed 0.4 ns ahead here to stand about 0.5 ns ahead once routed
-# (aimed 0.3 ns ahead, they stood 0.35 and 0.43 ns ahead in the first top
-# with the walker's vector gates, run R45, against 0.5 in run R33).
-set sram_lead 0.4
+# SRAMs are aimed ahead here by more than the 0.5 ns that they should stand
+# ahead once routed. Aimed 0.3 ns ahead, they stood 0.35 and 0.43 ns ahead
+# in the first top with the walker's vector gates (run R45); aimed 0.4 ns
+# ahead, with the slices of release 1.7, the high SRAM stood 0.29 ns ahead
+# and its read path bound the top's setup. Aimed 0.5 ns ahead it stood
+# 0.465 ns ahead of the registers' mean but 0.13 ns ahead of the read
+# register that bound setup (+0.295 ns at sign-off), while the SRAMs' inputs
+# kept 1.66 ns of setup slack (run R48), so the SRAMs are aimed 0.7 ns
+# ahead.
+set sram_lead 0.7
 set tree_nets [column_tree_nets clk]
 foreach inst $srams side {low high} {
   set target [expr {[sram_neighbour_latency $inst] - $sram_lead}]

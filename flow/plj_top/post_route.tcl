@@ -108,4 +108,33 @@ puts [format "post_route: after repair, setup WNS %.3f ns, hold WNS %.3f ns" [wo
 
 route_added_cells $kept post_route
 
+# A second round on the extraction of the first round's routes. The first
+# round's buffers stand where the repair put them, with their nets taken
+# from the placement estimate: in run R48 a buffer that it added drove
+# 239 fF once routed, and the routed top read +0.168 ns against +0.273 ns
+# before the routes. This round sizes cells only, so that no setup net is
+# added, and repairs hold again.
+read_routed_parasitics post_route_first
+foreach {scene corner} {shift_slow slow shift_fast fast} {
+  read_spef {*}[hook_corner_load $scene] $results/post_route_first_$corner.spef
+}
+puts [format "post_route: first round routed, setup WNS %.3f ns, hold WNS %.3f ns over both modes and corners" \
+  [worst_slack -max] [worst_slack -min]]
+
+set kept {}
+foreach inst [$block getInsts] {
+  dict set kept [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+set_opt_config -close_reachable 1
+repair_timing -setup -setup_margin 0.45 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -skip_buffering -skip_last_gasp {*}[hook_repair_no_moves]
+puts [format "post_route: second round, after setup repair, setup WNS %.3f ns" [worst_slack -max]]
+set_clock_uncertainty -hold 0.10 $sram_clock_pins
+repair_timing -hold -hold_margin 0.05 {*}[hook_repair_no_moves]
+unset_clock_uncertainty -hold $sram_clock_pins
+puts [format "post_route: second round, after repair, setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+route_added_cells $kept post_route_second
+
 save_stage post_route
