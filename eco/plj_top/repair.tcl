@@ -165,11 +165,13 @@ proc hold_back {reverted} {
 # -----------------------------------------------------------------------------
 # Setup repair may only size, buffer, swap like pins and clone gates: no
 # cell moves, no buffer removal and no clock tree change, which the frozen
-# placement and clock tree forbid. Setup is repaired to 0.30 ns, the
-# release's +0.25 ns at the ECO top and 0.05 ns for the new nets' routes;
-# hold to 0.05 ns, and 0.1 ns at the SRAM inputs by a clock uncertainty on
-# their pins that the constraints do not have.
-set setup_margin 0.30
+# placement and clock tree forbid. Setup is repaired to 0.35 ns, the ECO
+# top's target of +0.296 ns and 0.05 ns for the new nets' routes: at
+# 0.30 ns the last round left the ECO top of run R48 at +0.302 ns in its
+# own timing and +0.2953 ns at sign-off. Hold is repaired to 0.05 ns, and
+# 0.1 ns at the SRAM inputs by a clock uncertainty on their pins that the
+# constraints do not have.
+set setup_margin 0.35
 set hold_margin  0.05
 set untouchable {}
 set setup_options [list -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp]
