@@ -72,7 +72,12 @@ foreach inst [$block getInsts] {
     foreach pin {A X} {
       touch [[$inst findITerm $pin] getNet]
     }
+    # The swap keeps a flipped cell's far edge where it was, which moves its
+    # origin by the difference in width (2.4 um for a flipped
+    # sg13g2_dlygate4sd3_1, run R48); the origin is put back.
+    set location [$inst getLocation]
     $inst swapMaster [$db findMaster sg13g2_buf_1]
+    $inst setLocation {*}$location
     incr delays
   }
 }
