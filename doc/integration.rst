@@ -372,15 +372,15 @@ straps join the slices' TopMetal1 straps through vias. TopMetal1 straps in the c
 TopMetal2 straps down to the strip. The chip grid must deliver the supply at the top's TopMetal2 pins within
 its own budget.
 
-The static drop of each level, computed with the activity of ``test=workload`` and ideal supplies on the
-level's own pins, is given below.
+The static drop of each level, computed at the power of the sustained workload and with ideal supplies on
+the level's own pins, is given below.
 
 =============  ===================================  ================  =======  =======  ===
 Level          Supply pins                          Joined by         VDD      VSS      Run
 =============  ===================================  ================  =======  =======  ===
-``plj_slice``  17 TopMetal1 straps per rail         the top, from     0.024%   0.048%   R22
+``plj_slice``  17 TopMetal1 straps per rail         the top, from     0.040%   0.047%   R48
                                                     TopMetal2
-``plj_top``    34 TopMetal2 straps per rail (102    the chip          0.070%   0.080%   R35
+``plj_top``    34 TopMetal2 straps per rail (102    the chip          0.058%   0.058%   R48
                pin shapes)
 Limit, each                                                           1.5%     1.5%
 =============  ===================================  ================  =======  =======  ===
@@ -389,19 +389,20 @@ The slice's Liberty views carry no power data, so the top's analysis draws no sl
 top's grid, and the drop inside each slice is left to the slice's own share. The top's figures are
 therefore estimates that cover its own cells.
 
-The power of each view at the typical corner with the activity of the first part of ``test=workload`` is
-given below, as the sign-off power run measures it (release 1.6; slices run R42, tops run R45). A top's
-figure adds each slice's figure from its own run to the top's own cells. These are estimates, from activity
-without cell delays and at the typical corner alone. Every view is below its target (13.6, 13.9, 95.0 and
-97.0 mW).
+The power of each view at the typical corner with the activity of the sustained workload (the span of
+``test=workload``'s 4 KiB stream over which the bench measures the throughput) is given below, as the
+sign-off power run measures it (release 1.7, run R48). A top's figure adds each slice's figure from its own
+run to the top's own cells. These are estimates, from activity without cell delays and at the typical
+corner alone. Every view is below its target (13.6, 13.9, 95.0 and 97.0 mW). Release 1.4's figures were
+taken over the workload's first part, 44 mixed updates with slow tokens.
 
 ==================  ============  ============  ============
 View                Own cells     With slices   Release 1.4
 ==================  ============  ============  ============
-``plj_slice``       12.69 mW                    16.98 mW
-``plj_slice`` ECO   12.91 mW                    17.18 mW
-``plj_top``         37.64 mW      88.42 mW      112.38 mW
-``plj_top`` ECO     39.08 mW      90.73 mW      114.37 mW
+``plj_slice``       12.29 mW                      16.98 mW
+``plj_slice`` ECO   12.51 mW                     17.18 mW
+``plj_top``         38.78 mW       87.96 mW        112.38 mW
+``plj_top`` ECO     40.23 mW      90.29 mW       114.37 mW
 ==================  ============  ============  ============
 
 ======
@@ -627,7 +628,9 @@ the R30 and R35 figures are the ECO flow's own timing on the sign-off extraction
 of run R30 read setup +0.200 ns and hold +0.078 ns for the slice, and setup +0.122 ns and hold +0.075 ns for
 the top of release 1.3, over both modes; those of run R35 read setup +0.346 ns and hold +0.121 ns for the
 top of release 1.4. Those of run R43 read setup +0.345 ns and hold +0.099 ns for the ECO slice, and those
-of run R45 setup +0.304 ns and hold +0.056 ns for the ECO top of release 1.6.
+of run R45 setup +0.304 ns and hold +0.056 ns for the ECO top of release 1.6. Those of run R48 read setup
++0.246 ns and hold +0.091 ns for the ECO slice, and setup +0.359 ns and hold +0.100 ns for the ECO top of
+release 1.7.
 
 =======================================  ==========  ==========  ==========  ==========  ==========
 Figure                                   Slice R09   Slice R30   Top R10     Top R30     Top R35

@@ -1061,7 +1061,8 @@ capture register and its setup. The SEC-DED decode takes the next cycle. The del
 fast one. The SRAM clock pins are therefore taken from a point of the tree about 0.5 ns earlier than the
 registers around them. This adds that margin to the read paths and takes it off the input hold. The address
 side gives up the same 0.5 ns, which it can spare because only the arbitration mux lies before the index
-address pins.
+address pins. At the top the index read registers sit on the column trees, some of them earlier than the
+registers' mean, so the index SRAMs are aimed further ahead (section 8.4).
 
 The cells are timed at 1.08 V and 125 C (slow) and 1.32 V and -40 C (fast), and the SRAMs' fast model is
 characterized at -55 C. The fast corner uses that model with the cells' -40 C library. Placed timing is
@@ -1092,8 +1093,8 @@ the slice pins).
      - The designed trunk of section 5.4: port buffer, root, two branches and four ``sg13g2_buf_4`` leaves on Metal4 and Metal5, with column drivers, delay sections and taps feeding the tree builder's column trees. The slice ``clk`` pins are reached at 0.834 to 0.844 ns (0.300 to 0.302 ns early at the fast corner), the top's registers at 2.195 to 2.353 ns (mean 2.279 ns), 0.040 ns after the slices' registers (pin plus the view's 1.401 ns). 735 cells and 103,163 um of routed wire, against 622 cells and 107,241 um in release 1.3. No buffer at the root.
      - R35
    * - Top index SRAMs
-     - Clocked from a column's nets, aimed 0.4 ns ahead of their neighbours on the placement estimate: 2.125 and 2.157 ns at the slow corner on the routed top, against a mean of 2.589 ns for the registers of ``clk``.
-     - R45
+     - Clocked from a column's nets, aimed 0.7 ns ahead of their neighbours on the placement estimate: 1.398 and 1.520 ns at the slow corner on the routed top, against a mean of 2.306 ns for the registers of ``clk``. Aimed 0.5 ns ahead, the high SRAM stood 0.13 ns ahead of the read register that bound the top's setup.
+     - R48
    * - Top clock gates
      - Each gate's clock buffer beside the driver of the column net that it joins, aimed 0.1 ns before the ungated registers and trimmed on the routed top: 17 gates, whose registers come from 0.05 ns before to 0.13 ns after the ungated ones.
      - R45
@@ -1204,15 +1205,18 @@ straps over the strip alone join the rails and the index SRAMs to TopMetal2 (DR-
 the only top power layer over the slices.
 
 The static IR-drop limit of 3% per rail is shared equally, 1.5% to each level, because the drop of the top's
-grid and the drop inside a slice add. Static IR drop is computed with the activity of ``test=workload``.
+grid and the drop inside a slice add. Static IR drop is computed at the power of section 10.2, with the
+activity of the sustained workload.
 
 10.2 Budget at the workload
 ---------------------------
 
 Power is judged by the sign-off power run at the typical corner, on the routed netlist with its extracted
-parasitics and the activity of the first part of ``test=workload``, 44 mixed updates that end at
-``power_end_ns`` (138 us at 8.5 ns). Release 1.4
-draws 112.38 mW at the top with its four slices, and each slice 16.98 mW (run R36). The budget below splits
+parasitics and the activity of the sustained workload: the stream of 4 KiB updates of ``test=workload``
+from the first W beat of its record 160 to that of its last record, the span over which the bench
+measures the throughput (``sustained_start_ns`` to ``sustained_end_ns``, 351 us at 8.5 ns). The targets of
+section 10.4 were set from release 1.4's figures over the workload's first part, 44 mixed updates with slow
+tokens: 112.38 mW at the top with its four slices, and 16.98 mW for each slice (run R36). The budget below splits
 each level's own cells by kind. A register that loads takes a new value on at least 5% of the cycles of
 its clock, a register that holds is clocked on every cycle and takes a new value less often, and a
 register behind a gate is clocked only when its gate is enabled. The clock network is every cell whose
@@ -1262,8 +1266,8 @@ netlist.
 10.3 Load rates
 ---------------
 
-The load rate of a register is the fraction of its clock's cycles on which its output changes in
-``test=workload``. A load of the value already held is not seen, so the rate is a lower bound, and a
+The load rate of a register is the fraction of its clock's cycles on which its output changes in the
+workload's first part. A load of the value already held is not seen, so the rate is a lower bound, and a
 group's rate is that of its busiest bit. The table lists each group of 100 uW or more at either level, as
 ``scripts/power_budget.py`` prints it from the sign-off run's power and activity files (run R36).
 
@@ -1299,8 +1303,10 @@ Top          ``u_nv_port.header_watermark_q``                 64     0.0013     
 Top          ``u_walker``, 23 further 16 to 56-bit registers  744    0.0027      3.63
 ===========  ===============================================  =====  ==========  =========
 
-The datapath registers that load on every beat (``delta_data``, the two ``port_data`` of the ingress and
-the NV port, ``nv_wdata``, the DMA stages) work for their power and stay as they are. The SRAMs are
+The datapath registers that take a new value on every beat (the NV port's ``delta_data_q`` and
+``nv_wdata``, the DMA stages) work for their power and stay as they are. The slice's ``delta_data`` and its
+two ``port_data`` registers were clocked on every edge, with a beat or without, and are behind gates (section
+10.4, P12 to P14). The SRAMs are
 enabled only on the cycles that access them (``A_MEN`` high on 19% and 16% of the cycles of the two delta
 buffers), so no SRAM change is planned.
 
@@ -1329,7 +1335,14 @@ P8     Top walker record header, beat 0 fields         120    1      beat 0 of a
 P9     Top walker record header, beat 1 fields         80     1      beat 1 of a replayed record's header              0.48 mW
 P10    Top walker marker ``seq`` and ``session``       64     1      the marker's index entry read                     0.38 mW
 P11    Top walker tail record ``addr`` and ``seq``     64     1      a replay tail request, or the tail's index read   0.37 mW
+P12    Slice ingress ``port_data``                     128    1      an engine beat accepted                           0.26 mW
+P13    Slice delta ``delta_data``                      128    1      a new beat of an update                           0.55 mW
+P14    Slice replay ``port_data``                      128    1      a replay beat accepted                            0.64 mW
 =====  ==============================================  =====  =====  ================================================  =======
+
+P12 to P14 serve the sustained workload. Their savings were measured over it on a trial layout (run R48),
+where the CRC's XOR trees and the SRAM inputs behind ``delta_data`` saved a further 0.97 mW, since they
+no longer toggle between beats. Each of the three registers is read only in the cycle after its enable.
 
 A marker free clears one column in every row, so P1's rows keep their hold and clear logic, and each gate
 opens for its own allocation and for every registered marker done, whose index compare then need not reach
@@ -1340,11 +1353,13 @@ spread its tree over both places. P8 to P11 are the walker's registers that load
 and ``record_id_q`` (P9), ``marker_seq_q`` and ``marker_session_q`` (P10), ``tail_addr_q`` and
 ``tail_seq_q`` (P11). The remaining groups stay ungated for the reasons below.
 
-- The slice's replay port register (``port_data``, 128 registers, 0.69 mW) takes the ``rp_in_data``
-  inputs, whose hold at the fast corner is the slice's worst path (+0.020 ns in release 1.4). A gate
-  there would add about 0.08 ns to the register's clock unless the tree builder took it back exactly.
-  ``u_commit``'s request and grant registers (0.79 mW) and the top's ``read_beat_data`` (0.64 mW) drive or
-  take the level's ports in the same way, with their budgets of section 8.1 read at those registers.
+- ``u_commit``'s request registers (0.27 mW at the sustained workload), the delta CRC state (0.18 mW) and
+  the open table's ``count_q`` (0.45 mW) have an asynchronous reset, so their gates would also open while
+  ``rst_n`` is asserted. That puts the slice's core reset, which the flow times from the ``rst_n`` port
+  through the test-mode reset bypass, on 24 gate enables, and with them the routed slice missed its setup
+  target (+0.139 ns at sign-off, run R48). The grant registers (0.24 mW) drive the slice's ports, and the
+  top's ``read_beat_data`` (0.64 mW) takes the NV port's read data, with their budgets of section 8.1 read
+  at those registers.
 - The open table's entry state (``count_q`` and the six flags ``valid_q``, ``acked_q``, ``durable_q``,
   ``retiring_q``, ``granted_q`` and ``replay_q``, 10 registers an entry, 1.06 mW) is set and cleared by
   different events, so a gate would serve 10 registers of one entry. ``pick_q`` (22 registers, 0.11 mW)
@@ -1362,7 +1377,8 @@ slots drew 0.94 mW at the workload in the first layout of the queue (run R42).
 Those groups are the next candidates if a later workload asks for more. The targets of release 1.5 are
 20% below release 1.4 at the slice and 15% below it at the top with its slices, with the ECO levels held
 to the figures below. The sign-off configuration of each level states its target as a goal on the power
-figure, so sign-off checks it. The expected figures follow.
+figure, so sign-off checks it, over the sustained workload (section 10.2). The expected figures below
+were worked out for release 1.5 over the workload's first part, on which the targets were set.
 
 ==================  ==============  ================  ===========
 View                Release 1.4     Expected          Target
@@ -1399,7 +1415,7 @@ logic (P1, P5).
 -----------
 
 The slice holds its wait matrix, event counters, replay entry fields and ``match_q`` behind gates (P1 to
-P4). The top holds its event counters (P6), the two slots of the walker's marker queue and the walker's
+P4), and its ingress and replay port registers and its delta register (P12 to P14). The top holds its event counters (P6), the two slots of the walker's marker queue and the walker's
 retired and marker-pending vectors (P5) behind gates, P5 with a gate for each quarter of each vector
 (eight gates). Every gate in front of registers with an asynchronous reset also opens while ``rst_n`` is
 asserted: in the netlist simulation from a random start whose reset synchronizer already read 0, stopped
@@ -1408,24 +1424,27 @@ that missed the top's clock targets, and P8 to P10 in run R42 twice more. In R42
 (P8 to P10) left the routed top at -0.117 ns, after the gate of beat 0 had set the replay's longest paths
 later, and beat 1 with the marker entry (P9, P10) stopped the top's global route on congestion, so both
 were dropped. P5 was built in run R45, once each gate's clock buffer stood beside the tree net that it
-joins (section 5.4); the routed top's registers of ``clk`` then lie at 2.483 to 2.785 ns, 0.048 ns after
-the slices' registers. The slice's global-route stage recovers power down to 0.15 ns of setup, below the
-stage's worst slack (run R42). The measured figures of the sign-off power runs are given below (slices:
-run R42; tops: run R45), against the expected ones of section 10.4.
+joins (section 5.4); the routed top's registers of ``clk`` then lay at 2.483 to 2.785 ns, 0.048 ns after
+the slices' registers, and with release 1.7's slices they lie at 2.192 to 2.536 ns, 0.081 ns after them
+(run R48). The slice's global-route stage recovers power down to 0.25 ns of setup, which
+keeps the routed slice inside its utilization window (section 7.1). The measured figures of the sign-off
+power runs over the sustained workload (section 10.2) are given below (run R48), beside release 1.6 over
+the same span (run R48) and release 1.4 over the first part (run R36). Release 1.6's top is given with
+its own cells over the sustained span and each slice at the slice's 14.78 mW; its ECO levels were not
+measured there.
 
-==================  ==============  ================  ===========  ===========
-View                Release 1.4     Expected          Measured     Target
-==================  ==============  ================  ===========  ===========
-Slice               16.98 mW        12.75 mW          12.69 mW     13.6 mW
-ECO slice           17.18 mW        12.95 mW          12.91 mW     13.9 mW
-Top's own cells     44.47 mW        38.34 mW          37.64 mW
-Top with slices     112.38 mW       89.12 mW          88.42 mW     95.0 mW
-ECO top             114.37 mW       91.59 mW          90.73 mW     97.0 mW
-==================  ==============  ================  ===========  ===========
+==================  ==================  ==================  ===========  ===========
+View                Release 1.4         Release 1.6         Measured     Target
+                    (first part)        (sustained)         (sustained)
+==================  ==================  ==================  ===========  ===========
+Slice               16.98 mW            14.78 mW            12.29 mW       13.6 mW
+ECO slice           17.18 mW            not measured        12.51 mW      13.9 mW
+Top's own cells     44.47 mW            38.97 mW            38.78 mW
+Top with slices     112.38 mW           98.07 mW            87.96 mW       95.0 mW
+ECO top             114.37 mW           not measured        90.29 mW      97.0 mW
+==================  ==================  ==================  ===========  ===========
 
-Every level meets its target. The expected figures of the top are release 1.6's first layout (run R42:
-44.36, 95.14 and 97.61 mW) less P5's expected saving of 6.02 mW. The walker draws 4.51 mW of the top's
-37.64 mW (9.60 mW in run R43); the ECO top's own cells draw 39.08 mW.
+Every level meets its target over the sustained workload. The ECO top's own cells draw 40.23 mW.
 
 ==================
 11 Late kit update
@@ -1546,8 +1565,8 @@ below.
 =====================  ==========================================================================
 Run                    Checks
 =====================  ==========================================================================
-``test=workload``      mixed updates (activity for power), then a sustained 4 KiB stream that fills the
-                       open tables (throughput figure, marker wait)
+``test=workload``      mixed updates, then a sustained 4 KiB stream that fills the open tables
+                       (throughput figure, activity for power, marker wait)
 ``test=overlap``       overlapping updates, frees on every pipeline cycle (J1, J2, J4, J12)
 ``test=nv_errors``     error responses on records, markers, tail records and replay reads, two on
                        cycles running (J5)

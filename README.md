@@ -9,27 +9,27 @@ identical hardened slices, `plj_slice`, and 18 SRAMs.
 
 ![Routed top level](doc/images/plj_top.png)
 
-The picture shows the routed top of release 1.6 (run R45, whose DEF the clean run R46 rebuilt byte for byte; made by `make pictures`): the four slices in a row, the strip along the
+The picture shows the routed top of release 1.7 (run R48; made by `make pictures`): the four slices in a row, the strip along the
 south edge with one index SRAM under each end slice. The second shows the designed clock trunks over the
 strip, `clk` in red and `ring_clk` in blue (specification, section 5.4). `make pictures` makes both from the
 routed database.
 
 ![Clock trunks of the routed top](doc/images/plj_top_trunks.png)
 
-**Release 1.6 is signed off.** One `make signoff` run from a clean checkout (run R46, commit b99517e)
-gave SIGNOFF PASS for `plj_slice`, `plj_slice_eco`, `plj_top` and `plj_top_eco`, and every project check
-passed. The pending list is empty.
+**Release 1.7: the whole sign-off runs of all four levels read SIGNOFF PASS** on the layouts built from
+commit 022fcb5 (run R48), with power and static drop at the sustained workload. The pending list is empty.
 
-Release 1.6 mends six faults of release 1.5's RTL and is laid out again at all four levels (runs R42 and
-R45): the ring node's answers around a core or ring reset, a write-retry count that missed one of two
-rewrites on cycles running, and retire markers that starved after the journal index wrapped or fell behind
-the records. The walker now takes the oldest retired entry first and keeps two markers in a gated queue, so
-the sustained 4 KiB stream with full open tables runs at 259.5 NV-port cycles per update and every marker
-goes out within 1,000 cycles of its slot's last token. The walker's retired and marker-pending vectors sit
-behind eight clock gates, which brought both tops below their power targets (R45). The interface,
-datasheet and integration notes were corrected to the RTL as well. Release 1.5 is run R39, commit 246a3aa.
-The figures below are sign-off figures of runs R42 (slices) and R45 (tops) unless another run is named;
-the records are in `runs/`.
+Release 1.7 takes the power figure, and the static drop at that power, over the sustained workload: the
+span of the workload run's 4 KiB stream over which the bench measures the throughput, not the mixed
+updates of its first part. Release 1.6's slice drew 14.78 mW there, against its target of 13.6 mW. The
+slice's ingress and replay port registers and its delta register, which loaded on every `clk` edge, now
+load only behind clock gates, and every level meets its power target over the sustained workload. The
+slice and the top were laid out again (R48): the slice keeps its wires 0.3 um off the SRAMs' Metal1 edges,
+the top's routed repair takes a second round on its own routes and aims the index SRAMs' clocks 0.7 ns
+ahead, and the ECO top repairs setup to 0.35 ns. The interface and datasheet were corrected on the jobs
+ahead of their W beats, a ring access repeated as the core leaves reset and tail records after a marker's
+final error. Release 1.6 is run R46, commit b99517e. The figures below are sign-off figures of run R48
+unless another run is named; the records are in `runs/`.
 
 ## Targets and results
 
@@ -37,26 +37,26 @@ the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS for all four in one clean `make signoff`; every project check passed | R46 |
-| Power, workload's first part, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.69 mW, ECO slice 12.91 mW, top 88.42 mW, ECO top 90.73 mW (sign-off, estimates; release 1.4: 16.98, 17.18, 112.38, 114.37 mW) | R42, R45 |
-| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level within 0.05 ns of release 1.4, that is at least slice +0.330, ECO slice +0.150, top +0.314, ECO top +0.296 ns | slice +0.538 ns, ECO slice +0.345 ns, top +0.335 ns, ECO top +0.304 ns (sign-off) | R42, R45 |
-| Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.083 ns, ECO slice +0.099 ns, top +0.052 ns, ECO top +0.056 ns (sign-off; both tops bind in scan shift at a DMA input port) | R42, R45 |
-| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R45 |
-| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off) | R42, R45 |
-| Top clock arrivals, slow corner | slice `clk` pins at most 1.70 ns; top registers of `clk` at most 3.40 ns, balanced with the slices' | slice pins 0.865 ns on average; top registers 2.483 to 2.785 ns, 0.048 ns after the slices' registers (routed report; release 1.5: 0.090 ns) | R45 |
-| Shift skew at the slice pins | at most 0.211 ns at both corners, no root balance buffers | top 0.120 ns, ECO top 0.116 ns (routed reports) | R45 |
-| Throughput | at most 265 NV-port cycles per 4 KiB update, sustained with the open tables full | 259.5 (`bench_update_cycles`, records 160 to 319 of the workload's sustained part) | R42 |
-| Retire marker wait | a few microseconds from a slot's last token (1,000 cycles in the bench) | every marker of the workload within 1,000 cycles | R42 |
-| Slice utilization | 52% | 51.73% (floorplan check, window 51.5% to 52.5%) | R42 |
-| ECO slice utilization | 52% at the raised capacitance | 52.09% (floorplan check) | R42 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS for all four in whole runs with `--record` on the layouts of commit 022fcb5 | R48 |
+| Power, sustained workload, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.29 mW, ECO slice 12.51 mW, top 87.96 mW, ECO top 90.29 mW (sign-off, estimates; release 1.6 over the same span: slice 14.78 mW, top 98.07 mW) | R48 |
+| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level within 0.05 ns of release 1.4, that is at least slice +0.330, ECO slice +0.150, top +0.314, ECO top +0.296 ns | slice +0.567 ns, ECO slice +0.246 ns, top +0.468 ns, ECO top +0.359 ns (sign-off) | R48 |
+| Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.050 ns, ECO slice +0.091 ns, top +0.100 ns, ECO top +0.100 ns (sign-off) | R48 |
+| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R48 |
+| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off) | R48 |
+| Top clock arrivals, slow corner | slice `clk` pins at most 1.70 ns; top registers of `clk` at most 3.40 ns, balanced with the slices' | slice pins 0.870 ns on average; top registers 2.192 to 2.536 ns, 0.081 ns after the slices' registers (routed report; release 1.6: 0.048 ns) | R48 |
+| Shift skew at the slice pins | at most 0.211 ns at both corners, no root balance buffers | top 0.117 ns, ECO top 0.115 ns (routed reports) | R48 |
+| Throughput | at most 265 NV-port cycles per 4 KiB update, sustained with the open tables full | 259.5 (`bench_update_cycles`, records 160 to 319 of the workload's sustained part) | R48 |
+| Retire marker wait | a few microseconds from a slot's last token (1,000 cycles in the bench) | every marker of the workload within 1,000 cycles | R48 |
+| Slice utilization | 52% | 51.84% (floorplan check, window 51.5% to 52.5%) | R48 |
+| ECO slice utilization | 52% at the raised capacitance | 51.94% (floorplan check) | R48 |
 | Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R36 |
-| Top die area | 7,168,038 um2 (at most 7,170,000 um2) | 7,168,038 um2, 3,498.72 x 2,048.76 um | R45 |
-| Scan | four chains a slice, four at the top | slice 1198/1197/1197/1197; top 1211/1211/1211/1210 | R42, R45 |
-| Static IR drop | 1.5% per level and rail | slice 0.028%, ECO slice 0.029%, top 0.065%, ECO top 0.072% (sign-off) | R42, R45 |
-| Mutants | the sign-off command's bars | slice 93.3% and 80% of the control draw, top 93.3% and 95% (bars 85% and 70%); survivors listed under Known weaknesses | R42, R45 |
-| Equivalence of the synthesized top | every compare point proved | `make top-equivalence`: 3,470 of 3,470 compare points proved; the sign-off command's rtl check passes at both tops | R45 |
-| DRC with the kit's extra rules, tops | clean | clean at the top and the ECO top (density not checked) | R47 |
-| Late kit update | no banned cell; every target at +10% wire capacitance | 0 banned at both ECO levels; every target met | R42, R45 |
+| Top die area | 7,168,038 um2 (at most 7,170,000 um2) | 7,168,038 um2, 3,498.72 x 2,048.76 um | R48 |
+| Scan | four chains a slice, four at the top | slice 1198/1197/1197/1197; top 1211/1211/1211/1210 | R48 |
+| Static IR drop | 1.5% per level and rail | slice 0.047%, ECO slice 0.042%, top 0.058%, ECO top 0.061% (sign-off, at the sustained workload's power) | R48 |
+| Mutants | the sign-off command's bars | slice 93.3% and 80% of the control draw, top 93.3% and 95% (bars 85% and 70%); survivors listed under Known weaknesses | R48 |
+| Equivalence of the synthesized top | every compare point proved | `make top-equivalence`: 3,470 of 3,470 compare points proved; the sign-off command's rtl check passes at both tops | R48 |
+| DRC with the kit's extra rules, tops | clean | not yet run on release 1.7's tops; release 1.6's were clean (density not checked) | R47 |
+| Late kit update | no banned cell; every target at +10% wire capacitance | 0 banned at both ECO levels; every target met | R48 |
 
 ## Status
 
@@ -80,24 +80,31 @@ a testbench check that failed on release 1.5's RTL, the workload run extended to
 the open tables full, the interface, datasheet and integration notes corrected to the RTL, and all four
 levels laid out again (R42); the walker's retired and marker-pending vectors behind clock gates and the
 tops laid out again with them (R45), and all four levels run through one clean `make signoff` (R46).
+Release 1.7: power and static drop judged at the sustained workload, the slice's ingress and replay port
+registers and its delta register behind clock gates, and all four levels laid out again (R48).
 
 ## Known weaknesses
 
-- Both tops hold only 0.002 and 0.006 ns above their hold target of +0.05 ns (+0.052 and +0.056 ns at
-  sign-off, R45), in scan shift at a DMA input port into the pass-through's first stage; in functional mode
-  the top holds +0.099 ns. Release 1.6's first layout held +0.096 ns (R43).
+- Release 1.7's slice has a shallower clock tree than release 1.6's (its registers of `clk` at 1.343 ns
+  against 1.756 ns, routed, slow corner), while the clock to output of its ports fell by about 0.1 ns only.
+  The top balances its registers with the slices' registers, so the paths from the slices' outputs into the
+  top lost about 0.3 ns; the top closed with a second routed repair round and the index SRAMs aimed 0.7 ns
+  ahead (R48).
+- The gates of `u_commit`'s request fields, each open-table entry's `count_q` and the delta CRC state
+  would have saved a further 1.4 mW at the slice, but their enables open on `rst_n`, which put the core
+  reset on 24 gate enables, and the trial slice missed its setup target (+0.139 ns, R48); they stay ungated.
 - The top's routed repair takes the wires off nets that the router ran far around (extracted wire over
   300 fF and over three times what the pins' half perimeter needs) and routes them again (R45). It does not
-  check that the new route is shorter; the sign-off slack is the check.
+  check that the new route is shorter; the sign-off slack is the check. A 2-pin net of 1,068 um with 239 fF,
+  under the first bound, bound the top of commit 343f04c (R48); the second repair round routed it again only
+  because it sized the net's driver.
 - Run R40's branch `r40-attempt` holds four flow changes that release 1.6 does not take: the ECO slice's
   downsizing checks only the worst path below its margin (commit 53d950e) and keeps 0.10 ns (58f59e7); a
   top clock gate may take its early clock from any column's head (0d857fe); the top's delay sections are
   sized before the gates load them (f11b5f0). Release 1.6 splits a wide clock net into buffers of at most
   eight loads (R45), which the branch's commit c0e3c04 did with one buffer.
-- The power figures are taken over the workload run's first part, the mixed updates on which the targets
-  were set. Over the whole run, whose sustained part keeps every slice busy, a trial top of four ungated
-  queue slots drew 47.18 mW in its own cells and a slice 14.84 mW (R42); the released design was not
-  measured there.
+- The power targets were set from release 1.4's figures over the workload's first part (specification,
+  section 10.2) and are judged over the sustained workload; the first part is no longer measured.
 - A ring node answers an access that waits on a core in reset only after the core has been seen in reset
   for seven `ring_clk` edges (Interface, section 9), and its withdrawal window assumes `clk` at least twice
   as fast as `ring_clk`. A core reset asserted right at a register access's clock edge is an asynchronous
@@ -108,17 +115,17 @@ tops laid out again with them (R45), and all four levels run through one clean `
   its cell area by 14,941 um2 (R35); the global router dropped the double-width rule on two delay-section
   nets behind the trunk (R35).
 
-The sign-off command draws its mutants from the RTL, so release 1.6's RTL gives a new draw. Its bars pass
-at both levels (85% of all drawn mutants and 70% of the control draw are needed). The survivors are listed
-below with their reasons; the tests added for release 1.6's survivors came with commit b6ab33d
-(`test_retire_order`, `test_overlap`). The top's draw is that of release 1.6's RTL with the vector gates
-(R45).
+The sign-off command draws its mutants from the RTL. Its bars pass at both levels (85% of all drawn
+mutants and 70% of the control draw are needed). The survivors are listed below with their reasons; the
+tests added for release 1.6's survivors came with commit b6ab33d (`test_retire_order`, `test_overlap`).
+Release 1.7's RTL with the slice's port gates drew the same survivors at both levels (R48); the top's
+survivors 5 and 104 moved by eleven lines with the replay port's gate.
 
 | Level, mutant | Module and line | Change | Why no bench run catches it |
 |---|---|---|---|
-| top 5 | `plj_replay_out`, line 128 | `entry_pending` stuck at 0 | The register holds a record's end pulse while the open table cannot take it, and no input sequence at the top's ports brings that case about (specification, section 3.6). |
+| top 5 | `plj_replay_out`, line 139 | `entry_pending` stuck at 0 | The register holds a record's end pulse while the open table cannot take it, and no input sequence at the top's ports brings that case about (specification, section 3.6). |
 | top 7 | `plj_ring_node`, line 71 | `withdrawn` stuck at 0 in slice 0's node | The mutant only answers later a read that the core served as it left reset; slice 0's registers are read-only, so a made write cannot be told from one not made, and the interface gives no access time. |
-| top 104 | `plj_replay_out`, line 71 | `port_head` not reset (control draw) | Equivalent: `port_head` is rewritten on every clock and read only with `port_valid`, which is reset. |
+| top 104 | `plj_replay_out`, line 82 | `port_head` not reset (control draw) | Equivalent: `port_head` is rewritten on every clock and read only with `port_valid`, which is reset. |
 | slice 11 | `plj_slice_regs`, line 41 | the saturation compare `counter[index] != 32'hFFFF_FFFF` stuck at 1 in a counter gate's enable | The counter then wraps instead of stopping at its maximum, which differs only after 2^32 - 1 events of one kind; no run reaches that count. |
 | slice 29 | `plj_open_table`, line 316 | bit 5 of entry 5's `last_q` inverted | A weakness of the bench: its runs never decide an overlap on slot 5 by bit 5 of the stored last byte (reasoned from the survival, not traced). |
 | slice 95 | `plj_delta_buffer`, line 243 | the present match of buffer 1 stuck at 0 (control draw) | A weakness of the bench: no run presents a replayed record from the slice's second record buffer while the first is free (reasoned from the survival, not traced). |
@@ -138,6 +145,34 @@ RTL freeze is declared at commit 829f9b7. The outlines frozen with it are the sl
 849.6 x 1,527.12 um (core 840 x 1,519.56 um) and the top's die of 3,498.72 x 2,294.46 um; the top's
 outline becomes 3,498.72 x 2,048.76 um with release 1.3, with the RTL unchanged. A later RTL
 change needs a reason from a report, a review finding or a failing test, named in its commit.
+
+## Release 1.7
+
+Release 1.7 is the layouts of run R48 (commit 022fcb5), which replace release 1.6's (run R46, commit
+b99517e) at all four levels. Its power figure and the static drop at that power are taken over the
+sustained workload (specification, section 10.2). Its RTL puts the slice's ingress and replay port
+registers and its delta register behind clock gates (specification, section 10.4, P12 to P14). Its flow
+keeps the slice's wires 0.3 um off the SRAMs' Metal1 edges, lets the slice's global-route stage recover
+power down to 0.25 ns of setup, gives the top's routed repair a second round on its own routes, aims the
+index SRAMs' clocks 0.7 ns ahead, and repairs the ECO top's setup to 0.35 ns. Against release 1.6
+(sign-off figures):
+
+| Figure | Release 1.6 (R42, R45) | Release 1.7 (R48) |
+|---|---|---|
+| Power window | workload's first part | sustained workload |
+| Power, slice / ECO slice | 12.69 / 12.91 mW (first part); slice 14.78 mW sustained | 12.29 / 12.51 mW |
+| Power, top / ECO top with slices | 88.42 / 90.73 mW (first part); top 98.07 mW sustained | 87.96 / 90.29 mW |
+| Setup, slice / ECO slice / top / ECO top | +0.538 / +0.345 / +0.335 / +0.304 ns | +0.567 / +0.246 / +0.468 / +0.359 ns |
+| Hold, slice / ECO slice / top / ECO top | +0.083 / +0.099 / +0.052 / +0.056 ns | +0.050 / +0.091 / +0.100 / +0.100 ns |
+| Utilization, slice / ECO slice | 51.73% / 52.09% | 51.84% / 51.94% |
+| Slice registers of `clk`, routed, slow | 1.756 ns on average | 1.343 ns on average |
+| Top registers of `clk` after the slices' (flow) | +0.048 ns | +0.081 ns |
+| Top synthesis | 25,348 cells | 25,628 cells (ceiling 28,000) |
+
+The ECO scripts in `eco/` are the late kit update and run on release 1.7's layouts; no ECO or metal-only
+patch of an earlier layout is left that the new layout does not need. The whole sign-off runs of all four levels read SIGNOFF PASS (R48). Run R48 records the
+measurement of release 1.6 over the sustained span, the trials at the slice and the top, and the whole runs
+of release 1.7.
 
 ## Release 1.6
 
