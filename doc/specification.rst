@@ -1586,7 +1586,7 @@ Run                    Checks
 The cell counts of section 9 are synthesis figures. The outlines of section 7, the clock trees of
 section 8.4 and the ECO of section 11 are as built, and each measured figure names its run. The port budgets of
 section 8.1, the SRAM path budgets of section 8.3 and the throughput of section 9 are derived from the
-constraints, the SRAM timing models and the beat count. Run R46 (release 1.6) is one ``make signoff``
+constraints, the SRAM timing models and the beat count. Run R49 (release 1.7) is one ``make signoff``
 from a clean checkout; its verdicts and project checks are recorded with it and in the README. The
 surviving mutants are listed in the README with their reasons.
 

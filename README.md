@@ -16,8 +16,9 @@ routed database.
 
 ![Clock trunks of the routed top](doc/images/plj_top_trunks.png)
 
-**Release 1.7: the whole sign-off runs of all four levels read SIGNOFF PASS** on the layouts built from
-commit 022fcb5 (run R48), with power and static drop at the sustained workload. The pending list is empty.
+**Release 1.7 is signed off.** One `make signoff` run from a clean checkout (run R49, commit 223cc45)
+gave SIGNOFF PASS for `plj_slice`, `plj_slice_eco`, `plj_top` and `plj_top_eco`, with power and static
+drop at the sustained workload, and every project check passed. The pending list is empty.
 
 Release 1.7 takes the power figure, and the static drop at that power, over the sustained workload: the
 span of the workload run's 4 KiB stream over which the bench measures the throughput, not the mixed
@@ -37,7 +38,7 @@ unless another run is named; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS for all four in whole runs with `--record` on the layouts of commit 022fcb5 | R48 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS for all four in one clean `make signoff`; every project check passed | R49 |
 | Power, sustained workload, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.29 mW, ECO slice 12.51 mW, top 87.96 mW, ECO top 90.29 mW (sign-off, estimates; release 1.6 over the same span: slice 14.78 mW, top 98.07 mW) | R48 |
 | Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level within 0.05 ns of release 1.4, that is at least slice +0.330, ECO slice +0.150, top +0.314, ECO top +0.296 ns | slice +0.567 ns, ECO slice +0.246 ns, top +0.468 ns, ECO top +0.359 ns (sign-off) | R48 |
 | Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.050 ns, ECO slice +0.091 ns, top +0.100 ns, ECO top +0.100 ns (sign-off) | R48 |
@@ -55,18 +56,18 @@ unless another run is named; the records are in `runs/`.
 | Static IR drop | 1.5% per level and rail | slice 0.047%, ECO slice 0.042%, top 0.058%, ECO top 0.061% (sign-off, at the sustained workload's power) | R48 |
 | Mutants | the sign-off command's bars | slice 93.3% and 80% of the control draw, top 93.3% and 95% (bars 85% and 70%); survivors listed under Known weaknesses | R48 |
 | Equivalence of the synthesized top | every compare point proved | `make top-equivalence`: 3,470 of 3,470 compare points proved; the sign-off command's rtl check passes at both tops | R48 |
-| DRC with the kit's extra rules, tops | clean | not yet run on release 1.7's tops; release 1.6's were clean (density not checked) | R47 |
+| DRC with the kit's extra rules, tops | clean | clean at the top and the ECO top (density not checked) | R49 |
 | Late kit update | no banned cell; every target at +10% wire capacitance | 0 banned at both ECO levels; every target met | R48 |
 
 ## Status
 
 Closed: the RTL at full size with its specification, protocol models and testbench; constraints for both
 modes; both levels routed to GDS and the late kit update taken as ECOs on both; whole sign-off runs of
-all four levels with every project check in one `make signoff` run (R30 for release 1.3, R36 for release 1.4), with DRC, LVS, gatesim,
+all four levels with every project check in one `make signoff` run (R30 for release 1.3, R36 for release 1.4, R46 for release 1.6, R49 for release 1.7), with DRC, LVS, gatesim,
 equivalence, crossings, IR drop and timing passing at every level; the ECO slice inside its utilization
 window, by taking the swap's inversions at buffers, nearby inverters and shared inverters and by
 downsizing cells in place where setup allows (R25); the tops' DRC with the kit's extra rules on releases
-1.2, 1.3, 1.4, 1.5 and 1.6 (R24, R27, R32, R37, R41, R47); a top with a 132-row strip and one index SRAM under each end slice, derived, reviewed and
+1.2, 1.3, 1.4, 1.5, 1.6 and 1.7 (R24, R27, R32, R37, R41, R47, R49); a top with a 132-row strip and one index SRAM under each end slice, derived, reviewed and
 routed (R28) after a stacked arrangement missed at 148 rows (R29); designed clock trunks for the top's
 `clk` and `ring_clk`, derived and reviewed (specification, section 5.4; design review R5-1 to R5-7), tried
 in fourteen trials (R33, R34) and adopted as release 1.4 (R35, R36); the hand-off views of all four designs
@@ -170,9 +171,13 @@ index SRAMs' clocks 0.7 ns ahead, and repairs the ECO top's setup to 0.35 ns. Ag
 | Top synthesis | 25,348 cells | 25,628 cells (ceiling 28,000) |
 
 The ECO scripts in `eco/` are the late kit update and run on release 1.7's layouts; no ECO or metal-only
-patch of an earlier layout is left that the new layout does not need. The whole sign-off runs of all four levels read SIGNOFF PASS (R48). Run R48 records the
-measurement of release 1.6 over the sustained span, the trials at the slice and the top, and the whole runs
-of release 1.7.
+patch of an earlier layout is left that the new layout does not need. The whole sign-off runs of all four
+levels read SIGNOFF PASS (R48), and the clean `make signoff` of commit 223cc45 rebuilt all four layouts byte
+for byte and passed every step (R49). Both tops passed the kit's extra DRC rules (R49; density was not
+checked), and continuous integration passed 11 of 11 steps on commit 223cc45 with an empty HOME. The release
+runs (`--release`) and `make handoff` were not run for release 1.7. Run R48 records the measurement of
+release 1.6 over the sustained span, the trials at the slice and the top, and the whole runs of release 1.7.
+Run R49 records the clean `make signoff` and the extra DRC.
 
 ## Release 1.6
 
