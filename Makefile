@@ -98,6 +98,7 @@ test-checks:
 	scripts/test_check_floorplan.sh
 	SIM_CMD="$(sim_four_state)" scripts/test_xcheck.sh
 	tests/cases/kit_update_check.sh
+	tests/cases/topmetal2_space/run.sh
 	tests/cases/handoff_missing/run.sh
 	$(MAKE) --no-print-directory slice-check-bad
 	$(MAKE) --no-print-directory top-equivalence-bad

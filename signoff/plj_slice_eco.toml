@@ -192,6 +192,14 @@ names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the ring clock tree to the core clock tree"
 
 # -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+# The kit's recommended rule TM2.bR (TopMetal2 space beside wide lines),
+# which the kit's deck as the sign-off runs it does not report on the tops
+[decks]
+own = ["signoff/decks/topmetal2_space.drc"]
+
+# -----------------------------------------------------------------------------
 # Goals
 # -----------------------------------------------------------------------------
 

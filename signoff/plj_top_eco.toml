@@ -187,6 +187,9 @@ reason = "the request's address and data are held by the ring side until the syn
 # runs; make drc-extra-top_eco runs them alone: clean in run R27.
 [decks]
 extra_rules = false
+# The kit's recommended rule TM2.bR (TopMetal2 space beside wide lines),
+# which the kit's deck as the sign-off runs it does not report on the tops
+own = ["signoff/decks/topmetal2_space.drc"]
 
 # -----------------------------------------------------------------------------
 # Goals
