@@ -56,9 +56,11 @@ set top1_pair    [expr {2 * $top1_width + $top1_space}]
 set top1_offset  [on_grid [expr {fmod($channel_mid - $top1_pair / 2.0, $top1_pitch)}]]
 
 # TopMetal2 runs east to west over the whole die and is the top's own supply
-# layer. One pair of its straps lies in the north band.
+# layer. One pair of its straps lies in the north band. Straps wider than
+# 5.0 um that run side by side for more than 50 um keep 5.0 um apart (the
+# kit's recommended rule TM2.bR).
 set top2_width   6.0
-set top2_space   4.0
+set top2_space   5.0
 set top2_pitch   60.0
 set top2_pair    [expr {2 * $top2_width + $top2_space}]
 set top2_offset  [on_grid [expr {fmod($band_mid - $top2_pair / 2.0, $top2_pitch)}]]
