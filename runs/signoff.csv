@@ -34,32 +34,32 @@ plj_slice_eco,wire_length_um,2.08569e+06
 plj_top,bench_sustained_end_ns,846341
 plj_top,bench_sustained_start_ns,495622
 plj_top,bench_update_cycles,259.5
-plj_top,cell_area_um2,657183
+plj_top,cell_area_um2,656936
 plj_top,core_area_um2,7.14159e+06
 plj_top,die_area_um2,7.16804e+06
-plj_top,excepted_endpoints,270
+plj_top,excepted_endpoints,274
 plj_top,exceptions,20
-plj_top,hold_slack_ns,0.099794
+plj_top,hold_slack_ns,0.076047
 plj_top,max_delays_ns,86.018
 plj_top,period_ns,8.5
-plj_top,power_mw,87.9599
-plj_top,setup_slack_ns,0.468175
+plj_top,power_mw,88.0937
+plj_top,setup_slack_ns,0.438883
 plj_top,synth_cells,25628
-plj_top,timed_endpoints,32083
-plj_top,wire_length_um,6.53129e+06
+plj_top,timed_endpoints,32085
+plj_top,wire_length_um,6.52752e+06
 plj_top_eco,bench_sustained_end_ns,846341
 plj_top_eco,bench_sustained_start_ns,495622
 plj_top_eco,bench_update_cycles,259.5
-plj_top_eco,cell_area_um2,671435
+plj_top_eco,cell_area_um2,696095
 plj_top_eco,core_area_um2,7.14159e+06
 plj_top_eco,die_area_um2,7.16804e+06
-plj_top_eco,excepted_endpoints,270
+plj_top_eco,excepted_endpoints,274
 plj_top_eco,exceptions,20
-plj_top_eco,hold_slack_ns,0.09956
+plj_top_eco,hold_slack_ns,0.096984
 plj_top_eco,max_delays_ns,86.018
 plj_top_eco,period_ns,8.5
-plj_top_eco,power_mw,90.2852
-plj_top_eco,setup_slack_ns,0.358741
+plj_top_eco,power_mw,90.2017
+plj_top_eco,setup_slack_ns,0.341314
 plj_top_eco,synth_cells,25628
-plj_top_eco,timed_endpoints,32083
-plj_top_eco,wire_length_um,6.49933e+06
+plj_top_eco,timed_endpoints,32085
+plj_top_eco,wire_length_um,6.50985e+06
