@@ -114,8 +114,9 @@ Pins                                      Edge   Layer            Position (um)
 and ``dma_rst_n`` on Metal5. The pin list of the hand-off gives every pin (section 9.2).
 
 Each supply rail is a set of 34 TopMetal2 straps, 6 um wide at a 60 um pitch, running east to west over the
-whole die. The routed database gives each rail as 102 pin shapes on TopMetal2, the straps and their ends at
-the west and east edges.
+whole die. Each VDD strap lies 5 um from a VSS strap, the space that the kit's recommended rule TM2.bR asks
+beside TopMetal2 lines over 5 um wide. The routed database gives each rail as 102 pin shapes on TopMetal2,
+the straps and their ends at the west and east edges.
 
 ========
 3 Clocks
@@ -380,7 +381,7 @@ Level          Supply pins                          Joined by         VDD      V
 =============  ===================================  ================  =======  =======  ===
 ``plj_slice``  17 TopMetal1 straps per rail         the top, from     0.040%   0.047%   R48
                                                     TopMetal2
-``plj_top``    34 TopMetal2 straps per rail (102    the chip          0.058%   0.058%   R48
+``plj_top``    34 TopMetal2 straps per rail (102    the chip          0.050%   0.058%   R50
                pin shapes)
 Limit, each                                                           1.5%     1.5%
 =============  ===================================  ================  =======  =======  ===
@@ -391,8 +392,8 @@ therefore estimates that cover its own cells.
 
 The power of each view at the typical corner with the activity of the sustained workload (the span of
 ``test=workload``'s 4 KiB stream over which the bench measures the throughput) is given below, as the
-sign-off power run measures it (release 1.7, run R48). A top's figure adds each slice's figure from its own
-run to the top's own cells. These are estimates, from activity without cell delays and at the typical
+sign-off power run measures it (release 1.8: run R48 for the slices, run R50 for the tops). A top's figure
+adds each slice's figure from its own run to the top's own cells. These are estimates, from activity without cell delays and at the typical
 corner alone. Every view is below its target (13.6, 13.9, 95.0 and 97.0 mW). Release 1.4's figures were
 taken over the workload's first part, 44 mixed updates with slow tokens.
 
@@ -401,8 +402,8 @@ View                Own cells     With slices   Release 1.4
 ==================  ============  ============  ============
 ``plj_slice``       12.29 mW                      16.98 mW
 ``plj_slice`` ECO   12.51 mW                     17.18 mW
-``plj_top``         38.78 mW       87.96 mW        112.38 mW
-``plj_top`` ECO     40.23 mW      90.29 mW       114.37 mW
+``plj_top``         38.92 mW       88.09 mW        112.38 mW
+``plj_top`` ECO     40.15 mW      90.20 mW       114.37 mW
 ==================  ============  ============  ============
 
 ======
@@ -630,7 +631,7 @@ the top of release 1.3, over both modes; those of run R35 read setup +0.346 ns a
 top of release 1.4. Those of run R43 read setup +0.345 ns and hold +0.099 ns for the ECO slice, and those
 of run R45 setup +0.304 ns and hold +0.056 ns for the ECO top of release 1.6. Those of run R48 read setup
 +0.246 ns and hold +0.091 ns for the ECO slice, and setup +0.359 ns and hold +0.100 ns for the ECO top of
-release 1.7.
+release 1.7; those of run R50 setup +0.341 ns and hold +0.097 ns for the ECO top of release 1.8.
 
 =======================================  ==========  ==========  ==========  ==========  ==========
 Figure                                   Slice R09   Slice R30   Top R10     Top R30     Top R35

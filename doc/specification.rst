@@ -1093,8 +1093,8 @@ the slice pins).
      - The designed trunk of section 5.4: port buffer, root, two branches and four ``sg13g2_buf_4`` leaves on Metal4 and Metal5, with column drivers, delay sections and taps feeding the tree builder's column trees. The slice ``clk`` pins are reached at 0.834 to 0.844 ns (0.300 to 0.302 ns early at the fast corner), the top's registers at 2.195 to 2.353 ns (mean 2.279 ns), 0.040 ns after the slices' registers (pin plus the view's 1.401 ns). 735 cells and 103,163 um of routed wire, against 622 cells and 107,241 um in release 1.3. No buffer at the root.
      - R35
    * - Top index SRAMs
-     - Clocked from a column's nets, aimed 0.7 ns ahead of their neighbours on the placement estimate: 1.398 and 1.520 ns at the slow corner on the routed top, against a mean of 2.306 ns for the registers of ``clk``. Aimed 0.5 ns ahead, the high SRAM stood 0.13 ns ahead of the read register that bound the top's setup.
-     - R48
+     - Clocked from a column's nets, aimed 0.7 ns ahead of their neighbours on the placement estimate: 1.385 and 1.705 ns at the slow corner on the routed top, against a mean of 2.260 ns for the registers of ``clk`` (release 1.7, run R48: 1.398 and 1.520 ns against 2.306 ns). Aimed 0.5 ns ahead, the high SRAM stood 0.13 ns ahead of the read register that bound the top's setup (run R48).
+     - R50
    * - Top clock gates
      - Each gate's clock buffer beside the driver of the column net that it joins, aimed 0.1 ns before the ungated registers and trimmed on the routed top: 17 gates, whose registers come from 0.05 ns before to 0.13 ns after the ungated ones.
      - R45
@@ -1202,7 +1202,10 @@ TopMetal1 through stacked vias. Slice signals use Metal1 to Metal5.
 The top routes signals up to TopMetal1, and its grid reaches the slice pins from TopMetal2 straps. The
 strip's Metal1 rails run east to west, parallel to TopMetal2, which cannot land on every rail. TopMetal1
 straps over the strip alone join the rails and the index SRAMs to TopMetal2 (DR-13). TopMetal2 is
-the only top power layer over the slices.
+the only top power layer over the slices. Its straps are 6 um wide, in pairs of one VDD and one VSS strap
+5 um apart at a 60 um pitch: the kit's recommended rule TM2.bR asks 5 um beside a TopMetal2 line over
+5 um wide that runs alongside another for more than 50 um, and each level's sign-off runs that rule as an
+own deck.
 
 The static IR-drop limit of 3% per rail is shared equally, 1.5% to each level, because the drop of the top's
 grid and the drop inside a slice add. Static IR drop is computed at the power of section 10.2, with the
@@ -1425,11 +1428,12 @@ that missed the top's clock targets, and P8 to P10 in run R42 twice more. In R42
 later, and beat 1 with the marker entry (P9, P10) stopped the top's global route on congestion, so both
 were dropped. P5 was built in run R45, once each gate's clock buffer stood beside the tree net that it
 joins (section 5.4); the routed top's registers of ``clk`` then lay at 2.483 to 2.785 ns, 0.048 ns after
-the slices' registers, and with release 1.7's slices they lie at 2.192 to 2.536 ns, 0.081 ns after them
-(run R48). The slice's global-route stage recovers power down to 0.25 ns of setup, which
+the slices' registers, and with release 1.7's slices they lay at 2.192 to 2.536 ns, 0.081 ns after them
+(run R48). On release 1.8's top they lie at 2.158 to 2.425 ns, 0.050 ns after them (run R50). The slice's global-route stage recovers power down to 0.25 ns of setup, which
 keeps the routed slice inside its utilization window (section 7.1). The measured figures of the sign-off
-power runs over the sustained workload (section 10.2) are given below (run R48), beside release 1.6 over
-the same span (run R48) and release 1.4 over the first part (run R36). Release 1.6's top is given with
+power runs over the sustained workload (section 10.2) are given below (run R48 for the slices, run R50
+for the tops of release 1.8), beside release 1.6 over the same span (run R48) and release 1.4 over the
+first part (run R36). Release 1.6's top is given with
 its own cells over the sustained span and each slice at the slice's 14.78 mW; its ECO levels were not
 measured there.
 
@@ -1439,12 +1443,12 @@ View                Release 1.4         Release 1.6         Measured     Target
 ==================  ==================  ==================  ===========  ===========
 Slice               16.98 mW            14.78 mW            12.29 mW       13.6 mW
 ECO slice           17.18 mW            not measured        12.51 mW      13.9 mW
-Top's own cells     44.47 mW            38.97 mW            38.78 mW
-Top with slices     112.38 mW           98.07 mW            87.96 mW       95.0 mW
-ECO top             114.37 mW           not measured        90.29 mW      97.0 mW
+Top's own cells     44.47 mW            38.97 mW            38.92 mW
+Top with slices     112.38 mW           98.07 mW            88.09 mW       95.0 mW
+ECO top             114.37 mW           not measured        90.20 mW      97.0 mW
 ==================  ==================  ==================  ===========  ===========
 
-Every level meets its target over the sustained workload. The ECO top's own cells draw 40.23 mW.
+Every level meets its target over the sustained workload. The ECO top's own cells draw 40.15 mW.
 
 ==================
 11 Late kit update
@@ -1586,7 +1590,7 @@ Run                    Checks
 The cell counts of section 9 are synthesis figures. The outlines of section 7, the clock trees of
 section 8.4 and the ECO of section 11 are as built, and each measured figure names its run. The port budgets of
 section 8.1, the SRAM path budgets of section 8.3 and the throughput of section 9 are derived from the
-constraints, the SRAM timing models and the beat count. Run R49 (release 1.7) is one ``make signoff``
+constraints, the SRAM timing models and the beat count. Run R51 (release 1.8) is one ``make signoff``
 from a clean checkout; its verdicts and project checks are recorded with it and in the README. The
 surviving mutants are listed in the README with their reasons.
 
