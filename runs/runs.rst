@@ -69,4 +69,5 @@ R48  343f04c  all four   clean build, stopped  +0.483 / +0.0998  0.000     +0.04
 R48  022fcb5  all four   whole runs, PASS      +0.567 / +0.468   0.000     +0.050 / +0.100  0           0 (kit deck)  468,482 um2
 R49  223cc45  all four   make signoff, PASS    +0.567 / +0.468   0.000     +0.050 / +0.100  0           0 (kit deck)  see R48
 R50  98f852d  both tops  TM2.bR, whole runs    +0.439 / +0.341   0.000     +0.076 / +0.097  not read    0 (kit deck)  656,936 um2
+R51  f2a6def  all four   make signoff, PASS    +0.567 / +0.439   0.000     +0.050 / +0.076  0           0 (kit deck)  see R50
 ===  =======  =========  ====================  ================  ========  ===============  ==========  ============  ===========

@@ -9,16 +9,22 @@ identical hardened slices, `plj_slice`, and 18 SRAMs.
 
 ![Routed top level](doc/images/plj_top.png)
 
-The picture shows the routed top of release 1.7 (run R48; made by `make pictures`): the four slices in a row, the strip along the
+The picture shows the routed top of release 1.8 (run R50; made by `make pictures`): the four slices in a row, the strip along the
 south edge with one index SRAM under each end slice. The second shows the designed clock trunks over the
 strip, `clk` in red and `ring_clk` in blue (specification, section 5.4). `make pictures` makes both from the
 routed database.
 
 ![Clock trunks of the routed top](doc/images/plj_top_trunks.png)
 
-**Release 1.7 is signed off.** One `make signoff` run from a clean checkout (run R49, commit 223cc45)
+**Release 1.8 is signed off.** One `make signoff` run from a clean checkout (run R51, commit f2a6def)
 gave SIGNOFF PASS for `plj_slice`, `plj_slice_eco`, `plj_top` and `plj_top_eco`, with power and static
 drop at the sustained workload, and every project check passed. The pending list is empty.
+
+Release 1.8 keeps the kit's recommended rule TM2.bR at the top: a TopMetal2 line wider than 5.0 um that
+runs beside another for more than 50 um keeps 5.0 um from it. The top's 6 um VDD and VSS straps stand
+5 um apart in each pair, and every level's sign-off configuration runs an own deck for the rule
+(`signoff/decks/topmetal2_space.drc`), which finds no marker at any level. The slices are release 1.7's;
+the top and the ECO top were laid out again (R50).
 
 Release 1.7 takes the power figure, and the static drop at that power, over the sustained workload: the
 span of the workload run's 4 KiB stream over which the bench measures the throughput, not the mixed
@@ -30,7 +36,7 @@ the top's routed repair takes a second round on its own routes and aims the inde
 ahead, and the ECO top repairs setup to 0.35 ns. The interface and datasheet were corrected on the jobs
 ahead of their W beats, a ring access repeated as the core leaves reset and tail records after a marker's
 final error. Release 1.6 is run R46, commit b99517e. The figures below are sign-off figures of run R48
-unless another run is named; the records are in `runs/`.
+unless another run is named; the records are in `runs/`. Release 1.8's top figures are those of run R50.
 
 ## Targets and results
 
@@ -38,36 +44,37 @@ unless another run is named; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS for all four in one clean `make signoff`; every project check passed | R49 |
-| Power, sustained workload, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.29 mW, ECO slice 12.51 mW, top 87.96 mW, ECO top 90.29 mW (sign-off, estimates; release 1.6 over the same span: slice 14.78 mW, top 98.07 mW) | R48 |
-| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level within 0.05 ns of release 1.4, that is at least slice +0.330, ECO slice +0.150, top +0.314, ECO top +0.296 ns | slice +0.567 ns, ECO slice +0.246 ns, top +0.468 ns, ECO top +0.359 ns (sign-off) | R48 |
-| Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.050 ns, ECO slice +0.091 ns, top +0.100 ns, ECO top +0.100 ns (sign-off) | R48 |
-| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R48 |
-| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off) | R48 |
-| Top clock arrivals, slow corner | slice `clk` pins at most 1.70 ns; top registers of `clk` at most 3.40 ns, balanced with the slices' | slice pins 0.870 ns on average; top registers 2.192 to 2.536 ns, 0.081 ns after the slices' registers (routed report; release 1.6: 0.048 ns) | R48 |
-| Shift skew at the slice pins | at most 0.211 ns at both corners, no root balance buffers | top 0.117 ns, ECO top 0.115 ns (routed reports) | R48 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS for all four in one clean `make signoff`; every project check passed | R51 |
+| Power, sustained workload, typical corner | slice at most 13.6 mW, ECO slice 13.9 mW, top with slices 95.0 mW, ECO top 97.0 mW (goals of sign-off) | slice 12.29 mW, ECO slice 12.51 mW (R48), top 88.09 mW, ECO top 90.20 mW (R50) (sign-off, estimates; release 1.6 over the same span: slice 14.78 mW, top 98.07 mW) | R48, R50 |
+| Core clock, slow corner, 5% OCV | 8.5 ns, setup slack >= 0; each level within 0.05 ns of release 1.4, that is at least slice +0.330, ECO slice +0.150, top +0.314, ECO top +0.296 ns | slice +0.567 ns, ECO slice +0.246 ns (R48), top +0.439 ns, ECO top +0.341 ns (R50) (sign-off) | R48, R50 |
+| Hold, fast corner | slack >= 0; top and ECO top at least +0.05 ns in both modes | slice +0.050 ns, ECO slice +0.091 ns (R48), top +0.076 ns, ECO top +0.097 ns (R50) (sign-off) | R48, R50 |
+| DMA clock, 133 MHz | 7.518 ns | met in the top's sign-off timing | R50 |
+| Ring clock and scan shift, 20 MHz | 50 ns | met at both levels (sign-off) | R48, R50 |
+| Top clock arrivals, slow corner | slice `clk` pins at most 1.70 ns; top registers of `clk` at most 3.40 ns, balanced with the slices' | slice pins 0.854 ns on average; top registers 2.158 to 2.425 ns, 0.050 ns after the slices' registers (routed report; release 1.7: 0.081 ns) | R50 |
+| Shift skew at the slice pins | at most 0.211 ns at both corners, no root balance buffers | top 0.118 ns, ECO top 0.134 ns (routed reports) | R50 |
 | Throughput | at most 265 NV-port cycles per 4 KiB update, sustained with the open tables full | 259.5 (`bench_update_cycles`, records 160 to 319 of the workload's sustained part) | R48 |
 | Retire marker wait | a few microseconds from a slot's last token (1,000 cycles in the bench) | every marker of the workload within 1,000 cycles | R48 |
 | Slice utilization | 52% | 51.84% (floorplan check, window 51.5% to 52.5%) | R48 |
 | ECO slice utilization | 52% at the raised capacitance | 51.94% (floorplan check) | R48 |
 | Channels between slices | at most 30 um | 20.16, 19.68, 20.16 um | R36 |
-| Top die area | 7,168,038 um2 (at most 7,170,000 um2) | 7,168,038 um2, 3,498.72 x 2,048.76 um | R48 |
-| Scan | four chains a slice, four at the top | slice 1198/1197/1197/1197; top 1211/1211/1211/1210 | R48 |
-| Static IR drop | 1.5% per level and rail | slice 0.047%, ECO slice 0.042%, top 0.058%, ECO top 0.061% (sign-off, at the sustained workload's power) | R48 |
-| Mutants | the sign-off command's bars | slice 93.3% and 80% of the control draw, top 93.3% and 95% (bars 85% and 70%); survivors listed under Known weaknesses | R48 |
-| Equivalence of the synthesized top | every compare point proved | `make top-equivalence`: 3,470 of 3,470 compare points proved; the sign-off command's rtl check passes at both tops | R48 |
-| DRC with the kit's extra rules, tops | clean | clean at the top and the ECO top (density not checked) | R49 |
+| Top die area | 7,168,038 um2 (at most 7,170,000 um2) | 7,168,038 um2, 3,498.72 x 2,048.76 um | R50 |
+| Scan | four chains a slice, four at the top | slice 1198/1197/1197/1197; top 1211/1211/1211/1210 | R50 |
+| Static IR drop | 1.5% per level and rail | slice 0.047%, ECO slice 0.042% (R48), top 0.058%, ECO top 0.070% (R50) (sign-off, at the sustained workload's power) | R48, R50 |
+| Mutants | the sign-off command's bars | slice 93.3% and 80% of the control draw, top 93.3% and 95% (bars 85% and 70%); survivors listed under Known weaknesses | R50 |
+| Equivalence of the synthesized top | every compare point proved | `make top-equivalence`: 3,470 of 3,470 compare points proved; the sign-off command's rtl check passes at both tops | R51 |
+| TopMetal2 space beside wide lines (the kit's recommended rule TM2.bR) | no marker | no marker at any level (own deck in each sign-off run) | R50 |
+| DRC with the kit's extra rules, tops | clean | clean at the top and the ECO top (density not checked) | R50 |
 | Late kit update | no banned cell; every target at +10% wire capacitance | 0 banned at both ECO levels; every target met | R48 |
 
 ## Status
 
 Closed: the RTL at full size with its specification, protocol models and testbench; constraints for both
 modes; both levels routed to GDS and the late kit update taken as ECOs on both; whole sign-off runs of
-all four levels with every project check in one `make signoff` run (R30 for release 1.3, R36 for release 1.4, R46 for release 1.6, R49 for release 1.7), with DRC, LVS, gatesim,
+all four levels with every project check in one `make signoff` run (R30 for release 1.3, R36 for release 1.4, R46 for release 1.6, R49 for release 1.7, R51 for release 1.8), with DRC, LVS, gatesim,
 equivalence, crossings, IR drop and timing passing at every level; the ECO slice inside its utilization
 window, by taking the swap's inversions at buffers, nearby inverters and shared inverters and by
 downsizing cells in place where setup allows (R25); the tops' DRC with the kit's extra rules on releases
-1.2, 1.3, 1.4, 1.5, 1.6 and 1.7 (R24, R27, R32, R37, R41, R47, R49); a top with a 132-row strip and one index SRAM under each end slice, derived, reviewed and
+1.2, 1.3, 1.4, 1.5, 1.6, 1.7 and 1.8 (R24, R27, R32, R37, R41, R47, R49, R50); a top with a 132-row strip and one index SRAM under each end slice, derived, reviewed and
 routed (R28) after a stacked arrangement missed at 148 rows (R29); designed clock trunks for the top's
 `clk` and `ring_clk`, derived and reviewed (specification, section 5.4; design review R5-1 to R5-7), tried
 in fourteen trials (R33, R34) and adopted as release 1.4 (R35, R36); the hand-off views of all four designs
@@ -83,9 +90,24 @@ levels laid out again (R42); the walker's retired and marker-pending vectors beh
 tops laid out again with them (R45), and all four levels run through one clean `make signoff` (R46).
 Release 1.7: power and static drop judged at the sustained workload, the slice's ingress and replay port
 registers and its delta register behind clock gates, and all four levels laid out again (R48).
+Release 1.8: the top's TopMetal2 straps 5 um apart in each pair, for the kit's recommended rule TM2.bR,
+an own deck for that rule in every level's sign-off configuration, and the top and the ECO top laid out
+again (R50).
 
 ## Known weaknesses
 
+- The kit's DRC deck, as the sign-off command runs it on the tops, runs the recommended rule TM2.bR but
+  reports no marker of it on a top that breaks it 34 times (release 1.7's top, R50). The own deck
+  `signoff/decks/topmetal2_space.drc` stands in for that rule at every level. A check of TopMetal2 against
+  its own wide part in KLayout's flat mode, the form in which the kit's deck writes the rule, finds nothing
+  on the own deck's test layout either; that this is why the sign-off's run reports nothing is inferred,
+  not traced.
+- TopMetal1 and TopMetal2 cover 16.2% and 19.9% of the top's die (R50's GDS), below the kit's minimum
+  global density of 25% for each (rules TM1.c and TM2.c). Density is not checked at any level; the chip's
+  fill must make up the difference.
+- The ECO top of release 1.8 took its setup repair to its 0.35 ns margin by buffering: three sizing rounds
+  left +0.319 ns, and the buffering step added 3,552 cells, so its cell area is 696,095 um2 against
+  release 1.7's 671,435 um2 (R50). Its sign-off setup is +0.341 ns against a target of +0.296 ns.
 - Release 1.7's slice has a shallower clock tree than release 1.6's (its registers of `clk` at 1.343 ns
   against 1.756 ns, routed, slow corner), while the clock to output of its ports fell by about 0.1 ns only.
   The top balances its registers with the slices' registers, so the paths from the slices' outputs into the
@@ -119,8 +141,8 @@ registers and its delta register behind clock gates, and all four levels laid ou
 The sign-off command draws its mutants from the RTL. Its bars pass at both levels (85% of all drawn
 mutants and 70% of the control draw are needed). The survivors are listed below with their reasons; the
 tests added for release 1.6's survivors came with commit b6ab33d (`test_retire_order`, `test_overlap`).
-Release 1.7's RTL with the slice's port gates drew the same survivors at both levels (R48); the top's
-survivors 5 and 104 moved by eleven lines with the replay port's gate.
+Release 1.7's RTL with the slice's port gates drew the same survivors at both levels (R48, and again in
+R50's whole runs); the top's survivors 5 and 104 moved by eleven lines with the replay port's gate.
 
 | Level, mutant | Module and line | Change | Why no bench run catches it |
 |---|---|---|---|
@@ -146,6 +168,37 @@ RTL freeze is declared at commit 829f9b7. The outlines frozen with it are the sl
 849.6 x 1,527.12 um (core 840 x 1,519.56 um) and the top's die of 3,498.72 x 2,294.46 um; the top's
 outline becomes 3,498.72 x 2,048.76 um with release 1.3, with the RTL unchanged. A later RTL
 change needs a reason from a report, a review finding or a failing test, named in its commit.
+
+## Release 1.8
+
+Release 1.8 is the slices of release 1.7 and the top and ECO top of run R50 (commit 98f852d). The top's
+TopMetal2 supply straps, 6 um wide at a 60 um pitch, stand 5 um apart in each VDD and VSS pair, as the
+kit's recommended rule TM2.bR asks beside a TopMetal2 line over 5 um wide that runs alongside another for
+more than 50 um. Every level's sign-off configuration runs the own deck
+`signoff/decks/topmetal2_space.drc` for that rule, and `make test-checks` holds it to a bad and a good
+layout. Against release 1.7 (sign-off figures):
+
+| Figure | Release 1.7 (R48) | Release 1.8 (R50) |
+|---|---|---|
+| Space between the TopMetal2 straps of a pair | 4 um | 5 um |
+| TM2.bR markers, top / ECO top (own deck) | 34 on the top (R50) | 0 / 0 |
+| Power, top / ECO top with slices | 87.96 / 90.29 mW | 88.09 / 90.20 mW |
+| Setup, top / ECO top | +0.468 / +0.359 ns | +0.439 / +0.341 ns |
+| Hold, top / ECO top | +0.100 / +0.100 ns | +0.076 / +0.097 ns |
+| Static drop, top / ECO top | 0.058% / 0.061% | 0.058% / 0.070% |
+| Top registers of `clk` after the slices' (routed report) | +0.081 ns | +0.050 ns |
+| Shift skew at the slice pins, top / ECO top | 0.117 / 0.115 ns | 0.118 / 0.134 ns |
+| Cell area, top / ECO top | 657,183 / 671,435 um2 | 656,936 / 696,095 um2 |
+
+The top's placement differs from release 1.7's for the same netlist, since its grid database differs
+(flow setup at placement +0.186 ns against +0.366 ns); the stages after it are unchanged. The slices' whole runs
+on commit 98f852d passed with their recorded figures, and the tops' whole runs with `--record` wrote the
+new rows of `runs/signoff.csv`. The clean `make signoff` of commit f2a6def rebuilt all four layouts byte
+for byte as run R50 built them and passed every step (R51); both tops passed the kit's extra DRC rules (R50's build; density
+was not checked), and continuous integration passed 11 of 11 steps on commit f2a6def with an empty HOME.
+The release runs (`--release`) and `make handoff` were not run
+for release 1.8. Run R50 records the markers on release 1.7's top, the new layouts and the whole runs;
+run R51 the clean `make signoff`.
 
 ## Release 1.7
 
